@@ -255,7 +255,7 @@ Addr     Name                    Access  Reset           Description
 0x000    CONTROL                 RW      0x0000_0001     [0] enable: events are accepted only while 1.
                                                          [1] sweep_enable. [2] bist_start: writing 1
                                                          starts BIST, reads as 0. Other bits read 0.
-0x001    STATUS                  RO      (varies)        [0] running (ready may rise), [1] clearing,
+0x001    STATUS                  RO      (varies)        [0] running (ready may rise), [1] reads 0,
                                                          [2] bist_busy, [3] bist_done, [4] bist_fail
 0x002    BIST_FAIL               RO      0               [11:0] one fail bit per macro, cleared when BIST
                                                          starts: exchange banks 0..3 in bits 3:0, ITL
@@ -304,14 +304,15 @@ that commit after the clear accumulate from zero.
 7.1 Core reset
 --------------
 
-``rst_n`` passes a two-stage synchronizer in the ``clk`` domain. While the
+``rst_n`` passes a two-stage synchronizer in the ``clk`` domain, and must be
+held low for at least 3 ``clk`` cycles. While the
 synchronized reset is active, every ``eventN_ready`` and ``outlier_valid`` is
 low, starting in the first cycle of that reset, so no transfer takes place.
 The reset clears the pipeline, the skid buffers, the write buffers, the
 outlier queue, all registers of 6.2 and the slot allocator. When it ends, the
 engine clears all twelve macros in 256 cycles, all in parallel, and only then
-raises ready (if ``CONTROL.enable`` is 1). ``STATUS.clearing`` is high during
-the clear.
+raises ready (if ``CONTROL.enable`` is 1). No register access is served
+during the clear, so STATUS never shows it.
 
 A register access that is pending when the core reset starts is held, not
 acknowledged, and served after the clear. An access that was already
@@ -320,7 +321,10 @@ acknowledged is not performed again.
 7.2 Register-port reset
 -----------------------
 
-``reg_rst_n`` passes a two-stage synchronizer in the ``reg_clk`` domain. It
+``reg_rst_n`` passes a two-stage synchronizer in the ``reg_clk`` domain, and
+must be held low for at least 3 ``reg_clk`` cycles. A shorter pulse may be
+seen by the synchronizer after the host has already raised its next request,
+which is then cut and performed twice. It
 drops ``reg_ack`` and returns the port to idle. An access cut by the reset may
 or may not take effect. After the synchronized reset ends, the port starts no
 access for 4 ``reg_clk`` cycles, and then only once the core has finished any
