@@ -1,0 +1,23 @@
+// ============================================================================
+// ICGx4_ASAP7_75t_L.sv : simulation model of the clock gate cell
+// ============================================================================
+
+module ICGx4_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  // Enable latch, open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
