@@ -183,7 +183,9 @@ write_count[15:0], read_count[15:0]}`` (read count in bits 15:0).
 The update is *committed* when every later read of the record, by an event
 or by the register port, returns the new value. A response that was accepted
 at a clock edge while its port's skid buffer was empty, and that meets no bank
-conflict, is committed at most 13 cycles after that edge. Without competing
+conflict, is committed at most 13 cycles after that edge. A bank conflict is
+any cycle in which issue stalls because a write buffer could overflow,
+including a flow bank that the response is only booked in. Without competing
 ports or maintenance it is committed 9 cycles after that edge.
 
 4.4 Table words
@@ -366,7 +368,11 @@ after that clear. Counters and registers keep their values.
 Where two requests can meet on one record or resource, the outcome is as
 follows.
 
+* The port logic delivers each frame once, on one port.
 * Events of one port are processed in the order of their acceptance.
+* Every event is matched against the tables in the processing order. Where
+  the order between two ports is free, the outcome (for example, which use
+  of a reused OX_ID a late frame stamps) is free as well.
 * Events of different ports are processed in an order that keeps each port's
   own order. Events accepted at least 16 cycles apart, while no port has been
   stalled by a bank conflict in that time, are processed in acceptance order.
