@@ -22,7 +22,6 @@ module engine_control (
 
   output logic        core_serving,
   output logic        status_running,
-  output logic        status_clearing,
   output logic        status_bist_busy
 );
 
@@ -87,7 +86,6 @@ module engine_control (
 
   assign core_serving     = ~rst & (state != CLEAR_START) & (state != CLEARING);
   assign status_running   = state == RUNNING;
-  assign status_clearing  = (state == CLEAR_START) | (state == CLEARING);
   assign status_bist_busy = (state == DRAINING) | (state == BIST_START) | (state == TESTING);
 
 endmodule

@@ -79,7 +79,6 @@ module exchange_analytics
   logic                update_busy;
   logic                core_serving;
   logic                status_running;
-  logic                status_clearing;
   logic                status_bist_busy;
 
   // Maintenance
@@ -284,7 +283,6 @@ module exchange_analytics
     .slot_reset       (slot_reset),
     .core_serving     (core_serving),
     .status_running   (status_running),
-    .status_clearing  (status_clearing),
     .status_bist_busy (status_bist_busy)
   );
 
@@ -801,7 +799,6 @@ module exchange_analytics
     .ind_data             (ind_data),
     .core_serving         (core_serving),
     .status_running       (status_running),
-    .status_clearing      (status_clearing),
     .status_bist_busy     (status_bist_busy),
     .status_bist_done     (bist_done),
     .bist_fail            (bist_fail),

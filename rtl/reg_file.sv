@@ -34,7 +34,6 @@ module reg_file (
   // Status
   input  logic         core_serving,
   input  logic         status_running,
-  input  logic         status_clearing,
   input  logic         status_bist_busy,
   input  logic         status_bist_done,
   input  logic [11:0]  bist_fail,
@@ -299,7 +298,7 @@ module reg_file (
     read_value = '0;
     case (access_addr)
       ADDR_CONTROL:           read_value = {30'd0, ctrl_sweep_enable, ctrl_enable};
-      ADDR_STATUS:            read_value = {27'd0, |bist_fail, status_bist_done, status_bist_busy, status_clearing, status_running};
+      ADDR_STATUS:            read_value = {27'd0, |bist_fail, status_bist_done, status_bist_busy, 1'b0, status_running};
       ADDR_BIST_FAIL:         read_value = {20'd0, bist_fail};
       ADDR_OUTLIER_THRESHOLD: read_value = outlier_threshold;
       ADDR_SWEEP_TIMEOUT:     read_value = {1'b0, sweep_timeout};

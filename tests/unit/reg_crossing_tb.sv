@@ -136,7 +136,6 @@ module reg_crossing_tb;
     .ind_data             (ind_data),
     .core_serving         (core_serving),
     .status_running       (status_bits[0]),
-    .status_clearing      (status_bits[1]),
     .status_bist_busy     (status_bits[2]),
     .status_bist_done     (status_bits[3]),
     .bist_fail            (fail_bits),
@@ -242,7 +241,7 @@ module reg_crossing_tb;
   function automatic logic [31:0] expected_value(model_t m, logic [11:0] addr);
     case (addr)
       ADDR_CONTROL:           return {30'd0, m.sweep, m.enable};
-      ADDR_STATUS:            return {27'd0, |fail_bits, status_bits};
+      ADDR_STATUS:            return {27'd0, |fail_bits, status_bits[3:2], 1'b0, status_bits[0]};
       ADDR_BIST_FAIL:         return {20'd0, fail_bits};
       ADDR_OUTLIER_THRESHOLD: return m.threshold;
       ADDR_SWEEP_TIMEOUT:     return {1'b0, m.timeout};
