@@ -1,0 +1,1 @@
+/^      head_valid    <= 1'b0;$/d
