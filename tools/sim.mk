@@ -1,0 +1,113 @@
+# ======================================================================
+# sim.mk : testbench runs in Verilator and Poppy
+# ======================================================================
+
+SIM_DIR      := $(BUILD)/sim
+SIM_RTL      ?= $(RTL)
+SIM_BENCH    := tb/ea_model.sv tb/ea_traffic.sv tb/exchange_analytics_tb.sv
+SIM_MODELS   := tb/models/fakeram_256x128.sv tb/cells/ICGx4_ASAP7_75t_L.sv
+SIM_TOP      := exchange_analytics_tb
+SIM_PERIOD   := 1.145
+SIM_SEED     ?= 1
+SIM_THREADS  := 4
+
+SIM_RUNS     := workload latency forwarding one_bank exchanges saturation \
+                sweep outliers core_reset reg_reset bist random
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-INITIALDLY -Wno-ZERODLY -Wno-MULTIDRIVEN \
+                   --top-module $(SIM_TOP) -j $(SIM_THREADS)
+
+.PHONY: sim sim-build sim-poppy sim-xcheck sim-xcheck-bad sim-depth $(addprefix sim-,$(SIM_RUNS))
+
+# ----------------------------------------------------------------------
+# Verilator, the sign-off simulator
+# ----------------------------------------------------------------------
+SIM_BINARY := $(SIM_DIR)/verilator/V$(SIM_TOP)
+
+$(SIM_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) -Mdir $(@D) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(@D)/build.log 2>&1 \
+	  || { tail -40 $(@D)/build.log; exit 1; }
+
+sim-build: $(SIM_BINARY)
+
+# Each run's log ends in BENCH PASS or the run fails
+define sim_run
+sim-$(1): $$(SIM_BINARY)
+	@mkdir -p $$(SIM_DIR)/logs
+	@$$(SIM_BINARY) +test=$(1) $(if $(filter random,$(1)),+seed=$$(SIM_SEED)) +period_ns=$$(SIM_PERIOD) \
+	  > $$(SIM_DIR)/logs/$(1).log 2>&1; \
+	grep -E '^(FIGURE|NOTE|ERROR)' $$(SIM_DIR)/logs/$(1).log | head -20; \
+	last=$$$$(grep -v '^- ' $$(SIM_DIR)/logs/$(1).log | tail -1); echo "$(1): $$$$last"; \
+	test "$$$$last" = "BENCH PASS"
+endef
+$(foreach run,$(SIM_RUNS),$(eval $(call sim_run,$(run))))
+
+sim: $(SIM_BINARY)
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  $(MAKE) --no-print-directory sim-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "sim: $$failed of $(words $(SIM_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------
+# Poppy, four states
+# ----------------------------------------------------------------------
+$(SIM_DIR)/poppy/bench.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)) > $@
+
+sim-poppy: $(SIM_DIR)/poppy/bench.f
+	cd $(SIM_DIR)/poppy && poppy sim -f bench.f --top $(SIM_TOP) --seed $(SIM_SEED) \
+	  +test=$(or $(TEST),random) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > run.log 2>&1; \
+	status=$$?; tail -3 run.log; test $$status -eq 0 && test "$$(tail -1 run.log)" = "BENCH PASS"
+
+# No control output may be unknown once the resets have acted
+XCHECK_BENCH := tb/reset_state_tb.sv
+
+$(SIM_DIR)/xcheck/design.f: $(SIM_RTL) $(SIM_MODELS) $(XCHECK_BENCH)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(SIM_RTL) $(SIM_MODELS) $(XCHECK_BENCH)) > $@
+
+sim-xcheck: $(SIM_DIR)/xcheck/design.f
+	cd $(SIM_DIR)/xcheck && poppy sim -f design.f --top reset_state_tb --seed $(SIM_SEED) > run.log 2>&1; \
+	status=$$?; tail -3 run.log; test $$status -eq 0 && test "$$(tail -1 run.log)" = "BENCH PASS"
+
+# The same check on a copy of the design whose outlier valid flop keeps no reset,
+# which must fail
+sim-xcheck-bad: $(SIM_DIR)/xcheck/design.f
+	@mkdir -p $(SIM_DIR)/xcheck-bad
+	cp $(SIM_RTL) $(SIM_DIR)/xcheck-bad/
+	sed -i -f tests/cases/drop_outlier_valid_reset.sed $(SIM_DIR)/xcheck-bad/outlier_queue.sv
+	! cmp -s rtl/outlier_queue.sv $(SIM_DIR)/xcheck-bad/outlier_queue.sv
+	printf '%s\n' $(addprefix $(abspath $(SIM_DIR)/xcheck-bad)/,$(notdir $(SIM_RTL))) \
+	  $(abspath $(SIM_MODELS) $(XCHECK_BENCH)) > $(SIM_DIR)/xcheck-bad/design.f
+	cd $(SIM_DIR)/xcheck-bad && poppy sim -f design.f --top reset_state_tb --seed $(SIM_SEED) > run.log 2>&1; \
+	status=$$?; tail -3 run.log; test $$status -ne 0
+
+# ----------------------------------------------------------------------
+# Sustained rate at the write-buffer depth limits
+# ----------------------------------------------------------------------
+# The bench may not override parameters, so each depth builds from a
+# copy of the design whose top default is changed.
+SIM_DEPTHS := 2 6
+
+define sim_depth
+$(SIM_DIR)/depth$(1)/V$(SIM_TOP): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $$(@D)/rtl
+	cp $(SIM_RTL) $$(@D)/rtl/
+	sed -i 's/parameter int WRITE_BUFFER_DEPTH = 4/parameter int WRITE_BUFFER_DEPTH = $(1)/' $$(@D)/rtl/exchange_analytics.sv
+	grep -q 'WRITE_BUFFER_DEPTH = $(1)' $$(@D)/rtl/exchange_analytics.sv
+	verilator $$(VERILATOR_FLAGS) -Mdir $$(@D) $$(addprefix $$(@D)/rtl/,$$(notdir $(SIM_RTL))) $(SIM_MODELS) \
+	  $(SIM_BENCH) > $$(@D)/build.log 2>&1 || { tail -40 $$(@D)/build.log; exit 1; }
+endef
+$(foreach depth,$(SIM_DEPTHS),$(eval $(call sim_depth,$(depth))))
+
+sim-depth: $(foreach depth,$(SIM_DEPTHS),$(SIM_DIR)/depth$(depth)/V$(SIM_TOP))
+	@for depth in $(SIM_DEPTHS); do \
+	  $(SIM_DIR)/depth$$depth/V$(SIM_TOP) +test=workload +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/depth$$depth/workload.log 2>&1; \
+	  echo "depth $$depth: $$(grep -h 'FIGURE event_rate_permille' $(SIM_DIR)/depth$$depth/workload.log)" \
+	    "$$(grep -v '^- ' $(SIM_DIR)/depth$$depth/workload.log | tail -1)"; \
+	done
