@@ -1,0 +1,132 @@
+# ======================================================================
+# gate.mk : scan and BIST netlist runs in poppy, SLVT share
+# ======================================================================
+
+GATE_DIR        := $(BUILD)/gate
+GATE_NETLIST    ?= $(firstword $(wildcard $(PNR_DIR)/final.v) $(PLACED_NETLIST))
+GATE_RUN         = $(GATE_DIR)/$(basename $(notdir $(GATE_NETLIST)))
+GATE_KIT_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATE_CELLS      := $(GATE_DIR)/cells/asap7_cells.v
+GATE_MEMORY     := tb/models/fakeram_256x128.sv
+GATE_THREADS    := 4
+GATE_SIM        := poppy sim -nospecify --threads $(GATE_THREADS) --build-threads $(GATE_THREADS)
+SCAN_FLOP_LINE  := ^ *SDF[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)[[:space:]]
+
+# The specification's SLVT limit, in percent of cells
+SLVT_LIMIT      ?= 35
+
+# Stuck cells in flow bank 1 (BIST_FAIL[9]) and exchange bank 2 (BIST_FAIL[2])
+BIST_STUCK_ONE  := +stuck_at_macro=u_flow_bank1 +stuck_at_word=200 +stuck_at_bit=77 +stuck_at_value=1
+BIST_STUCK_ZERO := +stuck_at_macro=u_xch_bank2 +stuck_at_word=17 +stuck_at_bit=3 +stuck_at_value=0
+
+.PHONY: gate gate-bad gate-cells gate-netlist gate-scan gate-scan-bad gate-bist gate-bist-bad \
+        slvt-share slvt-share-bad
+
+# ----------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------
+# Built from the kit's models on each machine and never committed.
+$(GATE_CELLS): tests/gate/cell_models.pl
+	@mkdir -p $(@D)
+	perl tests/gate/cell_models.pl $(GATE_KIT_CELLS) > $@
+
+gate-cells: $(GATE_CELLS)
+
+# ----------------------------------------------------------------------
+# Netlist copy
+# ----------------------------------------------------------------------
+# The layout may rewrite its netlist at any time, so every target works
+# on a copy and names the file and its date. The layout is never rebuilt
+# from here.
+gate-netlist:
+	@test -f "$(GATE_NETLIST)" || { echo "gate: no netlist $(GATE_NETLIST), run the layout first"; exit 1; }
+	@mkdir -p $(GATE_RUN)
+	@cp $(GATE_NETLIST) $(GATE_RUN)/netlist.v
+	@tail -n 3 $(GATE_RUN)/netlist.v | grep -q '^endmodule' \
+		|| { echo "gate: $(GATE_NETLIST) is incomplete"; exit 1; }
+	@echo "$(GATE_NETLIST) of $$(date -u -r $(GATE_NETLIST) '+%Y-%m-%d %H:%M:%S UTC')" > $(GATE_RUN)/netlist.txt
+	@echo "netlist: $$(cat $(GATE_RUN)/netlist.txt)"
+
+# Copy of the netlist changed by a script of tests/cases/. A script that
+# changes nothing stops the check.
+define gate_bad_copy
+	@sed -f tests/cases/$(1).sed $(GATE_RUN)/netlist.v > $(GATE_RUN)/$(1).v
+	@! cmp -s $(GATE_RUN)/netlist.v $(GATE_RUN)/$(1).v || { echo "gate: $(1).sed changes nothing"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------
+# Simulation runs
+# ----------------------------------------------------------------------
+# Arguments: bench, netlist, run name, plusargs, and for a run that must
+# fail the error it must fail with. A run passes when it exits 0 and its
+# last line is BENCH PASS. A run that must fail has to reach its end and
+# report that error, so that a crash is never taken for the failure.
+define gate_sim
+	@cd $(GATE_RUN) && start=$$(date +%s); \
+	$(GATE_SIM) $(abspath tests/gate/$(1).sv) $(abspath $(2)) $(abspath $(GATE_CELLS)) $(abspath $(GATE_MEMORY)) \
+		--top $(1) $(4) > $(3).log 2> $(3).warnings; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(chain|FIGURE|NOTE|ERROR)|stuck at' $(3).log | head -30; \
+	last=$$(tail -n 1 $(3).log); \
+	echo "$(3): $$last, $$seconds s, $(notdir $(2)) from $$(cat netlist.txt)"; \
+	if [ -z "$(5)" ]; then \
+		test $$status -eq 0 && test "$$last" = "BENCH PASS"; \
+	else \
+		case "$$last" in "BENCH FAIL: "*" errors") ;; *) echo "$(3): did not run to its end"; exit 1;; esac; \
+		grep -q -E '$(5)' $(3).log || { echo "$(3): failed, but not with '$(5)'"; exit 1; }; \
+		echo "$(3): fails as it must"; \
+	fi
+endef
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+# The bench finds each chain's length and parity and needs the netlist's
+# scan flop count, which the chains together must hold. The count is
+# taken in the run folder.
+SCAN_FLOPS = +scan_flops=$$(grep -c -E '$(SCAN_FLOP_LINE)' netlist.v)
+
+gate-scan: gate-netlist $(GATE_CELLS)
+	$(call gate_sim,scan_shift_tb,$(GATE_RUN)/netlist.v,scan_shift,$(SCAN_FLOPS))
+
+gate-scan-bad: gate-netlist $(GATE_CELLS)
+	$(call gate_bad_copy,scan_cut_link)
+	$(call gate_sim,scan_shift_tb,$(GATE_RUN)/scan_cut_link.v,scan_cut_link,$(SCAN_FLOPS),walking one never reached)
+
+# ----------------------------------------------------------------------
+# Memory BIST
+# ----------------------------------------------------------------------
+gate-bist: gate-netlist $(GATE_CELLS)
+	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist,)
+	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist_stuck_one,$(BIST_STUCK_ONE))
+	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist_stuck_zero,$(BIST_STUCK_ZERO))
+
+gate-bist-bad: gate-netlist $(GATE_CELLS)
+	$(call gate_bad_copy,bist_fail_bit_cut)
+	$(call gate_sim,bist_tb,$(GATE_RUN)/bist_fail_bit_cut.v,bist_fail_bit_cut,$(BIST_STUCK_ONE),BIST_FAIL reads)
+
+# ----------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------
+gate_slvt = tclsh tests/gate/slvt_share.tcl $(1) $(SLVT_LIMIT) > $(GATE_RUN)/$(2).log 2>&1; \
+	status=$$?; cat $(GATE_RUN)/$(2).log; echo "$(2): $(notdir $(1)) from $$(cat $(GATE_RUN)/netlist.txt)"
+
+slvt-share: gate-netlist
+	@$(call gate_slvt,$(GATE_RUN)/netlist.v,slvt_share); test $$status -eq 0
+
+# Every logic cell but the flops made SLVT, which must fail with a figure
+slvt-share-bad: gate-netlist
+	$(call gate_bad_copy,slvt_all_logic)
+	@$(call gate_slvt,$(GATE_RUN)/slvt_all_logic.v,slvt_all_logic); \
+	if test $$status -eq 1 && grep -q -E '^FAIL  slvt_share  [0-9.]+ % SLVT' $(GATE_RUN)/slvt_all_logic.log; then \
+		echo "slvt_all_logic: fails as it must"; \
+	else \
+		echo "slvt_all_logic: did not fail with a figure"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------
+# All
+# ----------------------------------------------------------------------
+gate: gate-scan gate-bist slvt-share
+
+gate-bad: gate-scan-bad gate-bist-bad slvt-share-bad
