@@ -202,7 +202,8 @@ Flow record   as 4.3
 ============  ====================================================================================
 
 The exchange state field is ``{direction, code[1:0]}`` with codes 0 free, 1
-open, 2 stamped and 3 untracked. A free entry reads as all zeros.
+open, 2 stamped and 3 untracked. A free entry reads as all zeros, and an
+untracked entry holds flow slot 0.
 
 5 Outlier Stream
 ================
@@ -343,8 +344,8 @@ in turn. An entry that is not free and whose age is greater than
 signed 32-bit difference ``now - command_ts``. A negative age counts as live.
 
 The engine time ``now`` is loaded with the timestamp of every event that
-issues, and between events advances by 1,172/1,024 ns each cycle, which is the
-873 MHz period within 0.05%. Time therefore moves on while the ports are
+issues, and between events advances by 1,172/1,024 ns each cycle, which is
+within 0.1% of the 873 MHz period. Time therefore moves on while the ports are
 quiet, and a timestamp jump of more than 2^31 ns restarts time at the new
 event rather than being rejected.
 

@@ -1,0 +1,161 @@
+.. ======================================================================
+.. design_review.rst : review findings and their fixes
+.. ======================================================================
+
+========================================
+Exchange Analytics Engine: Design Review
+========================================
+
+1 Scope
+=======
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. The plan was then fixed.
+A second review took four further cases after the interface was written, and
+further cases were found while the specification was derived. Each row names
+the test or run that checks the fix. Stage names are those of the
+specification (P0 accept, P1 issue, P5 decide, P9 update).
+
+2 Plan Review
+=============
+
+The findings of the plan review are listed below.
+
+===  ======================================  ========  ======================================  =============================
+ID   Failing case                            Severity  Fix                                     Test or run
+===  ======================================  ========  ======================================  =============================
+R1   A response learns its flow bank only    high      Issue keeps an exact per-bank schedule  ``+test=workload``,
+     at P5, and issue reserved a credit in             of the reads and writes already issued  ``+test=one_bank``,
+     all four flow banks. Unused credits               and stalls only on a real overflow. A   ``+test=core_reset``
+     never returned, and the pipeline                  response books all four flow banks,     (ready-low time), workload at
+     deadlocked within about six responses.            and P5 releases three. An operation     depths 2 and 6,
+     Credits held to the drain gave 0.43 to            that writes nothing releases its        ``model/pipeline.m``
+     0.73 events per cycle at depths 2 and             booking. Each bank clears from its own
+     3, and the table clear took 384 to                counter in 256 cycles.
+     1,400 cycles.
+R2   A read from 010200 to 020300, OX_ID     high      Event bit 44 (F_CTL bit 23) marks       ``+test=exchanges``,
+     0042, opens one word. The data and                responder frames, whose IDs are         ``model/exchange_messages.m``
+     response carry the IDs swapped, hash              swapped. Each key is built as
+     elsewhere and count as orphans. No                originator, responder, OX_ID.
+     record is ever updated.
+R3   Bumps alternate, and the column at x =  high      M9 and M8 run as VDD and VSS pairs at   sign-off ``grid`` and ``ir``
+     25 um holds VDD at y = 25 and VSS at y            a fixed pitch, and each bump lands      on both nets, floorplan check
+     = 75. One strap under it would short              only on the straps of its net under     of the feed points
+     the nets or leave half the bumps open.            its pad.
+R4   Four ports accept responses at one      medium    Arbitration and issue share P1, and     ``+test=latency``
+     edge. Round robin with a sweep slot               hashes are computed on entry. The
+     between adds up to four cycles to an              fixed path is 9 cycles, and the worst
+     11-cycle path, and port 3 commits at              case is 9 + 3 + 1 = 13. The latency
+     14 or 15. A run of lone events prints             run includes four ports at one edge.
+     11.
+R5   A command stamped 1,000,010 opens W,    medium    Age is the signed 32-bit difference     ``+test=sweep``
+     then an event stamped 1,000,002                   from the engine time, and a negative
+     issues. A newest-time register that               age is live. The timeout must be below
+     follows it steps back, W's age reads              2^31 ns.
+     4,294,967,288 ns, and W is closed.
+R6   The core still serves read A when       medium    The register side owns the four         ``+test=reg_reset``,
+     ``reg_rst_n`` pulses. Read B, raised              phases. Its holding registers have no   ``model/register_port.m``
+     in the first cycle after the reset,               reset and load only when idle, and it
+     takes A's late acknowledge and data.              starts a request only when the core's
+                                                       active level is low.
+R7   The core acknowledges BIST start and    medium    The register side captures on the       ``+test=core_reset``,
+     the host holds ``reg_req``. A core                synchronized acknowledge, holds         ``model/register_port.m``
+     reset clears the acknowledge, and                 ``reg_ack`` itself and drops its
+     after the clear the core runs the                 request level at once. Only an
+     request a second time.                            unacknowledged request is replayed.
+R8   Ready from a synchronously reset flop   medium    The synchronized reset is ORed into     ``+test=core_reset``
+     is still high in the first cycle of               each clock-gate enable, and each ready
+     reset, and a write-buffer entry behind            and ``outlier_valid`` is ANDed with
+     a closed clock gate keeps its valid               its inverse after the flop.
+     bit and drains into the cleared table.
+R9   A 16-bit count saturates in 0.66 s at   medium    The invertible exchange index frees     ``+test=saturation``,
+     100,000 I/O per second, a 19-bit                  ten key bits, which widen the           ``+test=forwarding``
+     first-response delay after 5 ms, and a            first-response delay to 29 bits. An
+     read followed by a write of zeros                 atomic read-and-clear writes zero as
+     loses the updates in between.                     the update result, and saturation
+                                                       rules are fixed in the interface.
+R10  The IR limit is stated at 1.25 times    medium    The signed-off limit is 2.4% at the     sign-off ``power`` and ``ir``
+     the power-virus power. A run at 1.0               power-virus power, the same bound. The  on ``+test=workload``,
+     times shows 80% of that drop, and a               workload run is the power virus, and    hand-off IR maps
+     workload at 0.73 offered load is not              the hand-off maps are drawn at 1.25
+     the power virus.                                  times with 2.5 mW per macro.
+===  ======================================  ========  ======================================  =============================
+
+3 Second Review
+===============
+
+The cases of the second review and the decisions taken on them are listed
+below.
+
+===  ======================================  ========  ======================================  =============================
+ID   Failing case                            Severity  Fix                                     Test or run
+===  ======================================  ========  ======================================  =============================
+S1   Engine time moves only with event       medium    Engine time is loaded from each event   ``+test=sweep``
+     timestamps. When the ports fall quiet             that issues and advances by
+     it stops, and exchanges left open                 1,172/1,024 ns in each cycle between
+     before the quiet period never time                events.
+     out.
+S2   A register-port reset clears the        medium    After its reset the register side       ``+test=reg_reset``,
+     register side while the core still                starts no request for four cycles, and  ``model/register_port.m``
+     serves access A. Request B, raised in             then only once the synchronized active
+     the first cycle after the reset, is               level is low. That synchronizer is not
+     taken for A and gets A's acknowledge.             reset.
+S3   A port accepts two events back to back  medium    A port raises ready only when its skid  ``+test=latency``
+     while the three other ports and the               buffer will be empty. No event waits
+     sweep are due. The second waits for               behind an earlier event of its port.
+     the first and for a second round, and
+     commits 16 cycles after its
+     acceptance.
+S4   A command hashes onto an entry that is  medium    A command always replaces the entry at  ``+test=exchanges``,
+     still open. The plan left the outcome             its index, and ``REPLACED`` counts      ``model/exchange_messages.m``
+     open, and the old exchange could be               each replaced entry that was not free.
+     closed with the new command's time, or
+     the new one lost unseen.
+===  ======================================  ========  ======================================  =============================
+
+4 Further Findings
+==================
+
+The cases below were found while the specification was derived, and F4 by the
+pipeline model.
+
+===  ======================================  ========  ======================================  =============================
+ID   Failing case                            Severity  Fix                                     Test or run
+===  ======================================  ========  ======================================  =============================
+F1   With 5,800 um2 of cells the 6:1 core    low       The threshold is restated as 6,010      outline step of the flow,
+     at 53% is sqrt(22,654 / 0.53 / 6) =               um2, and 6,670 um2 with the 1 um halo   floorplan check
+     84.4 um tall, below the 84.8 um that              of the layout. The outline step stops
+     upright macros need, although the plan            with an error on a core too short for
+     keeps them upright down to 5,600 um2.             upright macros. The frozen outline,
+                                                       from 7,112.8 um2 of cells, is 86.94 um
+                                                       tall.
+F2   ``reg_rst_n`` low across a single       medium    Each reset pin must be held low for at  ``+test=reg_reset``,
+     ``reg_clk`` edge reaches the register             least three cycles of its clock, as     ``+test=core_reset``
+     side only after release. A                        interface section 7 now states. The
+     read-and-clear raised in the first                testbench holds each reset at least
+     cycle after release is launched, cut              that long.
+     by the late reset and launched again.
+     It is performed twice, and the first
+     result is lost. A short ``rst_n``
+     pulse likewise lets an event be
+     accepted after release and then
+     cleared.
+F3   The banks' read data are ORed in the    medium    The outer bank's read data must be      sign-off ``routing``,
+     centre. In the synthesized netlist                ORed into the inner bank's inside the   ``runs/placement_first.rst``
+     each return bit is one four-input gate            bank schedulers, so that each table
+     fed by all four banks, so each bank               and side sends one return bus to the
+     sends its own bus. Over the innermost             centre.
+     east macro about 1,040 wires then meet
+     about 1,150 free M6 tracks (90%),
+     where the plan counts about 830 with
+     one bus per table and side.
+F4   A response is booked in all four flow   medium    None in the design, because the         ``model/pipeline.m``,
+     banks until P5. Behind a run of                   booking keeps the buffers from          ``+test=latency``
+     responses to flow bank 0, a response              overflowing. The interface counts a
+     for flow bank 1 stalls one cycle at               stall on a booked flow bank as a bank
+     issue for bank 0, where it is only                conflict for the 13-cycle bound.
+     booked. Behind three ports and a
+     maintenance slot it would commit at 14
+     with no conflict in its own banks.
+===  ======================================  ========  ======================================  =============================

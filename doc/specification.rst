@@ -1,0 +1,1027 @@
+.. ======================================================================
+.. specification.rst : design specification of the exchange analytics engine
+.. ======================================================================
+
+=========================================
+Exchange Analytics Engine: Specification
+=========================================
+
+1 Design
+========
+
+The exchange analytics engine ``exchange_analytics`` measures Fibre Channel
+exchange latency for one group of four 32GFC F_Ports. The port logic merges
+both directions of each F_Port into one stream of 128-bit event words. The
+engine follows each exchange from its command to its response and keeps, for
+each initiator-target-LUN (ITL) flow, the read and write counts, the sums of
+completion and first-response latency, and the worst completion. Completions
+slower than a programmed threshold are also sent to the telemetry block as
+outlier records. The switch ASIC carries twelve copies of the engine, one per
+port group.
+
+Everything visible at the ports and registers is defined in the interface
+specification (``interface.rst``) and is not repeated here. This document
+describes how the engine is built, placed, clocked, powered and tested.
+Figures marked *estimate* rest on the plan or on the typical-only SRAM model.
+Figures still to come from a run are marked "(measured figure pending)".
+
+The main figures of the engine are listed below.
+
+==========================  ===========================================================
+Item                        Value
+==========================  ===========================================================
+Process                     ASAP7, one level placed flat
+Core clock ``clk``          873 MHz (1.145 ns), timed at SS, 0.63 V, 100 C
+Register clock ``reg_clk``  250 MHz (4.0 ns), asynchronous to ``clk``
+Shift clock                 100 MHz on both clock ports
+Instances                   36,583 after synthesis (runs/synthesis_first.rst), about
+                            47,000 planned, plus twelve 256 x 128 SRAM macros
+Issue rate                  one event or maintenance operation per cycle
+Sustained event rate        at least 750 events per 1,000 cycles on uniform keys
+Commit latency              9 cycles alone, at most 13 without bank conflict
+Tables                      exchange, ITL index and flow records, 1,024 words each
+Outline                     520.1 x 86.9 um core, 6:1 strip at 53% starting utilization
+Static IR drop              2.4% of 0.7 V per rail at the power-virus power
+==========================  ===========================================================
+
+1.1 Normal operation
+--------------------
+
+Each port holds an accepted event in its skid buffer, where the exchange key
+is normalized and both 10-bit indices are computed. One event per cycle is
+issued into a single pipeline, which reads the exchange entry and, for a
+command, the ITL index word. The decide stage compares keys and applies the
+rules of interface section 4. A command opens its exchange entry with a flow
+slot found in or allocated from the ITL index. Transfer ready or first data
+stamps the first-response delay. A response closes the entry, reads the flow
+record of its slot, and updates it four stages later. When the completion
+latency exceeds ``OUTLIER_THRESHOLD``, an outlier record is formed from the
+committed record and queued for the south port.
+
+The tables are held in twelve single-port SRAM macros, four per table. Each
+macro has a bank scheduler beside it with a small write buffer, which holds
+writes until the macro has a cycle without a read. Because all reads and
+writes after issue happen at fixed cycles, the issue stage can book each bank
+exactly.
+
+1.2 Modules
+-----------
+
+The engine is built from the modules below, one per file in ``rtl/``, with
+common constants and functions in ``ea_pkg``. The instance names are those
+that the layout scripts query.
+
+====================  ====================  ==================================================
+Module                Instances             Function
+====================  ====================  ==================================================
+event_ingress         u_ingress0 to 3       skid buffer, key normalization and hashes
+issue_stage           u_issue               arbitration and issue
+bank_schedule         in u_issue            projected buffer occupancy of each bank
+exchange_decide       u_decide              key compare, state, ITL lookup, table writes
+flow_update           u_update              record update, saturation, read-and-clear
+forward_window        u_exchange_window,    writes in flight to each table
+                      u_itl_window,
+                      u_flow_window
+maintenance_source    u_maint               indirect accesses, timeout sweep, engine time
+outlier_queue         u_outlier             eight-record queue, drop count
+engine_control        u_control             reset, table clear and BIST sequence
+bank_scheduler        u_xch_bank0 to 3,     write buffer, forwarding, clear counter, BIST
+                      u_itl_bank0 to 3,     compare
+                      u_flow_bank0 to 3
+sram_256x128          u_sram in each bank   wrapper of the fakeram_256x128 macro (u_macro)
+bist_controller       u_bist                March C- sequencer for all twelve macros
+reg_port              u_reg_port            register-clock side of the crossing
+reg_file              u_reg_file            registers, counters, indirect window
+reset_sync            u_rst_sync,           reset synchronizers, one per domain
+                      u_reg_rst_sync
+sync_2ff              in the two above      two-stage level synchronizers
+clock_gate            throughout            wrapper of the kit's ICG cell
+====================  ====================  ==================================================
+
+2 Pipeline
+==========
+
+2.1 Stages
+----------
+
+One operation enters the pipeline per cycle. An operation is an event or a
+maintenance operation (section 4). Only the issue stage P1 can stall. From P1
+onward each operation advances one stage per cycle, and each hazard lies at a
+fixed distance. For an event accepted at edge ``a`` and issued at once, the
+registers of stage Pk load at edge ``a + k``. The stages are listed below for
+a response, which uses all of them.
+
+=====  ====================================================================  ======================
+Stage  Work                                                                  Place
+=====  ====================================================================  ======================
+P0     skid buffer loaded with the key, LUN, timestamp and both indices      centre, under the
+                                                                             event pins
+P1     arbitration, schedule check, exchange and ITL read enables            centre
+P2     address at the macro, macro capture, write-buffer compare             bank channel
+P3     macro read merged with the matched buffer entry, bank read register   bank channel
+P4     read data ORed onto the return bus, window lookup at distances 2      wire, centre
+       to 4
+P5     key compare, state, latency arithmetic, exchange and ITL writes,      centre
+       flow request
+P6     exchange and ITL writes enter their buffers, flow read at the bank,   bank channel, centre
+       worst-latency clamp and outlier flag
+P7     flow macro read (as P3)                                               bank channel
+P8     flow return and window lookup (as P4)                                 wire, centre
+P9     record update into the update register (commit)                       centre
+P10    flow write enters its buffer, outlier record formed                   bank channel, centre
+P11    outlier record in the queue's output register                         centre, south
+=====  ====================================================================  ======================
+
+The flow banks are the innermost macro columns (section 7) and have the
+shortest return wire. P8 can be folded into P7 if the flow read needs a cycle
+of margin, which shortens the figures below by one cycle.
+
+2.2 Commit latency
+------------------
+
+An update is committed when all later reads of the record return it. That is
+the case at the end of P9, because a later operation meets the result either
+in the flow forward window or, one cycle behind, in the update loop (2.5). A
+response accepted at edge ``a`` and issued at once therefore commits at edge
+``a + 9``.
+
+A bank conflict is a stall at issue, including a stall on a flow bank that a
+response is only booked in (interface section 4.3). The worst case without
+bank conflict is four ports accepting at one edge with a maintenance operation
+due. A port never holds more than one event (2.3), and round robin serves the
+other three ports once each before it returns. The maintenance source takes at
+most one slot in eight while events wait. The last of the four events
+therefore waits at most four cycles in P1, as worked out below.
+
+=========================  ======================================
+Step                       Cycles
+=========================  ======================================
+fixed path, P0 edge to P9  9
+three other ports          3
+one maintenance slot       1
+worst commit latency       13, equal to the specification's limit
+=========================  ======================================
+
+With the queue empty, ``outlier_valid`` rises two edges after the commit edge,
+and the testbench measures commit latency at the outlier port (interface
+section 5). The latency run prints ``FIGURE commit_latency_cycles`` as the
+largest latency over its events: (measured figure pending).
+
+2.3 Arbitration and issue
+-------------------------
+
+A port raises its ready from a flop, and only when its skid buffer will be
+empty after the edge. A port therefore never holds more than one event, and it
+accepts at most one event in two cycles. Four ports can still offer two events
+per cycle, against the 0.73 that they offer at minimum frame spacing.
+
+P1 chooses among the four port heads and the maintenance source. The
+maintenance operation goes first when it passes its schedule check and is
+allowed, which is the case when no port head is valid or when seven port
+operations have issued since the last maintenance issue. Otherwise the port
+heads that pass their check are served in round-robin order, starting after
+the port last granted. A port whose operation fails its check is passed over,
+and a bank conflict then stalls only that port. A malformed event takes an
+issue slot, is counted there, and does not enter P2. Nothing issues while the
+engine is clearing or running BIST.
+
+2.4 Bank schedule
+-----------------
+
+Each macro is single-port. In each cycle it serves a read, or writes the
+oldest entry of its write buffer back (drains). A write that finds its address
+in the buffer replaces that entry's data. Otherwise it takes a new entry, and
+a write into a full buffer is accepted only in a cycle that drains. The buffer
+holds ``WRITE_BUFFER_DEPTH`` entries (planned 4, accepted 2 to 6), and the
+bank flags an overflow with an assertion.
+
+All accesses after P1 happen at fixed cycles. For an operation issued in cycle
+``t`` the exchange or ITL read is at ``t + 1`` and its write enters the buffer
+at the end of ``t + 5``. The flow read is at ``t + 5`` and the flow write
+enters at the end of ``t + 9``. The accesses that each operation books are
+listed below.
+
+======================  ===========  ===========  ================================
+Operation               Exchange     ITL          Flow
+======================  ===========  ===========  ================================
+command                 read, write  read, write  none
+stamp, abort            read, write  none         none
+response                read, write  none         read and write in all four banks
+sweep visit             read, write  none         none
+indirect exchange read  read         none         none
+indirect ITL read       none         read         none
+indirect flow read      none         none         read, and write with clear
+malformed               none         none         none
+======================  ===========  ===========  ================================
+
+For each bank P1 keeps a projected occupancy, which rises by one with each
+write and falls by one in each cycle without a read while it is above zero.
+Because it ignores coalescing, it is an upper bound of the real occupancy. It
+is held as a thermometer code of ``WRITE_BUFFER_DEPTH`` bits and stepped each
+cycle with the bank's actual read and write enables. A new read of a bank
+always comes after the reads already booked for it, which reduces the check to
+one condition per bank:
+
+* Exchange or ITL bank: the grant is refused when a write is booked for the
+  cycle of the new read and the occupancy projected to the cycle before is at
+  the depth.
+* Flow bank: the grant is refused when a write is booked at distance 5 and the
+  occupancy projected over the next four cycles is at the depth.
+
+Each booking that issues has been checked against all earlier ones, and a
+release only lowers the projection. No buffer can overflow. A response learns
+its flow bank from its exchange entry at P5 and therefore books all four flow
+banks. At the edge after P5 the real flow request takes the place of the
+bookings, which releases the other three banks. In the same way the real
+exchange and ITL write registers replace their bookings at P5, which releases
+a booking that writes nothing.
+
+A bank serves at most one read and one drain per two cycles. Traffic on one
+bank alone thus runs at one event per two cycles at any depth. The depth sets
+how long a run of reads to one bank, as clustered or skewed keys produce, can
+continue before its writes must drain, and the sustained rate under bank
+conflicts rises with ``WRITE_BUFFER_DEPTH``. The rates below are measured by
+the workload run, at depths 2 and 6 by ``make sim-depth``.
+
+=========  =============================================
+Depth      Events per 1,000 cycles, all four ports valid
+=========  =============================================
+2          (measured figure pending)
+4 (built)  (measured figure pending)
+6          (measured figure pending)
+=========  =============================================
+
+2.5 Forward windows and the update loop
+---------------------------------------
+
+A read compares its address with the bank's write buffer at P2 (flow read:
+P6), and sees all writes presented to the bank before that cycle. Writes
+presented in the four cycles from the read's P2 to its P5 (P6 to P9) are taken
+from a forward window in the centre, one per table, as listed below.
+
+================================  ========================================  =======================================
+Distance at the consumer (P5/P9)  Held at the consumer                      Known at the lookup (P4/P8) as
+================================  ========================================  =======================================
+1                                 write register of the consumer stage      index of the operation now in P5 or P9
+2                                 first delay entry                         the write register
+3                                 second delay entry                        the first delay entry
+4                                 (already in the bank's buffer)            the second delay entry
+================================  ========================================  =======================================
+
+At the lookup the window registers the newest match of distances 2 to 4, or
+else the returned word, together with a flag that the operation one ahead
+writes the same index. The consumer then only chooses between that register
+and the write register of the operation one ahead. For the flow record this is
+the update loop: the update register, the choice, the 36-bit add with
+saturation, and back into the update register, in one cycle. The loop cannot
+be pipelined. Its timing is budgeted in section 10.
+
+2.6 Throughput
+--------------
+
+One operation issues per cycle. The maintenance source takes at most one slot
+in eight under load, which leaves 875 events per 1,000 cycles before bank
+conflicts. On uniform keys each exchange bank sees one read and one write per
+four events, which at the full rate uses half of its cycles. The workload run
+must show at least 750 events per 1,000 cycles and prints ``FIGURE
+event_rate_permille``: (measured figure pending).
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+The twelve macros are ``fakeram_256x128`` (16.72 x 84 um, single port,
+one-cycle read), each behind the wrapper ``sram_256x128``. Their signal pins
+lie on one long edge on M4, and M1 to M4 are blocked over the whole macro. The
+kit ships a typical timing view only, with a clock-to-output of 218 ps and
+setup and hold of 50 ps. Figures derived from it are estimates.
+
+3.2 Tables
+----------
+
+The tables, their banks and their word layouts are those of interface sections
+3.2 and 4.4. Each holds 1,024 words in four banks of 256. The exchange and ITL
+tables are indexed by the 10-bit hash of their key, with ``index[1:0]`` as
+bank and ``index[9:2]`` as word. The flow records are indexed by slot.
+
+The exchange index is the low ten key bits XORed with a fold of the upper 54.
+Given the index, the stored 54 bits give back the whole 64-bit key, so the
+entry needs no copy of the low ten bits. The freed bits widen the
+first-response delay to 29 bits. The field widths set the limits below.
+
+=======================  =====  =================================================
+Field                    Bits   Saturates at
+=======================  =====  =================================================
+first-response delay     29     a delay of 0.54 s (2^29 ns)
+worst completion         24     a completion of 16.8 ms (2^24 ns)
+read or write count      16     65,535 exchanges, 0.66 s at 100,000 I/O per
+                                second on one flow
+completion sum           36     68.7 s of summed latency, 0.69 s at 100,000 I/O
+                                per second of 1 ms each
+=======================  =====  =================================================
+
+A busy flow must therefore be read with read-and-clear at least twice a
+second. One record takes five register accesses of a few ``reg_clk`` cycles
+each (6.3), so all 1,024 records can be read in well under a millisecond.
+
+3.3 Table clear
+---------------
+
+After a core reset and after each BIST run, each bank scheduler writes zero to
+its 256 words from its own counter, with its buffer empty. With the start
+pulse in cycle ``s``, word ``k`` is written in cycle ``s + 1 + k``, so all
+twelve banks clear in parallel in 256 cycles. Ready rises only after the
+clear. The time from the rise of ``rst_n`` to the first ready is made of the
+two synchronizer stages, the start cycle, the 256 clear cycles, and the enable
+and ready flops, about 261 cycles. The core reset run prints ``FIGURE
+ready_after_reset_cycles``: (measured figure pending).
+
+4 Maintenance and Timeout Sweep
+===============================
+
+4.1 Maintenance source
+----------------------
+
+The maintenance source issues register-port indirect accesses and timeout
+sweep visits into the pipeline, an indirect access before the sweep. They pass
+the same stages, schedule and forward windows as events. An indirect read
+therefore returns the newest copy, and a read-and-clear is ordered with the
+updates around it. An exchange or ITL read returns its word at P5, and a flow
+read returns the record at P9, as merged before any clear. A read-and-clear
+then writes zero as the update result in the same operation. An access with
+table 3 is answered by the register file and never enters the pipeline.
+Maintenance is offered only while the engine runs, and waits for BIST and for
+the table clear.
+
+4.2 Engine time
+---------------
+
+Age is measured against an engine time kept in the core domain as 32 bits of
+ns and a 10-bit fraction. It is loaded with the timestamp of each event, one
+cycle after the event issues (malformed events excepted), and advances by
+1,172/1,024 ns in each cycle without such a load. The step is 1.14453 ns
+against a period of 1.14548 ns. Engine time thus runs 0.08% slow while the
+ports are quiet, about 80 us over the default timeout of 0.1 s. Because time
+moves without events, entries still time out after a quiet period.
+
+A sweep visit reads the entry and, at its P5, closes it when the entry is not
+free, the signed 32-bit age ``now - command_ts`` is not negative, and the age
+exceeds ``SWEEP_TIMEOUT``. An event that issues with an older timestamp than
+an open entry's command, as happens between ports, therefore never closes that
+entry. The timeout must be below 2^31 ns. If the sweep stays disabled for
+longer than 2^31 ns, older entries read as live until the difference wraps
+once more.
+
+4.3 Sweep rate
+--------------
+
+The sweep visits the 1,024 exchange entries in turn, one per maintenance slot,
+from a 10-bit pointer cleared by the core reset. A full pass takes 8,192
+cycles (9.4 us) under full load and 1,024 cycles (1.2 us) with idle ports, far
+below any useful timeout.
+
+5 Memory BIST
+=============
+
+Memory BIST runs March C- on all twelve macros at once, in six elements (up
+w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), which is 10 x 256 =
+2,560 accesses, one per cycle. The controller ``u_bist`` broadcasts each
+access to the twelve bank schedulers. Each bank registers it, accesses its
+macro in the next cycle, and compares all 128 bits of a read with the pattern
+bit in the cycle after, into a sticky fail bit. The data background is solid,
+and faults between the bits of one word are not targeted.
+
+The sequence of the engine is listed below. It starts when
+``CONTROL.bist_start`` is written while the engine runs.
+
+===========  =====================================================  ===========================
+State        Work                                                   Ends when
+===========  =====================================================  ===========================
+DRAINING     ready low, events already accepted issue and complete  pipeline, schedule and
+                                                                    all buffers empty
+BIST_START   start pulse to the controller                          next cycle
+TESTING      2,560 accesses, fail bits registered                   controller busy low, after
+                                                                    2,564 cycles
+CLEAR_START  clear pulse to all twelve banks, slot allocator reset  next cycle
+CLEARING     table clear (3.3)                                      no bank busy
+RUNNING      ready, issue and maintenance enabled                   BIST requested
+===========  =====================================================  ===========================
+
+After the run the twelve fail bits are visible in ``BIST_FAIL`` (interface
+section 9). The simulation model of the macro (``tb/models``) can hold one bit
+stuck on read, selected by plusargs. The netlist BIST runs of ``make gate``
+use it to show that a stuck cell in flow bank 1 or exchange bank 2 is reported
+in its own fail bit.
+
+6 Clocks, Resets and Modes
+==========================
+
+6.1 Clocks
+----------
+
+The two functional clocks are listed below. In scan shift both clock ports
+carry one 100 MHz tester clock, and the two clock trees are timed against each
+other as one clock.
+
+===========  =========  ==========  =======================================
+Clock        Frequency  Period      Domain
+===========  =========  ==========  =======================================
+``clk``      873 MHz    1.145 ns    pipeline, banks, register file, BIST
+``reg_clk``  250 MHz    4.0 ns      register-port side of the crossing
+===========  =========  ==========  =======================================
+
+6.2 Resets
+----------
+
+All flip-flops reset synchronously, because the kit's scan flops have no
+asynchronous reset. Each reset pin enters a two-stage synchronizer
+(``reset_sync``) in its domain, with no logic in front of the first stage. The
+synchronized reset is active high and does not cross between the domains. It
+is ORed into each clock-gate enable, so that gated registers also see their
+reset edge. Payload registers have no reset, because the valid bits that
+qualify them do. Each ``eventN_ready`` and ``outlier_valid`` is ANDed with the
+inverted synchronized reset after its flop. It falls in the first cycle of
+reset, and no transfer is accepted into logic that is being cleared.
+
+Each reset pin must be held low for the minimum width of interface section 7.
+A shorter pulse can reach the domain only after the pin is released, and then
+cuts the access that the neighbour starts in the first cycle after the
+release.
+
+A core reset alone clears the pipeline, the port buffers, the write buffers,
+the schedule, the outlier queue, the registers, the slot allocator, the engine
+time and the sweep pointer, and then starts the table clear. The engine
+control sequence after a core reset is CLEAR_START, CLEARING and RUNNING. A
+register-port reset alone returns the register side to idle without touching
+the core. The rules seen at the ports are those of interface section 7.
+
+6.3 Register-port crossing
+--------------------------
+
+The register side owns the four phases. In an idle cycle with ``reg_req``
+high, after its holdoff, and with both core levels seen low, it loads its
+holding registers (write flag, address, data) and raises its request level.
+The holding registers have no reset and load only at that launch. In the first
+cycle in which it sees the core acknowledge, it drops the request level, loads
+``reg_rdata``, and raises ``reg_ack`` if ``reg_req`` is still high.
+``reg_ack`` falls at the first edge with ``reg_req`` low, and never while
+``reg_req`` is high.
+
+The core side copies the held words when it first sees the request and raises
+its active level. It performs the access at the first edge at which the core
+serves registers, which is not the case in reset or during a table clear, and
+raises its acknowledge. An indirect access raises its acknowledge when the
+pipeline returns the word. A request whose level falls before the access is
+performed is dropped, and an indirect access that has started is completed
+without an acknowledge. Both core levels fall once the request level is seen
+low. With the core serving, ``reg_ack`` rises four or five ``reg_clk`` cycles
+after the host raises ``reg_req``, one more when a synchronizer resolves late.
+
+After a register-port reset the register side starts no request for four
+``reg_clk`` cycles, and then only once both core levels are seen low. The
+synchronizer of the active level is not reset and still shows a core access
+that began before the reset. The signals that cross are listed below.
+
+==================  ===========  =====  ================================================
+Signal              From         Width  Scheme
+==================  ===========  =====  ================================================
+``xreq_level``      ``reg_clk``  1      two-stage synchronizer in ``clk``, reset by the
+                                        core reset
+``xwrite``          ``reg_clk``  1      held while the request level crosses
+``xaddr``           ``reg_clk``  12     held while the request level crosses
+``xwdata``          ``reg_clk``  32     held while the request level crosses
+``xactive_level``   ``clk``      1      two-stage synchronizer in ``reg_clk``, not reset
+``xack_level``      ``clk``      1      two-stage synchronizer in ``reg_clk``, reset by
+                                        the register-port reset
+``xrdata``          ``clk``      32     held while the acknowledge level crosses
+==================  ===========  =====  ================================================
+
+The held words are taken at least two destination cycles after their level
+first reaches its synchronizer. Each path into a synchronizer or from a held
+word is therefore bounded by one core period (1.145 ns) with no hold check, as
+the constraints state with their reasons, and keeps at least a full core
+period of margin. The register side sits at the east end, about 260 um from
+the register file in the centre, and that wire takes most of the bound.
+
+6.4 Modes
+---------
+
+The engine has two modes, with one constraints file each. In ``func``
+(``constraints/func.sdc``) ``scan_en`` is held at 0 by case analysis. In
+``shift`` (``constraints/shift.sdc``) it is held at 1, which selects the scan
+input of each scan flop and opens each clock gate. There is no capture mode.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is a 6:1 strip at 53% starting utilization, counted as synthesized
+cell area, with flops at the size of their scan twins, plus macro area over
+core area. The outline is computed once from the synthesized netlist by
+``flow/size_core.tcl`` and frozen with the RTL in
+``flow/exchange_analytics.outline.tcl``. Its derivation is given below.
+
+=====================================  ===============================================
+Quantity                               Value
+=====================================  ===============================================
+macro area                             12 x 16.72 x 84 = 16,853.8 um2
+cell area with scan flops              7,112.8 um2 (synthesis at RTL freeze)
+core area at 53%                       (7,112.8 + 16,853.8) / 0.53 = 45,220 um2
+height at 6:1                          sqrt(45,220 / 6) = 86.8 um, 322 rows = 86.94 um
+width                                  45,220 / 86.94 = 520.1 um, 9,632 sites
+starting utilization                   23,966.6 / (520.1 x 86.94) = 53.0%
+=====================================  ===============================================
+
+The macros stand upright, which needs a core at least as tall as the 84 um
+macro and its 1 um halo above and below, 86 um. At 6:1 and 53% that holds
+while the cells take at least 6,670 um2. The frozen outline keeps 0.94 um
+(three rows) of that margin. The outline step stops with an error on a shorter
+core.
+
+7.2 Macro columns
+-----------------
+
+The macros stand upright in one row across the strip, centred in height, with
+their pins facing the centre, and the west half is mirrored. Each macro has a
+10 um channel on its pin side for its bank scheduler. The flow banks are
+innermost, so that the flow read, which feeds the update loop, has the
+shortest wire, and the ITL banks are outermost. Banks 0 and 1 of each table
+are west of the centre, banks 2 and 3 east. The columns are listed below, from
+west to east.
+
+=========  ==============================================================  ===========
+Part       Columns, west to east                                           Length (um)
+=========  ==============================================================  ===========
+west side  ITL 0, ITL 1, exchange 0, exchange 1, flow 0, flow 1, mirrored  160.3
+centre     skid buffers, pipeline, update, outlier queue, register file    189.5
+east side  flow 2, flow 3, exchange 2, exchange 3, ITL 2, ITL 3            160.3
+east end   register-port domain                                            10
+=========  ==============================================================  ===========
+
+Each side takes six macros of 16.72 um and six channels of 10 um. The centre
+holds the four skid buffers under the event pins, the pipeline and update
+stage, the outlier queue above the south pins, and the register file. The
+register-port domain sits at the east end under its pins. Row slivers under 14
+um above or below a macro are blocked, and each macro has a 1 um halo. The
+bank schedulers are not fenced into their channels, because fences on a flat
+netlist held only their registers there (``runs/placement_first.rst``).
+
+7.3 Pin edges
+-------------
+
+The pins are placed on the edges below, facing the blocks they connect to.
+Pins on the north and south edges are on M5, those on the east and west edges
+on M4.
+
+========  =====  =====================================================================
+Edge      Pins   Ports
+========  =====  =====================================================================
+north     522    ``clk`` and ``rst_n`` at the middle of the centre, each event port
+                 over one quarter of the centre (512 data, 4 valid, 4 ready)
+south     66     outlier stream, over the centre
+east      81     register port
+west      17     ``scan_en``, ``scan_in``, ``scan_out``
+========  =====  =====================================================================
+
+The 130 pins of one event port take 0.36 um each of its 47.4 um quarter, about
+seven M5 tracks. They fit over their skid buffer without spreading over the
+macros.
+
+7.4 Crossing the macro columns
+------------------------------
+
+A macro blocks M1 to M4. A bus along the strip therefore crosses a macro
+column on M6, the only free horizontal signal layer above it. The plan gives
+each table one read return bus and one write bus per side, with the read data
+of the outer bank ORed into the inner bank's before the bus leaves its
+channel. The innermost column of each side is crossed by the buses of the five
+columns beyond it, counted below.
+
+====================  ===============================================  ========
+Buses                 Makeup                                           Wires
+====================  ===============================================  ========
+outer flow bank       return 128, write 128, addresses 16, strobes 2   274
+exchange banks        return 128, write 128, addresses 16, strobes 4   276
+ITL banks             return 75, write 75, addresses 16, strobes 4     170
+control               clear, BIST and status of five banks             about 30
+west side             sum of the above                                 about 750
+east side             with the register-port crossing (80)             about 830
+====================  ===============================================  ========
+
+An 84 um macro offers 1,312 M6 tracks at the 64 nm pitch. The M6 power straps,
+a VDD and a VSS strap of 0.288 um in each 5.4 um, block about 10 of the 84
+tracks in that span (12%), within the plan's 25%. That leaves about 1,150
+tracks, a margin of about 320 tracks on the east side. The RTL at present ORs
+the four banks of a table in the centre, which sends one return bus per bank.
+The east side then needs about 1,040 wires, 90% of the free tracks (design
+review F3).
+
+8 Clock Tree
+============
+
+``clk`` enters at the middle of the north edge. Its trunk is placed by
+``flow/cts.tcl`` before the tree builder runs, and its stages are listed
+below, from the pin to the registers.
+
+=========  ===================================================================
+Stage      Placement
+=========  ===================================================================
+root       one buffer (BUFx16f) at mid-height under the clock pin
+repeaters  one buffer halfway to each side arm, about 90 um out, and one beside
+           the root for the centre arm, so that each tap lies three stages down
+arms       one buffer per side and one for the centre, at the tap nearest the
+           middle of its span
+taps       one buffer (BUFx12f) in each macro channel and one in each slice of
+           the centre, slices of half the macro pitch
+trees      built by the tree builder below each tap, with a skew bound of 30 ps
+           and a slew bound of 60 ps
+=========  ===================================================================
+
+Gates and groups of ungated registers go to the nearest tap along the strip.
+Each ungated group stands behind one clock buffer, where a clock gate stands
+for gated registers, so that every register lies the same number of stages
+below its tap. A clock gate whose registers spread over several regions gets a
+copy in each, so that no gated net runs along the strip. The clock is routed
+on M4 to M7, and signals on M2 to M7.
+
+The macros' clock pins are taken off the tree while it is built, because the
+tree builder would balance them as sinks and run their registers far behind.
+Each is then hung on the tap of its own channel. It runs a few buffer stages
+ahead of the registers around it, which covers the macros' 50 ps hold
+(estimate) with few hold buffers on the drain path from the write buffer.
+After the tree, setup is repaired at the slow corner and hold at both corners,
+with scan shift timed beside the functional mode so that hold repair also
+covers the chains. Each switching port gets a buffer before the tree is built.
+``reg_clk`` has a small local tree at the east end.
+
+9 Power Grid and IR Drop
+========================
+
+9.1 Drop budget
+---------------
+
+The specification allows 3% of 0.7 V per rail at 1.25 times the power-virus
+power. Because static drop is linear in current, the bound is restated at the
+power-virus power itself, as below.
+
+===========================================  =====================
+Quantity                                     Value
+===========================================  =====================
+limit at 1.25 x power-virus power            3% of 0.7 V = 21 mV
+same limit at 1.0 x                          21 / 1.25 = 16.8 mV
+signed-off limit, each of VDD and VSS        2.4% at 1.0 x
+macro power added at 1.0 x                   2.0 mW each (estimate)
+macro power in the hand-off maps at 1.25 x   2.5 mW each (estimate)
+===========================================  =====================
+
+The sign-off drop is computed at the typical corner, with each net fed only
+under its bumps. The power virus is the workload run itself: all four streams
+valid in each cycle, keys rotating over all banks, and payload bits toggling
+at half rate. Its switching activity is taken from a zero-delay simulation of
+the final netlist, not of the RTL, as in *Contribution à la réduction de
+l'émission parasite des micro-contrôleurs en CMOS sub-micronique*, chapter 2,
+section 2.C.2.e (activity from gate-level simulation). The IR maps handed over
+are drawn by the project at 1.25 times the cell currents with 2.5 mW per
+macro.
+
+9.2 Bumps and straps
+--------------------
+
+VDD and VSS bumps alternate on a 50 um square grid, with the first VDD bump 25
+um in from the southwest corner of the die. Each bump column and each bump row
+therefore holds both nets. The die is 522.3 x 89.1 um, so only the rows at 25
+and 75 um fall on it, with 10 VDD and 10 VSS bumps. A single strap under a
+bump row or column would join the two nets. M9 (vertical) and M8 (horizontal)
+therefore run as VDD and VSS pairs at a pair pitch ``P`` over the whole die.
+``P`` must divide 50 um so that the same pattern lies under each pad, which
+leaves 5, 10, 12.5, 25 and 50 um. Each VDD strap is centred ``P/4`` before a
+bump line and each VSS strap ``P/4`` after it. With ``P`` = 10 um, VDD straps
+lie at 2.5 + 10k um and VSS straps at 7.5 + 10k um in both directions. A 16 um
+pad then covers straps of both nets, and each bump connects only to the straps
+of its net.
+
+The mesh steps down through M7, M6 and M5 to the M1 and M2 rails. Over the
+macros, M5 straps cross the macros' M4 supply pins and meet the M6 straps.
+Sign-off feeds each net only under the bumps of that net, on the net's M9
+straps within the pad, where they cross the net's M8 straps and on the pad's
+centre line, 60 points per net. ``flow/power_sources.tcl`` writes these feed
+points from the database. The layers, set in ``flow/settings.tcl``, are listed
+below.
+
+=========  ==========  ==========  ========================================
+Layer      Width (um)  Pitch (um)  Connects
+=========  ==========  ==========  ========================================
+M9 pairs   1.6         10.0        bumps, M8
+M8 pairs   1.6         10.0        M9, M7
+M7         0.544       10.0        M8, M6
+M6         0.288       5.4         M7, M5
+M5         0.12        5.4         M6, M2 and M1 rails
+M5 macro   0.12        2.16        macro M4 supply pins, M6
+=========  ==========  ==========  ========================================
+
+9.3 Grid derivation
+-------------------
+
+The grid is sized for an estimated 88.2 mW at the power-virus power: 64.2 mW
+from a power analysis of the first placed database at an assumed activity
+(0.25 on nets, 0.5 on inputs), of which 30.5 mW are the macros' own Liberty
+power, plus the 2.0 mW per macro that sign-off adds. That is 126 mA per rail,
+or 12.6 mA per bump. The logic alone draws 33.7 mW (48 mA) over the 28,400 um2
+of the core outside the macros, 1.7 uA/um2 on average, and the derivation
+takes twice that, 3.4 uA/um2, for the dense centre. Every figure in this
+section is an estimate until the workload activity replaces the assumed one.
+
+The resistances are taken per square, as in *Contribution à la réduction de
+l'émission parasite des micro-contrôleurs en CMOS sub-micronique*, chapter 2,
+section 2.D.2.a. A mesh of pairs at pitch ``P`` with straps of width ``w`` on
+a layer of 0.4 ohm/sq has an effective sheet of 0.4 ``P``/``w`` in each
+direction. Current spreads from a pad of radius r0 = 8 um to the edge of the
+area served by one VDD bump (50 x 89.1 um, an equivalent radius R = 37.7 um).
+For a uniform load the drop across that area is::
+
+    dV = I Rs / (2 pi) x [ln(R / r0) - (1 - r0^2 / R^2) / 2] = I Rs / (2 pi) x 1.072
+
+with I = 12.6 mA. The candidate pitches give the figures below.
+
+=====  ===========  =========  ============================
+``P``  Sheet (ohm)  Mesh drop  Remark
+=====  ===========  =========  ============================
+25 um  6.25         13.4 mV    too close to 16.8 mV
+10 um  2.5          5.4 mV     chosen, 32% of M8 and M9
+5 um   1.25         2.7 mV     64% of M9 and twice the vias
+=====  ===========  =========  ============================
+
+The 1.6 um straps stay below the 2.0 um width limit of M8. The lower levels
+add the drops below, per rail at 3.4 uA/um2.
+
+===============  =================================================  ==========  =======
+Level            Geometry                                           Current     Drop
+===============  =================================================  ==========  =======
+M1 and M2 rails  0.018 um, VDD each 0.54 um, 2.7 um to an M5 strap  1.84 uA/um  0.19 mV
+V2 to V4         one cut each, 46 ohm                               9.9 uA      0.46 mV
+M5               0.12 um at 5.4 um, 2.7 um to M6                    18.4 uA/um  0.26 mV
+V5               about 2 cuts, 5.9 ohm                              99 uA       0.58 mV
+M6               0.288 um at 5.4 um, 5 um to M7                     18.4 uA/um  0.31 mV
+V6               about 18 cuts                                      184 uA      0.09 mV
+M7               0.544 um at 10 um, 5 um to M8                      34 uA/um    0.31 mV
+V7               over 20 cuts                                       340 uA      0.14 mV
+M8 and M9 mesh   pairs at 10 um, 1.6 um                             12.6 mA     5.4 mV
+sum                                                                             7.7 mV
+===============  =================================================  ==========  =======
+
+The sum, 7.7 mV (1.1%), assumes the mesh at average density. A static analysis
+of the first placed database, fed only at the feed points of 9.2, gives 9.32
+mV (1.33%) on VDD and 9.11 mV (1.30%) on VSS at 64.2 mW, with the worst point
+in the centre near (235, 63) um, where the centre's logic sits under one bump.
+Scaled to 88.2 mW this is 12.8 mV (1.83%) against 16.8 mV, a margin of 24%
+(estimate). The grid takes about 12% of the M6 and M7 tracks.
+
+The figures of the sign-off run are listed below.
+
+=====================  ==========================
+Figure                 Value
+=====================  ==========================
+power at the workload  (measured figure pending)
+VDD drop               (measured figure pending)
+VSS drop               (measured figure pending)
+=====================  ==========================
+
+10 Timing Budgets
+=================
+
+10.1 Clock budget
+-----------------
+
+Setup is timed at SS, 0.63 V, 100 C with maximum RC, and hold also at FF with
+minimum RC, following the slow and fast corner pairing of *Metodologie e
+problematiche di simulazione*, section 2. Parasitics come from the final
+layout (same document, section 4). The clock budget is given below.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+period                     1.145 ns (873 MHz)
+setup uncertainty          35 ps
+hold uncertainty           8 ps
+on-chip variation          5% early and late on cells and wires
+macro arcs                 10% early and late, for the typical-only view
+=========================  ====================================================
+
+10.2 Port budgets
+-----------------
+
+Each port budget inside the block is the period less the outside delay and the
+setup uncertainty, as listed below.
+
+=================================  ======  =======  ===========  ==========
+Ports                              Period  Outside  Uncertainty  Inside
+=================================  ======  =======  ===========  ==========
+event inputs, ``eventN_ready``     1,145   460      35           650 ps
+outlier stream, ``outlier_ready``  1,145   575      35           535 ps
+register port                      4,000   2,000    35           1,965 ps
+=================================  ======  =======  ===========  ==========
+
+The event inputs reach the skid buffers through the key swap and the three XOR
+levels of the index fold. Bit 44 selects the swap and fans out to about 60
+multiplexer inputs, and its buffer tree is the tight part of the event input
+budget. The ready outputs and ``outlier_valid`` pass one AND gate after their
+flops.
+
+10.3 Stage budgets
+------------------
+
+The stages that carry the longest logic or wire are listed below. Each has the
+period less the setup uncertainty, 1,110 ps, less the setup of its endpoint.
+The macro figures rest on the typical view and are estimates.
+
+=====  ===================================================  =======================
+Stage  Path                                                 Estimate
+=====  ===================================================  =======================
+P2     centre issue register to the macro inputs            wire of up to 250 um,
+                                                            macro setup 50 ps
+P3     macro read, one AND-OR level with the matched        218 ps read, 240 ps
+       buffer entry, bank read register                     with its 10% derate
+P4     return wire to the centre, window lookup             up to 250 um
+P5     choice of the window word, 54-bit key compare,       logic only
+       state, 32-bit differences
+P9     update register, choice, 36-bit add with             450 to 530 ps
+       saturation, back to the update register
+=====  ===================================================  =======================
+
+P3 would still close with a macro read twice the typical figure. The design
+therefore does not rest on the 10% derate. The measured worst slack per mode
+and corner is (measured figure pending).
+
+11 Test
+=======
+
+11.1 Scan
+---------
+
+The design is full scan. After the floorplan each flop is swapped for its scan
+twin (SDFH), and the flops are stitched into eight chains by location after
+global placement. The scan ports are on the west edge, so each chain of
+``clk`` runs east along the upper half of a band of rows and back west along
+its lower half, with both ends near the ports. The last chain takes the few
+``reg_clk`` flops behind the easternmost ``clk`` flops and runs back west
+through them. It changes clock domain once, through a lockup latch (DLLx1).
+The chains are cut at equal shares of the flop count, and the stitching
+refuses a chain that ends on the first stage of a synchronizer. ``scan_en`` is
+buffered as a tree over groups of flops and clock gates that lie close in
+chain order. The first stages are listed below.
+
+=====================================  ====================================
+Instance                               Synchronizer
+=====================================  ====================================
+``u_rst_sync.stage1_n``                core reset
+``u_reg_rst_sync.stage1_n``            register-port reset
+``u_reg_file.u_req_sync.stage1``       request level into ``clk``
+``u_reg_port.u_active_sync.stage1``    active level into ``reg_clk``
+``u_reg_port.u_ack_sync.stage1``       acknowledge level into ``reg_clk``
+=====================================  ====================================
+
+Each clock gate is the kit's ICG cell (ICGx4) behind ``clock_gate``, with its
+test enable on ``scan_en``, and all gated registers shift. The chain figures
+are listed below.
+
+=====================  ==========================
+Figure                 Value
+=====================  ==========================
+scan flops             (measured figure pending)
+chain lengths          (measured figure pending)
+largest deviation      (measured figure pending)
+=====================  ==========================
+
+11.2 Memory test
+----------------
+
+The macros are tested by the BIST of section 5, started from the register
+port. The hand-off includes simulations of scan shift through all chains and
+of a BIST run on the final netlist.
+
+12 Verification
+===============
+
+12.1 Testbench
+--------------
+
+The self-checking top-level testbench ``tb/exchange_analytics_tb.sv`` is
+written from the two specifications, independently of the RTL. It checks the
+outputs, counters, table words and flow records against the transaction-level
+reference model ``tb/ea_model.sv``, which applies the rules of the interface
+specification in processing order. Stimuli, waits on conditions and automatic
+checks are organized as in *Metodologie e problematiche di simulazione*,
+section 6.1. The runs are listed below. Each run ends with ``BENCH PASS`` or
+reports its errors.
+
+=====================  ===================================================================
+Run                    Checks
+=====================  ===================================================================
+``+test=workload``     power virus, sustained event rate (``FIGURE event_rate_permille``)
+``+test=latency``      lone responses, four ports at one edge with the sweep or an
+                       indirect access due (``FIGURE commit_latency_cycles``)
+``+test=forwarding``   back-to-back operations on one entry and one record at each
+                       distance, read-and-clear under back-to-back updates
+``+test=one_bank``     all traffic on one bank, no deadlock and no lost write
+``+test=exchanges``    reads and writes with responder frames, stamps and aborts from
+                       either side, replaced and untracked entries
+``+test=saturation``   each record field to saturation, timestamp wrap
+``+test=sweep``        out-of-order port timestamps, wrap, quiet periods, a time jump,
+                       a first event near 2^31 after reset
+``+test=outliers``     threshold, full queue, drops and back-pressure
+``+test=core_reset``   core reset in mid-traffic with full buffers, in each phase of a
+                       register access, access in the first cycle the core serves
+                       (``FIGURE ready_after_reset_cycles``)
+``+test=reg_reset``    register-port reset cutting reads, writes and indirect accesses,
+                       each followed by an access in the first cycle after it
+``+test=bist``         BIST started under traffic, completed events, cleared tables,
+                       kept counters
+``+test=random``       random traffic and register accesses against the model
+=====================  ===================================================================
+
+The unit testbenches in ``tests/unit`` check the bank scheduler and the
+register crossing alone.
+
+12.2 Protocol models
+--------------------
+
+The exchange protocol, the pipeline that reads and writes its tables, and the
+register-port handshake are model-checked in Murphi at the smallest size at
+which requests collide. ``make model`` runs them outside CI, and ``make
+model-faults`` checks that each model catches the rules removed from it. The
+models, their sizes, findings and limits are described in ``models.rst``. The
+decisions that they fixed in the design are listed below.
+
+* The core's read data register of the crossing has no reset, so that an
+  acknowledge still crossing when a core reset hits carries the right data.
+* The register side needs both the four-cycle holdoff and the wait for the
+  active level after its reset. Either alone lets a request take the
+  acknowledge of a cut one.
+* A core reset replays no acknowledged request only because the core serves
+  nothing during the 256-cycle table clear.
+* A stall on a flow bank that a response is only booked in counts as a bank
+  conflict for the 13-cycle bound (interface section 4.3).
+* The flow window keeps a write for three cycles after it has entered the
+  bank's buffer, because a younger read compared before it arrived.
+
+The models leave out the round robin over four ports, the maintenance
+operations, the outlier queue, the table clear, BIST, saturation and timestamp
+wrap. These are left to the testbench.
+
+12.3 Sign-off
+-------------
+
+The project is signed off by the installed ``signoff`` command, configured in
+``signoff/exchange_analytics.toml`` with the limits of
+``signoff/exchange_analytics.limits.toml``. It runs the testbench on the RTL
+and both netlists, coverage and mutants, equivalence checking, clock-domain
+crossings, timing in both modes at the slow and fast corners with extracted
+parasitics and 5% OCV, port budgets, electrical rules, placement, routing, the
+power grid, power and static IR drop, DRC and LVS. ``make signoff`` rebuilds
+the block from a clean checkout and runs it. Only SIGNOFF PASS is signed off,
+and each miss until then stands in ``signoff/pending``.
+
+CI (``make ci``) runs the lock, design and testbench checks, the flow through
+global placement, equivalence checking of the placed netlist, the early check
+of the placed design, and the floorplan check. The project's own checks deal
+with what the command leaves out. They are listed below. The four-state, scan,
+BIST and SLVT checks also run on a copy with one fault planted (the ``-bad``
+targets), and the models on broken copies (``model-faults``), and each of
+these runs must fail.
+
+======================  ============================================================
+Make target             Check
+======================  ============================================================
+``sim``                 the twelve testbench runs on the RTL
+``sim-depth``           the workload run at depths 2 and 6
+``sim-xcheck``          four-state simulation, no control output unknown after reset
+``gate-scan``           scan shift through each chain of the netlist
+``gate-bist``           BIST on the netlist, fault free and with stuck cells
+``slvt-share``          SLVT share of the netlist against the 35% limit
+``ci-layout-check``     utilization, keep-outs, pin sides, macro orientation,
+                        chains, routing layers and feed points
+``model``               the Murphi models
+======================  ============================================================
+
+12.4 Results
+------------
+
+The targets and their measured figures are listed below. Each figure names the
+run in ``runs/`` that made it.
+
+======================================  ===============  ==========================
+Target                                  Limit            Measured
+======================================  ===============  ==========================
+sustained event rate                    >= 750 / 1,000   (measured figure pending)
+commit latency without bank conflict    <= 13 cycles     (measured figure pending)
+setup slack, ``func`` at SS             >= 0             (measured figure pending)
+hold slack, both modes at FF            >= 0             (measured figure pending)
+static IR drop per rail at 1.0 x        <= 2.4%          (measured figure pending)
+SLVT share of cells                     <= 35%           0.5% after synthesis
+                                                         (runs/synthesis_first.rst)
+scan chain deviation from the mean      <= 10%           (measured figure pending)
+======================================  ===============  ==========================
