@@ -34,8 +34,12 @@ module exchange_analytics_tb;
   localparam int        LONE_LATENCY      = 9;
   localparam int        LATENCY_LIMIT     = 13;
   localparam int        QUEUE_RECORDS     = 8;
+  localparam int        BUFFER_CHAIN      = 13;
   localparam int        REG_WAIT_LIMIT    = 8000;
+  localparam real       BIST_JITTER_NS    = 20.0;
   localparam real       NS_PER_CYCLE      = 1172.0 / 1024.0;
+  localparam real       SWEEP_PASS_NS     = 1024.0 * NS_PER_CYCLE;
+  localparam real       SWEEP_MARGIN_NS   = 40.0;
 
   // ------------------------------------------------------------------------
   // Design under test
@@ -144,8 +148,10 @@ module exchange_analytics_tb;
   int           ready_delay = 0;
   realtime      ready_rise_time = 0;
   bit           transfer_forbidden = 1'b0;
+  bit           outlier_valid_before_reset = 1'b0;
   bit           bist_watch = 1'b0;
   int           bist_end_edge = 0;
+  realtime      bist_end_time = 0;
 
   bit [31:0]    stamp_clock = 32'd1000;
 
@@ -267,6 +273,8 @@ module exchange_analytics_tb;
       if (outlier_valid)
         error("outlier_valid high in core reset");
     end
+    if (edges_in_reset == 2)
+      outlier_valid_before_reset = outlier_valid;
     if (edges_in_reset == 3) begin
       model.reset();
       expected.delete();
@@ -279,6 +287,7 @@ module exchange_analytics_tb;
       model.clear_tables();
       bist_watch    = 1'b0;
       bist_end_edge = edge_count;
+      bist_end_time = $realtime;
     end
 
     // accepted events
@@ -816,6 +825,27 @@ module exchange_analytics_tb;
     return accept_log[second_port][$] - accept_log[first_port][$ - (first_port == second_port ? 1 : 0)];
   endfunction
 
+  // Ports 0 and 1 take turns, so that each port's ready is back before its
+  // next event and the events issue exactly spacing cycles apart.
+  task automatic send_spaced(input bit [127:0] words [$], input int spacing, input string where);
+    int first [2];
+    int edges [$];
+    for (int p = 0; p < 2; p++)
+      first[p] = accept_log[p].size();
+    foreach (words[k]) begin
+      @(negedge clk);
+      send(k % 2, words[k]);
+      repeat (spacing - 1) @(negedge clk);
+    end
+    wait_quiet(30);
+    foreach (words[k])
+      edges.push_back(accept_log[k % 2][first[k % 2] + k / 2]);
+    for (int k = 1; k < edges.size(); k++)
+      if (edges[k] - edges[k - 1] != spacing)
+        error($sformatf("bench setup: %s: event %0d accepted %0d edges after the one before, expected %0d", where,
+                        k, edges[k] - edges[k - 1], spacing));
+  endtask
+
   task automatic test_forwarding();
     flow_t      flows [$];
     int         itl_indexes [$];
@@ -830,6 +860,8 @@ module exchange_analytics_tb;
     bit [127:0] after;
     bit [127:0] total;
     exchange_t  burst [$];
+    bit [127:0] words [$];
+    flow_t      chain_flows [$];
 
     set_threshold(32'd0);
     for (int k = 0; k < 4; k++)
@@ -892,6 +924,56 @@ module exchange_analytics_tb;
       stamp_clock += 100;
     end
     check_counters("forwarding, ITL entry");
+
+    // Every write-buffer entry of every bank
+    // At distance 5 the earlier write has left the forward window and sits in
+    // the bank's write buffer, and it drains before the next write, so a
+    // chain of such pairs walks the buffer entries in turn.
+    for (int b = 0; b < 4; b++) begin
+      // exchange entry, command, stamp and response in turn
+      words.delete();
+      exchange = frames::make_exchange(flows[b], 160 + b, 1'b1);
+      for (int k = 0; k < BUFFER_CHAIN; k++) begin
+        case (k % 3)
+          0: words.push_back(frames::command(exchange, stamp_clock + 32'(100 * k)));
+          1: words.push_back(frames::frame(exchange, TYPE_XFER_READY, 1'b1, stamp_clock + 32'(100 * k - 40)));
+          2: words.push_back(frames::frame(exchange, TYPE_RESPONSE, 1'b1, stamp_clock + 32'(100 * k - 10)));
+        endcase
+      end
+      send_spaced(words, 5, $sformatf("exchange bank %0d chain", b));
+      check_word(TABLE_EXCHANGE, exchange.index, $sformatf("exchange bank %0d chain", b));
+
+      // ITL entries, each new key looked up again
+      words.delete();
+      chain_flows.delete();
+      for (int k = 0; k < BUFFER_CHAIN; k++) begin
+        fresh    = frames::make_flow(640 + 4 * k + b);
+        exchange = frames::make_exchange(fresh, 164 + 8 * k + b, 1'b0);
+        other    = frames::make_exchange(fresh, 168 + 8 * k + b, 1'b1);
+        chain_flows.push_back(fresh);
+        words.push_back(frames::command(exchange, stamp_clock));
+        words.push_back(frames::command(other, stamp_clock + 1));
+      end
+      send_spaced(words, 5, $sformatf("ITL bank %0d chain", b));
+      foreach (chain_flows[k])
+        check_word(TABLE_ITL, chain_flows[k].itl_index, $sformatf("ITL bank %0d chain", b));
+
+      // flow record, responses of one flow
+      burst.delete();
+      words.delete();
+      for (int k = 0; k < BUFFER_CHAIN; k++) begin
+        burst.push_back(frames::make_exchange(flows[b], 288 + 4 * k + k % 4, 1'(k)));
+        send(k % 4, frames::command(burst[k], stamp_clock));
+      end
+      wait_quiet(30);
+      foreach (burst[k])
+        words.push_back(frames::frame(burst[k], TYPE_RESPONSE, 1'b1, stamp_clock + 32'(7 * k + 20)));
+      send_spaced(words, 5, $sformatf("flow bank %0d chain", b));
+      check_word(TABLE_FLOW, flows[b].slot, $sformatf("flow bank %0d chain", b));
+      stamp_clock += 10000;
+    end
+    check_no_outliers_left("forwarding, write-buffer chains");
+    check_counters("forwarding, write-buffer chains");
 
     // flow record, one port and two ports, equal latencies
     for (int d = 1; d <= 12; d++) begin
@@ -957,34 +1039,83 @@ module exchange_analytics_tb;
     int        indexes [4][$];
     int        itl_indexes [$];
     bit [31:0] stamp [4];
+    exchange_t opened [4][$];
+    int        idle_slot;
+    int        reads;
 
+    // Slot k has its ITL entry in bank k % 4, the bank of its record.
     set_threshold(32'd20);
     for (int k = 0; k < 64; k++)
-      itl_indexes.push_back(k * 16);
+      itl_indexes.push_back(k * 16 + k % 4);
     allocate_flows(flows, itl_indexes, 1);
-    foreach (flows[k])
-      if (flows[k].slot % 4 == 0)
-        port_flows[(flows[k].slot >> 4) & 3].push_back(flows[k]);
 
-    for (int p = 0; p < 4; p++) begin
-      for (int j = 0; j < 64; j++)
-        indexes[p].push_back((p << 8) | (j << 2));
-      stamp[p] = 32'd500_000 + 32'(p);
-      queue_groups(p, port_flows[p], indexes[p], 200, stamp[p]);
+    // whole exchanges on one exchange, ITL and flow bank
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        port_flows[p].delete();
+        indexes[p].delete();
+      end
+      foreach (flows[k])
+        if (flows[k].slot % 4 == b)
+          port_flows[(flows[k].slot >> 4) & 3].push_back(flows[k]);
+
+      for (int p = 0; p < 4; p++) begin
+        for (int j = 0; j < 64; j++)
+          indexes[p].push_back((p << 8) | (j << 2) | b);
+        stamp[p] = 32'd500_000 + 32'(100_000 * b) + 32'(p);
+        queue_groups(p, port_flows[p], indexes[p], b == 0 ? 200 : 40, stamp[p]);
+      end
+
+      if (b == 0) begin
+        repeat (200) @(posedge clk);
+        measure_rate(3000, "one_bank_rate");
+        stop_traffic();
+      end
+      wait_quiet(80);
+
+      check_no_outliers_left($sformatf("one_bank, bank %0d", b));
+      check_counters($sformatf("one_bank, bank %0d", b));
+      for (int p = 0; p < 4; p++) begin
+        check_flows(port_flows[p], $sformatf("one_bank, bank %0d", b));
+        for (int j = 0; j < 8; j++)
+          check_word(TABLE_EXCHANGE, indexes[p][$urandom_range(63)], $sformatf("one_bank, bank %0d", b));
+      end
     end
 
-    repeat (200) @(posedge clk);
-    measure_rate(3000, "one_bank_rate");
-    stop_traffic();
-    wait_quiet(80);
+    // Responses of all ports on one flow bank, exchanges spread over the
+    // exchange banks. The host reads a record of the same flow bank that no
+    // event touches, so every read is checked under the load.
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        opened[p].delete();
+        for (int j = 0; j < 48; j++) begin
+          opened[p].push_back(frames::make_exchange(flows[4 * ((4 * j + p) % 16) + b], (p << 8) | (64 + j), 1'(j)));
+          send(p, frames::command(opened[p][j], 32'd900_000 + 32'(10_000 * b)));
+        end
+      end
+      wait_quiet(30);
 
-    check_no_outliers_left("one_bank");
-    check_counters("one_bank");
-    for (int p = 0; p < 4; p++) begin
-      check_flows(port_flows[p], "one_bank");
-      for (int j = 0; j < 8; j++)
-        check_word(TABLE_EXCHANGE, indexes[p][$urandom_range(63)], "one_bank");
+      idle_slot = 1000 + b;
+      reads     = 0;
+      for (int p = 0; p < 4; p++)
+        foreach (opened[p][j]) begin
+          if ($urandom_range(2) == 0)
+            send(p, frames::frame(opened[p][j], TYPE_FIRST_DATA, 1'b1, 32'd900_010 + 32'(10_000 * b) + 32'(j)));
+          send(p, frames::frame(opened[p][j], TYPE_RESPONSE, 1'b1, 32'd900_030 + 32'(10_000 * b) + 32'(j)));
+        end
+      while (traffic_busy) begin
+        check_word(TABLE_FLOW, idle_slot, $sformatf("idle record of flow bank %0d under load", b));
+        reads++;
+      end
+      if (reads < 2)
+        error($sformatf("bench setup: only %0d reads of flow bank %0d under load", reads, b));
+      wait_quiet(40);
+
+      check_no_outliers_left($sformatf("one_bank, flow bank %0d", b));
+      for (int k = b; k < 64; k += 4)
+        check_word(TABLE_FLOW, flows[k].slot, $sformatf("one_bank, flow bank %0d", b));
     end
+    check_counters("one_bank, flow banks");
   endtask
 
   // ------------------------------------------------------------------------
@@ -1167,8 +1298,8 @@ module exchange_analytics_tb;
     exchange_t group [8];
     int        groups;
 
-    for (int k = 0; k < 4; k++)
-      itl_indexes.push_back(k * 300 + 11);
+    for (int k = 0; k < 8; k++)
+      itl_indexes.push_back((k * 300 + 11) % 1024);
     allocate_flows(flows, itl_indexes);
 
     // counts: reads on ports 0 and 1, writes on ports 2 and 3, one flow
@@ -1186,14 +1317,20 @@ module exchange_analytics_tb;
     wait_quiet(40);
     check_word(TABLE_FLOW, flows[0].slot, "count saturation");
 
-    // sums and worst completion
-    for (int k = 0; k < 140; k++) begin
-      exchange = frames::make_exchange(flows[1], 512 + (k % 64), 1'(k));
-      send(0, frames::command(exchange, 32'h1000_0000));
-      send(0, frames::frame(exchange, TYPE_RESPONSE, 1'b1, 32'h0000_0000));
+    // sums and worst completion, one flow in each flow bank
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 140; k++) begin
+        exchange = frames::make_exchange(flows[4 + b], (b << 8) | (64 + k % 64), 1'(k));
+        send(b, frames::command(exchange, 32'h1000_0000));
+        send(b, frames::frame(exchange, TYPE_RESPONSE, 1'b1, 32'h0000_0000));
+      end
     end
     wait_quiet(40);
-    check_word(TABLE_FLOW, flows[1].slot, "sum saturation");
+    for (int b = 0; b < 4; b++) begin
+      if (flows[4 + b].slot % 4 != b)
+        error($sformatf("bench setup: sum saturation flow %0d is in flow bank %0d", 4 + b, flows[4 + b].slot % 4));
+      check_word(TABLE_FLOW, flows[4 + b].slot, $sformatf("sum saturation in flow bank %0d", b));
+    end
 
     // first-response delay, stamp and response
     exchange = frames::make_exchange(flows[2], 600, 1'b1);
@@ -1249,6 +1386,7 @@ module exchange_analytics_tb;
     exchange_t probe;
     flow_t     stranger;
     bit [31:0] base;
+    int        spread [$];
 
     for (int k = 0; k < 4; k++)
       itl_indexes.push_back(k * 200 + 9);
@@ -1264,7 +1402,7 @@ module exchange_analytics_tb;
     wait_engine_ns(1, 2500.0);
     expect_open(100, "older timestamp on another port");
     check_register(TIMEOUTS, 32'd0, "older timestamp on another port");
-    wait_engine_ns(1, 5000.0 + 3000.0);
+    wait_engine_ns(1, 5000.0 + SWEEP_PASS_NS + SWEEP_MARGIN_NS);
     expect_timed_out('{100}, "aged out after out-of-order timestamps");
 
     // across the wrap, with stamped and untracked entries, traffic stopped
@@ -1276,13 +1414,22 @@ module exchange_analytics_tb;
     send_wait(0, frames::command(live, base));
     send_wait(0, frames::command(stamped, base));
     send_wait(0, frames::frame(stamped, TYPE_XFER_READY, 1'b1, base));
+
+    // Entries spread over the table age out together, so a pass longer than
+    // 1,024 cycles leaves the last ones open at the check.
+    spread = '{110, 111, 112};
+    for (int q = 1; q < 8; q++) begin
+      spread.push_back(110 + 128 * q);
+      send(q % 4, frames::command(frames::make_exchange(flows[q % 4], 110 + 128 * q, 1'(q)), base));
+    end
+    wait_quiet(24);
     send_wait(0, frames::command(untracked, base));
     wait_engine_ns(0, 2500.0);
     expect_open(110, "across the wrap");
     expect_open(111, "across the wrap");
     expect_open(112, "across the wrap");
-    wait_engine_ns(0, 5000.0 + 3000.0);
-    expect_timed_out('{110, 111, 112}, "traffic stopped across the wrap");
+    wait_engine_ns(0, 5000.0 + SWEEP_PASS_NS + SWEEP_MARGIN_NS);
+    expect_timed_out(spread, "traffic stopped across the wrap");
 
     // a 3.0 s gap in timestamps with the 0.1 s timeout
     reg_write_word(SWEEP_TIMEOUT, 32'h05F5_E100);
@@ -1310,7 +1457,7 @@ module exchange_analytics_tb;
 
     // same with a short timeout: time must move on without traffic
     reg_write_word(SWEEP_TIMEOUT, 32'd4000);
-    wait_engine_ns(3, 4000.0 + 3000.0);
+    wait_engine_ns(3, 4000.0 + SWEEP_PASS_NS + SWEEP_MARGIN_NS);
     expect_timed_out('{130}, "first event near 2^31, traffic stopped");
     check_counters("sweep");
   endtask
@@ -1416,12 +1563,17 @@ module exchange_analytics_tb;
         send(p, frames::command(opened[p][$], 32'd1000));
       end
     wait_quiet(30);
+    // The outlier port is held off so that records wait there when the reset hits.
+    outlier_ready_percent = 0;
     for (int p = 0; p < 4; p++)
       foreach (opened[p][j])
         send(p, frames::frame(opened[p][j], TYPE_RESPONSE, 1'b1, 32'd1100 + 32'(j)));
     repeat (60) @(posedge clk);
     core_reset(8);
     stop_traffic();
+    outlier_ready_percent = 100;
+    if (!outlier_valid_before_reset)
+      error("bench setup: no outlier record waiting in the cycle before the core reset");
     wait_ready();
     $display("FIGURE ready_after_reset_cycles %0d", ready_delay);
     if (ready_delay > CLEAR_CYCLES + 16)
@@ -1604,6 +1756,8 @@ module exchange_analytics_tb;
     int         ack_edge;
     int         polls;
     bit         busy_seen;
+    realtime    start_time;
+    realtime    run_ns [2];
 
     set_threshold(32'd30);
     for (int k = 0; k < 16; k++)
@@ -1677,6 +1831,30 @@ module exchange_analytics_tb;
     check_no_outliers_left("after BIST");
     check_counters("traffic after BIST");
     check_flows(after, "traffic after BIST");
+
+    // second start during a quiet BIST run
+    for (int again = 0; again < 2; again++) begin
+      reg_write_word(CONTROL, 32'h5);
+      start_time = last_ack_time;
+      bist_watch = 1'b1;
+      do
+        reg_read(STATUS, status);
+      while (!status[2] && bist_watch);
+      if (!status[2])
+        error("bench setup: STATUS.bist_busy not seen in a quiet BIST run");
+      if (again)
+        reg_write_word(CONTROL, 32'h5);
+      wait_ready();
+      @(posedge clk);
+      if (bist_watch)
+        error("ready rose with the bench still watching BIST");
+      run_ns[again] = bist_end_time - start_time;
+    end
+    $display("NOTE BIST run %0.1f ns alone, %0.1f ns with a second start", run_ns[0], run_ns[1]);
+    if (run_ns[1] > run_ns[0] + BIST_JITTER_NS || run_ns[1] < run_ns[0] - BIST_JITTER_NS)
+      error($sformatf("a start written during BIST changed the run from %0.1f ns to %0.1f ns", run_ns[0], run_ns[1]));
+    check_register(BIST_FAIL, 32'h0, "BIST restart");
+    check_counters("BIST restart");
   endtask
 
   // ------------------------------------------------------------------------
