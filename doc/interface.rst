@@ -394,7 +394,7 @@ follows.
 One event can issue in each cycle. With all four ports valid in every cycle
 and keys spread evenly over the banks, at least 750 events are accepted in
 every 1,000 cycles. Events on one bank at the full rate are slowed, never
-lost, and the write-buffer depth ``WRITE_BUFFER_DEPTH`` (2 to 6, set to 4)
+lost, and the write-buffer depth ``WRITE_BUFFER_DEPTH`` (2 to 6, set to 6)
 sets the sustained rate under such conflicts.
 
 A port raises ready only when its skid buffer will be empty, so an accepted

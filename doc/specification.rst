@@ -192,8 +192,11 @@ Each macro is single-port. In each cycle it serves a read, or writes the
 oldest entry of its write buffer back (drains). A write that finds its address
 in the buffer replaces that entry's data. Otherwise it takes a new entry, and
 a write into a full buffer is accepted only in a cycle that drains. The buffer
-holds ``WRITE_BUFFER_DEPTH`` entries (planned 4, accepted 2 to 6), and the
-bank flags an overflow with an assertion.
+holds ``WRITE_BUFFER_DEPTH`` entries (accepted 2 to 6, set to 6), and the
+bank flags an overflow with an assertion. The plan's 4 entries were raised to
+6 at the first synthesis, because that setting brings the synthesized
+instance count nearest the estimated 47,000 (see the run record of the first
+syntheses).
 
 All accesses after P1 happen at fixed cycles. For an operation issued in cycle
 ``t`` the exchange or ITL read is at ``t + 1`` and its write enters the buffer

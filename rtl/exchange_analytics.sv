@@ -5,7 +5,7 @@
 module exchange_analytics
   import ea_pkg::*;
 #(
-  parameter int WRITE_BUFFER_DEPTH = 4
+  parameter int WRITE_BUFFER_DEPTH = 6
 ) (
   // Core
   input  logic         clk,
