@@ -48,3 +48,25 @@ once by the simulator's depth runs: 874 and 875 per 1,000 on the workload
 (sweep enabled, so capped at 7/8 by the maintenance slot) and 500 on one
 bank at both depths. Neither run shows the rate following the depth, which
 is listed in the pending rows.
+
+The layout flow was rerun from synthesis on the depth-6 netlist (18:30
+UTC). The outline was resized to 539.51 x 90.18 um (334 rows of 9,991
+sites, 53.0%), the feed points were regenerated (66 per net), and
+placement met the clock with ideal clocks and placement parasitics.
+
+=============================  =============  =============
+Figure                         Depth 4        Depth 6
+=============================  =============  =============
+core (um)                      520.1 x 86.9   539.5 x 90.2
+placed WNS (ps)                +0.7           +46.3
+placed TNS (ps)                0              0
+utilization after repair       55%            55%
+scan chain lengths             1,609-1,610    2,032-2,033
+placed cells (no taps)         44,983         51,883
+SLVT share of cells            2.2%           2.0%
+=============================  =============  =============
+
+The netlist scan shift and BIST benches (``make gate``) passed on the
+depth-6 placed netlist: all eight chains shift with no mismatch, BIST
+passes on all twelve macros, and a stuck cell in flow bank 1 or exchange
+bank 2 sets only that macro's fail bit.

@@ -1,0 +1,33 @@
+.. ======================================================================
+.. index.rst : table of layout and sign-off runs
+.. ======================================================================
+
+=============
+Run Table
+=============
+
+Each run that decided something is listed below with the stage it
+reached and its figures at that stage. Timing is at SS for setup and at
+the stage's own estimate of parasitics (placement: ideal clocks and
+placement wires). Area is the placed design area reported by the layout
+tool. A record of each run is in the file named in the last column.
+
+==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
+Run (netlist)                   Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC    Area (um2)  Record
+==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
+synthesis, RTL 16:31, depth 4   synthesis    +7 est.   n/a       n/a        n/a         n/a    22,686      synthesis_first.rst
+synthesis, RTL 17:34, depth 4   synthesis    +4 est.   n/a       n/a        n/a         n/a    22,671      synthesis_first.rst
+placement, chains as slices     placement    -62.7     -62.7     n/a        not run     n/a    n/a         placement_first.rst
+placement, 17:31, depth 4       placement    +11.8     0         n/a        0 (est.)    n/a    24,763      placement_first.rst
+lockup path unbounded           placement    -1059.3   -1059.3   n/a        not run     n/a    n/a         synthesis_first.rst
+placement, 17:51, depth 4       placement    +0.7      0         -5.5       0 (est.)    n/a    24,763      placement_first.rst
+synthesis, depths 2 to 6        synthesis    0 to -7   n/a       n/a        n/a         n/a    21,113 to   depth_choice.rst
+                                             est.                                              24,258
+placement, 18:30, depth 6       placement    +46.3     0         n/a        0 (est.)    n/a    26,705      depth_choice.rst
+==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
+
+"est." marks the synthesis tool's own estimate of the layout. Hold at
+placement is with ideal clocks and is repaired after the clock tree. The
+overflow at placement is the global router's estimate during placement
+(edges over the adjusted capacity but with free tracks), not a routed
+figure.
