@@ -14,7 +14,7 @@ switch carries twelve copies.
 
 ![Placed layout](doc/images/layout_placed.png)
 
-Placed layout of commit `see below` (`make pictures`, which runs
+Placed layout of commit `6187183` (`make pictures`, which runs
 `flow/picture.tcl` and `flow/shrink_picture.py`): the twelve macros stand
 upright in one row, flow, exchange and ITL banks outward from the centre on
 each side, with the pipeline in the centre.
@@ -24,7 +24,7 @@ each side, with the pipeline in the centre.
 The design is **not signed off**. RTL, testbench, models, constraints and
 the flow through placement are complete; the clock tree, routing, GDS and
 the whole sign-off run are the open work. Every figure below names the run
-that made it; the figures come from commit `see below`.
+that made it; the figures come from commit `6187183`.
 
 The table lists each target of the specification against its measured
 figure.
