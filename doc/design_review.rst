@@ -127,9 +127,9 @@ F1   With 5,800 um2 of cells the 6:1 core    low       The threshold is restated
      at 53% is sqrt(22,654 / 0.53 / 6) =               um2, and 6,670 um2 with the 1 um halo   floorplan check
      84.4 um tall, below the 84.8 um that              of the layout. The outline step stops
      upright macros need, although the plan            with an error on a core too short for
-     keeps them upright down to 5,600 um2.             upright macros. The frozen outline,
-                                                       from 7,112.8 um2 of cells, is 86.94 um
-                                                       tall.
+     keeps them upright down to 5,600 um2.             upright macros. The outline of the
+                                                       depth-6 netlist, from 8,931.5 um2 of
+                                                       cells with scan, is 90.18 um tall.
 F2   ``reg_rst_n`` low across a single       medium    Each reset pin must be held low for at  ``+test=reg_reset``,
      ``reg_clk`` edge reaches the register             least three cycles of its clock, as     ``+test=core_reset``
      side only after release. A                        interface section 7 now states. The

@@ -40,7 +40,7 @@ Issue rate                  one event or maintenance operation per cycle
 Sustained event rate        at least 750 events per 1,000 cycles on uniform keys
 Commit latency              9 cycles alone, at most 13 without bank conflict
 Tables                      exchange, ITL index and flow records, 1,024 words each
-Outline                     520.1 x 86.9 um core, 6:1 strip at 53% starting utilization
+Outline                     539.5 x 90.2 um core, 6:1 strip at 53% starting utilization
 Static IR drop              2.4% of 0.7 V per rail at the power-virus power
 ==========================  ===========================================================
 
@@ -532,17 +532,17 @@ core area. The outline is computed once from the synthesized netlist by
 Quantity                               Value
 =====================================  ===============================================
 macro area                             12 x 16.72 x 84 = 16,853.8 um2
-cell area with scan flops              7,112.8 um2 (synthesis at RTL freeze)
-core area at 53%                       (7,112.8 + 16,853.8) / 0.53 = 45,220 um2
-height at 6:1                          sqrt(45,220 / 6) = 86.8 um, 322 rows = 86.94 um
-width                                  45,220 / 86.94 = 520.1 um, 9,632 sites
-starting utilization                   23,966.6 / (520.1 x 86.94) = 53.0%
+cell area with scan flops              8,931.5 um2 (synthesis of the depth-6 RTL)
+core area at 53%                       (8,931.5 + 16,853.8) / 0.53 = 48,651 um2
+height at 6:1                          sqrt(48,651 / 6) = 90.05 um, 334 rows = 90.18 um
+width                                  48,651 / 90.18 = 539.5 um, 9,991 sites
+starting utilization                   25,785.3 / (539.51 x 90.18) = 53.0%
 =====================================  ===============================================
 
 The macros stand upright, which needs a core at least as tall as the 84 um
 macro and its 1 um halo above and below, 86 um. At 6:1 and 53% that holds
-while the cells take at least 6,670 um2. The frozen outline keeps 0.94 um
-(three rows) of that margin. The outline step stops with an error on a shorter
+while the cells take at least 6,670 um2. The outline keeps 4.18 um
+(15 rows) of that margin. The outline step stops with an error on a shorter
 core.
 
 7.2 Macro columns

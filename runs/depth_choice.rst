@@ -2,9 +2,9 @@
 .. depth_choice.rst : write-buffer depth from the first synthesis
 .. ======================================================================
 
-==========================================
+===========================================
 Write-Buffer Depth from the First Synthesis
-==========================================
+===========================================
 
 The size parameter ``WRITE_BUFFER_DEPTH`` (2 to 6) was set from the
 instance count of the first synthesis of the complete RTL, so that the
