@@ -135,6 +135,31 @@ package ea_model;
       reset();
     endfunction
 
+    function ea_reference copy();
+      ea_reference other;
+      other = new();
+      other.exchange_stored   = exchange_stored;
+      other.exchange_state    = exchange_state;
+      other.exchange_slot     = exchange_slot;
+      other.exchange_time     = exchange_time;
+      other.exchange_delay    = exchange_delay;
+      other.itl_stored        = itl_stored;
+      other.itl_valid         = itl_valid;
+      other.itl_slot          = itl_slot;
+      other.flow_record       = flow_record;
+      other.slots_used        = slots_used;
+      other.events_port       = events_port;
+      other.malformed         = malformed;
+      other.orphans           = orphans;
+      other.untracked_opened  = untracked_opened;
+      other.untracked_closed  = untracked_closed;
+      other.replaced          = replaced;
+      other.timeouts          = timeouts;
+      other.aborts            = aborts;
+      other.outlier_threshold = outlier_threshold;
+      return other;
+    endfunction
+
     function void clear_tables();
       for (int i = 0; i < ENTRIES; i++) begin
         exchange_stored[i] = '0;

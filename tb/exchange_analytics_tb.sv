@@ -35,6 +35,7 @@ module exchange_analytics_tb;
   localparam int        LATENCY_LIMIT     = 13;
   localparam int        QUEUE_RECORDS     = 8;
   localparam int        BUFFER_CHAIN      = 13;
+  localparam int        BURST_RESPONSES   = 12;
   localparam int        REG_WAIT_LIMIT    = 8000;
   localparam real       BIST_JITTER_NS    = 20.0;
   localparam real       NS_PER_CYCLE      = 1172.0 / 1024.0;
@@ -155,6 +156,13 @@ module exchange_analytics_tb;
 
   bit [31:0]    stamp_clock = 32'd1000;
 
+  bit           order_log_on = 1'b0;
+  int           order_log_port [$];
+  bit [127:0]   order_log_word [$];
+  int           reused_outcomes [4] = '{default: 0};
+  bit [63:0]    watched_record = '0;
+  int           watched_latency = -1;
+
   // ------------------------------------------------------------------------
   // Reporting
   // ------------------------------------------------------------------------
@@ -202,6 +210,10 @@ module exchange_analytics_tb;
 
     accepted_total++;
     accept_log[port].push_back(edge_count);
+    if (order_log_on) begin
+      order_log_port.push_back(port);
+      order_log_word.push_back(word);
+    end
     if (model.process(port, word, record)) begin
       entry.record      = record;
       entry.accept_edge = edge_count;
@@ -224,6 +236,8 @@ module exchange_analytics_tb;
           end
         end
         latency = shown_edge - expected[k].accept_edge - 3;
+        if (record == watched_record)
+          watched_latency = latency;
         if (measure_latency) begin
           latency_count++;
           if (latency > latency_max)
@@ -736,6 +750,7 @@ module exchange_analytics_tb;
     int        one_port [];
     int        all_ports [];
     int        pairs [];
+    exchange_t burst [$];
 
     set_threshold(32'd0);
     reg_write_word(SWEEP_TIMEOUT, 32'h7FFF_FFFF);
@@ -807,9 +822,44 @@ module exchange_analytics_tb;
       wait_quiet(40);
     end
     reg_write_word(CONTROL, 32'h1);
-
     wait_quiet(40);
     measure_latency = 1'b0;
+
+    // response amid a flow bank 0 burst
+    // The response for flow bank 1 is booked in flow bank 0 until its slot is
+    // known, so it stalls at issue and stays out of the conflict-free figure.
+    // Each port responds on its own record, so that the outlier counts do not
+    // depend on the order between ports.
+    itl_indexes.delete();
+    for (int k = 0; k < 8; k++)
+      itl_indexes.push_back(k * 129 + 5);
+    allocate_flows(flows, itl_indexes);
+    burst.delete();
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < BURST_RESPONSES; j++) begin
+        burst.push_back(frames::make_exchange(flows[4 * p], (p << 8) | ((96 + j) << 2) | ((p + j) % 4), 1'(j)));
+        send(p, frames::command(burst[$], stamp_clock));
+      end
+    single[0] = frames::make_exchange(flows[1], (160 << 2) | 1, 1'b0);
+    send(0, frames::command(single[0], stamp_clock));
+    wait_quiet(30);
+    watched_record  = {10'(flows[1].slot), 1'b0, 5'b0, model.flow_record[flows[1].slot][15:0] + 16'd1, 32'd1234};
+    watched_latency = -1;
+    @(negedge clk);
+    foreach (burst[k]) begin
+      send(k / BURST_RESPONSES, frames::frame(burst[k], TYPE_RESPONSE, 1'b1, stamp_clock + 32'(600 + k)));
+      if (k == BURST_RESPONSES / 2)
+        send(0, frames::frame(single[0], TYPE_RESPONSE, 1'b1, stamp_clock + 32'd1234));
+    end
+    wait_quiet(40);
+    stamp_clock += 2000;
+    if (watched_latency < 0)
+      error("response amid a flow bank 0 burst: no outlier record");
+    $display("NOTE response amid a flow bank 0 burst: commit latency %0d cycles", watched_latency);
+    check_word(TABLE_FLOW, flows[1].slot, "response amid a flow bank 0 burst");
+    for (int p = 0; p < 4; p++)
+      check_word(TABLE_FLOW, flows[4 * p].slot, "flow bank 0 burst");
+
     $display("FIGURE commit_latency_cycles %0d", latency_max);
     if (latency_count < 12 + 32 + 96 + 32)
       error($sformatf("only %0d responses measured", latency_count));
@@ -1119,6 +1169,52 @@ module exchange_analytics_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Order-free outcomes
+  // ------------------------------------------------------------------------
+  // Replays the logged events on a copy of the reference, with the event at
+  // moved_at taken out and processed right after the one at after_at (first
+  // of all for -1).
+  function automatic ea_reference replay_moved(ea_reference start, int moved_at, int after_at);
+    ea_reference candidate;
+    bit [63:0]   unused;
+    candidate = start.copy();
+    if (after_at < 0)
+      void'(candidate.process(order_log_port[moved_at], order_log_word[moved_at], unused));
+    foreach (order_log_word[k]) begin
+      if (k != moved_at)
+        void'(candidate.process(order_log_port[k], order_log_word[k], unused));
+      if (k == after_at)
+        void'(candidate.process(order_log_port[moved_at], order_log_word[moved_at], unused));
+    end
+    return candidate;
+  endfunction
+
+  task automatic read_outcome(input int index, input int slot, output bit [31:0] counts [3],
+                              output bit [127:0] entry, output bit [127:0] record);
+    reg_read(ORPHANS, counts[0]);
+    reg_read(ABORTS, counts[1]);
+    reg_read(REPLACED, counts[2]);
+    indirect_read(TABLE_EXCHANGE, index, 1'b0, entry);
+    indirect_read(TABLE_FLOW, slot, 1'b0, record);
+  endtask
+
+  function automatic bit same_outcome(ea_reference candidate, int index, int slot, bit [31:0] counts [3],
+                                      bit [127:0] entry, bit [127:0] record);
+    return counts[0] == candidate.orphans && counts[1] == candidate.aborts && counts[2] == candidate.replaced
+           && ((entry ^ candidate.exchange_word(index)) & candidate.word_mask(TABLE_EXCHANGE, index)) == 0
+           && record == candidate.flow_record[slot];
+  endfunction
+
+  // Both copies of a frame, the second on another port distance cycles later
+  task automatic send_twice(input int first_port, input int second_port, input int distance, input bit [127:0] word);
+    @(negedge clk);
+    send(first_port, word);
+    repeat (distance) @(negedge clk);
+    send(second_port, word);
+    wait_quiet(30);
+  endtask
+
+  // ------------------------------------------------------------------------
   // Test: exchanges
   // ------------------------------------------------------------------------
   task automatic test_exchanges();
@@ -1268,6 +1364,113 @@ module exchange_analytics_tb;
     reg_write_word(CONTROL, 32'h1);
     wait_quiet(30);
     check_counters("enable");
+
+    // reused OX_ID, responder frame on port 1 while port 0 lags
+    // Ports 2 and 3 keep exchange bank 1 busy, so port 0's abort and new
+    // command can issue after port 1's first data. Each of the four places
+    // of that frame in port 0's order is an allowed outcome.
+    set_threshold(32'hFFFF_FFFF);
+    for (int t = 0; t < 16; t++) begin
+      ea_reference start;
+      ea_reference candidate;
+      int          moved_at;
+      int          port0_at [$];
+      int          matched;
+      bit [31:0]   counts [3];
+      bit [127:0]  entry;
+      bit [127:0]  record;
+      bit [31:0]   stamp;
+
+      exchange = frames::make_exchange(flows[t % 4], ((100 + t) << 2) | 1, 1'b0);
+      stamp    = 32'd40_000 + 32'(1000 * t);
+      start    = model.copy();
+      order_log_port.delete();
+      order_log_word.delete();
+      order_log_on = 1'b1;
+
+      @(negedge clk);
+      for (int j = 0; j < 12; j++) begin
+        send(2, frames::command(frames::make_exchange(flows[j % 4], (j << 2) | 1, 1'(j)), stamp));
+        send(3, frames::command(frames::make_exchange(flows[(j + 1) % 4], ((32 + j) << 2) | 1, 1'(j)), stamp));
+      end
+      send(0, frames::command(exchange, stamp));
+      send(0, frames::frame(exchange, TYPE_ABORT, 1'b0, stamp + 5));
+      send(0, frames::command(exchange, stamp + 10));
+      repeat (t) @(negedge clk);
+      send(1, frames::frame(exchange, TYPE_FIRST_DATA, 1'b1, stamp + 40));
+      wait_quiet(30);
+      send_wait(1, frames::frame(exchange, TYPE_RESPONSE, 1'b1, stamp + 150));
+      order_log_on = 1'b0;
+
+      moved_at = -1;
+      foreach (order_log_word[k]) begin
+        if (order_log_port[k] == 0)
+          port0_at.push_back(k);
+        if (order_log_port[k] == 1 && order_log_word[k][47:45] == TYPE_FIRST_DATA)
+          moved_at = k;
+      end
+      if (moved_at < 0 || port0_at.size() != 3)
+        error($sformatf("bench setup: reused OX_ID trial %0d logged %0d port 0 events", t, port0_at.size()));
+      port0_at.push_front(-1);
+
+      read_outcome(exchange.index, flows[t % 4].slot, counts, entry, record);
+      matched = -1;
+      foreach (port0_at[k]) begin
+        candidate = replay_moved(start, moved_at, port0_at[k]);
+        if (matched < 0 && same_outcome(candidate, exchange.index, flows[t % 4].slot, counts, entry, record)) begin
+          matched = k;
+          model   = candidate;
+        end
+      end
+      if (matched < 0)
+        error($sformatf("reused OX_ID, first data %0d cycles late: ORPHANS %0d ABORTS %0d REPLACED %0d, record %032h fits no allowed order",
+                        t, counts[0], counts[1], counts[2], record));
+      else
+        reused_outcomes[matched]++;
+    end
+    $display("NOTE reused OX_ID: first data stamped the first use %0d times, was an orphan %0d, stamped the reuse %0d",
+             reused_outcomes[1], reused_outcomes[0] + reused_outcomes[2], reused_outcomes[3]);
+    check_counters("reused OX_ID");
+
+    // one frame delivered on two ports
+    // Per the exchange rules the second command copy replaces its own entry
+    // and restarts the command time, and the second response copy is an orphan.
+    set_threshold(32'd100);
+    for (int d = 1; d <= 4; d++) begin
+      bit [31:0]  replaced_before;
+      bit [31:0]  orphans_before;
+      bit [127:0] record_before;
+      bit [127:0] record;
+      int         first_port;
+      int         second_port;
+      int         outliers_before;
+
+      first_port      = d % 2;
+      second_port     = 3 - first_port;
+      exchange        = frames::make_exchange(flows[2], 64 + 4 * d, 1'(d));
+      replaced_before = model.replaced;
+      orphans_before  = model.orphans;
+      record_before   = model.flow_record[flows[2].slot];
+      outliers_before = received_outliers;
+
+      send_twice(first_port, second_port, d, frames::command(exchange, 32'd50_000));
+      check_word(TABLE_EXCHANGE, exchange.index, $sformatf("command on two ports %0d cycles apart", d));
+      check_register(REPLACED, replaced_before + 1, $sformatf("command on two ports %0d cycles apart", d));
+      send_twice(second_port, first_port, d,
+                 frames::frame(exchange, exchange.write ? TYPE_XFER_READY : TYPE_FIRST_DATA, 1'b1, 32'd50_030));
+      check_word(TABLE_EXCHANGE, exchange.index, $sformatf("stamp on two ports %0d cycles apart", d));
+      send_twice(second_port, first_port, d, frames::frame(exchange, TYPE_RESPONSE, 1'b1, 32'd50_200));
+      check_register(ORPHANS, orphans_before + 1, $sformatf("response on two ports %0d cycles apart", d));
+      indirect_read(TABLE_FLOW, flows[2].slot, 1'b0, record);
+      if (record != flow_update(record_before, exchange.write, 32'd200, 32'd30))
+        error($sformatf("frames on two ports %0d cycles apart: record %032h, expected one update of %032h",
+                        d, record, record_before));
+      if (received_outliers != outliers_before + 1)
+        error($sformatf("frames on two ports %0d cycles apart: %0d outlier records, expected 1", d,
+                        received_outliers - outliers_before));
+    end
+    check_counters("frames on two ports");
+    check_word(TABLE_FLOW, flows[2].slot, "frames on two ports");
 
     // slot exhaustion
     for (int j = 0; j < 1024; j++) begin
@@ -1550,6 +1753,8 @@ module exchange_analytics_tb;
     realtime    fall_time;
     realtime    ack_time;
     int         offsets [] = '{0, 3, 6, 9, 12, 16, 20, 24, 30, 40, 55, 70};
+    int         bist_starts_before;
+    int         bist_starts_held;
 
     set_threshold(32'd5);
     for (int k = 0; k < 16; k++)
@@ -1649,6 +1854,48 @@ module exchange_analytics_tb;
                         offsets[k]));
       end
     end
+
+    // core reset in each phase of a BIST start
+    foreach (offsets[k]) begin
+      bit [31:0] status;
+      int        polls;
+      fork
+        reg_access(1'b1, CONTROL, 32'h5, data);
+        begin
+          @(posedge reg_req);
+          #(real'(offsets[k]) + 0.29);
+          fall_time = $realtime;
+          core_reset(4);
+        end
+      join
+      ack_time = last_ack_time;
+      wait_ready();
+      if (ack_time < fall_time + 16.0) begin
+        bist_starts_before++;
+        repeat (40) @(posedge clk);
+        check_register(STATUS, 32'h1, $sformatf("BIST start acknowledged before a core reset at +%0d ns", offsets[k]));
+        if (event_ready != 4'hF)
+          error($sformatf("BIST start acknowledged before a core reset at +%0d ns: ready %b after the clear",
+                          offsets[k], event_ready));
+      end else if (ack_time >= ready_rise_time) begin
+        bist_starts_held++;
+        polls = 0;
+        do begin
+          reg_read(STATUS, status);
+          polls++;
+        end while (!status[3] && polls < 400);
+        if (status[4:2] != 3'b010)
+          error($sformatf("BIST start held over a core reset at +%0d ns: STATUS %08h, expected one finished run",
+                          offsets[k], status));
+        wait_ready();
+      end else begin
+        error($sformatf("BIST start acknowledged %0.1f ns into a core reset at +%0d ns", ack_time - fall_time,
+                        offsets[k]));
+      end
+    end
+
+    $display("NOTE BIST starts around a core reset: %0d acknowledged before it, %0d held over it", bist_starts_before,
+             bist_starts_held);
 
     // an access in the first cycle after the core serves again
     core_reset(5);
