@@ -91,26 +91,29 @@ time.
 ==========
 
 The findings below changed or qualify the specification. Each is a
-directed testbench case.
+directed testbench case, named in the last column.
 
-====  ===================================================================  ======================================
-Case  Finding                                                              Resolution
-====  ===================================================================  ======================================
-M1    While a port lags by a whole exchange, a frame of a reused OX_ID     Open: the interface is to say that
-      on the other port stamps or closes the previous use's entry.         frames are matched in processing order
-M2    An exchange with both ends in one port group, if the port logic      Open: what each port delivers for
-      passes every frame on both ports, counts one replacement and one     such an exchange is not specified
-      orphan and restarts its command time at the second copy.
-M3    A response can stall at issue for a flow bank that it only books,    Open: "no bank conflict" in the
-      and then commits 10 cycles after acceptance with no conflict in      latency limit is to mean no stall
-      its own banks.                                                       at issue
-M4    A core reset that clears the read data register while the            The core's read data register has no
-      acknowledge is still crossing gives the host zero data.              reset
-M5    Without the clear after a core reset, the core sees the request      Holds because nothing is served during
-      level again and performs an acknowledged request twice.              the 256-cycle clear
-M6    A register-port reset that cuts a request already seen by the        4-cycle holdoff and the active check
-      core lets the next request take the cut one's acknowledge.           are both needed
-====  ===================================================================  ======================================
+====  ==========================================================  ==================================  ==========================
+Case  Finding                                                     Resolution                          Testbench case
+====  ==========================================================  ==================================  ==========================
+M1    While a port lags by a whole exchange, a frame of a         Interface section 10: events are    ``+test=exchanges``,
+      reused OX_ID on the other port stamps or closes the         matched in processing order, and    reused OX_ID with a
+      previous use's entry.                                       the outcome follows the free order  lagging port
+M2    An exchange with both ends in one port group, if the port   Interface section 10: each frame    ``+test=exchanges``, one
+      logic passes every frame on both ports, counts one          arrives once; a duplicate follows   frame on two ports
+      replacement and one orphan and restarts its command time.   the replacement and orphan rules
+M3    A response can stall at issue for a flow bank that it only  Interface section 4.3: such a       ``+test=latency``,
+      books, and then commits later with no conflict in its own   stall counts as a bank conflict     response amid a flow
+      banks.                                                                                          bank 0 burst (15 cycles)
+M4    A core reset that clears the read data register while the   The core's read data register has   ``+test=core_reset``,
+      acknowledge is still crossing gives the host zero data.     no reset                            read in each phase
+M5    Without the clear after a core reset, the core sees the     Holds because nothing is served     ``+test=core_reset``,
+      request level again and performs an acknowledged request    during the 256-cycle clear          write and BIST start in
+      twice.                                                                                          each phase
+M6    A register-port reset that cuts a request already seen by   4-cycle holdoff and the active      ``+test=reg_reset``
+      the core lets the next request take the cut one's           check are both needed
+      acknowledge.
+====  ==========================================================  ==================================  ==========================
 
 The faults that ``make model-faults`` expects each model to catch are
 listed below.

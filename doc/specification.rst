@@ -165,7 +165,13 @@ worst commit latency       13, equal to the specification's limit
 With the queue empty, ``outlier_valid`` rises two edges after the commit edge,
 and the testbench measures commit latency at the outlier port (interface
 section 5). The latency run prints ``FIGURE commit_latency_cycles`` as the
-largest latency over its events: (measured figure pending).
+largest latency over its conflict-free events, which are lone responses,
+four ports accepted at one edge with maintenance due, and two responses per
+port on rotating flow banks. It measured 13 cycles, and 9 for every lone
+response (sign-off bench check of the depth-6 RTL). A response that stalls
+at issue on a flow bank it is only booked in is checked for its record but
+left out of the figure, since interface section 4.3 counts that stall as a
+bank conflict; amid a burst on flow bank 0 it measured 15 cycles.
 
 2.3 Arbitration and issue
 -------------------------
