@@ -1,0 +1,223 @@
+# ======================================================================
+# eco.tcl : timing repair on the routed block
+# ======================================================================
+
+set stage_input 8_routed
+source [file join [file dirname [info script]] settings.tcl]
+
+# Stage checks of the tool
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
+
+# ---------------------------------------------------------------- views
+# Setup is repaired at the slow corner and hold at both, as sign-off
+# checks it.  The SRAM has a typical view only, which serves both.
+set lib_dir $platform_dir/lib/NLDM
+foreach {corner tag} {slow SS fast FF} {
+  set corner_libs($corner) {}
+  foreach flavour $vt_flavours {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend corner_libs($corner) [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*]] 0]
+    }
+  }
+  lappend corner_libs($corner) $lib_dir/$macro_master.lib
+}
+foreach file [concat $corner_libs(slow) [lrange $corner_libs(fast) 0 end-1]] {
+  read_liberty $file
+}
+
+# ---------------------------------------------------------------- design
+read_db $results_dir/$stage_input.odb
+
+# Scan shift is timed beside the functional mode, so that hold repair
+# covers the chains and their crossings too.  Each mode gets its scenes
+# before its constraints, whose port budgets time the registers.
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $m8_m9_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_mode func
+define_scene slow       -mode func  -liberty $corner_libs(slow)
+define_scene fast       -mode func  -liberty $corner_libs(fast)
+set_mode shift
+define_scene shift_slow -mode shift -liberty $corner_libs(slow)
+define_scene shift_fast -mode shift -liberty $corner_libs(fast)
+set ::clock_tree_built 1
+read_sdc -mode func  $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_mode func
+file mkdir $reports_dir
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---------------------------------------------------------------- parasitics
+# Where a sign-off run has left its own extraction, the repair is timed
+# on it; otherwise the routed wires are extracted here.
+set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : ""}]
+if {$signoff_dir ne "" && [file exists $signoff_dir/parasitics/SS.spef]} {
+  foreach {scene corner} {slow SS fast FF shift_slow SS shift_fast FF} {
+    read_spef -corner $scene $signoff_dir/parasitics/$corner.spef
+  }
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+}
+
+set report $reports_dir/eco.rpt
+report_worst_slack -max -digits 1        >  $report
+report_tns -max -digits 1                >> $report
+report_worst_slack -min -digits 1        >> $report
+report_tns -min -digits 1                >> $report
+
+# ---------------------------------------------------------------- rounds
+# A round notes every cell, makes its edits, legalizes the new and
+# resized cells with the others locked, so that only these move, and
+# routes again every net on a cell that changed.
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+
+proc route_changes {block before filler_cells reports_dir round} {
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco $round: [llength $unchanged] cells unchanged, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose -report_file_name $reports_dir/eco_placement.rpt
+
+  # The seed is fixed, as is the thread count, so that runs repeat exactly.
+  detailed_route -output_drc $reports_dir/eco_drc.rpt -or_seed 1 -verbose 1
+}
+
+set block [ord::get_db_block]
+set filler_cells {}
+foreach flavour $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# ---------------------------------------------------------------- timing round
+set before [cell_states $block]
+remove_fillers
+global_route -start_incremental
+
+# ---------------------------------------------------------------- port registers
+# Sign-off holds the registers on port paths to within 5% of the period
+# of their mean clock arrival.  Registers that arrive early by over half
+# of that get one more buffer ahead of their clock pins, a pass at a
+# time, grouped by leaf net.
+set delay_buffer BUFx2_ASAP7_75t_L
+set early_limit  [expr {0.05 * [get_property [get_clocks clk] period] / 2}]
+set data_inputs  {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_n reg_rst_n}} { lappend data_inputs $port }
+}
+set port_pins {}
+foreach end [find_timing_paths -from $data_inputs -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $end endpoint]
+}
+foreach end [find_timing_paths -to [all_outputs] -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $end startpoint]
+}
+set port_cells [lsort -unique [lmap pin $port_pins {get_full_name [get_cells -of_objects $pin]}]]
+
+foreach clock {clk reg_clk} {
+  set registers [lmap cell [get_cells [all_registers -clock $clock -cells]] {get_full_name $cell}]
+  set clock_pins {}
+  foreach cell $port_cells {
+    if {$cell in $registers} {
+      lappend clock_pins [get_pins $cell/CLK]
+    }
+  }
+  for {set pass 0} {$pass < 3 && [llength $clock_pins] > 0} {incr pass} {
+    set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set early {}
+    foreach pin $clock_pins arrival $arrivals {
+      if {$arrival < $mean - $early_limit} {
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    puts [format "eco: %s port registers %d, mean %.1f ps, %d leaf nets early" $clock [llength $clock_pins] $mean [dict size $early]]
+    dict for {net pins} $early {
+      insert_buffer -buffer_cell $delay_buffer -load_pins $pins -buffer_name clk_port_delay -net_name clk_port_delay
+    }
+    if {[dict size $early] == 0} { break }
+  }
+}
+
+# Hold is padded only below 5 ps.  The stages before aimed at 10, and
+# padding again every end that sign-off reads just under that added
+# close to 2,000 buffers to a block that met hold.
+set setup_margin 0
+set hold_margin  5
+set slew_margin  20
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+route_changes $block $before $filler_cells $reports_dir timing
+
+# ---------------------------------------------------------------- limits round
+# New cells legalized among locked ones can land far from their loads,
+# and their nets then break slew limits: these are mended on the
+# extracted wires of the first round.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set before [cell_states $block]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+route_changes $block $before $filler_cells $reports_dir limits
+
+# ---------------------------------------------------------------- outputs
+write_db $results_dir/9_eco.odb
+write_def $results_dir/eco.def
+write_verilog -include_pwr_gnd $results_dir/eco_pg.v
+write_verilog -remove_cells [concat $filler_cells $tap_master] $results_dir/eco.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/eco.spef
+read_spef $results_dir/eco.spef
+
+report_worst_slack -max -digits 1        >> $report
+report_tns -max -digits 1                >> $report
+report_worst_slack -min -digits 1        >> $report
+report_tns -min -digits 1                >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports_dir/eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 \
+  -format full_clock_expanded > $reports_dir/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco_limits.rpt
