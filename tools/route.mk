@@ -1,0 +1,89 @@
+# ======================================================================
+# route.mk : clock tree, routing, ECO and hand-off views with laypnr
+# ======================================================================
+
+ROUTE_SCRIPTS   := flow/settings.tcl tools/route_checks.tcl
+ROUTE_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) SDC_FILE=$(FUNC_SDC) \
+                   SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOK=tools/route_checks.tcl
+
+# Thread counts are pinned so that runs repeat exactly.
+ROUTE_THREADS   ?= 4
+DETAIL_THREADS  ?= 8
+
+# The tree builder spends skew on timing unless -max_skew bounds it;
+# -max_slew holds register clock pins under the 60 ps that sign-off
+# allows at the typical corner, aimed at the slow one.
+CTS_ARGS        ?= -max_skew 30 -max_slew 60
+
+# Sign-off's extraction of final.def, which the ECO reads where a run has
+# left one; the ECO stops at parasitics of any other layout.
+SIGNOFF_DIR     ?= $(BUILD)/signoff-route
+
+PYTHON_EXE      ?= python3
+GDS_TECH        := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_CELLS       := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram_256x128
+VIEW_CORNERS    := slow typical fast
+
+define route_run
+	@mkdir -p $(PNR_LOG_DIR)
+	$(ROUTE_ENV) $(3) /usr/bin/time -v $(LAYPNR) -threads $(1) $(2) > $(PNR_LOG_DIR)/$(notdir $(basename $(2)))$(4).log 2>&1 \
+		|| { tail -n 20 $(PNR_LOG_DIR)/$(notdir $(basename $(2)))$(4).log; exit 1; }
+endef
+
+.PHONY: cts global-route route eco gds eco-gds views
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_placed.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(ROUTE_SCRIPTS)
+	$(call route_run,$(ROUTE_THREADS),flow/cts.tcl,CTS_ARGS="$(CTS_ARGS)")
+	@cat $(PNR_DIR)/reports/cts_taps.rpt
+
+$(PNR_DIR)/7_global_route.odb: $(PNR_DIR)/6_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
+	$(call route_run,$(ROUTE_THREADS),flow/global_route.tcl)
+	@cat $(PNR_DIR)/reports/global_route.rpt
+
+$(PNR_DIR)/8_routed.odb: $(PNR_DIR)/7_global_route.odb flow/route.tcl $(ROUTE_SCRIPTS)
+	$(call route_run,$(DETAIL_THREADS),flow/route.tcl)
+	@cat $(PNR_DIR)/reports/route.rpt
+
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_routed.odb flow/eco.tcl $(ROUTE_SCRIPTS)
+	$(call route_run,$(DETAIL_THREADS),flow/eco.tcl,SIGNOFF_DIR=$(SIGNOFF_DIR))
+	@cat $(PNR_DIR)/reports/eco.rpt
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_pg.v $(PNR_DIR)/final.spef: $(PNR_DIR)/8_routed.odb
+$(PNR_DIR)/eco.def $(PNR_DIR)/eco.v $(PNR_DIR)/eco_pg.v $(PNR_DIR)/eco.spef: $(PNR_DIR)/9_eco.odb
+
+cts:          $(PNR_DIR)/6_cts.odb
+global-route: $(PNR_DIR)/7_global_route.odb
+route:        $(PNR_DIR)/8_routed.odb
+eco:          $(PNR_DIR)/9_eco.odb
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+# KLayout merges the cells' layouts into the routed DEF.
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --tech $(GDS_TECH) --lef $(GDS_LEFS) --cells $(GDS_CELLS) \
+		--def $< --top $(TOP) --allow-empty "$(GDS_ALLOW_EMPTY)" --out $@ > $(PNR_LOG_DIR)/gds_$*.log 2>&1 \
+		|| { tail -n 20 $(PNR_LOG_DIR)/gds_$*.log; exit 1; }
+
+gds:     $(PNR_DIR)/final.gds
+eco-gds: $(PNR_DIR)/eco.gds
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# One session for each corner; the LEF abstract comes from the typical one.
+VIEW_STAGE ?= 8_routed
+
+$(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(VIEW_STAGE).odb flow/views.tcl $(ROUTE_SCRIPTS)
+	$(call route_run,$(ROUTE_THREADS),flow/views.tcl,VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$*,_$*)
+
+$(PNR_DIR)/$(TOP).lef: $(PNR_DIR)/$(TOP)_typical.lib
+
+views: $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(TOP)_$(corner).lib) $(PNR_DIR)/$(TOP).lef
