@@ -20,8 +20,9 @@ described in ``specification.rst``.
 =======
 
 The views are built from a clean checkout by the ``Makefile`` and are never
-committed. The hand-off views and their make targets are listed below. An ECO
-gives the same views under ``eco`` in place of ``final`` (``eco-gds``).
+committed. The hand-off views and their make targets are listed below. The
+final layout is the output of the ECO stage on the routed database, and the
+routed database's own files are kept beside it as ``routed.*``.
 
 =======  ====================  ================================================================
 View     Make target           File in build/pnr (netlist: build/synth)
@@ -29,8 +30,8 @@ View     Make target           File in build/pnr (netlist: build/synth)
 GDS      ``gds``               ``final.gds``
 LEF      ``views``             ``exchange_analytics.lef``
 Liberty  ``views``             ``exchange_analytics_slow.lib``, ``_typical.lib``, ``_fast.lib``
-netlist  ``synth``, ``route``  ``exchange_analytics.synth.v``, ``final.v``, ``final_pg.v``
-SPEF     ``route``             ``final.spef``
+netlist  ``synth``, ``eco``    ``exchange_analytics.synth.v``, ``final.v``, ``final_pg.v``
+SPEF     ``eco``               ``final.spef``
 SDC      none, committed       ``constraints/func.sdc``, ``constraints/shift.sdc``
 =======  ====================  ================================================================
 

@@ -204,13 +204,13 @@ route_changes $block $before $filler_cells $reports_dir limits
 
 # ---------------------------------------------------------------- outputs
 write_db $results_dir/9_eco.odb
-write_def $results_dir/eco.def
-write_verilog -include_pwr_gnd $results_dir/eco_pg.v
-write_verilog -remove_cells [concat $filler_cells $tap_master] $results_dir/eco.v
+write_def $results_dir/final.def
+write_verilog -include_pwr_gnd $results_dir/final_pg.v
+write_verilog -remove_cells [concat $filler_cells $tap_master] $results_dir/final.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/eco.spef
-read_spef $results_dir/eco.spef
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
 
 report_worst_slack -max -digits 1        >> $report
 report_tns -max -digits 1                >> $report

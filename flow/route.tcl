@@ -75,15 +75,15 @@ detailed_route -output_drc $reports_dir/route_drc.rpt -or_seed $route_seed -verb
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $results_dir/8_routed.odb
-write_def $results_dir/final.def
-write_verilog -include_pwr_gnd $results_dir/final_pg.v
-write_verilog -remove_cells [concat $filler_cells $tap_master] $results_dir/final.v
+write_def $results_dir/routed.def
+write_verilog -include_pwr_gnd $results_dir/routed_pg.v
+write_verilog -remove_cells [concat $filler_cells $tap_master] $results_dir/routed.v
 
 # The kit has one set of extraction rules, so one SPEF serves the slow
 # and the fast corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+write_spef $results_dir/routed.spef
+read_spef $results_dir/routed.spef
 
 # ---------------------------------------------------------------- reports
 set report $reports_dir/route.rpt

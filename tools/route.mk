@@ -15,9 +15,10 @@ DETAIL_THREADS  ?= 8
 # allows at the typical corner, aimed at the slow one.
 CTS_ARGS        ?= -max_skew 30 -max_slew 60
 
-# Sign-off's extraction of final.def, which the ECO reads where a run has
-# left one; the ECO stops at parasitics of any other layout.
-SIGNOFF_DIR     ?= $(BUILD)/signoff-route
+# A sign-off run's extraction of the routed layout, which the ECO reads
+# when given one; by default the ECO extracts the routed wires itself,
+# since it stops at parasitics of any other layout.
+SIGNOFF_DIR     ?=
 
 PYTHON_EXE      ?= python3
 GDS_TECH        := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -34,7 +35,7 @@ define route_run
 		|| { tail -n 20 $(PNR_LOG_DIR)/$(notdir $(basename $(2)))$(4).log; exit 1; }
 endef
 
-.PHONY: cts global-route route eco gds eco-gds views
+.PHONY: cts global-route route eco gds views
 
 # ----------------------------------------------------------------------
 # Stages
@@ -55,8 +56,9 @@ $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_routed.odb flow/eco.tcl $(ROUTE_SCRIPTS)
 	$(call route_run,$(DETAIL_THREADS),flow/eco.tcl,SIGNOFF_DIR=$(SIGNOFF_DIR))
 	@cat $(PNR_DIR)/reports/eco.rpt
 
-$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_pg.v $(PNR_DIR)/final.spef: $(PNR_DIR)/8_routed.odb
-$(PNR_DIR)/eco.def $(PNR_DIR)/eco.v $(PNR_DIR)/eco_pg.v $(PNR_DIR)/eco.spef: $(PNR_DIR)/9_eco.odb
+# The ECO's output is the final layout that sign-off reads.
+$(PNR_DIR)/routed.def $(PNR_DIR)/routed.v $(PNR_DIR)/routed_pg.v $(PNR_DIR)/routed.spef: $(PNR_DIR)/8_routed.odb
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_pg.v $(PNR_DIR)/final.spef: $(PNR_DIR)/9_eco.odb
 
 cts:          $(PNR_DIR)/6_cts.odb
 global-route: $(PNR_DIR)/7_global_route.odb
@@ -73,13 +75,12 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/gds.py
 		|| { tail -n 20 $(PNR_LOG_DIR)/gds_$*.log; exit 1; }
 
 gds:     $(PNR_DIR)/final.gds
-eco-gds: $(PNR_DIR)/eco.gds
 
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 # One session for each corner; the LEF abstract comes from the typical one.
-VIEW_STAGE ?= 8_routed
+VIEW_STAGE ?= 9_eco
 
 $(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(VIEW_STAGE).odb flow/views.tcl $(ROUTE_SCRIPTS)
 	$(call route_run,$(ROUTE_THREADS),flow/views.tcl,VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$*,_$*)
