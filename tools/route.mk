@@ -68,11 +68,13 @@ eco:          $(PNR_DIR)/9_eco.odb
 # ----------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------
-# KLayout merges the cells' layouts into the routed DEF.
-$(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/gds.py
+# KLayout merges the cells' layouts into the final DEF. The rule names
+# the ECO database, whose stage writes final.def, so that a new ECO run
+# always streams a new GDS.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/9_eco.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --tech $(GDS_TECH) --lef $(GDS_LEFS) --cells $(GDS_CELLS) \
-		--def $< --top $(TOP) --allow-empty "$(GDS_ALLOW_EMPTY)" --out $@ > $(PNR_LOG_DIR)/gds_$*.log 2>&1 \
-		|| { tail -n 20 $(PNR_LOG_DIR)/gds_$*.log; exit 1; }
+		--def $(PNR_DIR)/final.def --top $(TOP) --allow-empty "$(GDS_ALLOW_EMPTY)" --out $@ > $(PNR_LOG_DIR)/gds_final.log 2>&1 \
+		|| { tail -n 20 $(PNR_LOG_DIR)/gds_final.log; exit 1; }
 
 gds:     $(PNR_DIR)/final.gds
 
