@@ -58,18 +58,31 @@ EARLY_INPUT ?= $(PLACED_DEF)
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
+# The sign-off command judges the final layout; the project's own checks
+# cover what it does not: scan shift and BIST on the final netlist, the
+# SLVT share, no unknown control output after reset, the floorplan and
+# scan targets, and the IR maps at the stated load. Every step runs, and
+# the target fails if any of them failed.
+SIGNOFF_OWN := gate sim-xcheck ci-layout-check ir-maps
+
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
-	signoff run $(CONFIG) --out $(BUILD)/signoff
+	@status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	for step in $(SIGNOFF_OWN); do \
+		echo "---- $$step"; \
+		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 # Each step runs even when an earlier one failed, and the last line
 # counts them. A step that cannot run counts as failed.
-CI_STEPS := ci-signoff ci-flow eq-placed ci-early ci-layout-check
+CI_STEPS := ci-signoff ci-flow eq-placed ci-early ci-layout-check gate
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci-early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-ci-early
