@@ -63,11 +63,12 @@ early: $(EARLY_INPUT)
 # SLVT share, no unknown control output after reset, the floorplan and
 # scan targets, and the IR maps at the stated load. Every step runs, and
 # the target fails if any of them failed.
-SIGNOFF_OWN := gate sim-xcheck ci-layout-check ir-maps
+SIGNOFF_OWN  := gate sim-xcheck ci-layout-check ir-maps
+SIGNOFF_ARGS ?= -j 8
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	for step in $(SIGNOFF_OWN); do \
 		echo "---- $$step"; \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
