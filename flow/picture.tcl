@@ -1,5 +1,5 @@
 # ======================================================================
-# picture.tcl : layout and congestion pictures of the placed design
+# picture.tcl : layout and congestion pictures of a layout
 # ======================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -9,7 +9,8 @@ foreach flavour $vt_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/$macro_master.lef
-read_def $results_dir/placed.def
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+read_def $results_dir/$stage.def
 
 set hidden {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
@@ -18,9 +19,9 @@ foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
 
 # ---------------------------------------------------------------- layout
 # Cells are drawn only at a fine scale; the picture is shrunk afterwards.
-save_image -resolution 0.1 {*}$hidden $results_dir/layout_full.png
+save_image -resolution 0.1 {*}$hidden $results_dir/${stage}_full.png
 
 # ---------------------------------------------------------------- congestion
 # Estimated from the placement; the router's own map is in the reports.
 save_image -width 1400 {*}$hidden \
-  -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $results_dir/congestion.png
+  -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $results_dir/${stage}_congestion.png

@@ -89,12 +89,16 @@ power-sources: $(PNR_DIR)/2_pdn.odb flow/power_sources.tcl
 # ----------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------
-# laypnr draws no pictures: OpenROAD draws them from the placed DEF.
-pictures: $(PNR_DIR)/placed.def flow/picture.tcl flow/shrink_picture.py
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) \
-		timeout 600 openroad -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PNR_DIR)/layout_full.png \
-		-rd target=$(PNR_DIR)/layout.png -rd width=1200 -r flow/shrink_picture.py
+# laypnr draws no pictures: OpenROAD draws them from a stage's DEF.
+PICTURE_STAGES := placed final
+
+pictures: $(foreach stage,$(PICTURE_STAGES),$(PNR_DIR)/$(stage).png)
+
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) PICTURE_STAGE=$* \
+		timeout 600 openroad -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture_$*.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(PNR_DIR)/$*_full.png \
+		-rd target=$@ -rd width=1200 -r flow/shrink_picture.py
 
 # ----------------------------------------------------------------------
 # Continuous integration
