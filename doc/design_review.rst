@@ -141,15 +141,15 @@ F2   ``reg_rst_n`` low across a single       medium    Each reset pin must be he
      pulse likewise lets an event be
      accepted after release and then
      cleared.
-F3   The banks' read data are ORed in the    medium    The outer bank's read data must be      sign-off ``routing``,
-     centre. In the synthesized netlist                ORed into the inner bank's inside the   ``runs/placement_first.rst``
-     each return bit is one four-input gate            bank schedulers, so that each table
-     fed by all four banks, so each bank               and side sends one return bus to the
-     sends its own bus. Over the innermost             centre.
-     east macro about 1,040 wires then meet
-     about 1,150 free M6 tracks (90%),
-     where the plan counts about 830 with
-     one bus per table and side.
+F3   The banks' read data are ORed in the    medium    None in the RTL. Both routed layouts    sign-off ``routing``,
+     centre. In the synthesized netlist                had no overflow (the crowded edges      ``runs/route_first.rst``
+     each return bit is one four-input gate            over the innermost flow macros all
+     fed by all four banks, so each bank               kept free tracks) and no router
+     sends its own bus. Over the innermost             violation, so the return buses stay
+     east macro about 1,040 wires then meet            ORed in the centre. A daisy chain
+     about 1,150 free M6 tracks (90%),                 through the bank schedulers remains
+     where the plan counts about 830 with              the fix if a later netlist overflows
+     one bus per table and side.                       there.
 F4   A response is booked in all four flow   medium    None in the design, because the         ``model/pipeline.m``,
      banks until P5. Behind a run of                   booking keeps the buffers from          ``+test=latency``
      responses to flow bank 0, a response              overflowing. The interface counts a

@@ -23,7 +23,7 @@ Everything visible at the ports and registers is defined in the interface
 specification (``interface.rst``) and is not repeated here. This document
 describes how the engine is built, placed, clocked, powered and tested.
 Figures marked *estimate* rest on the plan or on the typical-only SRAM model.
-Figures still to come from a run are marked "(measured figure pending)".
+Measured figures name the run that made them.
 
 The main figures of the engine are listed below.
 
@@ -248,17 +248,23 @@ a booking that writes nothing.
 A bank serves at most one read and one drain per two cycles. Traffic on one
 bank alone thus runs at one event per two cycles at any depth. The depth sets
 how long a run of reads to one bank, as clustered or skewed keys produce, can
-continue before its writes must drain, and the sustained rate under bank
-conflicts rises with ``WRITE_BUFFER_DEPTH``. The rates below are measured by
-the workload run, at depths 2 and 6 by ``make sim-depth``.
+continue before its writes must drain, so a deeper buffer rides out longer
+bursts on one bank. The rates below were measured by the workload run (sweep
+enabled, so one slot in eight is offered to maintenance) and the single-bank
+phase of the one_bank run, at depths 2 and 6 by ``make sim-depth``.
 
-=========  =============================================
-Depth      Events per 1,000 cycles, all four ports valid
-=========  =============================================
-2          (measured figure pending)
-4 (built)  (measured figure pending)
-6          (measured figure pending)
-=========  =============================================
+=========  ====================  ====================
+Depth      Workload, per 1,000   One bank, per 1,000
+=========  ====================  ====================
+2          874                   500
+4          875                   500
+6 (built)  875                   500
+=========  ====================  ====================
+
+Neither run shows the rate following the depth: the workload is capped at
+7/8 by the maintenance slot and spreads its keys evenly, and traffic on one
+bank is capped at 1/2 by the single port. A run with bursts on one bank
+between evenly spread traffic would show it, and is listed as open.
 
 2.5 Forward windows and the update loop
 ---------------------------------------
@@ -293,7 +299,7 @@ in eight under load, which leaves 875 events per 1,000 cycles before bank
 conflicts. On uniform keys each exchange bank sees one read and one write per
 four events, which at the full rate uses half of its cycles. The workload run
 must show at least 750 events per 1,000 cycles and prints ``FIGURE
-event_rate_permille``: (measured figure pending).
+event_rate_permille``: 875 in the recorded sign-off run (``runs/route_first.rst``).
 
 3 Memories
 ==========
@@ -345,7 +351,7 @@ twelve banks clear in parallel in 256 cycles. Ready rises only after the
 clear. The time from the rise of ``rst_n`` to the first ready is made of the
 two synchronizer stages, the start cycle, the 256 clear cycles, and the enable
 and ready flops, about 261 cycles. The core reset run prints ``FIGURE
-ready_after_reset_cycles``: (measured figure pending).
+ready_after_reset_cycles``: 262 in the recorded sign-off run.
 
 4 Maintenance and Timeout Sweep
 ===============================
@@ -550,6 +556,13 @@ macro and its 1 um halo above and below, 86 um. At 6:1 and 53% that holds
 while the cells take at least 6,670 um2. The outline keeps 4.18 um
 (15 rows) of that margin. The outline step stops with an error on a shorter
 core.
+
+The RTL was frozen after the first whole sign-off run, at commit
+``4a0cad9`` (``WRITE_BUFFER_DEPTH`` of 6), with the outline of commit
+``6187183``: a core of 539.51 x 90.18 um (334 rows of 9,991 sites) at 53.0%
+starting utilization and 5.98:1, in a die of 541.67 x 92.34 um. Every later
+RTL change must name the report, review finding or failing test that calls
+for it.
 
 7.2 Macro columns
 -----------------
@@ -789,14 +802,16 @@ in the centre near (235, 63) um, where the centre's logic sits under one bump.
 Scaled to 88.2 mW this is 12.8 mV (1.83%) against 16.8 mV, a margin of 24%
 (estimate). The grid takes about 12% of the M6 and M7 tracks.
 
-The figures of the sign-off run are listed below.
+The figures of the recorded sign-off run and of the maps at the stated load
+(``make ir-maps``) are listed below.
 
 =====================  ==========================
 Figure                 Value
 =====================  ==========================
-power at the workload  (measured figure pending)
-VDD drop               (measured figure pending)
-VSS drop               (measured figure pending)
+power at the workload  64.2 mW, with 2.0 mW a macro
+worst drop, 1.0 x      5.65 mV (0.81%)
+VDD drop, stated load  9.73 mV (1.39%)
+VSS drop, stated load  9.58 mV (1.37%)
 =====================  ==========================
 
 10 Timing Budgets
@@ -863,7 +878,8 @@ P9     update register, choice, 36-bit add with             450 to 530 ps
 
 P3 would still close with a macro read twice the typical figure. The design
 therefore does not rest on the 10% derate. The measured worst slack per mode
-and corner is (measured figure pending).
+and corner is +66.7 ps for setup (``func`` at SS) and +11.5 ps for hold
+(both modes at FF) in the recorded sign-off run.
 
 11 Test
 =======
@@ -900,9 +916,9 @@ are listed below.
 =====================  ==========================
 Figure                 Value
 =====================  ==========================
-scan flops             (measured figure pending)
-chain lengths          (measured figure pending)
-largest deviation      (measured figure pending)
+scan flops             16,257
+chain lengths          2,032 (seven), 2,033 (one)
+largest deviation      0.04%
 =====================  ==========================
 
 11.2 Memory test
@@ -1020,17 +1036,21 @@ Make target             Check
 ------------
 
 The targets and their measured figures are listed below. Each figure names the
-run in ``runs/`` that made it.
+run in ``runs/`` that made it. All rest on the typical-only SRAM timing and
+power views, so the slack, power and drop figures are estimates.
 
-======================================  ===============  ==========================
+======================================  ===============  ===============================================
 Target                                  Limit            Measured
-======================================  ===============  ==========================
-sustained event rate                    >= 750 / 1,000   (measured figure pending)
-commit latency without bank conflict    <= 13 cycles     (measured figure pending)
-setup slack, ``func`` at SS             >= 0             (measured figure pending)
-hold slack, both modes at FF            >= 0             (measured figure pending)
-static IR drop per rail at 1.0 x        <= 2.4%          (measured figure pending)
-SLVT share of cells                     <= 35%           0.5% after synthesis
-                                                         (runs/synthesis_first.rst)
-scan chain deviation from the mean      <= 10%           (measured figure pending)
-======================================  ===============  ==========================
+======================================  ===============  ===============================================
+sustained event rate                    >= 750 / 1,000   875 (bench, recorded sign-off run)
+commit latency without bank conflict    <= 13 cycles     13, 9 for a lone response (same run)
+setup slack, both modes at SS           >= 0             +66.7 ps, ``func`` (same run)
+hold slack, both modes at FF            >= 0             +11.5 ps (same run)
+static IR drop per rail at 1.0 x        <= 2.4%          0.81% (same run)
+static IR drop at the stated load       <= 3%            1.39% VDD, 1.37% VSS (``make ir-maps``)
+SLVT share of cells                     <= 35%           2.00% of the final netlist (``make gate``)
+scan chain deviation from the mean      <= 10%           0.04%, eight chains of 2,032 or 2,033
+sign-off verdict                        SIGNOFF PASS     SIGNOFF PASS, 28 checks
+======================================  ===============  ===============================================
+
+The runs are recorded in ``runs/route_first.rst``.

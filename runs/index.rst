@@ -24,10 +24,17 @@ placement, 17:51, depth 4       placement    +0.7      0         -5.5       0 (e
 synthesis, depths 2 to 6        synthesis    0 to -7   n/a       n/a        n/a         n/a    21,113 to   depth_choice.rst
                                              est.                                              24,258
 placement, 18:30, depth 6       placement    +46.3     0         n/a        0 (est.)    n/a    26,705      depth_choice.rst
+clock tree trial, depth 4       sign-off     +75.1     0         +10.0      0           n/a    n/a         route_first.rst
+depth 6, routed, 19:20          route        +61.5     0         +10.1      0           0      27,658      route_first.rst
+depth 6, ECO, 19:21             ECO          +61.5     0         +12.3      0           0      n/a         route_first.rst
+whole sign-off 1 (old GDS)      sign-off     +66.7     0         +11.5      0           FAIL   10,570      route_first.rst
+whole sign-off 2, recorded      sign-off     +66.7     0         +11.5      0           0      10,570      route_first.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at
 placement is with ideal clocks and is repaired after the clock tree. The
 overflow at placement is the global router's estimate during placement
 (edges over the adjusted capacity but with free tracks), not a routed
-figure.
+figure. Sign-off rows give sign-off's own extraction and its cell area
+(standard cells only); the DRC column is the router's violation count,
+or the sign-off DRC verdict.

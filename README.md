@@ -12,38 +12,54 @@ all twelve macros. The block is built in ASAP7 for 873 MHz at SS, 0.63 V,
 100 C, with twelve 256x128 SRAM macros, placed flat on a 6:1 strip. The
 switch carries twelve copies.
 
-![Placed layout](doc/images/layout_placed.png)
+![Final layout](doc/images/layout.png)
 
-Placed layout of commit `6187183` (`make pictures`, which runs
-`flow/picture.tcl` and `flow/shrink_picture.py`): the twelve macros stand
-upright in one row, flow, exchange and ITL banks outward from the centre on
-each side, with the pipeline in the centre.
+Final layout (`make pictures`, which runs `flow/picture.tcl` and
+`flow/shrink_picture.py` on the final DEF): the twelve macros stand upright in
+one row, flow, exchange and ITL banks outward from the centre on each side,
+with the pipeline in the centre. The core is 539.51 x 90.18 um.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, models, constraints and
-the flow through placement are complete; the clock tree, routing, GDS and
-the whole sign-off run are the open work. Every figure below names the run
-that made it; the figures come from commit `6187183`.
+The whole sign-off run ended **SIGNOFF PASS** (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable), and every
+project check of `make signoff` passed, on the layout built from commit
+`deda4b7`. The run is recorded in `runs/route_first.rst`, and its main
+figures in `runs/signoff.csv`. The RTL is frozen at commit `4a0cad9`, with
+the outline of commit `6187183`: a 539.51 x 90.18 um core at 53.0% starting
+utilization (5.98:1) in a 541.67 x 92.34 um die. A later RTL change must
+name the report, review finding or failing test that calls for it.
 
-The table lists each target of the specification against its measured
+Open items, none of which the sign-off judges, are listed in
+`signoff/pending`: known weaknesses of the testbench (including five
+surviving mutants that no functional test can reach), and that no run yet
+shows the sustained rate following `WRITE_BUFFER_DEPTH`. Slack, power and
+drop rest on the typical-only SRAM views and are estimates. The block is
+one flat level, so flat timing across a hierarchy does not apply.
+
+Each target of the specification is listed below against its measured
 figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.145 ns, setup and hold | placed WNS +46.3 ps, TNS 0 (ideal clock, placement parasitics) | `make place`, runs/depth_choice.rst |
-| Hold at FF | no violation | not yet timed after the clock tree | open |
-| Sustained event rate | at least 750 per 1,000 cycles | 875 | bench `+test=workload`, sign-off bench check |
-| Commit latency without bank conflict | at most 13 cycles | 13 (9 for a lone response) | bench `+test=latency` |
-| SLVT share | at most 35% of cells | 2.0% (1,057 of 51,883 placed cells) | `make slvt-share` on the placed netlist |
-| Scan | 8 chains within 10% of the mean | 8 chains of 2,032 or 2,033 flops, all shift | `make gate-scan` on the placed netlist |
-| Memory BIST | all 12 macros | pass; a stuck cell sets only its macro's bit | `make gate-bist` on the placed netlist |
-| Outline | 6:1 strip, 53% starting utilization | 539.51 x 90.18 um core, 53.0% | `make outline` |
-| Instances | about 47,000 | 43,229 synthesized (depth 6), 51,883 placed | `make synth`, runs/depth_choice.rst |
-| Static IR drop | 3% of 0.7 V at 1.25 x power-virus power (2.4% at 1.0 x) | not yet run | open |
-| Routing layers | signals M1 to M7, M8 and M9 power only | not yet routed | open |
-| Equivalence | placed netlist equal to the RTL | equal (scan_en held at 0) | `make eq-placed` |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not yet run | `signoff run --only` |
+| Core clock, setup at SS | 1.145 ns, both modes | +66.7 ps (`func`), +905 ps (`shift`) | whole sign-off, recorded |
+| Hold at FF | both modes | +11.5 ps | whole sign-off, recorded |
+| Port skew at port registers | 5% of the period (57.25 ps) | 48.4 ps | whole sign-off, recorded |
+| Sustained event rate | at least 750 per 1,000 cycles | 875 | bench `+test=workload` in the recorded run |
+| Commit latency without bank conflict | at most 13 cycles | 13 (9 for a lone response) | bench `+test=latency` in the recorded run |
+| SLVT share | at most 35% of cells | 2.00% (1,172 of 58,641) | `make gate` on the final netlist |
+| Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.81% (5.65 mV) at 64.2 mW | whole sign-off, recorded |
+| Static IR drop, stated load (1.25 x cells, 2.5 mW a macro) | 3% of 0.7 V | 1.39% VDD, 1.37% VSS at 80.3 mW | `make ir-maps` |
+| Scan | 8 chains within 10% of the mean | 8 chains of 2,032 or 2,033 flops (0.04%), all shift | `make gate` on the final netlist |
+| Memory BIST | all 12 macros | pass; a stuck cell sets only its macro's bit | `make gate` on the final netlist |
+| Outline | 6:1 strip, 53% starting utilization | 539.51 x 90.18 um core, 53.0% | `make outline`, layout check |
+| Routing layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, no signal on M8 or M9 | whole sign-off `routing`, layout check |
+| Instances | about 47,000 | 43,217 synthesized, 58,641 placed | `make synth`, sign-off `size` |
+| Equivalence | final netlist equal to the RTL | proved (`scan_en` at 0) | whole sign-off `equiv` and `rtl` |
+| DRC and LVS | no marker beyond a stock block's | pass | whole sign-off `drc` and `lvs` |
+
+The hand-off IR maps at the stated load are `doc/images/ir_vdd.png` and
+`doc/images/ir_vss.png`, drawn by `make ir-maps` (`flow/ir_maps.tcl`).
 
 ## Building
 
@@ -58,11 +74,13 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-flow through global placement with its constraint and supply checks, the
-equivalence proof of the placed netlist, the early sign-off run and the
-floorplan and scan target check, and prints a count of passed and failed
-steps.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the flow through global placement with its constraint and supply
+checks, the equivalence proof of the placed netlist, the early sign-off run,
+the floorplan and scan target check and the netlist scan and BIST benches,
+and prints a count of passed and failed steps. `make signoff` rebuilds every
+stage to the final layout and runs the whole sign-off and the project's own
+checks.
 
 ## Tools
 
