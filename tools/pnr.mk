@@ -53,20 +53,41 @@ outline: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(PNR_OUTLINE) flow/floorplan.tcl $(PNR_SCRIPTS)
+# Each stage reruns when the content of its inputs, the tool's version or
+# its thread count changes, not their dates: a stamp beside the database
+# holds the hash of them all.
+PNR_STAGES     := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_placed
+$(foreach stage,$(PNR_STAGES),$(PNR_DIR)/$(stage).sha): STAMP_NOTE = $(shell laypnr --version) $(PNR_THREADS) $(PLACE_THREADS)
+
+$(PNR_DIR)/1_floorplan.sha: $(SYNTH_NETLIST) $(FUNC_SDC) $(PNR_OUTLINE) flow/floorplan.tcl $(PNR_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha
 	$(call pnr_run,$(PNR_THREADS),flow/floorplan.tcl)
 
-$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_SCRIPTS)
+$(PNR_DIR)/2_pdn.sha: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.sha
 	$(call pnr_run,$(PNR_THREADS),flow/pdn.tcl)
 
-$(PNR_DIR)/3_scan_swap.odb: $(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(PNR_SCRIPTS)
+$(PNR_DIR)/3_scan_swap.sha: $(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(PNR_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/3_scan_swap.odb: $(PNR_DIR)/3_scan_swap.sha
 	$(call pnr_run,$(PNR_THREADS),flow/scan_swap.tcl)
 
-$(PNR_DIR)/4_global_place.odb: $(PNR_DIR)/3_scan_swap.odb flow/global_place.tcl flow/scan_stitch.tcl $(PNR_SCRIPTS)
+$(PNR_DIR)/4_global_place.sha: $(PNR_DIR)/3_scan_swap.odb flow/global_place.tcl flow/scan_stitch.tcl $(PNR_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/4_global_place.odb: $(PNR_DIR)/4_global_place.sha
 	$(call pnr_run,$(PLACE_THREADS),flow/global_place.tcl)
 	@grep -E '^scan (chain|enable)' $(PNR_LOG_DIR)/global_place.log
 
-$(PNR_DIR)/5_placed.odb: $(PNR_DIR)/4_global_place.odb flow/place.tcl $(PNR_SCRIPTS)
+$(PNR_DIR)/5_placed.sha: $(PNR_DIR)/4_global_place.odb flow/place.tcl $(PNR_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/5_placed.odb: $(PNR_DIR)/5_placed.sha
 	$(call pnr_run,$(PLACE_THREADS),flow/place.tcl)
 	@cat $(PNR_DIR)/reports/placed_slack.rpt
 

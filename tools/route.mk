@@ -40,19 +40,36 @@ endef
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_placed.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(ROUTE_SCRIPTS)
+# As in the placement stages, a stamp of the inputs' content, the tool's
+# version, the thread counts and the tree settings decides each rerun.
+ROUTE_STAGES    := 6_cts 7_global_route 8_routed 9_eco final
+$(foreach stage,$(ROUTE_STAGES),$(PNR_DIR)/$(stage).sha): STAMP_NOTE = $(shell laypnr --version) $(ROUTE_THREADS) $(DETAIL_THREADS) $(CTS_ARGS) $(SIGNOFF_DIR)
+
+$(PNR_DIR)/6_cts.sha: $(PNR_DIR)/5_placed.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(ROUTE_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/6_cts.sha
 	$(call route_run,$(ROUTE_THREADS),flow/cts.tcl,CTS_ARGS="$(CTS_ARGS)")
 	@cat $(PNR_DIR)/reports/cts_taps.rpt
 
-$(PNR_DIR)/7_global_route.odb: $(PNR_DIR)/6_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS)
+$(PNR_DIR)/7_global_route.sha: $(PNR_DIR)/6_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/7_global_route.odb: $(PNR_DIR)/7_global_route.sha
 	$(call route_run,$(ROUTE_THREADS),flow/global_route.tcl)
 	@cat $(PNR_DIR)/reports/global_route.rpt
 
-$(PNR_DIR)/8_routed.odb: $(PNR_DIR)/7_global_route.odb flow/route.tcl $(ROUTE_SCRIPTS)
+$(PNR_DIR)/8_routed.sha: $(PNR_DIR)/7_global_route.odb flow/route.tcl $(ROUTE_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/8_routed.odb: $(PNR_DIR)/8_routed.sha
 	$(call route_run,$(DETAIL_THREADS),flow/route.tcl)
 	@cat $(PNR_DIR)/reports/route.rpt
 
-$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_routed.odb flow/eco.tcl $(ROUTE_SCRIPTS)
+$(PNR_DIR)/9_eco.sha: $(PNR_DIR)/8_routed.odb flow/eco.tcl $(ROUTE_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/9_eco.sha
 	$(call route_run,$(DETAIL_THREADS),flow/eco.tcl,SIGNOFF_DIR=$(SIGNOFF_DIR))
 	@cat $(PNR_DIR)/reports/eco.rpt
 
@@ -71,7 +88,10 @@ eco:          $(PNR_DIR)/9_eco.odb
 # KLayout merges the cells' layouts into the final DEF. The rule names
 # the ECO database, whose stage writes final.def, so that a new ECO run
 # always streams a new GDS.
-$(PNR_DIR)/final.gds: $(PNR_DIR)/9_eco.odb flow/gds.py
+$(PNR_DIR)/final.sha: $(PNR_DIR)/9_eco.odb flow/gds.py FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.sha
 	$(PYTHON_EXE) flow/gds.py --tech $(GDS_TECH) --lef $(GDS_LEFS) --cells $(GDS_CELLS) \
 		--def $(PNR_DIR)/final.def --top $(TOP) --allow-empty "$(GDS_ALLOW_EMPTY)" --out $@ > $(PNR_LOG_DIR)/gds_final.log 2>&1 \
 		|| { tail -n 20 $(PNR_LOG_DIR)/gds_final.log; exit 1; }
