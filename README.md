@@ -63,9 +63,11 @@ The hand-off IR maps at the stated load are `doc/images/ir_vdd.png` and
 
 ## Building
 
-The design builds from this checkout and the installed tools. `make`
-rebuilds every result, each stage only when the content of its inputs has
-changed. The stages are `make synth`, `make outline` (run once, at RTL
+The design builds from this checkout and the installed tools. `make
+signoff` rebuilds every result from synthesis to the final layout, each
+stage only when the content of its inputs has changed, and then runs the
+whole sign-off and the project's own checks; `make views` writes the LEF and
+Liberty views. The stages are `make synth`, `make outline` (run once, at RTL
 freeze), `make place`, and the later layout stages named in
 `tools/README.rst`. `make model` runs the protocol models, and `make gate`
 the netlist scan and BIST simulations.
