@@ -36,6 +36,10 @@ module exchange_analytics_tb;
   localparam int        QUEUE_RECORDS     = 8;
   localparam int        BUFFER_CHAIN      = 13;
   localparam int        BURST_RESPONSES   = 12;
+  localparam int        BURST_MIN         = 8;
+  localparam int        BURST_MAX         = 16;
+  localparam int        BURST_WINDOW      = 6000;
+  localparam int        ONE_BANK_PERMILLE = 500;
   localparam int        REG_WAIT_LIMIT    = 8000;
   localparam real       BIST_JITTER_NS    = 20.0;
   localparam real       NS_PER_CYCLE      = 1172.0 / 1024.0;
@@ -162,6 +166,16 @@ module exchange_analytics_tb;
   int           reused_outcomes [4] = '{default: 0};
   bit [63:0]    watched_record = '0;
   int           watched_latency = -1;
+
+  bit           burst_source_on = 1'b0;
+  int           burst_bank = 0;
+  int           burst_left = 0;
+  int           burst_count = 0;
+  flow_t        burst_flows [4][$];
+  exchange_t    burst_group [4][4][4];
+  int           burst_step [4][4];
+  int           burst_index [4][4];
+  bit [31:0]    burst_stamp [4];
 
   // ------------------------------------------------------------------------
   // Reporting
@@ -342,7 +356,11 @@ module exchange_analytics_tb;
     // next source values
     for (int p = 0; p < 4; p++) begin
       if (!presenting[p]) begin
-        if (port_queue[p].size() > 0 && idle_count[p] >= port_queue[p][0].gap
+        if (burst_source_on) begin
+          event_data[p] <= burst_word(p);
+          event_valid[p] <= 1'b1;
+          presenting[p]  = 1'b1;
+        end else if (port_queue[p].size() > 0 && idle_count[p] >= port_queue[p][0].gap
             && $urandom_range(99) >= idle_percent) begin
           item           = port_queue[p].pop_front();
           event_data[p] <= item.word;
@@ -653,11 +671,53 @@ module exchange_analytics_tb;
     $display("FIGURE %s_end_ns %0d", figure, int'($realtime));
     $display("FIGURE %s_permille %0d", figure, rate);
     for (int p = 0; p < 4; p++)
-      if (port_queue[p].size() == 0)
+      if (port_queue[p].size() == 0 && !burst_source_on)
         error($sformatf("bench setup: port %0d ran dry inside the %s window", p, figure));
     if (figure == "event_rate" && rate < 750)
       error($sformatf("sustained rate %0d per 1000 cycles, limit 750", rate));
+    if (figure == "burst_rate" && rate < ONE_BANK_PERMILLE)
+      error($sformatf("rate %0d per 1000 cycles under bank bursts, below the %0d of one bank alone",
+                      rate, ONE_BANK_PERMILLE));
   endtask
+
+  // Next frame of the group of four exchanges that a port keeps on a bank:
+  // four commands, four stamps, then four responses
+  function automatic bit [127:0] group_word(int port, int bank);
+    int        step;
+    int        index;
+    exchange_t exchange;
+
+    step = burst_step[port][bank];
+    burst_step[port][bank] = (step + 1) % 12;
+    burst_stamp[port] += 32'($urandom_range(1, 4));
+
+    if (step < 4) begin
+      index = (port << 8) | (burst_index[port][bank] << 2) | bank;
+      burst_index[port][bank] = (burst_index[port][bank] + 1) % 64;
+      exchange = frames::make_exchange(burst_flows[bank][$urandom_range(burst_flows[bank].size() - 1)],
+                                       index, 1'($urandom));
+      burst_group[port][bank][step] = exchange;
+      return frames::command(exchange, burst_stamp[port]);
+    end
+
+    exchange = burst_group[port][bank][step % 4];
+    if (step < 8)
+      return frames::frame(exchange, exchange.write ? TYPE_XFER_READY : TYPE_FIRST_DATA, 1'b1, burst_stamp[port]);
+    return frames::frame(exchange, TYPE_RESPONSE, 1'b1, burst_stamp[port]);
+  endfunction
+
+  // The bank moves on after a run of BURST_MIN to BURST_MAX words, counted
+  // over all ports as they are presented, so that every port head sits on
+  // the same bank for most of the run.
+  function automatic bit [127:0] burst_word(int port);
+    if (burst_left == 0) begin
+      burst_bank = (burst_bank + 1) % 4;
+      burst_left = $urandom_range(BURST_MAX, BURST_MIN);
+      burst_count++;
+    end
+    burst_left--;
+    return group_word(port, burst_bank);
+  endfunction
 
   // ------------------------------------------------------------------------
   // Resets
@@ -1166,6 +1226,38 @@ module exchange_analytics_tb;
         check_word(TABLE_FLOW, flows[k].slot, $sformatf("one_bank, flow bank %0d", b));
     end
     check_counters("one_bank, flow banks");
+
+    // Bursts on one bank of each table in turn
+    foreach (flows[k])
+      burst_flows[flows[k].slot % 4].push_back(flows[k]);
+    for (int p = 0; p < 4; p++) begin
+      burst_stamp[p] = 32'd2_000_000 + 32'(p);
+      for (int b = 0; b < 4; b++) begin
+        burst_step[p][b]  = 0;
+        burst_index[p][b] = 0;
+      end
+    end
+
+    burst_source_on = 1'b1;
+    repeat (200) @(posedge clk);
+    burst_count = 0;
+    measure_rate(BURST_WINDOW, "burst_rate");
+    $display("NOTE one_bank bursts: %0d bursts of %0d to %0d events in the %0d-cycle window",
+             burst_count, BURST_MIN, BURST_MAX, BURST_WINDOW);
+    burst_source_on = 1'b0;
+
+    // Close every open group
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 4; b++)
+        while (burst_step[p][b] != 0)
+          send(p, group_word(p, b));
+    wait_quiet(80);
+
+    check_no_outliers_left("one_bank, bursts");
+    check_counters("one_bank, bursts");
+    check_flows(flows, "one_bank, bursts");
+    for (int k = 0; k < 32; k++)
+      check_word(TABLE_EXCHANGE, ($urandom_range(3) << 8) | $urandom_range(255), "one_bank, bursts");
   endtask
 
   // ------------------------------------------------------------------------
