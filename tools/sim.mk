@@ -91,23 +91,34 @@ sim-xcheck-bad: $(SIM_DIR)/xcheck/design.f
 # Sustained rate at the write-buffer depth limits
 # ----------------------------------------------------------------------
 # The bench may not override parameters, so each depth builds from a
-# copy of the design whose top default is changed.
-SIM_DEPTHS := 2 6
+# copy of the design whose top default is changed. The rate under bank
+# bursts, from the one_bank run, must rise with the depth.
+SIM_DEPTHS := 2 4 6
 
 define sim_depth
 $(SIM_DIR)/depth$(1)/V$(SIM_TOP): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $$(@D)/rtl
 	cp $(SIM_RTL) $$(@D)/rtl/
-	sed -i 's/parameter int WRITE_BUFFER_DEPTH = 4/parameter int WRITE_BUFFER_DEPTH = $(1)/' $$(@D)/rtl/exchange_analytics.sv
-	grep -q 'WRITE_BUFFER_DEPTH = $(1)' $$(@D)/rtl/exchange_analytics.sv
+	sed -i 's/parameter int WRITE_BUFFER_DEPTH = [0-9]*/parameter int WRITE_BUFFER_DEPTH = $(1)/' $$(@D)/rtl/exchange_analytics.sv
+	grep -q 'parameter int WRITE_BUFFER_DEPTH = $(1)$$$$' $$(@D)/rtl/exchange_analytics.sv
 	verilator $$(VERILATOR_FLAGS) -Mdir $$(@D) $$(addprefix $$(@D)/rtl/,$$(notdir $(SIM_RTL))) $(SIM_MODELS) \
 	  $(SIM_BENCH) > $$(@D)/build.log 2>&1 || { tail -40 $$(@D)/build.log; exit 1; }
 endef
 $(foreach depth,$(SIM_DEPTHS),$(eval $(call sim_depth,$(depth))))
 
 sim-depth: $(foreach depth,$(SIM_DEPTHS),$(SIM_DIR)/depth$(depth)/V$(SIM_TOP))
-	@for depth in $(SIM_DEPTHS); do \
-	  $(SIM_DIR)/depth$$depth/V$(SIM_TOP) +test=workload +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/depth$$depth/workload.log 2>&1; \
-	  echo "depth $$depth: $$(grep -h 'FIGURE event_rate_permille' $(SIM_DIR)/depth$$depth/workload.log)" \
-	    "$$(grep -v '^- ' $(SIM_DIR)/depth$$depth/workload.log | tail -1)"; \
-	done
+	@failed=0; rates=""; \
+	for depth in $(SIM_DEPTHS); do \
+	  for run in workload one_bank; do \
+	    log=$(SIM_DIR)/depth$$depth/$$run.log; \
+	    $(SIM_DIR)/depth$$depth/V$(SIM_TOP) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
+	    echo "depth $$depth, $$run:" $$(sed -n 's/^FIGURE \(.*_permille\)/\1/p' $$log) "($$last)"; \
+	  done; \
+	  rates="$$rates $$(sed -n 's/^FIGURE burst_rate_permille //p' $(SIM_DIR)/depth$$depth/one_bank.log)"; \
+	done; \
+	echo "burst_rate_permille by depth ($(SIM_DEPTHS)):$$rates"; \
+	echo "$$rates" | awk '{ for (i = 2; i <= NF; i++) if ($$i <= $$(i - 1)) exit 1; exit NF != $(words $(SIM_DEPTHS)) }' \
+	  || { echo "sim-depth: the rate under bank bursts does not rise with the depth"; failed=$$((failed + 1)); }; \
+	test $$failed -eq 0
