@@ -250,21 +250,23 @@ bank alone thus runs at one event per two cycles at any depth. The depth sets
 how long a run of reads to one bank, as clustered or skewed keys produce, can
 continue before its writes must drain, so a deeper buffer rides out longer
 bursts on one bank. The rates below were measured by the workload run (sweep
-enabled, so one slot in eight is offered to maintenance) and the single-bank
-phase of the one_bank run, at depths 2 and 6 by ``make sim-depth``.
+enabled, so one slot in eight is offered to maintenance) and by the one_bank
+run, whose last phase presents bursts of 8 to 16 events on one bank of each
+table in turn, at depths 2 and 4 by ``make sim-depth``.
 
-=========  ====================  ====================
-Depth      Workload, per 1,000   One bank, per 1,000
-=========  ====================  ====================
-2          874                   500
-4          875                   500
-6 (built)  875                   500
-=========  ====================  ====================
+=========  ====================  ====================  ====================
+Depth      Workload, per 1,000   One bank, per 1,000   Bursts, per 1,000
+=========  ====================  ====================  ====================
+2          874                   500                   730
+4          875                   500                   822
+6 (built)  875                   500                   896
+=========  ====================  ====================  ====================
 
-Neither run shows the rate following the depth: the workload is capped at
-7/8 by the maintenance slot and spreads its keys evenly, and traffic on one
-bank is capped at 1/2 by the single port. A run with bursts on one bank
-between evenly spread traffic would show it, and is listed as open.
+The workload is capped at 7/8 by the maintenance slot and spreads its keys
+evenly, and traffic on one bank alone is capped at 1/2 by the single port,
+so neither depends on the depth. Under bursts a bank first stalls issue at
+the burst's event number ``WRITE_BUFFER_DEPTH`` + 4, and the rate rises with
+the depth.
 
 2.5 Forward windows and the update loop
 ---------------------------------------

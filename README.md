@@ -32,8 +32,9 @@ name the report, review finding or failing test that calls for it.
 
 Open items, none of which the sign-off judges, are listed in
 `signoff/pending`: known weaknesses of the testbench (including five
-surviving mutants that no functional test can reach), and that no run yet
-shows the sustained rate following `WRITE_BUFFER_DEPTH`. Slack, power and
+surviving mutants that no functional test can reach), and that the rise of
+the sustained rate with `WRITE_BUFFER_DEPTH` is checked by `make sim-depth`
+alone, since the bench may not override parameters. Slack, power and
 drop rest on the typical-only SRAM views and are estimates. The block is
 one flat level, so flat timing across a hierarchy does not apply.
 
@@ -46,6 +47,7 @@ figure.
 | Hold at FF | both modes | +11.5 ps | whole sign-off, recorded |
 | Port skew at port registers | 5% of the period (57.25 ps) | 48.4 ps | whole sign-off, recorded |
 | Sustained event rate | at least 750 per 1,000 cycles | 875 | bench `+test=workload` in the recorded run |
+| Rate under bank conflicts follows the depth | rises with `WRITE_BUFFER_DEPTH` (2 to 6) | 730, 822, 896 per 1,000 cycles on rotating bank bursts at depths 2, 4, 6 | `make sim-depth`, bench `+test=one_bank` |
 | Commit latency without bank conflict | at most 13 cycles | 13 (9 for a lone response) | bench `+test=latency` in the recorded run |
 | SLVT share | at most 35% of cells | 2.00% (1,172 of 58,641) | `make gate` on the final netlist |
 | Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.81% (5.65 mV) at 64.2 mW | whole sign-off, recorded |
