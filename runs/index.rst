@@ -29,6 +29,7 @@ depth 6, routed, 19:20          route        +61.5     0         +10.1      0   
 depth 6, ECO, 19:21             ECO          +61.5     0         +12.3      0           0      n/a         route_first.rst
 whole sign-off 1 (old GDS)      sign-off     +66.7     0         +11.5      0           FAIL   10,570      route_first.rst
 whole sign-off 2, recorded      sign-off     +66.7     0         +11.5      0           0      10,570      route_first.rst
+whole sign-off 3, recorded      sign-off     +66.7     0         +11.5      0           0      10,570      route_first.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at

@@ -123,3 +123,18 @@ all of which passed:
   The maps read higher than sign-off's own analysis at the macro pins,
   because they take the platform's layer resistances where sign-off takes
   the kit's.
+
+5 Third whole run
+=================
+
+The burst phase added to the one_bank run (``+test=one_bank``) and the
+shared opening script of the layout stages came after run 2. The layout
+stages were rerun from content stamps and gave byte-identical
+``routed.def``, ``final.def`` and ``final.v``. The third whole run
+(``make signoff SIGNOFF_ARGS="-j 8 --record"`` at commit ``917993f``, 23.3
+minutes) ended::
+
+    SIGNOFF PASS exchange_analytics: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the figures of run 2 and the new ``bench_burst_rate_permille`` of 896.
+The project's own checks passed again on ``final.v``.

@@ -1,4 +1,7 @@
 name,figure,value
+exchange_analytics,bench_burst_rate_end_ns,83777
+exchange_analytics,bench_burst_rate_permille,896
+exchange_analytics,bench_burst_rate_start_ns,76901
 exchange_analytics,bench_commit_latency_cycles,13
 exchange_analytics,bench_event_rate_end_ns,24371
 exchange_analytics,bench_event_rate_permille,875

@@ -23,9 +23,10 @@ with the pipeline in the centre. The core is 539.51 x 90.18 um.
 
 The whole sign-off run ended **SIGNOFF PASS** (28 checks passed; frozen,
 antenna, rebuilt, levels, faults and record not applicable), and every
-project check of `make signoff` passed, on the layout built from commit
-`deda4b7`. The run is recorded in `runs/route_first.rst`, and its main
-figures in `runs/signoff.csv`. The RTL is frozen at commit `4a0cad9`, with
+project check of `make signoff` passed, at commit `917993f` (third whole
+run, 23 minutes). The layout is byte-identical to the one of the first
+passing run at commit `deda4b7`. The runs are recorded in
+`runs/route_first.rst`, and the main figures in `runs/signoff.csv`. The RTL is frozen at commit `4a0cad9`, with
 the outline of commit `6187183`: a 539.51 x 90.18 um core at 53.0% starting
 utilization (5.98:1) in a 541.67 x 92.34 um die. A later RTL change must
 name the report, review finding or failing test that calls for it.
