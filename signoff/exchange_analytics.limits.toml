@@ -89,3 +89,9 @@ min    = 750
 [[goal]]
 figure = "bench_commit_latency_cycles"
 max    = 13
+
+# Outline frozen with the RTL: 541.67 x 92.34 um die around a 539.51 x
+# 90.18 um core at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 50020
