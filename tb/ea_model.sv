@@ -324,15 +324,6 @@ package ea_model;
       return {itl_stored[i], itl_valid[i], itl_slot[i], 53'b0};
     endfunction
 
-    // Bits that the specification leaves open: an untracked entry's flow slot
-    function bit [127:0] word_mask(int table_id, int i);
-      bit [127:0] mask;
-      mask = '1;
-      if (table_id == TABLE_EXCHANGE && exchange_state[i][1:0] == CODE_UNTRACKED)
-        mask[70:61] = '0;
-      return mask;
-    endfunction
-
     function bit [127:0] read_word(int table_id, int i);
       case (table_id)
         TABLE_EXCHANGE: return exchange_word(i);

@@ -78,6 +78,12 @@ package ea_traffic;
       return {source, destination, exchange.ox_id, exchange.lun, kind, responder, 12'($urandom), stamp};
     endfunction
 
+    // A fresh timestamp base for each exchange makes every timestamp bit
+    // change between words, while its latencies stay short.
+    static function bit [31:0] stamp_base();
+      return $urandom;
+    endfunction
+
     static function bit [127:0] command(exchange_t exchange, bit [31:0] stamp);
       return frame(exchange, exchange.write ? TYPE_WRITE : TYPE_READ, 1'b0, stamp);
     endfunction

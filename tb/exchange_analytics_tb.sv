@@ -45,6 +45,21 @@ module exchange_analytics_tb;
   localparam real       NS_PER_CYCLE      = 1172.0 / 1024.0;
   localparam real       SWEEP_PASS_NS     = 1024.0 * NS_PER_CYCLE;
   localparam real       SWEEP_MARGIN_NS   = 40.0;
+  localparam real       SWEEP_CHECK_NS    = 8.0;
+  localparam int        SWEEP_SPACING     = 16;
+
+  // Power virus margins
+  localparam int        VIRUS_STEPS       = 2000;
+  localparam int        VIRUS_DUTY        = 1000;
+  localparam int        VIRUS_SPREAD      = 20;
+  localparam int        VIRUS_TOGGLE      = 500;
+  localparam int        VIRUS_MEAN_SLACK  = 50;
+  localparam int        VIRUS_BIT_SLACK   = 250;
+
+  // Burst floor at the built depth of 6
+  localparam int        BUILT_DEPTH       = 6;
+  localparam int        BURST_FREE        = BUILT_DEPTH + 4;
+  localparam int        BURST_MARGIN      = 5;
 
   // ------------------------------------------------------------------------
   // Design under test
@@ -176,6 +191,20 @@ module exchange_analytics_tb;
   int           burst_step [4][4];
   int           burst_index [4][4];
   bit [31:0]    burst_stamp [4];
+  bit           burst_window = 1'b0;
+  int           burst_events = 0;
+  int           burst_cycles = 0;
+
+  bit           virus_window = 1'b0;
+  int           virus_cycles = 0;
+  int           valid_cycles [4] = '{default: 0};
+  bit [127:0]   last_presented [4];
+  bit [127:0]   last_accepted [4];
+  bit [3:0]     accepted_once = '0;
+  int           cycle_toggles [128] = '{default: 0};
+  int           word_toggles [128] = '{default: 0};
+  int           word_pairs = 0;
+  int           bank_accesses [12] = '{default: 0};
 
   // ------------------------------------------------------------------------
   // Reporting
@@ -218,9 +247,39 @@ module exchange_analytics_tb;
   // ------------------------------------------------------------------------
   // Event ports, outlier port and core reset rules
   // ------------------------------------------------------------------------
+  // Reads and writes that an event books in each bank, from the state of
+  // the reference before the event
+  function automatic void count_bank_accesses(bit [127:0] word);
+    bit [63:0] key;
+    int        index;
+    if (word[47:45] > TYPE_ABORT)
+      return;
+    key   = exchange_key(word);
+    index = index_of(key);
+    bank_accesses[index % 4] += 2;
+    if (word[47:45] <= TYPE_WRITE)
+      bank_accesses[4 + index_of(itl_key(word)) % 4] += 2;
+    if (word[47:45] == TYPE_RESPONSE && model.entry_matches(index, key)
+        && model.exchange_state[index][1:0] != CODE_UNTRACKED)
+      bank_accesses[8 + model.exchange_slot[index] % 4] += 2;
+  endfunction
+
   function automatic void on_accept(int port, bit [127:0] word);
-    bit [63:0] record;
-    expected_t entry;
+    bit [63:0]  record;
+    bit [127:0] changed;
+    expected_t  entry;
+
+    if (virus_window) begin
+      count_bank_accesses(word);
+      if (accepted_once[port]) begin
+        changed = word ^ last_accepted[port];
+        for (int b = 0; b < 128; b++)
+          word_toggles[b] += changed[b];
+        word_pairs++;
+      end
+    end
+    last_accepted[port] = word;
+    accepted_once[port] = 1'b1;
 
     accepted_total++;
     accept_log[port].push_back(edge_count);
@@ -316,6 +375,18 @@ module exchange_analytics_tb;
       bist_watch    = 1'b0;
       bist_end_edge = edge_count;
       bist_end_time = $realtime;
+    end
+
+    // port activity under the power virus
+    if (virus_window) begin
+      for (int p = 0; p < 4; p++) begin
+        valid_cycles[p] += event_valid[p];
+        if (virus_cycles > 0)
+          for (int b = 0; b < 128; b++)
+            cycle_toggles[b] += event_data[p][b] ^ last_presented[p][b];
+        last_presented[p] = event_data[p];
+      end
+      virus_cycles++;
     end
 
     // accepted events
@@ -462,7 +533,6 @@ module exchange_analytics_tb;
   initial begin
     bit [31:0]  data;
     bit [127:0] value;
-    bit [127:0] mask;
     forever begin
       wait (host_busy);
       case (host_operation)
@@ -474,8 +544,7 @@ module exchange_analytics_tb;
           end
           if (host_operation == HOST_CHECK_WORD) begin
             value = model.read_word(host_table, host_index);
-            mask  = model.word_mask(host_table, host_index);
-            if (((host_word ^ value) & mask) != 0)
+            if (host_word != value)
               error($sformatf("%s: table %0d word %0d reads %032h, expected %032h", host_where, host_table,
                               host_index, host_word, value));
           end
@@ -661,9 +730,8 @@ module exchange_analytics_tb;
     end
   endtask
 
-  task automatic measure_rate(input int cycles, input string figure);
+  task automatic measure_rate(input int cycles, input string figure, output int rate);
     int start_count;
-    int rate;
     start_count = accepted_total;
     $display("FIGURE %s_start_ns %0d", figure, int'($realtime));
     repeat (cycles) @(posedge clk);
@@ -675,9 +743,6 @@ module exchange_analytics_tb;
         error($sformatf("bench setup: port %0d ran dry inside the %s window", p, figure));
     if (figure == "event_rate" && rate < 750)
       error($sformatf("sustained rate %0d per 1000 cycles, limit 750", rate));
-    if (figure == "burst_rate" && rate < ONE_BANK_PERMILLE)
-      error($sformatf("rate %0d per 1000 cycles under bank bursts, below the %0d of one bank alone",
-                      rate, ONE_BANK_PERMILLE));
   endtask
 
   // Next frame of the group of four exchanges that a port keeps on a bank:
@@ -714,6 +779,10 @@ module exchange_analytics_tb;
       burst_bank = (burst_bank + 1) % 4;
       burst_left = $urandom_range(BURST_MAX, BURST_MIN);
       burst_count++;
+      if (burst_window) begin
+        burst_events += burst_left;
+        burst_cycles += burst_left + (burst_left > BURST_FREE ? burst_left - BURST_FREE : 0);
+      end
     end
     burst_left--;
     return group_word(port, burst_bank);
@@ -743,12 +812,102 @@ module exchange_analytics_tb;
   // ------------------------------------------------------------------------
   // Test: workload
   // ------------------------------------------------------------------------
+  // Each step sends the command of one exchange, the stamp of the one
+  // before and the response of the one before that. Type, context and
+  // timestamp bits then change between words as often as the payload.
+  task automatic queue_virus(input int port, input flow_t flows[$], input int indexes[$], input int steps);
+    exchange_t exchange [$];
+    bit [31:0] base [$];
+    exchange_t stamped;
+    for (int n = 0; n < steps + 2; n++) begin
+      if (n < steps) begin
+        exchange.push_back(frames::make_exchange(flows[$urandom_range(flows.size() - 1)],
+                                                 indexes[n % indexes.size()], 1'($urandom)));
+        base.push_back(frames::stamp_base());
+        send(port, frames::command(exchange[n], base[n]));
+      end
+      if (n >= 1 && n <= steps) begin
+        stamped = exchange[n - 1];
+        send(port, frames::frame(stamped, stamped.write ? TYPE_XFER_READY : TYPE_FIRST_DATA, 1'b1,
+                                 base[n - 1] + 32'($urandom_range(2, 15))));
+      end
+      if (n >= 2)
+        send(port, frames::frame(exchange[n - 2], TYPE_RESPONSE, 1'b1, base[n - 2] + 32'($urandom_range(16, 40))));
+    end
+  endtask
+
+  // Valid duty, bank spread and data toggle rates of the measured window
+  task automatic report_virus();
+    string names [3] = '{"exchange", "itl", "flow"};
+    int    mean;
+    int    rate;
+    int    low;
+    int    high;
+    int    sum;
+
+    for (int p = 0; p < 4; p++) begin
+      rate = valid_cycles[p] * 1000 / virus_cycles;
+      $display("FIGURE virus_valid_duty_port%0d_permille %0d", p, rate);
+      if (rate < VIRUS_DUTY)
+        error($sformatf("power virus: port %0d valid in %0d per 1000 cycles, expected %0d", p, rate, VIRUS_DUTY));
+    end
+
+    for (int t = 0; t < 3; t++) begin
+      sum = 0;
+      for (int b = 0; b < 4; b++)
+        sum += bank_accesses[4 * t + b];
+      mean = sum / 4;
+      for (int b = 0; b < 4; b++) begin
+        $display("FIGURE virus_accesses_%s_bank%0d %0d", names[t], b, bank_accesses[4 * t + b]);
+        if (bank_accesses[4 * t + b] * 100 < mean * (100 - VIRUS_SPREAD)
+            || bank_accesses[4 * t + b] * 100 > mean * (100 + VIRUS_SPREAD))
+          error($sformatf("power virus: %s bank %0d takes %0d accesses, %0d%% from the mean of %0d", names[t], b,
+                          bank_accesses[4 * t + b], VIRUS_SPREAD, mean));
+      end
+    end
+
+    // Per cycle a port's data can change only with a transfer, at most
+    // every second cycle, so half rate is counted per transferred word.
+    low  = 1000;
+    high = 0;
+    sum  = 0;
+    for (int b = 0; b < 128; b++) begin
+      rate = int'(longint'(cycle_toggles[b]) * 1000 / (4 * (virus_cycles - 1)));
+      sum += rate;
+      if (rate < low)
+        low = rate;
+    end
+    $display("FIGURE virus_toggle_cycle_min_permille %0d", low);
+    $display("FIGURE virus_toggle_cycle_mean_permille %0d", sum / 128);
+
+    low = 1000;
+    sum = 0;
+    for (int b = 0; b < 128; b++) begin
+      rate = word_toggles[b] * 1000 / word_pairs;
+      sum += rate;
+      if (rate < low)
+        low = rate;
+      if (rate > high)
+        high = rate;
+      if (rate < VIRUS_TOGGLE - VIRUS_BIT_SLACK || rate > VIRUS_TOGGLE + VIRUS_BIT_SLACK)
+        error($sformatf("power virus: data bit %0d changes in %0d per 1000 words, outside %0d to %0d", b, rate,
+                        VIRUS_TOGGLE - VIRUS_BIT_SLACK, VIRUS_TOGGLE + VIRUS_BIT_SLACK));
+    end
+    mean = sum / 128;
+    $display("FIGURE virus_toggle_word_min_permille %0d", low);
+    $display("FIGURE virus_toggle_word_mean_permille %0d", mean);
+    $display("FIGURE virus_toggle_word_max_permille %0d", high);
+    if (mean < VIRUS_TOGGLE - VIRUS_MEAN_SLACK || mean > VIRUS_TOGGLE + VIRUS_MEAN_SLACK)
+      error($sformatf("power virus: data bits change in %0d per 1000 words on average, outside %0d to %0d", mean,
+                      VIRUS_TOGGLE - VIRUS_MEAN_SLACK, VIRUS_TOGGLE + VIRUS_MEAN_SLACK));
+  endtask
+
   task automatic test_workload();
     flow_t     flows [$];
     flow_t     port_flows [4][$];
     int        indexes [4][$];
     int        itl_indexes [$];
-    bit [31:0] stamp [4];
+    int        rate;
 
     set_threshold(32'd20);
     reg_write_word(SWEEP_TIMEOUT, 32'h7FFF_FFFF);
@@ -763,12 +922,14 @@ module exchange_analytics_tb;
     for (int p = 0; p < 4; p++) begin
       for (int j = 0; j < 256; j++)
         indexes[p].push_back((p << 8) | j);
-      stamp[p] = 32'd100_000 + 32'(p);
-      queue_groups(p, port_flows[p], indexes[p], 560, stamp[p]);
+      queue_virus(p, port_flows[p], indexes[p], VIRUS_STEPS);
     end
 
     repeat (300) @(posedge clk);
-    measure_rate(20000, "event_rate");
+    virus_window = 1'b1;
+    measure_rate(20000, "event_rate", rate);
+    virus_window = 1'b0;
+    report_virus();
     stop_traffic();
     wait_quiet(60);
 
@@ -1152,6 +1313,8 @@ module exchange_analytics_tb;
     exchange_t opened [4][$];
     int        idle_slot;
     int        reads;
+    int        rate;
+    int        burst_floor;
 
     // Slot k has its ITL entry in bank k % 4, the bank of its record.
     set_threshold(32'd20);
@@ -1178,7 +1341,9 @@ module exchange_analytics_tb;
 
       if (b == 0) begin
         repeat (200) @(posedge clk);
-        measure_rate(3000, "one_bank_rate");
+        measure_rate(3000, "one_bank_rate", rate);
+        if (rate < ONE_BANK_PERMILLE)
+          error($sformatf("rate %0d per 1000 cycles on one bank, expected %0d", rate, ONE_BANK_PERMILLE));
         stop_traffic();
       end
       wait_quiet(80);
@@ -1240,10 +1405,17 @@ module exchange_analytics_tb;
 
     burst_source_on = 1'b1;
     repeat (200) @(posedge clk);
-    burst_count = 0;
-    measure_rate(BURST_WINDOW, "burst_rate");
+    burst_count  = 0;
+    burst_window = 1'b1;
+    measure_rate(BURST_WINDOW, "burst_rate", rate);
+    burst_window = 1'b0;
     $display("NOTE one_bank bursts: %0d bursts of %0d to %0d events in the %0d-cycle window",
              burst_count, BURST_MIN, BURST_MAX, BURST_WINDOW);
+    burst_floor = burst_events * 1000 / burst_cycles - BURST_MARGIN;
+    $display("FIGURE burst_floor_permille %0d", burst_floor);
+    if (rate < burst_floor)
+      error($sformatf("rate %0d per 1000 cycles under bank bursts, below the floor of %0d at depth %0d",
+                      rate, burst_floor, BUILT_DEPTH));
     burst_source_on = 1'b0;
 
     // Close every open group
@@ -1293,7 +1465,7 @@ module exchange_analytics_tb;
   function automatic bit same_outcome(ea_reference candidate, int index, int slot, bit [31:0] counts [3],
                                       bit [127:0] entry, bit [127:0] record);
     return counts[0] == candidate.orphans && counts[1] == candidate.aborts && counts[2] == candidate.replaced
-           && ((entry ^ candidate.exchange_word(index)) & candidate.word_mask(TABLE_EXCHANGE, index)) == 0
+           && entry == candidate.exchange_word(index)
            && record == candidate.flow_record[slot];
   endfunction
 
@@ -1653,6 +1825,15 @@ module exchange_analytics_tb;
     return real'(edge_count - accept_log[port][$]) * NS_PER_CYCLE;
   endfunction
 
+  function automatic int last_port();
+    int port;
+    port = 0;
+    for (int p = 1; p < 4; p++)
+      if (accept_log[p].size() > 0 && (accept_log[port].size() == 0 || accept_log[p][$] > accept_log[port][$]))
+        port = p;
+    return port;
+  endfunction
+
   task automatic wait_engine_ns(input int port, input real age);
     while (since_accept(port) < age)
       @(posedge clk);
@@ -1754,6 +1935,28 @@ module exchange_analytics_tb;
     reg_write_word(SWEEP_TIMEOUT, 32'd4000);
     wait_engine_ns(3, 4000.0 + SWEEP_PASS_NS + SWEEP_MARGIN_NS);
     expect_timed_out('{130}, "first event near 2^31, traffic stopped");
+
+    // Entries 16 apart over the whole table age out together. The last is
+    // visited within one pass, so TIMEOUTS read once just after that pass
+    // finds a sweep a few percent slow still short. Each round meets the
+    // sweep pointer at another place.
+    reg_write_word(SWEEP_TIMEOUT, 32'd3000);
+    for (int round = 0; round < 3; round++) begin
+      repeat (1 + 337 * round) @(posedge clk);
+      base = 32'h4000_0000 + 32'(round) * 32'h0100_0000;
+      spread.delete();
+      for (int k = 0; k < 1024 / SWEEP_SPACING; k++) begin
+        spread.push_back(SWEEP_SPACING * k + k % 4);
+        send(k % 4, frames::command(frames::make_exchange(flows[k % 4], spread[k], 1'(k)), base));
+      end
+      wait_quiet(0);
+      wait_engine_ns(last_port(), 3000.0 - 50.0);
+      check_register(TIMEOUTS, model.timeouts, $sformatf("dense entries, round %0d, before they age out", round));
+      wait_engine_ns(last_port(), 3000.0 + SWEEP_PASS_NS + SWEEP_CHECK_NS);
+      check_register(TIMEOUTS, model.timeouts + 32'(spread.size()),
+                     $sformatf("dense entries, round %0d, one pass after they aged out", round));
+      expect_timed_out(spread, $sformatf("dense entries, round %0d", round));
+    end
     check_counters("sweep");
   endtask
 
@@ -2083,6 +2286,36 @@ module exchange_analytics_tb;
   // ------------------------------------------------------------------------
   // Test: bist
   // ------------------------------------------------------------------------
+  // The macro model of make sim takes a stuck cell in every macro whose
+  // path contains +stuck_at_macro, and each such macro must show in its own
+  // bit of BIST_FAIL.
+  function automatic bit [11:0] stuck_macros();
+    string macros [12] = '{"u_xch_bank0", "u_xch_bank1", "u_xch_bank2", "u_xch_bank3",
+                           "u_itl_bank0", "u_itl_bank1", "u_itl_bank2", "u_itl_bank3",
+                           "u_flow_bank0", "u_flow_bank1", "u_flow_bank2", "u_flow_bank3"};
+    string target;
+    string path;
+    bit [11:0] found;
+    found = '0;
+    if (!$value$plusargs("stuck_at_macro=%s", target))
+      return found;
+    for (int m = 0; m < 12; m++) begin
+      path = {macros[m], ".u_sram.u_macro"};
+      for (int i = 0; i + target.len() <= path.len(); i++)
+        if (path.substr(i, i + target.len() - 1) == target)
+          found[m] = 1'b1;
+    end
+    return found;
+  endfunction
+
+  task automatic check_bist_result(input bit [11:0] failing, input string where);
+    bit [31:0] status;
+    check_register(BIST_FAIL, {20'b0, failing}, where);
+    reg_read(STATUS, status);
+    if (status[4] != (failing != 0))
+      error($sformatf("%s: STATUS %08h, bist_fail expected %0d", where, status, failing != 0));
+  endtask
+
   task automatic test_bist();
     flow_t      flows [$];
     flow_t      after [$];
@@ -2097,6 +2330,11 @@ module exchange_analytics_tb;
     bit         busy_seen;
     realtime    start_time;
     realtime    run_ns [2];
+    bit [11:0]  failing;
+
+    failing = stuck_macros();
+    if (failing != 0)
+      $display("NOTE BIST with stuck cells in macros %03h of BIST_FAIL", failing);
 
     set_threshold(32'd30);
     for (int k = 0; k < 16; k++)
@@ -2132,8 +2370,8 @@ module exchange_analytics_tb;
     end while (!status[3] && polls < 400);
     if (!status[3])
       error($sformatf("BIST not done, STATUS %08h", status));
-    if (status[4])
-      error($sformatf("BIST failed, STATUS %08h", status));
+    if (status[4] != (failing != 0))
+      error($sformatf("BIST under traffic: STATUS %08h, bist_fail expected %0d", status, failing != 0));
     if (!busy_seen)
       error("STATUS.bist_busy never seen");
     wait_ready();
@@ -2142,7 +2380,7 @@ module exchange_analytics_tb;
     if (bist_end_edge - ack_edge < 2560 + CLEAR_CYCLES)
       error($sformatf("ready came back %0d cycles after BIST start, March C- and the clear take %0d",
                       bist_end_edge - ack_edge, 2560 + CLEAR_CYCLES));
-    check_register(BIST_FAIL, 32'h0, "BIST");
+    check_bist_result(failing, "BIST under traffic");
     check_register(CONTROL, 32'h1, "BIST start reads 0");
 
     // completed events, cleared tables, kept counters
@@ -2192,7 +2430,7 @@ module exchange_analytics_tb;
     $display("NOTE BIST run %0.1f ns alone, %0.1f ns with a second start", run_ns[0], run_ns[1]);
     if (run_ns[1] > run_ns[0] + BIST_JITTER_NS || run_ns[1] < run_ns[0] - BIST_JITTER_NS)
       error($sformatf("a start written during BIST changed the run from %0.1f ns to %0.1f ns", run_ns[0], run_ns[1]));
-    check_register(BIST_FAIL, 32'h0, "BIST restart");
+    check_bist_result(failing, "BIST restart");
     check_counters("BIST restart");
   endtask
 
