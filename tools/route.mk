@@ -45,7 +45,7 @@ endef
 ROUTE_STAGES    := 6_cts 7_global_route 8_routed 9_eco final
 $(foreach stage,$(ROUTE_STAGES),$(PNR_DIR)/$(stage).sha): STAMP_NOTE = $(shell laypnr --version) $(ROUTE_THREADS) $(DETAIL_THREADS) $(CTS_ARGS) $(SIGNOFF_DIR)
 
-$(PNR_DIR)/6_cts.sha: $(PNR_DIR)/5_placed.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(ROUTE_SCRIPTS) FORCE
+$(PNR_DIR)/6_cts.sha: $(PNR_DIR)/5_placed.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/scan_reorder.tcl $(ROUTE_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(PNR_DIR)/6_cts.odb: $(PNR_DIR)/6_cts.sha
@@ -110,3 +110,27 @@ $(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(VIEW_STAGE).odb flow/views.tcl $(ROUTE_SCR
 $(PNR_DIR)/$(TOP).lef: $(PNR_DIR)/$(TOP)_typical.lib
 
 views: $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(TOP)_$(corner).lib) $(PNR_DIR)/$(TOP).lef
+
+# ----------------------------------------------------------------------
+# Clock census
+# ----------------------------------------------------------------------
+# Clock arrivals at the registers and macros, and the hold buffers by the
+# class of the path that each one pads, at the slow and fast corners.
+# Sign-off's extraction is read where it is newer than the final layout,
+# the router's own otherwise.
+CENSUS_STAGE    ?= 9_eco
+CENSUS_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+
+.PHONY: clock-census
+clock-census: $(PNR_DIR)/$(CENSUS_STAGE).odb flow/clock_census.tcl $(ROUTE_SCRIPTS)
+	@mkdir -p $(PNR_LOG_DIR)
+	@for corner in slow fast; do \
+		case $$corner in slow) tag=SS;; fast) tag=FF;; esac; \
+		spef=$(CENSUS_SPEF_DIR)/$$tag.spef; \
+		if [ -f $$spef ] && [ $$spef -nt $(PNR_DIR)/final.def ]; then :; else spef=; fi; \
+		$(ROUTE_ENV) CENSUS_STAGE=$(CENSUS_STAGE) CENSUS_CORNER=$$corner CENSUS_SPEF=$$spef \
+			$(LAYPNR) -threads $(ROUTE_THREADS) flow/clock_census.tcl > $(PNR_LOG_DIR)/clock_census_$$corner.log 2>&1 \
+			|| { tail -n 20 $(PNR_LOG_DIR)/clock_census_$$corner.log; exit 1; }; \
+		sed -n '1,/^hold buffers/p' $(PNR_DIR)/reports/census_$(CENSUS_STAGE)_$$corner.rpt; \
+	done
+	@sed -n '/^hold buffers/,$$p' $(PNR_DIR)/reports/census_$(CENSUS_STAGE)_fast.rpt
