@@ -19,7 +19,7 @@ SYNTH_DIR     ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
 .DEFAULT_GOAL := synth
-.PHONY: lint sim model synth floorplan place ci-flow early eq signoff ci clean FORCE \
+.PHONY: lint sim model synth floorplan place ci-flow early eq signoff ci clean hold-map FORCE \
         ci-signoff ci-early eq-synth eq-placed
 
 # ----------------------------------------------------------------------
@@ -61,9 +61,10 @@ early: $(EARLY_INPUT)
 # The sign-off command judges the final layout; the project's own checks
 # cover what it does not: scan shift and BIST on the final netlist, the
 # SLVT share, no unknown control output after reset, the floorplan and
-# scan targets, and the IR maps at the stated load. Every step runs, and
-# the target fails if any of them failed.
-SIGNOFF_OWN  := gate sim-xcheck ci-layout-check ir-maps
+# scan targets, and the IR maps at the stated load. The clock census and
+# the hold buffer picture follow. Every step runs, and the target fails
+# if any of them failed.
+SIGNOFF_OWN  := gate sim-xcheck ci-layout-check ir-maps clock-census hold-map
 SIGNOFF_ARGS ?= -j 8
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
@@ -74,6 +75,16 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Hold buffer picture
+# ----------------------------------------------------------------------
+HOLD_MAP := $(BUILD)/pnr/hold_map.png
+
+$(HOLD_MAP): $(FINAL_DEF) flow/hold_map.py
+	$(PYTHON) flow/hold_map.py --def $(FINAL_DEF) --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --out $@
+
+hold-map: $(HOLD_MAP)
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -284,12 +284,23 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $tap_buffer \
   {*}$cts_args
 
 # ---------------------------------------------------------------- macros on the tree
-# A macro on its tap runs a few buffer stages ahead of the registers
-# around it, which covers its 50 ps hold with few hold buffers.
+# Each SRAM goes back on its tap behind one buffer at its clock pin,
+# which clocks it among the registers that launch into it rather than
+# ahead of them.  Its paths have over 100 ps of setup to spare, and its
+# 50 ps hold then takes a few dozen hold buffers in all, where an early
+# SRAM widens the spread of clock arrivals by its lead.
+set macro_delay_buffer BUFx2_ASAP7_75t_R
 dict for {bank channel} $channels {
   if {[string match centre* $bank]} { continue }
   set pin [lindex $channel 2]
   connect_pin [get_full_name [get_nets -of_objects [get_pins [lindex [dict get $taps $bank] 1]/Y]]] $pin
+  set macro [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set pin_box [[$macro findITerm clk] getBBox]
+  set x [ord::dbu_to_microns [expr {[$pin_box xMin] > [[$macro getBBox] xMin] ? [$pin_box xMax] : [$pin_box xMin]}]]
+  set x [expr {$x > [ord::dbu_to_microns [[$macro getBBox] xMin]] ? $x + $macro_halo : $x - $macro_halo}]
+  set y [ord::dbu_to_microns [$pin_box yMin]]
+  insert_buffer -buffer_cell $macro_delay_buffer -load_pins $pin -location [list $x $y] \
+    -buffer_name clk_macro_$bank -net_name clk_macro_$bank
 }
 
 # ======================================================================
@@ -303,13 +314,17 @@ read_sdc -mode func  $::env(SDC_FILE)
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
 
-# Flat timing at the top reads hold a few ps worse than the block alone.
+# ---------------------------------------------------------------- scan order
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# Hold waits for the global route: the routed clock wires move the
+# arrivals of the leaf nets against the placement estimate, and hold
+# buffers placed here for the estimate stay where they are no longer
+# needed.
 set setup_margin 0
-set hold_margin  10
 set slew_margin  20
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/cts_placement.rpt
 

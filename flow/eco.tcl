@@ -134,26 +134,40 @@ foreach clock {clk reg_clk} {
   }
 }
 
-# Hold is padded only below 5 ps.  The stages before aimed at 10, and
-# padding again every end that sign-off reads just under that added
-# close to 2,000 buffers to a block that met hold.
-set setup_margin 0
+# Setup aims at 5% of the period with a few ps in hand, on the routed
+# wires, and hold keeps the 5 ps of the global route stage.
+set setup_margin 60
 set hold_margin  5
 set slew_margin  20
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+# The kit's delay cells are barred from every other step as slow cells,
+# which is what a hold fix wants.
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold  -hold_margin  $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 route_changes $block $before $filler_cells $reports_dir timing
 
 # ---------------------------------------------------------------- limits round
 # New cells legalized among locked ones can land far from their loads,
 # and their nets then break slew limits: these are mended on the
 # extracted wires of the first round.
+# Sign-off also holds the scan enable tree to the slew limit, which case
+# analysis leaves untimed in both modes, so the repair sees it free.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set before [cell_states $block]
 remove_fillers
 global_route -start_incremental
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design -slew_margin $slew_margin
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
+set_mode func
 route_changes $block $before $filler_cells $reports_dir limits
 
 # ---------------------------------------------------------------- outputs

@@ -13,15 +13,21 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports_dir/global_route_congestion.rpt
 
 # ---------------------------------------------------------------- repair
-# Slew keeps a fifth of its limit in hand for the routed wires.
+# Slew keeps a fifth of its limit in hand for the routed wires.  Hold
+# keeps 5 ps, since flat timing at the top reads hold inside a block 4 to
+# 6 ps worse than the block alone.
 set setup_margin 0
-set hold_margin  10
+set hold_margin  5
 set slew_margin  20
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+# The kit's delay cells are barred from every other step as slow cells,
+# which is what a hold fix wants.
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold  -hold_margin  $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/global_route_congestion.rpt
 check_placement -verbose -report_file_name $reports_dir/global_route_placement.rpt

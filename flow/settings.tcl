@@ -69,4 +69,5 @@ set place_density    0.62
 set place_seed       1
 set max_wire_length  200
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7*}
+set hold_cells       {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set route_adjustment 0.25
