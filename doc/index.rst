@@ -16,8 +16,9 @@ Document                 Contents
 ``interface.rst``        ports, event word, register map and every visible rule
 ``specification.rst``    design, pipeline, memories, floorplan, clocking, power grid,
                          timing budgets, test and verification
-``integration.rst``      views, pins, port budgets, clocks, resets, scan and power
-                         hookup for the chip team
+``integration.rst``      hand-off views, pins, port budgets, clock insertion delay,
+                         resets, BIST, scan, bumps, straps and IR drop for the chip
+                         team
 ``models.rst``           Murphi models of the ordering and replay rules, findings, limits
 ``design_review.rst``    review findings, their fixes and the runs that test them
 =======================  ==============================================================

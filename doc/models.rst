@@ -17,18 +17,20 @@ fails on any violation or on a run longer than five minutes. ``make
 model-faults`` runs copies with one rule removed and fails unless every copy
 reports a violation. Neither target runs in CI.
 
-The models and their sizes are listed below. Figures are from one run of
-``make model`` on four threads. The pipeline model runs twice, with a
-command or with an orphan response as its third event.
+The pipeline model runs twice, with a command or with an orphan response as
+its third event. Figures are from a run of ``make model`` on four threads at
+commit ``a78cddd``, with the models unchanged since ``81242d6``. The state
+counts repeat exactly from run to run, and the times vary with the machine's
+load. The models and their sizes are listed below.
 
 ====================  ===========================================  =========  ======
 Model                 Size                                         States     Time
 ====================  ===========================================  =========  ======
-exchange_messages.m   2 exchanges on one exchange word, 2 ports,   772,550    3 s
+exchange_messages.m   2 exchanges on one exchange word, 2 ports,   772,550    5 s
                       2 uses of one OX_ID, one ITL word, 1 slot
 pipeline.m            P1 to P13, 3 tables of 2 banks x 3 words,    655,206    29 s
                       write buffers of depth 2, 3 event types
-pipeline.m, orphan    as above, orphan in place of the command     1,681,873  80 s
+pipeline.m, orphan    as above, orphan in place of the command     1,681,873  91 s
 register_port.m       host, both sides of the crossing, both       607,988    1 s
                       resets, 2 to 4 clk ticks per reg_clk tick
 ====================  ===========================================  =========  ======

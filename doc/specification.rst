@@ -34,13 +34,15 @@ Process                     ASAP7, one level placed flat
 Core clock ``clk``          873 MHz (1.145 ns), timed at SS, 0.63 V, 100 C
 Register clock ``reg_clk``  250 MHz (4.0 ns), asynchronous to ``clk``
 Shift clock                 100 MHz on both clock ports
-Instances                   36,583 after synthesis (runs/synthesis_first.rst), about
-                            47,000 planned, plus twelve 256 x 128 SRAM macros
+Instances                   43,229 after synthesis, of which 43,217 cells and twelve
+                            256 x 128 SRAM macros (``make synth`` of the RTL frozen at
+                            commit ``4a0cad9``), against about 47,000 planned
 Issue rate                  one event or maintenance operation per cycle
 Sustained event rate        at least 750 events per 1,000 cycles on uniform keys
 Commit latency              9 cycles alone, at most 13 without bank conflict
 Tables                      exchange, ITL index and flow records, 1,024 words each
-Outline                     539.5 x 90.2 um core, 6:1 strip at 53% starting utilization
+Outline                     539.51 x 90.18 um core in a 541.67 x 92.34 um die, 6:1
+                            strip at 53% starting utilization (section 7.1)
 Static IR drop              2.4% of 0.7 V per rail at the power-virus power
 ==========================  ===========================================================
 
@@ -168,10 +170,11 @@ section 5). The latency run prints ``FIGURE commit_latency_cycles`` as the
 largest latency over its conflict-free events, which are lone responses,
 four ports accepted at one edge with maintenance due, and two responses per
 port on rotating flow banks. It measured 13 cycles, and 9 for every lone
-response (sign-off bench check of the depth-6 RTL). A response that stalls
-at issue on a flow bank it is only booked in is checked for its record but
-left out of the figure, since interface section 4.3 counts that stall as a
-bank conflict; amid a burst on flow bank 0 it measured 15 cycles.
+response, in the bench run of the recorded sign-off run (commit
+``917993f``). A response that stalls at issue on a flow bank it is only
+booked in is checked for its record but left out of the figure, since
+interface section 4.3 counts that stall as a bank conflict. Amid a burst on
+flow bank 0 it measured 15 cycles in the same run.
 
 2.3 Arbitration and issue
 -------------------------
@@ -257,7 +260,7 @@ table in turn, at depths 2 and 4 by ``make sim-depth``.
 =========  ====================  ====================  ====================
 Depth      Workload, per 1,000   One bank, per 1,000   Bursts, per 1,000
 =========  ====================  ====================  ====================
-2          874                   500                   730
+2          875                   500                   730
 4          875                   500                   822
 6 (built)  875                   500                   896
 =========  ====================  ====================  ====================
@@ -267,6 +270,34 @@ evenly, and traffic on one bank alone is capped at 1/2 by the single port,
 so neither depends on the depth. Under bursts a bank first stalls issue at
 the burst's event number ``WRITE_BUFFER_DEPTH`` + 4, and the rate rises with
 the depth.
+
+The burst phase is held to a floor taken from this schedule. A burst of
+``L`` events on a bank with an empty buffer issues its first ``D`` + 4 events
+at one per cycle, because each write enters the buffer four cycles after its
+read, and every later event at one per two cycles. With no event of the next
+burst issued in its stall cycles, the burst takes ``L`` + max(0, ``L`` -
+``D`` - 4) cycles. The floor is the sum of ``L`` over the bursts that start in
+the measured window, divided by the sum of these cycles. A margin of 5 per
+1,000 is taken off for the two bursts cut by the ends of the window, which
+hold at most 32 of its 5,300 events. For burst lengths of 8 to 16 with equal
+chance, the floors are listed below against the measured rates.
+
+=========  ====================  ====================
+Depth      Floor, per 1,000      Bursts, per 1,000
+=========  ====================  ====================
+2          667                   730
+4          750                   822
+6 (built)  837                   896
+=========  ====================  ====================
+
+The one_bank run holds the depth-6 floor, computed from its own burst
+lengths: 833 less the margin, 828 (``FIGURE burst_floor_permille``). The gap
+to the measured rate is made of stall cycles that the next burst fills. The
+bench cannot see the parameter, so ``make sim-depth`` accepts that the
+one_bank runs at depths 2 and 4 fail this check and no other. A schedule
+whose exchange and ITL checks hold back two of the six entries reaches 821
+and fails (``make sim-bad``). One that behaves as depth 5 reaches 863 and
+still passes.
 
 2.5 Forward windows and the update loop
 ---------------------------------------
@@ -301,7 +332,8 @@ in eight under load, which leaves 875 events per 1,000 cycles before bank
 conflicts. On uniform keys each exchange bank sees one read and one write per
 four events, which at the full rate uses half of its cycles. The workload run
 must show at least 750 events per 1,000 cycles and prints ``FIGURE
-event_rate_permille``: 875 in the recorded sign-off run (``runs/route_first.rst``).
+event_rate_permille``, which was 875 in the recorded sign-off run
+(``runs/route_first.rst``).
 
 3 Memories
 ==========
@@ -353,7 +385,7 @@ twelve banks clear in parallel in 256 cycles. Ready rises only after the
 clear. The time from the rise of ``rst_n`` to the first ready is made of the
 two synchronizer stages, the start cycle, the 256 clear cycles, and the enable
 and ready flops, about 261 cycles. The core reset run prints ``FIGURE
-ready_after_reset_cycles``: 262 in the recorded sign-off run.
+ready_after_reset_cycles``, which was 262 in the recorded sign-off run.
 
 4 Maintenance and Timeout Sweep
 ===============================
@@ -559,10 +591,11 @@ while the cells take at least 6,670 um2. The outline keeps 4.18 um
 (15 rows) of that margin. The outline step stops with an error on a shorter
 core.
 
-The RTL was frozen after the first whole sign-off run, at commit
-``4a0cad9`` (``WRITE_BUFFER_DEPTH`` of 6), with the outline of commit
-``6187183``: a core of 539.51 x 90.18 um (334 rows of 9,991 sites) at 53.0%
-starting utilization and 5.98:1, in a die of 541.67 x 92.34 um. Every later
+The RTL was frozen after the first whole sign-off run, as it stands at
+commit ``4a0cad9`` (``WRITE_BUFFER_DEPTH`` of 6), with the outline of commit
+``6187183``. That outline is a core of 539.51 x 90.18 um (334 rows of 9,991
+sites) at 53.0% starting utilization and 5.98:1, in a die of 541.67 x 92.34
+um, with the core 1.08 um in from each die edge. Every later
 RTL change must name the report, review finding or failing test that calls
 for it.
 
@@ -575,13 +608,13 @@ their pins facing the centre, and the west half is mirrored. Each macro has a
 innermost, so that the flow read, which feeds the update loop, has the
 shortest wire, and the ITL banks are outermost. Banks 0 and 1 of each table
 are west of the centre, banks 2 and 3 east. The columns are listed below, from
-west to east.
+west to east, with their lengths in the final layout.
 
 =========  ==============================================================  ===========
 Part       Columns, west to east                                           Length (um)
 =========  ==============================================================  ===========
 west side  ITL 0, ITL 1, exchange 0, exchange 1, flow 0, flow 1, mirrored  160.3
-centre     skid buffers, pipeline, update, outlier queue, register file    189.5
+centre     skid buffers, pipeline, update, outlier queue, register file    208.9
 east side  flow 2, flow 3, exchange 2, exchange 3, ITL 2, ITL 3            160.3
 east end   register-port domain                                            10
 =========  ==============================================================  ===========
@@ -611,9 +644,10 @@ east      81     register port
 west      17     ``scan_en``, ``scan_in``, ``scan_out``
 ========  =====  =====================================================================
 
-The 130 pins of one event port take 0.36 um each of its 47.4 um quarter, about
-seven M5 tracks. They fit over their skid buffer without spreading over the
-macros.
+The 130 pins of one event port take 0.40 um each of its 52.2 um quarter, about
+eight M5 tracks. They fit over their skid buffer without spreading over the
+macros. The pin positions of the final layout are listed in the integration
+notes, section 3.1.
 
 7.4 Crossing the macro columns
 ------------------------------
@@ -674,13 +708,16 @@ on M4 to M7, and signals on M2 to M7.
 
 The macros' clock pins are taken off the tree while it is built, because the
 tree builder would balance them as sinks and run their registers far behind.
-Each is then hung on the tap of its own channel. It runs a few buffer stages
-ahead of the registers around it, which covers the macros' 50 ps hold
-(estimate) with few hold buffers on the drain path from the write buffer.
-After the tree, setup is repaired at the slow corner and hold at both corners,
-with scan shift timed beside the functional mode so that hold repair also
-covers the chains. Each switching port gets a buffer before the tree is built.
-``reg_clk`` has a small local tree at the east end.
+Each is then hung on the tap of its own channel behind one buffer (BUFx2) at
+its clock pin, which clocks it among the registers that launch into it. Its
+paths have over 100 ps of setup to spare, and its 50 ps hold (estimate) then
+takes few hold buffers. After the tree, setup is repaired at the slow corner.
+Hold is repaired from the global route on, at both corners, with 5 ps of
+margin and the kit's hold cells, because the routed clock wires move the
+arrivals of the leaf nets against the placement estimate. Scan shift is timed
+beside the functional mode, so that hold repair also covers the chains. Each
+switching port gets a buffer before the tree is built. ``reg_clk`` has a
+small local tree at the east end.
 
 9 Power Grid and IR Drop
 ========================
@@ -717,8 +754,8 @@ macro.
 
 VDD and VSS bumps alternate on a 50 um square grid, with the first VDD bump 25
 um in from the southwest corner of the die. Each bump column and each bump row
-therefore holds both nets. The die is 522.3 x 89.1 um, so only the rows at 25
-and 75 um fall on it, with 10 VDD and 10 VSS bumps. A single strap under a
+therefore holds both nets. The die is 541.67 x 92.34 um, so only the rows at
+25 and 75 um fall on it, with 11 VDD and 11 VSS bumps. A single strap under a
 bump row or column would join the two nets. M9 (vertical) and M8 (horizontal)
 therefore run as VDD and VSS pairs at a pair pitch ``P`` over the whole die.
 ``P`` must divide 50 um so that the same pattern lies under each pad, which
@@ -732,7 +769,7 @@ The mesh steps down through M7, M6 and M5 to the M1 and M2 rails. Over the
 macros, M5 straps cross the macros' M4 supply pins and meet the M6 straps.
 Sign-off feeds each net only under the bumps of that net, on the net's M9
 straps within the pad, where they cross the net's M8 straps and on the pad's
-centre line, 60 points per net. ``flow/power_sources.tcl`` writes these feed
+centre line, 66 points per net. ``flow/power_sources.tcl`` writes these feed
 points from the database. The layers, set in ``flow/settings.tcl``, are listed
 below.
 
@@ -750,8 +787,10 @@ M5 macro   0.12        2.16        macro M4 supply pins, M6
 9.3 Grid derivation
 -------------------
 
-The grid is sized for an estimated 88.2 mW at the power-virus power: 64.2 mW
-from a power analysis of the first placed database at an assumed activity
+The grid was sized on the first outline, a die of 522.3 x 89.1 um with 10
+bumps per net, for an estimated 88.2 mW at the power-virus power. That
+estimate is 64.2 mW from a trial power analysis of the first placed database
+(depth 4, 17:13 UTC, typical corner, no run record) at an assumed activity
 (0.25 on nets, 0.5 on inputs), of which 30.5 mW are the macros' own Liberty
 power, plus the 2.0 mW per macro that sign-off adds. That is 126 mA per rail,
 or 12.6 mA per bump. The logic alone draws 33.7 mW (48 mA) over the 28,400 um2
@@ -798,23 +837,16 @@ sum                                                                             
 ===============  =================================================  ==========  =======
 
 The sum, 7.7 mV (1.1%), assumes the mesh at average density. A static analysis
-of the first placed database, fed only at the feed points of 9.2, gives 9.32
-mV (1.33%) on VDD and 9.11 mV (1.30%) on VSS at 64.2 mW, with the worst point
-in the centre near (235, 63) um, where the centre's logic sits under one bump.
+of the same trial database, fed only at its feed points, gave 9.32 mV (1.33%)
+on VDD and 9.11 mV (1.30%) on VSS at 64.2 mW, with the worst point in the
+centre near (235, 63) um, where the centre's logic sits under one bump.
 Scaled to 88.2 mW this is 12.8 mV (1.83%) against 16.8 mV, a margin of 24%
 (estimate). The grid takes about 12% of the M6 and M7 tracks.
 
-The figures of the recorded sign-off run and of the maps at the stated load
-(``make ir-maps``) are listed below.
-
-=====================  ==========================
-Figure                 Value
-=====================  ==========================
-power at the workload  64.2 mW, with 2.0 mW a macro
-worst drop, 1.0 x      5.65 mV (0.81%)
-VDD drop, stated load  9.73 mV (1.39%)
-VSS drop, stated load  9.58 mV (1.37%)
-=====================  ==========================
+The frozen die has 11 bumps per net, which lowers the current per bump by
+about 9%, and the power measured on the final layout at the workload, with
+2.0 mW for each macro, lies below the 88.2 mW assumed here. That power and the
+measured drop are given in section 12.4.
 
 10 Timing Budgets
 =================
@@ -879,9 +911,8 @@ P9     update register, choice, 36-bit add with             450 to 530 ps
 =====  ===================================================  =======================
 
 P3 would still close with a macro read twice the typical figure. The design
-therefore does not rest on the 10% derate. The measured worst slack per mode
-and corner is +66.7 ps for setup (``func`` at SS) and +11.5 ps for hold
-(both modes at FF) in the recorded sign-off run.
+therefore does not rest on the 10% derate. The measured worst slack is given
+in section 12.4.
 
 11 Test
 =======
@@ -899,7 +930,11 @@ through them. It changes clock domain once, through a lockup latch (DLLx1).
 The chains are cut at equal shares of the flop count, and the stitching
 refuses a chain that ends on the first stage of a synchronizer. ``scan_en`` is
 buffered as a tree over groups of flops and clock gates that lie close in
-chain order. The first stages are listed below.
+chain order. After the clock tree each chain segment is reordered leaf net by
+leaf net (``flow/scan_reorder.tcl``), so that a hop between flops parts as low
+in the tree as it can and needs few hold buffers in shift. The first and last
+flops of each segment stay, and with them the ports, the lockup latch and the
+chain lengths. The first stages are listed below.
 
 =====================================  ====================================
 Instance                               Synchronizer
@@ -913,7 +948,8 @@ Instance                               Synchronizer
 
 Each clock gate is the kit's ICG cell (ICGx4) behind ``clock_gate``, with its
 test enable on ``scan_en``, and all gated registers shift. The chain figures
-are listed below.
+of the final netlist, from its stitching and from the scan shift run of
+``make gate``, are listed below. Chain 6 holds the odd flop.
 
 =====================  ==========================
 Figure                 Value
@@ -948,17 +984,20 @@ reports its errors.
 =====================  ===================================================================
 Run                    Checks
 =====================  ===================================================================
-``+test=workload``     power virus, sustained event rate (``FIGURE event_rate_permille``)
+``+test=workload``     power virus (9.1), sustained event rate (``FIGURE event_rate_permille``),
+                       valid duty, bank accesses and toggle rates (``FIGURE virus_*``)
 ``+test=latency``      lone responses, four ports at one edge with the sweep or an
                        indirect access due (``FIGURE commit_latency_cycles``)
 ``+test=forwarding``   back-to-back operations on one entry and one record at each
                        distance, read-and-clear under back-to-back updates
-``+test=one_bank``     all traffic on one bank, no deadlock and no lost write
+``+test=one_bank``     all traffic on one bank, no deadlock and no lost write, rate under
+                       bank bursts against the floor of 2.4
 ``+test=exchanges``    reads and writes with responder frames, stamps and aborts from
                        either side, replaced and untracked entries
 ``+test=saturation``   each record field to saturation, timestamp wrap
 ``+test=sweep``        out-of-order port timestamps, wrap, quiet periods, a time jump,
-                       a first event near 2^31 after reset
+                       a first event near 2^31 after reset, entries 16 apart all timed
+                       out one pass after they age out
 ``+test=outliers``     threshold, full queue, drops and back-pressure
 ``+test=core_reset``   core reset in mid-traffic with full buffers, in each phase of a
                        register access, access in the first cycle the core serves
@@ -966,9 +1005,36 @@ Run                    Checks
 ``+test=reg_reset``    register-port reset cutting reads, writes and indirect accesses,
                        each followed by an access in the first cycle after it
 ``+test=bist``         BIST started under traffic, completed events, cleared tables,
-                       kept counters
+                       kept counters, fail bits of the macros with a stuck cell
 ``+test=random``       random traffic and register accesses against the model
 =====================  ===================================================================
+
+The workload run is the power virus of 9.1. A port's data can change only
+with a transfer, at most every second cycle, so half rate is counted per
+transferred word. In the 20,000-cycle window every port must be valid in each
+cycle, each data bit must change in 250 to 750 of every 1,000 words and all
+bits in 450 to 550 on average, and each bank must take within 20% of the mean
+of its table. Bank accesses are the reads and writes that the events book
+(2.4), counted by the bench from its reference model, because the bench may
+not look inside the design. Sweep visits are not counted. The figures below
+were measured by ``make sim`` on the depth-6 RTL.
+
+=========================================  ==============================
+Figure                                     Value
+=========================================  ==============================
+valid duty, each port                      1,000 per 1,000 cycles
+accesses, exchange banks 0 to 3            8,744, 8,752, 8,752, 8,752
+accesses, ITL banks 0 to 3                 2,860, 3,010, 2,966, 2,836
+accesses, flow banks 0 to 3                3,012, 2,968, 2,832, 2,852
+data bit changes per 1,000 words           462 lowest, 498 mean, 666 highest
+data bit changes per 1,000 cycles          101 lowest, 108 mean
+=========================================  ==============================
+
+The bist run checks ``BIST_FAIL`` and ``STATUS.bist_fail`` against the
+macros that hold a stuck cell. The macro model of ``tb/models`` takes such a
+cell from plusargs, and ``make sim-bist-stuck`` runs the bist run once for
+each of the twelve macros. The sign-off runs use the kit's model, which has
+no stuck cell, so there every fail bit must stay clear.
 
 The unit testbenches in ``tests/unit`` check the bank scheduler and the
 register crossing alone.
@@ -1006,53 +1072,57 @@ The project is signed off by the installed ``signoff`` command, configured in
 ``signoff/exchange_analytics.toml`` with the limits of
 ``signoff/exchange_analytics.limits.toml``. It runs the testbench on the RTL
 and both netlists, coverage and mutants, equivalence checking, clock-domain
-crossings, timing in both modes at the slow and fast corners with extracted
-parasitics and 5% OCV, port budgets, electrical rules, placement, routing, the
-power grid, power and static IR drop, DRC and LVS. ``make signoff`` rebuilds
+crossings, timing in both modes at the slow, typical and fast corners with
+extracted parasitics and 5% OCV, port budgets, electrical rules, placement,
+routing, the power grid, power and static IR drop, DRC and LVS. ``make signoff`` rebuilds
 the block from a clean checkout and runs it. Only SIGNOFF PASS is signed off,
 and each miss until then stands in ``signoff/pending``.
 
-CI (``make ci``) runs the lock, design and testbench checks, the flow through
-global placement, equivalence checking of the placed netlist, the early check
-of the placed design, and the floorplan check. The project's own checks deal
-with what the command leaves out. They are listed below. The four-state, scan,
-BIST and SLVT checks also run on a copy with one fault planted (the ``-bad``
-targets), and the models on broken copies (``model-faults``), and each of
-these runs must fail.
+CI (``make ci``) runs the lock, design, testbench, coverage and mutant
+checks, the flow through global placement, equivalence checking of the placed
+netlist, the early check of the placed design, the floorplan check and the
+netlist scan and BIST runs. The four-state, scan, BIST and SLVT checks also
+run on a copy with one fault planted (the ``-bad`` targets), and the models on
+broken copies (``model-faults``), and each of these runs must fail. The
+project's own checks deal with what the command leaves out, and are listed
+below.
 
 ======================  ============================================================
 Make target             Check
 ======================  ============================================================
 ``sim``                 the twelve testbench runs on the RTL
-``sim-depth``           the workload run at depths 2 and 6
+``sim-depth``           the workload and one_bank runs at depths 2, 4 and 6, with
+                        the rate under bank bursts rising with the depth
 ``sim-xcheck``          four-state simulation, no control output unknown after reset
 ``gate-scan``           scan shift through each chain of the netlist
 ``gate-bist``           BIST on the netlist, fault free and with stuck cells
 ``slvt-share``          SLVT share of the netlist against the 35% limit
 ``ci-layout-check``     utilization, keep-outs, pin sides, macro orientation,
                         chains, routing layers and feed points
+``ir-maps``             drop maps of both rails at the stated load, against 3%
 ``model``               the Murphi models
 ======================  ============================================================
 
 12.4 Results
 ------------
 
-The targets and their measured figures are listed below. Each figure names the
-run in ``runs/`` that made it. All rest on the typical-only SRAM timing and
-power views, so the slack, power and drop figures are estimates.
+The sign-off figures come from the third whole sign-off run at commit
+``917993f``, and the others from the project's checks that ``make signoff``
+ran after it on the same final layout. Both are recorded in
+``runs/route_first.rst``. All rest on the typical-only SRAM timing and power
+views, so the slack, power and drop figures are estimates. The targets and
+their measured figures are listed below.
 
-======================================  ===============  ===============================================
-Target                                  Limit            Measured
-======================================  ===============  ===============================================
-sustained event rate                    >= 750 / 1,000   875 (bench, recorded sign-off run)
-commit latency without bank conflict    <= 13 cycles     13, 9 for a lone response (same run)
-setup slack, both modes at SS           >= 0             +66.7 ps, ``func`` (same run)
-hold slack, both modes at FF            >= 0             +11.5 ps (same run)
-static IR drop per rail at 1.0 x        <= 2.4%          0.81% (same run)
-static IR drop at the stated load       <= 3%            1.39% VDD, 1.37% VSS (``make ir-maps``)
-SLVT share of cells                     <= 35%           2.00% of the final netlist (``make gate``)
-scan chain deviation from the mean      <= 10%           0.04%, eight chains of 2,032 or 2,033
-sign-off verdict                        SIGNOFF PASS     SIGNOFF PASS, 28 checks
-======================================  ===============  ===============================================
-
-The runs are recorded in ``runs/route_first.rst``.
+====================================  ==============  ==================================  ====================
+Target                                Limit           Measured                            Run
+====================================  ==============  ==================================  ====================
+sustained event rate                  >= 750 / 1,000  875                                 sign-off ``bench``
+commit latency without bank conflict  <= 13 cycles    13, 9 for a lone response           sign-off ``bench``
+setup slack, both modes at SS         >= 0            +66.7 ps (``func``)                 sign-off ``slack``
+hold slack, both modes at FF          >= 0            +11.5 ps                            sign-off ``slack``
+static IR drop per rail at 1.0 x      <= 2.4%         0.74% VDD, 0.81% VSS at 64.2 mW     sign-off ``ir``
+static IR drop at the stated load     <= 3%           1.39% VDD, 1.37% VSS at 80.3 mW     ``make ir-maps``
+SLVT share of cells                   <= 35%          2.00% (1,172 of 58,641)             ``make gate``
+scan chain deviation from the mean    <= 10%          0.04%, chains of 2,032 or 2,033     ``make gate``
+sign-off verdict                      SIGNOFF PASS    SIGNOFF PASS, 28 checks             whole sign-off
+====================================  ==============  ==================================  ====================
