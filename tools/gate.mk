@@ -15,12 +15,19 @@ SCAN_FLOP_LINE  := ^ *SDF[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)[[:space:]]
 # The specification's SLVT limit, in percent of cells
 SLVT_LIMIT      ?= 35
 
-# Stuck cells in flow bank 1 (BIST_FAIL[9]) and exchange bank 2 (BIST_FAIL[2])
-BIST_STUCK_ONE  := +stuck_at_macro=u_flow_bank1 +stuck_at_word=200 +stuck_at_bit=77 +stuck_at_value=1
-BIST_STUCK_ZERO := +stuck_at_macro=u_xch_bank2 +stuck_at_word=17 +stuck_at_bit=3 +stuck_at_value=0
+# One stuck cell in each macro, as macro:word:bit:value, in BIST_FAIL
+# order. Six cells are stuck at 1 and six at 0, and their places include
+# the first and last word and bit.
+BIST_FAULTS     := u_xch_bank0:0:0:1      u_xch_bank1:255:127:0  u_xch_bank2:17:3:0     u_xch_bank3:128:64:1 \
+                   u_itl_bank0:1:126:0    u_itl_bank1:254:1:1    u_itl_bank2:85:42:1    u_itl_bank3:170:85:0 \
+                   u_flow_bank0:127:63:0  u_flow_bank1:200:77:1  u_flow_bank2:64:100:0  u_flow_bank3:255:0:1
+BIST_MACROS     := $(patsubst u_%,%,$(foreach fault,$(BIST_FAULTS),$(firstword $(subst :, ,$(fault)))))
+bist_fault       = $(subst :, ,$(filter u_$(1):%,$(BIST_FAULTS)))
+bist_plusargs    = +stuck_at_macro=u_$(1) +stuck_at_word=$(word 2,$(call bist_fault,$(1))) \
+                   +stuck_at_bit=$(word 3,$(call bist_fault,$(1))) +stuck_at_value=$(word 4,$(call bist_fault,$(1)))
 
 .PHONY: gate gate-bad gate-cells gate-netlist gate-scan gate-scan-bad gate-bist gate-bist-bad \
-        slvt-share slvt-share-bad
+        gate-bist-none $(addprefix gate-bist-,$(BIST_MACROS)) slvt-share slvt-share-bad
 
 # ----------------------------------------------------------------------
 # Cell models
@@ -96,14 +103,30 @@ gate-scan-bad: gate-netlist $(GATE_CELLS)
 # ----------------------------------------------------------------------
 # Memory BIST
 # ----------------------------------------------------------------------
-gate-bist: gate-netlist $(GATE_CELLS)
+# A fault-free run, then one run for each macro's stuck cell. The runs
+# take seconds each, so they go one at a time.
+gate-bist-none: gate-netlist $(GATE_CELLS)
 	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist,)
-	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist_stuck_one,$(BIST_STUCK_ONE))
-	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist_stuck_zero,$(BIST_STUCK_ZERO))
+
+$(addprefix gate-bist-,$(BIST_MACROS)): gate-bist-%: gate-netlist $(GATE_CELLS)
+	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist_$*,$(call bist_plusargs,$*))
+
+.NOTPARALLEL: gate-bist
+
+gate-bist: gate-bist-none $(addprefix gate-bist-,$(BIST_MACROS))
+	@echo "BIST runs on $$(cat $(GATE_RUN)/netlist.txt):"
+	@cd $(GATE_RUN) && printf '  %-16s %-34s %-9s %-10s %-12s %s\n' run "stuck cell" expected BIST_FAIL STATUS.fail result; \
+	for run in bist $(addprefix bist_,$(BIST_MACROS)); do \
+		cell=$$(sed -n 's/^NOTE faulty macro: \([^,]*\), word \([0-9]*\) bit \([0-9]*\) stuck at \([01]\),.*/\1 word \2 bit \3 at \4/p' $$run.log); \
+		printf '  %-16s %-34s %-9s %-10s %-12s %s\n' $$run "$${cell:-none}" \
+			"$$(sed -n 's/.*expected BIST_FAIL \([0-9a-f]*\)$$/\1/p' $$run.log)" \
+			"$$(sed -n 's/^FIGURE bist_fail //p' $$run.log)" \
+			"$$(sed -n 's/^FIGURE status_bist_fail //p' $$run.log)" "$$(tail -n 1 $$run.log)"; \
+	done
 
 gate-bist-bad: gate-netlist $(GATE_CELLS)
 	$(call gate_bad_copy,bist_fail_bit_cut)
-	$(call gate_sim,bist_tb,$(GATE_RUN)/bist_fail_bit_cut.v,bist_fail_bit_cut,$(BIST_STUCK_ONE),BIST_FAIL reads)
+	$(call gate_sim,bist_tb,$(GATE_RUN)/bist_fail_bit_cut.v,bist_fail_bit_cut,$(call bist_plusargs,flow_bank1),BIST_FAIL reads)
 
 # ----------------------------------------------------------------------
 # SLVT share
