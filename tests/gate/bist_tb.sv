@@ -76,9 +76,12 @@ module bist_tb;
   // ------------------------------------------------------------------------
   // Bench state
   // ------------------------------------------------------------------------
-  int          errors   = 0;
-  bit [11:0]   expected = '0;
-  string       faulty   = "";
+  int          errors      = 0;
+  bit [11:0]   expected    = '0;
+  string       faulty      = "";
+  int          stuck_word  = -1;
+  int          stuck_bit   = -1;
+  int          stuck_value = -1;
 
   function automatic void error(string message);
     errors++;
@@ -165,7 +168,21 @@ module bist_tb;
       $display("BENCH FAIL: +stuck_at_macro=%s names no single macro", faulty);
       $finish;
     end
-    $display("NOTE faulty macro: %s, expected BIST_FAIL %03h", faulty == "" ? "none" : faulty, expected);
+
+    // The memory model takes 0 for a missing cell place, so a misspelt
+    // plusarg would move the fault unseen.
+    void'($value$plusargs("stuck_at_word=%d", stuck_word));
+    void'($value$plusargs("stuck_at_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_at_value=%d", stuck_value));
+    if (faulty != "" && !(stuck_word inside {[0:255]} && stuck_bit inside {[0:127]} && stuck_value inside {0, 1})) begin
+      $display("BENCH FAIL: stuck cell of %s needs word 0 to 255, bit 0 to 127 and value 0 or 1", faulty);
+      $finish;
+    end
+    if (faulty == "")
+      $display("NOTE faulty macro: none, expected BIST_FAIL %03h", expected);
+    else
+      $display("NOTE faulty macro: %s, word %0d bit %0d stuck at %0d, expected BIST_FAIL %03h", faulty,
+               stuck_word, stuck_bit, stuck_value, expected);
 
     // Both resets, longer than three cycles of each clock
     #20.3;
@@ -193,6 +210,7 @@ module bist_tb;
       polls++;
     end while (data[3] !== 1'b1 && polls < POLL_LIMIT);
     $display("FIGURE bist_done_seen_ns %0.0f", $realtime - started);
+    $display("FIGURE status_bist_fail %b", data[4]);
     if (data[3] !== 1'b1)
       error($sformatf("STATUS.bist_done not set after %0d polls, STATUS %08h", polls, data));
     if (!busy_seen)
