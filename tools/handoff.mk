@@ -1,0 +1,279 @@
+# ======================================================================
+# handoff.mk : hand-off folder for chip integration
+# ======================================================================
+
+HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_WORK     := $(BUILD)/handoff_work
+HANDOFF_LAYOUT   := $(BUILD)/pnr
+HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_REPORT   := $(HANDOFF_SIGNOFF)/report.json
+HANDOFF_CORNERS  := slow typical fast
+HANDOFF_MODES    := func shift
+HANDOFF_THREADS  ?= 4
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Largest difference in port slack between the two SDCs, in ps
+HANDOFF_SLACK_TOLERANCE ?= 2.0
+
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+mode_sdc   = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pg.v \
+                 $(foreach corner,$(HANDOFF_CORNERS),liberty/$(TOP)_$(corner).lib spef/$(TOP)_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$(TOP)_$(mode)_$(corner).sdc)) \
+                 ir/VDD_drop.png ir/VSS_drop.png ir/VDD.voltage.csv ir/VSS.voltage.csv ir/ir_summary.txt \
+                 simulation/summary.txt simulation/scan_shift.log simulation/bist.log \
+                 reports/port_budgets.txt reports/port_slacks.txt reports/views.txt
+HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check/slacks_$(mode).txt) \
+                  $(HANDOFF_WORK)/check/corners.txt $(HANDOFF_WORK)/check/lef.txt
+
+.PHONY: handoff handoff-bad
+
+handoff: $(HANDOFF_DIR)/manifest.tsv
+	@cat $(HANDOFF_DIR)/reports/views.txt $(HANDOFF_DIR)/reports/port_slacks.txt $(HANDOFF_DIR)/reports/port_budgets.txt
+	@echo "hand-off: $(HANDOFF_DIR), $$(($$(wc -l < $<) - 3)) files listed in manifest.tsv"
+
+# ----------------------------------------------------------------------
+# Sign-off run of the final layout
+# ----------------------------------------------------------------------
+# The parasitics and the power report come from a sign-off run that
+# judged this very layout: its report names the DEF and GDS by their
+# hashes. Where the whole run is of another layout, or missing, sign-off
+# extracts and measures power in a run of its own here.
+HANDOFF_RUN  := $(HANDOFF_WORK)/check/signoff_run.txt
+handoff_from  = $$(cat $(HANDOFF_RUN))
+handoff_judge = $(PYTHON) flow/handoff_check.py layout --report $(1)/report.json \
+                --layout $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds
+
+$(HANDOFF_WORK)/check/layout.txt: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds $(wildcard $(HANDOFF_REPORT)) \
+                                  $(CONFIG) flow/handoff_check.py
+	@mkdir -p $(@D)
+	@if $(call handoff_judge,$(HANDOFF_SIGNOFF)) > $@.next; then \
+		echo $(HANDOFF_SIGNOFF) > $(HANDOFF_RUN); \
+	else \
+		cat $@.next; \
+		$(call handoff_judge,$(HANDOFF_WORK)/signoff) > $@.next \
+			|| signoff run $(CONFIG) --only parasitics,power --out $(HANDOFF_WORK)/signoff > $(HANDOFF_WORK)/signoff.log 2>&1 \
+			|| { tail -n 20 $(HANDOFF_WORK)/signoff.log; exit 1; }; \
+		$(call handoff_judge,$(HANDOFF_WORK)/signoff) > $@.next || { cat $@.next; exit 1; }; \
+		echo $(HANDOFF_WORK)/signoff > $(HANDOFF_RUN); \
+	fi
+	@cat $@.next
+	@mv $@.next $@
+
+# ----------------------------------------------------------------------
+# Layout, netlists and parasitics
+# ----------------------------------------------------------------------
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_WORK)/check/layout.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_WORK)/check/layout.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_pg.v: $(HANDOFF_LAYOUT)/final_pg.v $(HANDOFF_WORK)/check/layout.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(HANDOFF_WORK)/check/layout.txt
+	@mkdir -p $(@D)
+	cp $(handoff_from)/parasitics/$(call corner_tag,$*).spef $@
+
+# ----------------------------------------------------------------------
+# Liberty and LEF
+# ----------------------------------------------------------------------
+# laypnr writes the timing models, one session a corner on the final
+# database with the corner's parasitics; the LEF comes from the typical
+# session.
+HANDOFF_VIEWS := $(HANDOFF_WORK)/views
+
+$(HANDOFF_VIEWS)/$(TOP)_%.lib: $(HANDOFF_LAYOUT)/9_eco.odb $(HANDOFF_DIR)/spef/$(TOP)_%.spef $(FUNC_SDC) \
+                               flow/views.tcl flow/settings.tcl tools/route_checks.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(HANDOFF_PLATFORM) RESULTS_DIR=$(HANDOFF_VIEWS) SDC_FILE=$(FUNC_SDC) PNR_HOOK=tools/route_checks.tcl \
+		VIEW_STAGE=9_eco VIEW_DATABASE=$(HANDOFF_LAYOUT)/9_eco.odb VIEW_PARASITICS=$(HANDOFF_DIR)/spef/$(TOP)_$*.spef \
+		VIEW_CORNER=$* laypnr --no-guess -exit -threads $(HANDOFF_THREADS) flow/views.tcl > $(HANDOFF_VIEWS)/views_$*.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_VIEWS)/views_$*.log; exit 1; }
+
+$(HANDOFF_VIEWS)/$(TOP).lef: $(HANDOFF_VIEWS)/$(TOP)_typical.lib
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(TOP)_$(corner).lib)
+
+$(HANDOFF_DIR)/liberty/%.lib: $(HANDOFF_VIEWS)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_VIEWS)/$(TOP).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Stand-alone SDC
+# ----------------------------------------------------------------------
+# OpenSTA turns the clock arrival of each mode and corner into numbers,
+# since sign-off times in OpenSTA. On the final layout of the third
+# whole sign-off, laypnr's timer chose another reference register and
+# put its early arrival at SS 2.5 ps from OpenSTA's (283.5 against
+# 286.0 ps).
+HANDOFF_STA    := sta -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_TIMING := flow/handoff_timing.tcl flow/settings.tcl
+handoff_env     = PLATFORM_DIR=$(HANDOFF_PLATFORM) RESULTS_DIR=$(HANDOFF_WORK) \
+                  HANDOFF_LIBERTY_DIR=$(HANDOFF_WORK)/liberty/$(1) HANDOFF_CORNER=$(1) \
+                  HANDOFF_NETLIST=$(HANDOFF_LAYOUT)/final.v HANDOFF_PARASITICS=$(HANDOFF_DIR)/spef/$(TOP)_$(1).spef
+
+define handoff_sdc_rule
+$(HANDOFF_WORK)/sdc/$(TOP)_$(1)_$(2).sdc: $(call mode_sdc,$(1)) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/spef/$(TOP)_$(2).spef \
+                                          flow/handoff_sdc.tcl $(HANDOFF_TIMING)
+	@mkdir -p $$(@D)
+	$(call handoff_env,$(2)) HANDOFF_MODE=$(1) SDC_FILE=$(call mode_sdc,$(1)) HANDOFF_SDC=$$@.next \
+		HANDOFF_ARRIVALS=$(HANDOFF_WORK)/sdc/arrivals_$(1)_$(2).tsv \
+		HANDOFF_SIGNOFF_SLACKS=$(HANDOFF_WORK)/sdc/signoff_slacks_$(1)_$(2).tsv \
+		$(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2).log 2>&1 \
+		|| { grep -v '^Warning' $(HANDOFF_WORK)/sdc/$(1)_$(2).log | tail -n 20; exit 1; }
+	@grep '^arrival' $(HANDOFF_WORK)/sdc/$(1)_$(2).log
+	@mv $$@.next $$@
+
+$(HANDOFF_WORK)/sdc/arrivals_$(1)_$(2).tsv $(HANDOFF_WORK)/sdc/signoff_slacks_$(1)_$(2).tsv: \
+  $(HANDOFF_WORK)/sdc/$(TOP)_$(1)_$(2).sdc
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_WORK)/sdc/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+# The port slacks at SS under the hand-off SDC must match those under
+# sign-off's own SDC.
+define handoff_slack_check
+$(HANDOFF_WORK)/check/handoff_slacks_$(1).tsv: $(HANDOFF_DIR)/sdc/$(TOP)_$(1)_slow.sdc flow/port_slacks.tcl $(HANDOFF_TIMING)
+	@mkdir -p $$(@D)
+	$(call handoff_env,slow) SDC_FILE=$$< PORT_SLACKS=$$@.next \
+		$(HANDOFF_STA) flow/port_slacks.tcl > $(HANDOFF_WORK)/check/handoff_slacks_$(1).log 2>&1 \
+		|| { grep -v '^Warning' $(HANDOFF_WORK)/check/handoff_slacks_$(1).log | tail -n 20; exit 1; }
+	@mv $$@.next $$@
+
+$(HANDOFF_WORK)/check/slacks_$(1).txt: $(HANDOFF_WORK)/check/handoff_slacks_$(1).tsv \
+                                       $(HANDOFF_WORK)/sdc/signoff_slacks_$(1)_slow.tsv flow/handoff_check.py
+	@$(PYTHON) flow/handoff_check.py slacks --tolerance $(HANDOFF_SLACK_TOLERANCE) \
+		--signoff $(HANDOFF_WORK)/sdc/signoff_slacks_$(1)_slow.tsv --handoff $$< > $$@.next; \
+		status=$$$$?; tail -n 1 $$@.next; test $$$$status -eq 0 && mv $$@.next $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_slack_check,$(mode))))
+
+$(HANDOFF_WORK)/check/corners.txt: $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_DIR)/liberty/$(TOP)_fast.lib \
+                                   flow/handoff_check.py flow/liberty.py
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/handoff_check.py corners --slow $< --fast $(word 2,$^) > $@.next; \
+		status=$$?; cat $@.next; test $$status -eq 0 && mv $@.next $@
+
+$(HANDOFF_WORK)/check/lef.txt: $(HANDOFF_DIR)/$(TOP).lef flow/handoff_check.py
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/handoff_check.py lef --lef $< > $@.next; \
+		status=$$?; cat $@.next; test $$status -eq 0 && mv $@.next $@
+
+$(HANDOFF_DIR)/reports/views.txt: $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_WORK)/check/corners.txt $(HANDOFF_WORK)/check/lef.txt
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(HANDOFF_DIR)/reports/port_slacks.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check/slacks_$(mode).txt)
+	@mkdir -p $(@D)
+	for mode in $(HANDOFF_MODES); do echo "mode $$mode, slow corner"; cat $(HANDOFF_WORK)/check/slacks_$$mode.txt; done > $@
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+$(HANDOFF_DIR)/reports/port_budgets.txt: $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_WORK)/sdc/arrivals_func_slow.tsv \
+                                         $(HANDOFF_WORK)/check/handoff_slacks_func.tsv $(FUNC_SDC) flow/port_budgets.py flow/liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/port_budgets.py --liberty $< --arrivals $(word 2,$^) --slacks $(word 3,$^) --sdc $(FUNC_SDC) > $@
+
+# ----------------------------------------------------------------------
+# Drop maps
+# ----------------------------------------------------------------------
+# make ir-maps runs on the final layout and sign-off's power report, in
+# a folder of its own.
+HANDOFF_IR := $(HANDOFF_WORK)/ir
+
+$(HANDOFF_IR)/ir_summary.txt: $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_LAYOUT)/final.def signoff/$(TOP).bumps.toml flow/ir_maps.tcl flow/settings.tcl
+	$(MAKE) --no-print-directory ir-maps IR_DIR=$(HANDOFF_IR) IR_LAYOUT=$(HANDOFF_LAYOUT)/final.def \
+		IR_POWER=$(handoff_from)/power/instances.tsv
+
+$(HANDOFF_IR)/VDD_drop.png $(HANDOFF_IR)/VSS_drop.png $(HANDOFF_IR)/VDD.voltage.csv $(HANDOFF_IR)/VSS.voltage.csv: \
+  $(HANDOFF_IR)/ir_summary.txt
+
+$(HANDOFF_DIR)/ir/%: $(HANDOFF_IR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Netlist simulations
+# ----------------------------------------------------------------------
+# make gate-scan and gate-bist run on the final netlist in a folder of
+# their own. Their logs are copied whole, one for each run that gate.mk
+# names.
+HANDOFF_GATE := $(HANDOFF_WORK)/gate
+
+$(HANDOFF_GATE)/summary.txt: $(HANDOFF_LAYOUT)/final.v $(wildcard tests/gate/*) tb/models/fakeram_256x128.sv tools/gate.mk
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory gate-scan gate-bist GATE_DIR=$(HANDOFF_GATE) GATE_NETLIST=$(HANDOFF_LAYOUT)/final.v > $@.next \
+		|| { cat $@.next; exit 1; }
+	@mv $@.next $@
+
+$(HANDOFF_DIR)/simulation/summary.txt: $(HANDOFF_GATE)/summary.txt
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_GATE)/final/scan_shift.log $(HANDOFF_GATE)/final/bist.log $(HANDOFF_GATE)/final/bist_*.log $(@D)/
+	grep -E '^(scan_shift|bist[a-z0-9_]*):|^BIST runs|^  ' $< > $@
+
+$(HANDOFF_DIR)/simulation/scan_shift.log $(HANDOFF_DIR)/simulation/bist.log: $(HANDOFF_DIR)/simulation/summary.txt
+
+# ----------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------
+$(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) flow/manifest.py
+	$(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) --report $(handoff_from)/report.json \
+		--netlist $(HANDOFF_GATE)/final/netlist.txt --simulated $(HANDOFF_GATE)/final/netlist.v --handed $(TOP).v \
+		--require $(HANDOFF_FILES) > $@.next
+	@mv $@.next $@
+
+# ----------------------------------------------------------------------
+# Checks on bad inputs
+# ----------------------------------------------------------------------
+# Each check must fail on its bad input of tests/cases/ with its own
+# message: the functional SDC with the clock arrival left out, a fast
+# view that holds the slow delays, an abstract with M9 blocked, and a
+# sign-off report of another layout.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+define handoff_must_fail
+	@status=0; $(1) > $(HANDOFF_BAD)/$(2).txt 2>&1 || status=$$?; tail -n 4 $(HANDOFF_BAD)/$(2).txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  $(3) ' $(HANDOFF_BAD)/$(2).txt; then echo "$(2): fails as it must"; \
+	else echo "$(2): did not fail with its message"; exit 1; fi
+endef
+
+define handoff_bad_copy
+	@sed -f tests/cases/$(1).sed $(2) > $(3)
+	@! cmp -s $(2) $(3) || { echo "$(1).sed changes nothing"; exit 1; }
+endef
+
+handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spef/$(TOP)_slow.spef \
+             $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef
+	@mkdir -p $(HANDOFF_BAD)
+	$(call handoff_bad_copy,handoff_no_arrival,$(FUNC_SDC),$(HANDOFF_BAD)/no_arrival.sdc)
+	@$(call handoff_env,slow) SDC_FILE=$(HANDOFF_BAD)/no_arrival.sdc PORT_SLACKS=$(HANDOFF_BAD)/no_arrival.tsv \
+		$(HANDOFF_STA) flow/port_slacks.tcl > $(HANDOFF_BAD)/no_arrival.log 2>&1 \
+		|| { grep -v '^Warning' $(HANDOFF_BAD)/no_arrival.log | tail -n 20; exit 1; }
+	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py slacks --tolerance $(HANDOFF_SLACK_TOLERANCE) \
+		--signoff $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv --handoff $(HANDOFF_BAD)/no_arrival.tsv,no_arrival,slacks)
+	$(call handoff_bad_copy,handoff_fast_from_slow,$(HANDOFF_DIR)/liberty/$(TOP)_slow.lib,$(HANDOFF_BAD)/fast_from_slow.lib)
+	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py corners --slow $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib \
+		--fast $(HANDOFF_BAD)/fast_from_slow.lib,fast_from_slow,corners)
+	$(call handoff_bad_copy,handoff_lef_m9_blocked,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_BAD)/m9_blocked.lef)
+	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py lef --lef $(HANDOFF_BAD)/m9_blocked.lef,m9_blocked,lef)
+	$(call handoff_bad_copy,handoff_other_layout,$(handoff_from)/report.json,$(HANDOFF_BAD)/other_layout.json)
+	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py layout --report $(HANDOFF_BAD)/other_layout.json \
+		--layout $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds,other_layout,layout)
