@@ -93,7 +93,7 @@ proc spread_line {label arrivals} {
     [expr {[lindex $sorted end] - [lindex $sorted 0]}]
 }
 
-puts $report "\nclock arrival (ps, rising edge, mode func)"
+puts $report "\nclock arrival (ps, rising edge, late with its derate, mode func)"
 puts $report [format "%-28s %6s %8s %8s %8s %8s" sinks count min mean max spread]
 foreach clock {clk reg_clk} {
   set register_arrivals {}
