@@ -159,3 +159,54 @@ F4   A response is booked in all four flow   medium    None in the design, becau
      maintenance slot it would commit at 14
      with no conflict in its own banks.
 ===  ======================================  ========  ======================================  =============================
+
+5 Closure Findings
+==================
+
+The cases below were found while the first passing layout was closed. Each
+held on that layout or its testbench, and each names the figure that failed,
+the fix and the run that covers it.
+
+===  ======================================  ========  ======================================  =============================
+ID   Failing case                            Severity  Fix                                     Test or run
+===  ======================================  ========  ======================================  =============================
+C1   The first passing layout held 5,032     medium    The chains are reordered after the      ``make clock-census``,
+     hold buffers, 3,974 of them on scan               tree, leaf by leaf, each next leaf      ``runs/clock_closure.rst``
+     hops. Chains stitched by location                 taken by the least hold risk of the
+     before the tree hopped between leaf               hop. Hold is repaired from the global
+     nets whose derated clocks part high in            route on, with the kit's delay cells
+     the tree.                                         and 5 ps of margin.
+C2   The SRAMs, hung on their taps, were     low       Each SRAM hangs on its tap behind one   ``make clock-census``,
+     clocked about 90 ps before the                    buffer, among the registers that        ``runs/clock_closure.rst``
+     registers, and the ``clk`` arrivals               launch into it. Its hold then takes
+     at registers and SRAMs spread over                33 hold buffers.
+     166.5 ps at SS.
+C3   Case analysis holds the scan enable     low       The ECO's last repair sees the scan     sign-off ``electrical``,
+     tree constant in both modes, so no                enable tree without the case analysis   whole sign-off 4
+     repair of the flow timed it. In a                 and repairs its slew.
+     closure trial an INVx1 driving ten
+     inverters on it read 0.362 ns of slew
+     against 0.32 ns at SS in sign-off.
+C4   The workload stamped events with a      medium    Each exchange gets its own timestamp    ``+test=workload`` FIGURE
+     rising count, so the upper timestamp              base, and the run prints and checks     lines, ``make sim-bad``
+     bits hardly toggled, and the power                the valid duty, the accesses per bank
+     virus was not shown.                              and the toggle rate per word.
+C5   No bench run set a BIST fail bit.       medium    The bist run checks the fail bits       ``make sim-bist-stuck``,
+     Mutants 92, 97 and 111 survived, and              against the stuck cells of the macro    ``make gate-bist``
+     the netlist BIST bench faulted two of             model, and both benches fault each of
+     the twelve macros.                                the twelve macros in turn.
+C6   A sweep 18% slower than one visit per   low       The sweep run reads 64 entries one      ``+test=sweep``,
+     idle cycle, a burst schedule above 500            pass after they age out. The burst      ``+test=one_bank``,
+     per 1,000 cycles and a nonzero slot               phase holds the depth-6 floor of 828.   ``+test=exchanges``,
+     field in untracked exchange words                 Untracked words are compared in full.   ``make sim-bad``
+     all passed the bench.
+C7   The committed SDC sources a helper of   medium    The hand-off SDC of each mode and       ``make handoff``,
+     the sign-off installation for its                 corner carries the arrival as numbers   ``make handoff-bad``
+     port budgets, which the chip team                 and is checked port by port against
+     does not have.                                    the sign-off SDC.
+C8   With the kit's clock-gate views,        low       The worst-path script and the hand-off  ``make paths``,
+     OpenSTA passes no clock through a                 timing read the gate views without      ``make handoff``
+     gate whose SE is held at 1, so in                 that condition, as sign-off does, and
+     shift mode every gated register is                the integration notes say so.
+     untimed.
+===  ======================================  ========  ======================================  =============================

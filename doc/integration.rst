@@ -28,37 +28,146 @@ supply                 0.7 V nominal, VDD and VSS bumps over the block
 routing                signals on M2 to M7, pins on M4 and M5, M8 and M9 supply only
 =====================  ==============================================================
 
-Measured figures in these notes come from the third whole sign-off run at
-commit ``917993f`` and from the project's checks that followed it on the same
-final layout (``runs/route_first.rst``, ``runs/signoff.csv``), unless another
-run is named.
+Measured figures in these notes come from whole sign-off run 4, on the
+layout of the flow at commit ``1cfc568``, and from the project's checks and
+``make handoff`` on the same final layout (``runs/clock_closure.rst``,
+``runs/signoff.csv``), unless another run is named.
 
 2 Hand-off Views
 ================
 
-The views are built from a clean checkout by the ``Makefile`` and are never
-committed. ``make handoff`` collects them in ``build/handoff/`` with a
-manifest. The final layout is the output of the ECO stage on the routed
-database. The views and the make targets that build them are listed below.
+The hand-off views are built from a clean checkout by ``make handoff`` in
+``build/handoff/`` and are never committed. They are taken from the final
+layout, the output of the ECO stage, and from the sign-off run that judged
+that layout. ``manifest.tsv`` lists every file with its corner, the stage it
+comes from, its SHA-256 checksum and, where a figure is an estimate, the
+reason. Its first lines give the source commit and the sign-off run. The
+files are listed below.
 
-=======================  ============  =========================================================
-View                     Make target   File
-=======================  ============  =========================================================
-GDS                      ``gds``       ``build/pnr/final.gds``
-LEF abstract             ``views``     ``build/pnr/exchange_analytics.lef``
-Liberty, SS, TT, FF      ``views``     ``build/pnr/exchange_analytics_slow.lib``, ``_typical``,
-                                       ``_fast``
-netlist, and with power  ``eco``       ``build/pnr/final.v``, ``final_pg.v``
-parasitics               ``eco``       ``build/pnr/final.spef`` (the router's extraction)
-constraints              none          ``constraints/func.sdc``, ``constraints/shift.sdc``
-IR maps at the load      ``ir-maps``   ``build/ir/VDD_drop.png``, ``VSS_drop.png``
-scan and BIST runs       ``gate``      ``build/gate/final/*.log``
-=======================  ============  =========================================================
+===============================================  ======  ===================================================
+File in build/handoff                            Corner  Content
+===============================================  ======  ===================================================
+``exchange_analytics.gds``                       all     final layout; the SRAM macros are empty cells
+``exchange_analytics.lef``                       all     abstract, see 2.2
+``exchange_analytics.v``, ``_pg.v``              all     final netlist, without and with supply pins
+``liberty/exchange_analytics_slow.lib``          SS      timing model, see 2.3
+``liberty/exchange_analytics_typical.lib``       TT      timing model
+``liberty/exchange_analytics_fast.lib``          FF      timing model
+``spef/exchange_analytics_slow.spef``            SS      sign-off's extraction of the final layout
+``spef/exchange_analytics_typical.spef``         TT      sign-off's extraction of the final layout
+``spef/exchange_analytics_fast.spef``            FF      sign-off's extraction of the final layout
+``sdc/exchange_analytics_MODE_CORNER.sdc``       each    stand-alone constraints, see 2.1
+``ir/VDD_drop.png``, ``VSS_drop.png``            TT      drop maps at the stated load (9.2)
+``ir/VDD.voltage.csv``, ``VSS.voltage.csv``      TT      voltage at each cell supply pin
+``simulation/scan_shift.log``, ``bist*.log``     none    scan shift and BIST runs on the final netlist
+``reports/``                                     SS      port budgets, port slack check, view checks
+===============================================  ======  ===================================================
 
-The Liberty models are written for the slow, typical and fast corners from
-the final layout with extracted parasitics, and the LEF abstract from the
-typical one. The committed constraints take their port budgets from the
-sign-off command's helper (section 4.2).
+The ASAP7 kit has one set of extraction rules, so the three SPEF files hold
+the same extraction under the corner names that sign-off uses. The
+simulations ran on the netlist that is handed over, which the manifest
+checks.
+
+2.1 Constraints
+---------------
+
+Sign-off reads ``constraints/func.sdc`` and ``constraints/shift.sdc``. These
+count every port budget from the clock arrival at the block's port registers,
+which a helper of the sign-off command finds in the timer with the layout
+loaded. They therefore hold only inside such a session and must not be
+handed over.
+
+The chip team reads the hand-off SDC instead, one file for each mode and
+corner (``sdc/exchange_analytics_func_slow.sdc`` for the functional mode at
+SS). Each is the committed SDC with the arrival written in as numbers. The
+clocks are propagated, and no other file is read. The timer counts the budget
+from the reference register, the port register nearest the mean arrival,
+with its late arrival for ``-max`` and its early arrival for ``-min``. The
+hand-off SDC therefore adds these arrivals to the budget of every input and
+takes them from the budget of every output. The arrivals of the final layout
+are listed below in ps. Both modes give the same figures.
+
+======  ========  =============  ============  =================================
+Corner  Clock     Early          Late          Mean of the port registers
+======  ========  =============  ============  =================================
+SS      clk       281.0          331.2         306.1
+SS      reg_clk   148.5          172.2         160.3
+TT      clk       205.0          241.8         223.4
+TT      reg_clk   114.8          132.5         123.6
+FF      clk       164.0          192.4         178.2
+FF      reg_clk   95.9           109.5         102.7
+======  ========  =============  ============  =================================
+
+At SS, with the final netlist and its parasitics in OpenSTA, every port slack
+under the hand-off SDC equals that under the sign-off SDC within 0.001 ps, in
+both modes (686 ports, setup and hold). The check allows 2 ps. On the
+functional SDC with the arrival left out, 1,363 port slacks differ by up to
+331 ps and the check fails (``make handoff-bad``).
+
+The kit's clock gate views pass the clock from CLK to GCLK only under a
+``when`` condition, so with ``scan_en`` high OpenSTA passes no clock through
+the gates and leaves their registers untimed. The hand-off SDC of ``shift``
+must be timed with the gates' views read without that condition, as
+sign-off and ``make handoff`` read them.
+
+2.2 Abstract
+------------
+
+The LEF abstract has every signal pin on its edge and layer (3.1). VDD and
+VSS are pins (USE POWER and USE GROUND) on each of their M8 and M9 straps,
+63 shapes each, so the chip's grid and bumps connect to the straps
+directly. The block is an obstruction on M1 to M7 over its whole area. M8
+and M9 carry no obstruction, and chip wiring must still keep off them over
+the block (9.1).
+
+2.3 Timing models
+-----------------
+
+Each Liberty model is written in a session of its own corner from the final
+database with sign-off's extraction, and from the functional SDC without
+its driving cells. With several corners in one session the fast model would
+take the slow corner's delays. The largest clock-to-output of the models
+(``event1_ready``, at 20 ps clock transition and 4 fF) is 746.1 ps at SS,
+528.2 ps at TT and 412.5 ps at FF, and every output of the fast model is
+0.52 to 0.59 times as slow as in the slow one. The check fails on a slow
+model renamed to the fast corner.
+
+The slow model is compared with the port budgets below. Setup and
+clock-to-output are the worst of each group's pins at 20 ps clock and data
+transition and the constraints' load, and count from the clock pin. The
+block uses the setup plus the late arrival of the reference register, or
+the clock-to-output less it, of the period less the outside budget and 35 ps
+of uncertainty. The last column is the worst setup slack of the group at SS
+under the hand-off SDC. Times are in ps.
+
+====================  =====  =======  =======  =========  ============  ======  =======  ========  ======  ========
+Ports                 Timed  Period   Outside  Model arc  Model (ps)    Late    Used     Allowed   Margin  Slack
+====================  =====  =======  =======  =========  ============  ======  =======  ========  ======  ========
+event inputs          468    1,145    460      setup      280.8         331.2   612.0    650.0     38.0    73.3
+``eventN_ready``      4      1,145    460      clk to Q   746.1         331.2   414.9    650.0     235.1   157.9
+``outlier_ready``     1      1,145    575      setup      173.4         331.2   504.7    535.0     30.3    65.4
+outlier outputs       65     1,145    575      clk to Q   602.4         331.2   271.2    535.0     263.8   194.3
+``scan_in``           8      1,145    460      setup      24.0          331.2   355.2    650.0     294.8   318.4
+``scan_out[6:0]``     7      1,145    460      clk to Q   616.9         331.2   285.6    650.0     364.4   287.2
+register inputs       46     4,000    2,000    setup      540.5         172.2   712.7    1,965.0   1,252.3 1,186.4
+register outputs      33     4,000    2,000    clk to Q   743.8         172.2   571.6    1,965.0   1,393.4 1,345.9
+``scan_out[7]``       1      4,000    460      clk to Q   682.0         172.2   509.8    3,505.0   2,995.2 2,943.7
+====================  =====  =======  =======  =========  ============  ======  =======  ========  ======  ========
+
+The 48 reserved event bits (43:32 of each stream) have no arc and are not
+counted. The model's margin and the slack differ by 35 to 77 ps, because the
+model is read at a fixed transition and without the constraints' drivers.
+The difference has not been broken down further.
+
+2.4 Estimates
+-------------
+
+The SRAM macro has a typical view only. Every Liberty model times the SRAM
+arcs from that view with the 10% derates of the constraints, so the models
+and the port budget table are estimates wherever a path runs through a
+macro. The IR maps take the macro power as stated (2.5 mW a macro at the
+stated load) and are estimates too. The clock arrivals of the hand-off SDC
+reach no macro and rest on cell views alone.
 
 3 Pins and Port Timing
 ======================
@@ -170,19 +279,19 @@ listed below in ps for each corner and mode.
 ======  ======  =======  ========  =======  =========  ============  =============
 Corner  Mode    clk min  clk mean  clk max  clk ref.   reg_clk mean  reg_clk ref.
 ======  ======  =======  ========  =======  =========  ============  =============
-SS      func    279.6    303.2     358.0    309.7      160.1         160.2
-SS      shift   279.6    303.2     358.0    309.7      160.1         160.2
-TT      func    198.8    217.8     266.1    225.9      123.2         123.3
-TT      shift   198.8    217.8     266.1    225.9      123.2         123.3
-FF      func    154.9    171.5     214.6    180.2      102.3         102.3
-FF      shift   154.9    171.5     214.6    180.2      102.3         102.3
+SS      func    279.5    302.9     346.5    306.3      160.2         160.3
+SS      shift   279.5    302.9     346.5    306.3      160.2         160.3
+TT      func    198.7    217.6     259.7    223.4      123.5         123.6
+TT      shift   198.7    217.6     259.7    223.4      123.5         123.6
+FF      func    154.8    171.3     210.5    178.2      102.7         102.7
+FF      shift   154.8    171.3     210.5    178.2      102.7         102.7
 ======  ======  =======  ========  =======  =========  ============  =============
 
-The ``reg_clk`` port registers lie within 7.5 ps of each other at every
+The ``reg_clk`` port registers lie within 7.4 ps of each other at every
 corner. The modes share one tree, and ``scan_en`` changes only the enables
 of the clock gates, so both modes give the same arrivals. The ``clk`` port
-registers lie within 48.3 ps of the reference at SS, against the 57.25 ps
-(5% of the period) that sign-off allows.
+registers lie within 40.3 ps of the mean at SS, against the 57.25 ps (5% of
+the period) that sign-off allows.
 
 The figures are measured by ``make clock-arrival`` (``flow/clock_arrival.tcl``),
 one corner per session, on the final database with sign-off's extraction of
@@ -305,9 +414,9 @@ after ``clk`` is listed below, from the worst hold slack in each direction
 ======  ========================  ========================
 Corner  ``reg_clk`` before (ps)   ``reg_clk`` after (ps)
 ======  ========================  ========================
-SS      67.0                      231.6
-TT      40.2                      151.8
-FF      21.3                      104.5
+SS      64.9                      232.1
+TT      38.5                      152.2
+FF      23.4                      109.6
 ======  ========================  ========================
 
 The tightest paths end on the data inputs of the register crossing's held
@@ -354,27 +463,28 @@ listed below.
 =====================================  =======================  ===============================
 Figure                                 Value                    Run
 =====================================  =======================  ===============================
-power-virus power (TT, 2.0 mW a        64.2 mW                  whole sign-off, ``power``
+power-virus power (TT, 2.0 mW a        64.6 mW                  whole sign-off, ``power``
 macro)
-VDD drop at 1.0 x                      5.17 mV (0.74%)          whole sign-off, ``ir``
-VSS drop at 1.0 x                      5.65 mV (0.81%)          whole sign-off, ``ir``
-stated load (cells x 1.25, 2.5 mW a    80.3 mW                  ``make ir-maps``
+VDD drop at 1.0 x                      5.70 mV (0.81%)          whole sign-off, ``ir``
+VSS drop at 1.0 x                      5.51 mV (0.79%)          whole sign-off, ``ir``
+stated load (cells x 1.25, 2.5 mW a    80.7 mW                  ``make ir-maps``
 macro)
-VDD drop at the stated load            9.73 mV (1.39%)          ``make ir-maps``
-VSS drop at the stated load            9.58 mV (1.37%)          ``make ir-maps``
-left for the drop above the block      11.27 mV on VDD,         21 mV less the above
-                                       11.42 mV on VSS
+VDD drop at the stated load            11.12 mV (1.59%)         ``make ir-maps``
+VSS drop at the stated load            9.57 mV (1.37%)          ``make ir-maps``
+left for the drop above the block      9.88 mV on VDD,          21 mV less the above
+                                       11.43 mV on VSS
 =====================================  =======================  ===============================
 
 The maps read higher than sign-off's own analysis because they take the
 platform's layer resistances where sign-off takes the kit's. Their worst
-point on both rails is the supply pin of the westernmost macro
-(``u_itl_bank0``).
+points lie at the west end, by the westernmost macro (``u_itl_bank0``): a
+filler cell's rail at (19.1, 87.8) um on VDD and the macro's supply pin on
+VSS.
 
 Drops at different levels of the hierarchy add. The drop in the package, the
 bumps and any chip-level grid above the block therefore adds to the block's
 own, and the two together must stay within 21 mV at the stated load. The
-block leaves 11.27 mV (1.61%) on VDD and 11.42 mV (1.63%) on VSS for the
+block leaves 9.88 mV (1.41%) on VDD and 11.43 mV (1.63%) on VSS for the
 levels above it.
 
 10 Estimates

@@ -170,8 +170,8 @@ section 5). The latency run prints ``FIGURE commit_latency_cycles`` as the
 largest latency over its conflict-free events, which are lone responses,
 four ports accepted at one edge with maintenance due, and two responses per
 port on rotating flow banks. It measured 13 cycles, and 9 for every lone
-response, in the bench run of the recorded sign-off run (commit
-``917993f``). A response that stalls at issue on a flow bank it is only
+response, in the bench run of whole sign-off run 4
+(``runs/clock_closure.rst``). A response that stalls at issue on a flow bank it is only
 booked in is checked for its record but left out of the figure, since
 interface section 4.3 counts that stall as a bank conflict. Amid a burst on
 flow bank 0 it measured 15 cycles in the same run.
@@ -1106,10 +1106,10 @@ Make target             Check
 12.4 Results
 ------------
 
-The sign-off figures come from the third whole sign-off run at commit
-``917993f``, and the others from the project's checks that ``make signoff``
-ran after it on the same final layout. Both are recorded in
-``runs/route_first.rst``. All rest on the typical-only SRAM timing and power
+The sign-off figures come from whole sign-off run 4, on the layout of the
+flow at commit ``1cfc568``, and the others from the project's checks that
+``make signoff`` runs, on the same final layout. Both are recorded in
+``runs/clock_closure.rst``. All rest on the typical-only SRAM timing and power
 views, so the slack, power and drop figures are estimates. The targets and
 their measured figures are listed below.
 
@@ -1118,11 +1118,11 @@ Target                                Limit           Measured                  
 ====================================  ==============  ==================================  ====================
 sustained event rate                  >= 750 / 1,000  875                                 sign-off ``bench``
 commit latency without bank conflict  <= 13 cycles    13, 9 for a lone response           sign-off ``bench``
-setup slack, both modes at SS         >= 0            +66.7 ps (``func``)                 sign-off ``slack``
-hold slack, both modes at FF          >= 0            +11.5 ps                            sign-off ``slack``
-static IR drop per rail at 1.0 x      <= 2.4%         0.74% VDD, 0.81% VSS at 64.2 mW     sign-off ``ir``
-static IR drop at the stated load     <= 3%           1.39% VDD, 1.37% VSS at 80.3 mW     ``make ir-maps``
-SLVT share of cells                   <= 35%          2.00% (1,172 of 58,641)             ``make gate``
+setup slack, both modes at SS         >= 0            +65.4 ps (``func``)                 sign-off ``slack``
+hold slack, both modes at FF          >= 0            +9.2 ps                             sign-off ``slack``
+static IR drop per rail at 1.0 x      <= 2.4%         0.81% VDD, 0.79% VSS at 64.6 mW     sign-off ``ir``
+static IR drop at the stated load     <= 3%           1.59% VDD, 1.37% VSS at 80.7 mW     ``make ir-maps``
+SLVT share of cells                   <= 35%          2.17% (1,204 of 55,366)             ``make gate``
 scan chain deviation from the mean    <= 10%          0.04%, chains of 2,032 or 2,033     ``make gate``
 sign-off verdict                      SIGNOFF PASS    SIGNOFF PASS, 28 checks             whole sign-off
 ====================================  ==============  ==================================  ====================

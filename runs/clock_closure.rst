@@ -107,3 +107,91 @@ of 0 counts from the register pin of mean clock arrival, which the early
 derate makes about 10 ps earlier while the late derate makes the capture
 register as much later, so nearly every port path needs one buffer. That
 share follows from the constraints and is left as it is.
+
+3 Whole sign-off 4
+==================
+
+The stages from the clock tree on were rerun with the committed scripts
+(``make eco gds``), which gave a ``final.def`` byte-identical to the trial
+of line 8 with the ECO's setup aim. A first check of that layout
+(``signoff run ... --only slack,electrical,clocks``) failed on slew::
+
+    fail slew/func/SS: 10 pins over; worst rebuffer138/A 0.3623 ns (at most 0.32)
+
+The ten pins are the loads of one INVx1 in the scan enable tree, which case
+analysis holds constant in both modes, so no repair of the flow had timed
+it. The ECO's last repair now sees that tree without the case analysis, and
+mended it on 20 nets. The whole sign-off of that layout (``signoff run
+signoff/exchange_analytics.toml -j 8 --record``, 23:10 to 23:34 UTC) ended::
+
+    PASS  electrical   13 of 13 items passed, 323 s
+    PASS  slack        36 of 36 items passed, 327 s
+    PASS  clocks       16 of 16 items passed, 1028 s
+    PASS  drc          3 of 3 items passed, 1366 s
+    SIGNOFF PASS exchange_analytics: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks of ``make signoff`` passed on the same layout:
+scan shift through eight chains, BIST with no fault and with a stuck cell
+in each of the twelve macros, SLVT 2.17% (1,204 of 55,366 cells), no
+unknown control output after reset, 12 of 12 floorplan and scan targets,
+and the IR maps at the stated load (11.12 mV, 1.59%, on VDD and 9.57 mV,
+1.37%, on VSS at 80.71 mW).
+
+4 Before and after
+==================
+
+The figures of the two whole sign-off runs and of the census on each run's
+extraction are compared below.
+
+=======================================  ===================  ===================
+Figure                                   Run 3 (``917993f``)  Run 4 (closure)
+=======================================  ===================  ===================
+hold buffers (census)                    5,032                1,316
+  of which on scan hops                  3,974                185
+  of which at input ports                758                  743
+``clk`` arrivals at registers, SS (ps)   277.9 to 389.0       278.1 to 376.8
+``clk`` arrivals at SRAMs, SS (ps)       222.5 to 245.4       313.6 to 338.3
+spread at registers and SRAMs, SS (ps)   166.5                98.7
+spread at registers and SRAMs, FF (ps)   96.4                 70.3
+setup WNS at SS, ``func`` (ps)           +66.7                +65.4
+hold WNS at FF, both modes (ps)          +11.5                +9.2
+port skew, ``clk`` at SS (ps)            48.4 (limit 57.25)   40.3 (limit 57.25)
+clock skew, sign-off (ps)                105                  92.9
+placed cells                             58,641               55,366
+cell area (um2)                          10,570               10,287
+wire length (um)                         935,564              979,068
+power at the workload (mW)               64.2                 64.6 [1]
+static IR drop, VDD and VSS              0.74% and 0.81%      0.81% and 0.79%
+=======================================  ===================  ===================
+
+[1] on the power-virus workload of the bench, which now toggles the event
+data at the stated rate per word; run 3 read the earlier workload.
+
+The hold buffers fell to 26% of the first count, and the spread and the
+port skew both narrowed. The insertion delay at the registers hardly moved
+(mean 335.5 ps before and 332.0 ps after, at SS). Setup keeps 65.4 ps, above 5% of the period. Hold at
+FF keeps 9.2 ps, of which the 5 ps margin of the repair is meant for flat
+timing at the top. The wire length rose by 4.7%, which was not broken
+down by net, and the routing stayed free of overflow and violations.
+
+The pictures below, drawn by ``flow/hold_map.py`` from each run's
+``final.def`` (``make hold-map``), mark hold buffers red and clock
+buffers and gates blue. The dense band along the north edge is the input
+ports' padding.
+
+.. image:: images/hold_map_first.png
+
+.. image:: images/hold_map_closure.png
+
+5 Left as it is
+===============
+
+* The input ports keep 743 hold buffers, for the reason given in section 2.
+* The flow's own shift-mode timing reads the kit's clock-gate views, whose
+  clock arc needs SE low, so it leaves gated registers untimed in shift
+  mode. Hold on the scan hops is repaired in the functional mode, where
+  the SI pins are timed too, and sign-off, which reads the gate views
+  without that condition, passed shift hold at +9.2 ps.
+* The trunk, taps and gate copies of the first layout stay. Fences for the
+  bank schedulers were not tried, since no hold buffer pads a path into an
+  SRAM that such a fence would shorten.

@@ -30,6 +30,11 @@ depth 6, ECO, 19:21             ECO          +61.5     0         +12.3      0   
 whole sign-off 1 (old GDS)      sign-off     +66.7     0         +11.5      0           FAIL   10,570      route_first.rst
 whole sign-off 2, recorded      sign-off     +66.7     0         +11.5      0           0      10,570      route_first.rst
 whole sign-off 3, recorded      sign-off     +66.7     0         +11.5      0           0      10,570      route_first.rst
+scan order trials, lines 1-7    ECO          n/a       0         n/a        0           n/a    n/a         clock_closure.rst
+scan order by leaf, trial       ECO          +62.6     0         +9.2       0           0      n/a         clock_closure.rst
+closure layout, slew check      sign-off     +65.4     0         +9.2       n/a         n/a    n/a         clock_closure.rst
+whole sign-off 4, recorded      sign-off     +65.4     0         +9.2       0           0      10,287      clock_closure.rst,
+                                                                                                           worst_paths.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at
@@ -39,3 +44,8 @@ overflow at placement is the global router's estimate during placement
 figure. Sign-off rows give sign-off's own extraction and its cell area
 (standard cells only); the DRC column is the router's violation count,
 or the sign-off DRC verdict.
+
+The equivalence runs of the surviving mutants are recorded in
+``mutant_proofs.rst``. The run "closure layout, slew check" ran sign-off's
+slack, electrical and clocks checks alone and failed electrical on the slew
+of the scan enable tree.

@@ -1,4 +1,5 @@
 name,figure,value
+exchange_analytics,bench_burst_floor_permille,828
 exchange_analytics,bench_burst_rate_end_ns,83777
 exchange_analytics,bench_burst_rate_permille,896
 exchange_analytics,bench_burst_rate_start_ns,76901
@@ -10,16 +11,37 @@ exchange_analytics,bench_one_bank_rate_end_ns,4359
 exchange_analytics,bench_one_bank_rate_permille,500
 exchange_analytics,bench_one_bank_rate_start_ns,921
 exchange_analytics,bench_ready_after_reset_cycles,262
-exchange_analytics,cell_area_um2,10570.1
+exchange_analytics,bench_virus_accesses_exchange_bank0,8744
+exchange_analytics,bench_virus_accesses_exchange_bank1,8752
+exchange_analytics,bench_virus_accesses_exchange_bank2,8752
+exchange_analytics,bench_virus_accesses_exchange_bank3,8752
+exchange_analytics,bench_virus_accesses_flow_bank0,3012
+exchange_analytics,bench_virus_accesses_flow_bank1,2968
+exchange_analytics,bench_virus_accesses_flow_bank2,2832
+exchange_analytics,bench_virus_accesses_flow_bank3,2852
+exchange_analytics,bench_virus_accesses_itl_bank0,2860
+exchange_analytics,bench_virus_accesses_itl_bank1,3010
+exchange_analytics,bench_virus_accesses_itl_bank2,2966
+exchange_analytics,bench_virus_accesses_itl_bank3,2836
+exchange_analytics,bench_virus_toggle_cycle_mean_permille,108
+exchange_analytics,bench_virus_toggle_cycle_min_permille,101
+exchange_analytics,bench_virus_toggle_word_max_permille,666
+exchange_analytics,bench_virus_toggle_word_mean_permille,498
+exchange_analytics,bench_virus_toggle_word_min_permille,462
+exchange_analytics,bench_virus_valid_duty_port0_permille,1000
+exchange_analytics,bench_virus_valid_duty_port1_permille,1000
+exchange_analytics,bench_virus_valid_duty_port2_permille,1000
+exchange_analytics,bench_virus_valid_duty_port3_permille,1000
+exchange_analytics,cell_area_um2,10286.8
 exchange_analytics,core_area_um2,47051.2
 exchange_analytics,die_area_um2,50018.2
 exchange_analytics,excepted_endpoints,170
 exchange_analytics,exceptions,22
-exchange_analytics,hold_slack_ns,0.011461
+exchange_analytics,hold_slack_ns,0.009198
 exchange_analytics,max_delays_ns,1.145
 exchange_analytics,period_ns,1.145
-exchange_analytics,power_mw,64.2251
-exchange_analytics,setup_slack_ns,0.06665
+exchange_analytics,power_mw,64.5672
+exchange_analytics,setup_slack_ns,0.065364
 exchange_analytics,synth_cells,43217
 exchange_analytics,timed_endpoints,67250
-exchange_analytics,wire_length_um,935564
+exchange_analytics,wire_length_um,979068

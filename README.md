@@ -21,56 +21,66 @@ with the pipeline in the centre. The core is 539.51 x 90.18 um.
 
 ## Status
 
-The whole sign-off run ended **SIGNOFF PASS** (28 checks passed; frozen,
-antenna, rebuilt, levels, faults and record not applicable), and every
-project check of `make signoff` passed, at commit `917993f` (third whole
-run, 23 minutes). The layout is byte-identical to the one of the first
-passing run at commit `deda4b7`. The runs are recorded in
-`runs/route_first.rst`, and the main figures in `runs/signoff.csv`. The RTL is frozen at commit `4a0cad9`, with
-the outline of commit `6187183`: a 539.51 x 90.18 um core at 53.0% starting
-utilization (5.98:1) in a 541.67 x 92.34 um die. A later RTL change must
-name the report, review finding or failing test that calls for it.
+Whole sign-off run 4, on the layout of the flow at commit `1cfc568`, ended
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable), and every project check of `make signoff` passed
+on the same layout. The run and the closure that led to it are recorded in
+`runs/clock_closure.rst` and `runs/worst_paths.rst`, and the main figures in
+`runs/signoff.csv`. The RTL is frozen at commit `4a0cad9`, with the outline
+of commit `6187183`: a 539.51 x 90.18 um core at 53.0% starting utilization
+(5.98:1) in a 541.67 x 92.34 um die. A later RTL change must name the
+report, review finding or failing test that calls for it.
 
-Open items, none of which the sign-off judges, are listed in
-`signoff/pending`: known weaknesses of the testbench (including five
-surviving mutants that no functional test can reach), and that the rise of
-the sustained rate with `WRITE_BUFFER_DEPTH` is checked by `make sim-depth`
-alone, since the bench may not override parameters. Slack, power and
-drop rest on the typical-only SRAM views and are estimates. The block is
-one flat level, so flat timing across a hierarchy does not apply.
+Closure cut the hold buffers from 5,032 to 1,316 and the spread of `clk`
+arrivals at registers and SRAMs at SS from 166.5 to 98.7 ps, with the scan
+chains reordered by clock leaf after the tree and each SRAM clocked among
+the registers that launch into it.
+
+Open items, none of which fails the sign-off, are listed in
+`signoff/pending`: weaknesses of the testbench with their figures, mutant 20,
+which neither a test nor the equivalence checker settles, and the rise of
+the sustained rate with `WRITE_BUFFER_DEPTH`, which `make sim-depth` alone
+checks, since the bench may not override parameters. Slack, power and drop
+rest on the typical-only SRAM views and are estimates. The block is one flat
+level, so flat timing across a hierarchy does not apply.
 
 Each target of the specification is listed below against its measured
-figure.
+figure. "Sign-off 4" is whole sign-off run 4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.145 ns, both modes | +66.7 ps (`func`), +905 ps (`shift`) | whole sign-off, recorded |
-| Hold at FF | both modes | +11.5 ps | whole sign-off, recorded |
-| Port skew at port registers | 5% of the period (57.25 ps) | 48.4 ps | whole sign-off, recorded |
-| Sustained event rate | at least 750 per 1,000 cycles | 875 | bench `+test=workload` in the recorded run |
-| Rate under bank conflicts follows the depth | rises with `WRITE_BUFFER_DEPTH` (2 to 6) | 730, 822, 896 per 1,000 cycles on rotating bank bursts at depths 2, 4, 6 | `make sim-depth`, bench `+test=one_bank` |
-| Commit latency without bank conflict | at most 13 cycles | 13 (9 for a lone response) | bench `+test=latency` in the recorded run |
-| SLVT share | at most 35% of cells | 2.00% (1,172 of 58,641) | `make gate` on the final netlist |
-| Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.81% (5.65 mV) at 64.2 mW | whole sign-off, recorded |
-| Static IR drop, stated load (1.25 x cells, 2.5 mW a macro) | 3% of 0.7 V | 1.39% VDD, 1.37% VSS at 80.3 mW | `make ir-maps` |
+| Core clock, setup at SS | 1.145 ns, both modes | +65.4 ps (`func`), +849.6 ps (`shift`) | sign-off 4 `slack`, `make paths` |
+| Hold at FF | both modes | +9.2 ps | sign-off 4 `slack` |
+| Port skew at port registers | 5% of the period (57.25 ps) | 40.3 ps | sign-off 4 `clocks` |
+| Sustained event rate | at least 750 per 1,000 cycles | 875 | bench `+test=workload` in sign-off 4 |
+| Rate under bank conflicts follows the depth | rises with `WRITE_BUFFER_DEPTH` (2 to 6) | 730, 822, 896 per 1,000 cycles on rotating bank bursts at depths 2, 4, 6; floor 828 at depth 6 | `make sim-depth`, bench `+test=one_bank` |
+| Commit latency without bank conflict | at most 13 cycles | 13 (9 for a lone response) | bench `+test=latency` in sign-off 4 |
+| Power virus | four streams valid every cycle, every bank, payload toggling at half rate | valid 1000 per 1000 cycles on each port, 2,832 to 8,752 accesses per bank, 498 of 1000 words toggle each data bit on average | bench `+test=workload` FIGURE lines in sign-off 4 |
+| SLVT share | at most 35% of cells | 2.17% (1,204 of 55,366) | `make gate` on the final netlist |
+| Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.81% VDD (5.70 mV), 0.79% VSS at 64.6 mW | sign-off 4 `power`, `ir` |
+| Static IR drop, stated load (1.25 x cells, 2.5 mW a macro) | 3% of 0.7 V | 1.59% VDD, 1.37% VSS at 80.7 mW | `make ir-maps` |
 | Scan | 8 chains within 10% of the mean | 8 chains of 2,032 or 2,033 flops (0.04%), all shift | `make gate` on the final netlist |
-| Memory BIST | all 12 macros | pass; a stuck cell sets only its macro's bit | `make gate` on the final netlist |
-| Outline | 6:1 strip, 53% starting utilization | 539.51 x 90.18 um core, 53.0% | `make outline`, layout check |
-| Routing layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, no signal on M8 or M9 | whole sign-off `routing`, layout check |
-| Instances | about 47,000 | 43,217 synthesized, 58,641 placed | `make synth`, sign-off `size` |
-| Equivalence | final netlist equal to the RTL | proved (`scan_en` at 0) | whole sign-off `equiv` and `rtl` |
-| DRC and LVS | no marker beyond a stock block's | pass | whole sign-off `drc` and `lvs` |
+| Memory BIST | all 12 macros | pass; a stuck cell in each macro sets only its own bit | `make gate` on the final netlist |
+| Outline | 6:1 strip, 53% starting utilization | 539.51 x 90.18 um core, 53.0%; die 50,018 um2 (goal at most 50,020) | `make outline`, sign-off 4 `placement` |
+| Routing layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, no signal on M8 or M9 | sign-off 4 `routing`, layout check |
+| Instances | about 47,000 | 43,217 synthesized cells and 12 macros, 55,366 placed | `make synth`, sign-off 4 `placement` |
+| Equivalence | final netlist equal to the RTL | proved (`scan_en` at 0) | sign-off 4 `equiv` and `rtl` |
+| DRC and LVS | no marker beyond a stock block's | pass | sign-off 4 `drc` and `lvs` |
+| Setup uncertainty, hold uncertainty | 35 ps, 8 ps | in both SDC modes | sign-off 4 `sdc` |
 
 The hand-off IR maps at the stated load are `doc/images/ir_vdd.png` and
 `doc/images/ir_vss.png`, drawn by `make ir-maps` (`flow/ir_maps.tcl`).
+`make handoff` collects the hand-off views in `build/handoff/` with a
+manifest (`doc/integration.rst`, section 2).
 
 ## Building
 
 The design builds from this checkout and the installed tools. `make
 signoff` rebuilds every result from synthesis to the final layout, each
 stage only when the content of its inputs has changed, and then runs the
-whole sign-off and the project's own checks; `make views` writes the LEF and
-Liberty views. The stages are `make synth`, `make outline` (run once, at RTL
+whole sign-off and the project's own checks; `make handoff` collects the
+hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, IR maps and the
+netlist simulation logs). The stages are `make synth`, `make outline` (run once, at RTL
 freeze), `make place`, and the later layout stages named in
 `tools/README.rst`. `make model` runs the protocol models, and `make gate`
 the netlist scan and BIST simulations.
