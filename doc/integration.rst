@@ -378,7 +378,8 @@ slot allocator, and ready rises again. Counters and registers keep their
 values. The host must therefore read the flow records it needs before
 starting BIST. In the netlist run of ``make gate`` on ``final.v``,
 ``STATUS.bist_done`` was seen 3,244 ns after the start was written, and a
-cell stuck in flow bank 1 or exchange bank 2 set only that macro's bit.
+cell stuck in each of the twelve macros in turn set only that macro's bit
+and ``STATUS.bist_fail``.
 
 8 Scan
 ======

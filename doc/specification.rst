@@ -461,8 +461,8 @@ RUNNING      ready, issue and maintenance enabled                   BIST request
 After the run the twelve fail bits are visible in ``BIST_FAIL`` (interface
 section 9). The simulation model of the macro (``tb/models``) can hold one bit
 stuck on read, selected by plusargs. The netlist BIST runs of ``make gate``
-use it to show that a stuck cell in flow bank 1 or exchange bank 2 is reported
-in its own fail bit.
+and the RTL runs of ``make sim-bist-stuck`` use it to show that a stuck cell
+in each of the twelve macros in turn is reported in its own fail bit alone.
 
 6 Clocks, Resets and Modes
 ==========================
