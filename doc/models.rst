@@ -141,9 +141,10 @@ treats each event as atomic and takes the key swap of responder frames as
 given.
 
 The pipeline model offers an event from one source in every cycle, from
-three event types, and idle cycles come only from stalls. A run with idle
-cycles as well had explored 10 million states after 280 s and was stopped,
-so gaps between events are covered only where a stall makes them. The flow
+three event types, and idle cycles come only from stalls. A trial run with
+idle cycles as well, made while the model was written and kept in no
+record, had explored 10 million states after 280 s and was stopped, so gaps
+between events are covered only where a stall makes them. The flow
 banks use one word each, so only the exchange and ITL buffers can overflow.
 Round robin over four ports, maintenance operations, the outlier queue, the
 table clear and BIST are left out, so the 13-cycle limit is checked for the
