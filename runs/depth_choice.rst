@@ -27,6 +27,8 @@ Depth      Instances    Registers   Area (um2)     Cell area (um2)   Estimate (p
 Instances include the twelve macros, and the area includes their 16,511 um2
 of Liberty area, which the cell-area column leaves out. The estimate is
 the synthesis tool's own layout estimate of the clock slack at 1,145 ps.
+The project's synthesis of the frozen RTL at depth 6 (18:30 UTC, same
+43,229 instances) estimates -37.3 ps; its placement reached +46.3 ps.
 
 Depth 6 comes nearest (43,229, 8% under the estimate) and was chosen. Each
 step of depth adds one 137-bit entry with its clock gate and compare to
