@@ -35,6 +35,7 @@ scan order by leaf, trial       ECO          +62.6     0         +9.2       0   
 closure layout, slew check      sign-off     +65.4     0         +9.2       n/a         n/a    n/a         clock_closure.rst
 whole sign-off 4, recorded      sign-off     +65.4     0         +9.2       0           0      10,287      clock_closure.rst,
                                                                                                            worst_paths.rst
+release 1.0, fresh clone        sign-off     +65.4     0         +9.2       0           0      10,287      release_1_0.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at

@@ -19,33 +19,11 @@ Final layout (`make pictures`, which runs `flow/picture.tcl` and
 one row, flow, exchange and ITL banks outward from the centre on each side,
 with the pipeline in the centre. The core is 539.51 x 90.18 um.
 
-## Status
-
-Whole sign-off run 4, on the layout of the flow at commit `1cfc568`, ended
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable), and every project check of `make signoff` passed
-on the same layout. The run and the closure that led to it are recorded in
-`runs/clock_closure.rst` and `runs/worst_paths.rst`, and the main figures in
-`runs/signoff.csv`. The RTL is frozen at commit `4a0cad9`, with the outline
-of commit `6187183`: a 539.51 x 90.18 um core at 53.0% starting utilization
-(5.98:1) in a 541.67 x 92.34 um die. A later RTL change must name the
-report, review finding or failing test that calls for it.
-
-Closure cut the hold buffers from 5,032 to 1,316 and the spread of `clk`
-arrivals at registers and SRAMs at SS from 166.5 to 98.7 ps, with the scan
-chains reordered by clock leaf after the tree and each SRAM clocked among
-the registers that launch into it.
-
-Open items, none of which fails the sign-off, are listed in
-`signoff/pending`: weaknesses of the testbench with their figures, mutant 20,
-which neither a test nor the equivalence checker settles, and the rise of
-the sustained rate with `WRITE_BUFFER_DEPTH`, which `make sim-depth` alone
-checks, since the bench may not override parameters. Slack, power and drop
-rest on the typical-only SRAM views and are estimates. The block is one flat
-level, so flat timing across a hierarchy does not apply.
+## Targets
 
 Each target of the specification is listed below against its measured
-figure. "Sign-off 4" is whole sign-off run 4.
+figure. "Sign-off 4" is whole sign-off run 4, whose figures the release run
+of version 1.0 repeated exactly (section Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -72,6 +50,55 @@ The hand-off IR maps at the stated load are `doc/images/ir_vdd.png` and
 `doc/images/ir_vss.png`, drawn by `make ir-maps` (`flow/ir_maps.tcl`).
 `make handoff` collects the hand-off views in `build/handoff/` with a
 manifest (`doc/integration.rst`, section 2).
+
+## Status
+
+The release run of version 1.0, from a fresh clone of commit `329ad9c` into
+an empty build folder, ended **SIGNOFF PASS** (27 checks passed; lock,
+frozen, antenna, rebuilt, levels, faults and record not applicable), every
+project check of `make signoff` passed, and `make handoff` built the
+hand-off folder (`runs/release_1_0.rst`). The clone had no locked limits
+beside it, so its lock check had nothing to compare; the lock check of this
+checkout passes. The release layout is byte-identical to that of whole
+sign-off run 4 at commit `1cfc568`, whose closure is recorded in
+`runs/clock_closure.rst` and `runs/worst_paths.rst`; the main figures are in
+`runs/signoff.csv`. The RTL is frozen at commit `4a0cad9`, with the outline
+of commit `6187183`: a 539.51 x 90.18 um core at 53.0% starting utilization
+(5.98:1) in a 541.67 x 92.34 um die. A later RTL change must name the
+report, review finding or failing test that calls for it.
+
+Closure cut the hold buffers from 5,032 to 1,316 and the spread of `clk`
+arrivals at registers and SRAMs at SS from 166.5 to 98.7 ps, with the scan
+chains reordered by clock leaf after the tree and each SRAM clocked among
+the registers that launch into it.
+
+Open items, none of which fails the sign-off, are listed in
+`signoff/pending`: weaknesses of the testbench with their figures, mutant 20,
+which neither a test nor the equivalence checker settles, and the rise of
+the sustained rate with `WRITE_BUFFER_DEPTH`, which `make sim-depth` alone
+checks, since the bench may not override parameters. Slack, power and drop
+rest on the typical-only SRAM views and are estimates. The block is one flat
+level, so flat timing across a hierarchy does not apply.
+
+## Release 1.0
+
+Release 1.0 is commit `329ad9c`, built and signed off as above. The tag
+`v1.0` stands on the later commit that records that run; the commits in
+between change only documents and run records, so the tagged checkout
+builds the same layout. The rows of `signoff/pending` left open at the
+release are listed below.
+
+| Row | Figure |
+|---|---|
+| `bench-one-port-distance-1` | one-port hits on an exchange entry start at distance 2 |
+| `bench-sweep-window` | a sweep 5% slow fails, one up to about 2.5% slow can pass |
+| `bench-bist-fail` | mutants 92, 97, 111 survive in sign-off's bench, which has no macro fault hook; `make sim-bist-stuck` catches each macro's fail bit |
+| `bench-mutant-20` | neither caught nor proved: the equivalence run ended without an answer |
+| `bench-depth-rise` | 730, 822, 896 per 1,000 cycles at depths 2, 4, 6, checked by `make sim-depth` alone |
+| `bench-burst-floor` | floor 828 against 896 measured; a depth-5-like schedule (863) passes |
+| `bench-virus-toggle` | 498 of 1,000 words toggle each data bit, 101 to 108 of 1,000 cycles |
+| `bench-bank-accesses` | accesses per bank counted from the reference model, not at the macro pins |
+| `bench-outlier-order` | the burst phase assumes acceptance order for outliers where the interface leaves it free |
 
 ## Building
 
