@@ -78,7 +78,8 @@ Bits       Field
 
 The exchange key ``K`` is 64 bits: originator, responder and OX_ID. For a frame
 with bit 44 clear, the originator is S_ID and the responder is D_ID. For a
-frame with bit 44 set, the two IDs are swapped.
+frame with bit 44 set, the two IDs are swapped. The fields of ``K`` are
+listed below.
 
 ================  =====================
 Key bits          Field
@@ -327,8 +328,8 @@ acknowledged is not performed again.
 ``reg_rst_n`` passes a two-stage synchronizer in the ``reg_clk`` domain, and
 must be held low for at least 3 ``reg_clk`` cycles. A shorter pulse may be
 seen by the synchronizer after the host has already raised its next request,
-which is then cut and performed twice. It
-drops ``reg_ack`` and returns the port to idle. An access cut by the reset may
+which is then cut and performed twice. The synchronized reset drops
+``reg_ack`` and returns the port to idle. An access cut by the reset may
 or may not take effect. After the synchronized reset ends, the port starts no
 access for 4 ``reg_clk`` cycles, and then only once the core has finished any
 access that it had begun. A request raised by the host in the first cycle
