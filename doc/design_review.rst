@@ -165,7 +165,7 @@ F4   A response is booked in all four flow   medium    None in the design, becau
 
 The cases below were found while the first passing layout was closed. Each
 held on that layout or its testbench, and each names the figure that failed,
-the fix and the run that covers it.
+the fix and the run that checks it.
 
 ===  ======================================  ========  ======================================  =============================
 ID   Failing case                            Severity  Fix                                     Test or run
@@ -200,7 +200,7 @@ C6   A sweep 18% slower than one visit per   low       The sweep run reads 64 en
      per 1,000 cycles and a nonzero slot               phase holds the depth-6 floor of 828.   ``+test=exchanges``,
      field in untracked exchange words                 Untracked words are compared in full.   ``make sim-bad``
      all passed the bench.
-C7   The committed SDC sources a helper of   medium    The hand-off SDC of each mode and       ``make handoff``,
+C7   The committed SDC sources a script of   medium    The hand-off SDC of each mode and       ``make handoff``,
      the sign-off installation for its                 corner carries the arrival as numbers   ``make handoff-bad``
      port budgets, which the chip team                 and is checked port by port against
      does not have.                                    the sign-off SDC.

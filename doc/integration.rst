@@ -47,7 +47,7 @@ files are listed below.
 ===============================================  ======  ===================================================
 File in build/handoff                            Corner  Content
 ===============================================  ======  ===================================================
-``exchange_analytics.gds``                       all     final layout; the SRAM macros are empty cells
+``exchange_analytics.gds``                       all     final layout, with the SRAM macros as empty cells
 ``exchange_analytics.lef``                       all     abstract, see 2.2
 ``exchange_analytics.v``, ``_pg.v``              all     final netlist, without and with supply pins
 ``liberty/exchange_analytics_slow.lib``          SS      timing model, see 2.3
@@ -73,7 +73,7 @@ checks.
 
 Sign-off reads ``constraints/func.sdc`` and ``constraints/shift.sdc``. These
 count every port budget from the clock arrival at the block's port registers,
-which a helper of the sign-off command finds in the timer with the layout
+which a script of the sign-off command finds in the timer with the layout
 loaded. They therefore hold only inside such a session and must not be
 handed over.
 
@@ -140,19 +140,19 @@ the clock-to-output less it, of the period less the outside budget and 35 ps
 of uncertainty. The last column is the worst setup slack of the group at SS
 under the hand-off SDC. Times are in ps.
 
-====================  =====  =======  =======  =========  ============  ======  =======  ========  ======  ========
-Ports                 Timed  Period   Outside  Model arc  Model (ps)    Late    Used     Allowed   Margin  Slack
-====================  =====  =======  =======  =========  ============  ======  =======  ========  ======  ========
-event inputs          468    1,145    460      setup      280.8         331.2   612.0    650.0     38.0    73.3
-``eventN_ready``      4      1,145    460      clk to Q   746.1         331.2   414.9    650.0     235.1   157.9
-``outlier_ready``     1      1,145    575      setup      173.4         331.2   504.7    535.0     30.3    65.4
-outlier outputs       65     1,145    575      clk to Q   602.4         331.2   271.2    535.0     263.8   194.3
-``scan_in``           8      1,145    460      setup      24.0          331.2   355.2    650.0     294.8   318.4
-``scan_out[6:0]``     7      1,145    460      clk to Q   616.9         331.2   285.6    650.0     364.4   287.2
-register inputs       46     4,000    2,000    setup      540.5         172.2   712.7    1,965.0   1,252.3 1,186.4
-register outputs      33     4,000    2,000    clk to Q   743.8         172.2   571.6    1,965.0   1,393.4 1,345.9
-``scan_out[7]``       1      4,000    460      clk to Q   682.0         172.2   509.8    3,505.0   2,995.2 2,943.7
-====================  =====  =======  =======  =========  ============  ======  =======  ========  ======  ========
+====================  =====  =======  =======  =========  ============  ======  =======  ========  ========  ========
+Ports                 Timed  Period   Outside  Model arc  Model (ps)    Late    Used     Allowed   Margin    Slack
+====================  =====  =======  =======  =========  ============  ======  =======  ========  ========  ========
+event inputs          468    1,145    460      setup      280.8         331.2   612.0    650.0     38.0      73.3
+``eventN_ready``      4      1,145    460      clk to Q   746.1         331.2   414.9    650.0     235.1     157.9
+``outlier_ready``     1      1,145    575      setup      173.4         331.2   504.7    535.0     30.3      65.4
+outlier outputs       65     1,145    575      clk to Q   602.4         331.2   271.2    535.0     263.8     194.3
+``scan_in``           8      1,145    460      setup      24.0          331.2   355.2    650.0     294.8     318.4
+``scan_out[6:0]``     7      1,145    460      clk to Q   616.9         331.2   285.6    650.0     364.4     287.2
+register inputs       46     4,000    2,000    setup      540.5         172.2   712.7    1,965.0   1,252.3   1,186.4
+register outputs      33     4,000    2,000    clk to Q   743.8         172.2   571.6    1,965.0   1,393.4   1,345.9
+``scan_out[7]``       1      4,000    460      clk to Q   682.0         172.2   509.8    3,505.0   2,995.2   2,943.7
+====================  =====  =======  =======  =========  ============  ======  =======  ========  ========  ========
 
 The 48 reserved event bits (43:32 of each stream) have no arc and are not
 counted. The model's margin and the slack differ by 35 to 77 ps, because the
@@ -422,9 +422,9 @@ FF      23.4                      109.6
 
 The tightest paths end on the data inputs of the register crossing's held
 words, which shift does not capture, so the window is that of the signed-off
-timing and wider for the chains alone. The scan shift simulation holds both resets high. Capture with
-``scan_en`` low is the functional mode and has no constraints of its own. The
-project generates no test patterns.
+timing and wider for the chains alone. The scan shift simulation holds both
+resets high. Capture with ``scan_en`` low is the functional mode and has no
+constraints of its own. The project generates no test patterns.
 
 9 Power
 =======

@@ -117,7 +117,7 @@ write), the flow slot, the command timestamp and the first-response delay.
 An event *matches* an entry when the entry is not free and its stored key
 equals ``K[63:10]`` of the event.
 
-Events are processed as follows. "Counter" names refer to section 6.3.
+Events are processed as follows. "Counter" names refer to section 6.2.
 
 =============================  =====================================================================
 Event                          Effect
@@ -147,12 +147,14 @@ in this way.
 ----------------------------
 
 The ITL index has 1,024 entries at ``index(L)``, each empty or holding a key
-and a flow slot. A command looks up its ITL key:
+and a flow slot. A command looks up its ITL key, with one of the outcomes
+below.
 
-* the entry holds ``L``: the command uses its flow slot;
-* the entry is empty and fewer than 1,024 slots are allocated: the next slot,
-  in ascending order from 0, is allocated and written with ``L`` into the entry;
-* otherwise (the entry holds another key, or all slots are allocated): the
+* If the entry holds ``L``, the command uses its flow slot.
+* If the entry is empty and fewer than 1,024 slots are allocated, the next
+  slot, in ascending order from 0, is allocated and written with ``L`` into the
+  entry.
+* Otherwise (the entry holds another key, or all slots are allocated), the
   exchange is opened as untracked and ``UNTRACKED_OPENED`` is incremented.
 
 Slots are never freed, except by a core reset or a BIST run, which clear all
@@ -265,7 +267,7 @@ Addr     Name                    Access  Reset           Description
                                                          starts: exchange banks 0..3 in bits 3:0, ITL
                                                          banks in 7:4, flow banks in 11:8
 0x003    OUTLIER_THRESHOLD       RW      0xFFFF_FFFF     completion latency threshold in ns
-0x004    SWEEP_TIMEOUT           RW      0x05F5_E100     [30:0] exchange timeout in ns (0.1 s); bit 31
+0x004    SWEEP_TIMEOUT           RW      0x05F5_E100     [30:0] exchange timeout in ns (0.1 s). Bit 31
                                                          reads 0 and ignores writes
 0x008    INDIRECT_CONTROL        RW      0               [9:0] index, [13:12] table (0 exchange, 1 ITL,
                                                          2 flow, 3 none), [16] clear. A write starts the
@@ -309,9 +311,9 @@ that commit after the clear accumulate from zero.
 --------------
 
 ``rst_n`` passes a two-stage synchronizer in the ``clk`` domain, and must be
-held low for at least 3 ``clk`` cycles. While the
-synchronized reset is active, every ``eventN_ready`` and ``outlier_valid`` is
-low, starting in the first cycle of that reset, so no transfer takes place.
+held low for at least 3 ``clk`` cycles. While the synchronized reset is
+active, every ``eventN_ready`` and ``outlier_valid`` is low, starting in the
+first cycle of that reset, so no transfer takes place.
 The reset clears the pipeline, the skid buffers, the write buffers, the
 outlier queue, all registers of 6.2 and the slot allocator. When it ends, the
 engine clears all twelve macros in 256 cycles, all in parallel, and only then
@@ -329,8 +331,8 @@ acknowledged is not performed again.
 must be held low for at least 3 ``reg_clk`` cycles. A shorter pulse may be
 seen by the synchronizer after the host has already raised its next request,
 which is then cut and performed twice. The synchronized reset drops
-``reg_ack`` and returns the port to idle. An access cut by the reset may
-or may not take effect. After the synchronized reset ends, the port starts no
+``reg_ack`` and returns the port to idle. An access cut by the reset may or
+may not take effect. After the synchronized reset ends, the port starts no
 access for 4 ``reg_clk`` cycles, and then only once the core has finished any
 access that it had begun. A request raised by the host in the first cycle
 after the reset is therefore served, and receives its own data, never the

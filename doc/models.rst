@@ -9,7 +9,7 @@ Exchange Analytics Engine: Protocol Models
 1 Models
 ========
 
-Three explicit-state models, written in Murphi and checked with rumur, cover
+Three explicit-state models, written in Murphi and checked with rumur, hold
 the rules that decide ordering and replay in the engine. Each is cut to the
 smallest size at which requests meet on one entry, record, buffer or
 handshake. ``make model`` builds and runs all three in ``build/model/`` and
@@ -65,8 +65,8 @@ response in every flow bank until P5, and issues only if no buffer would
 exceed its depth.
 
 A read must return the newest committed copy, taken from the forward window
-over the bank's data. The exchange window at P5 covers P6 to P9, and the
-flow window at P9 covers P10 to P13, with P10 being the one-cycle update
+over the bank's data. The exchange window at P5 spans P6 to P9, and the
+flow window at P9 spans P10 to P13, with P10 being the one-cycle update
 loop. Note that the flow window keeps a write for three cycles after it has
 entered the buffer, because the younger read compared before it arrived.
 The model also checks that no buffer overflows, that no older write reaches
@@ -98,14 +98,15 @@ directed testbench case, named in the last column.
 ====  ==========================================================  ==================================  ==========================
 Case  Finding                                                     Resolution                          Testbench case
 ====  ==========================================================  ==================================  ==========================
-M1    While a port lags by a whole exchange, a frame of a         Interface section 10: events are    ``+test=exchanges``,
-      reused OX_ID on the other port stamps or closes the         matched in processing order, and    reused OX_ID with a
-      previous use's entry.                                       the outcome follows the free order  lagging port
-M2    An exchange with both ends in one port group, if the port   Interface section 10: each frame    ``+test=exchanges``, one
-      logic passes every frame on both ports, counts one          arrives once; a duplicate follows   frame on two ports
-      replacement and one orphan and restarts its command time.   the replacement and orphan rules
-M3    A response can stall at issue for a flow bank that it only  Interface section 4.3: such a       ``+test=latency``,
-      books, and then commits later with no conflict in its own   stall counts as a bank conflict     response amid a flow
+M1    While a port lags by a whole exchange, a frame of a         Events are matched in processing    ``+test=exchanges``,
+      reused OX_ID on the other port stamps or closes the         order, and the outcome follows the  reused OX_ID with a
+      previous use's entry.                                       free order (interface section 10)   lagging port
+M2    An exchange with both ends in one port group, if the port   Each frame arrives once (interface  ``+test=exchanges``, one
+      logic passes every frame on both ports, counts one          section 10), and a duplicate        frame on two ports
+      replacement and one orphan and restarts its command time.   follows the replacement and orphan
+                                                                  rules
+M3    A response can stall at issue for a flow bank that it only  Such a stall counts as a bank       ``+test=latency``,
+      books, and then commits later with no conflict in its own   conflict (interface section 4.3)    response amid a flow
       banks.                                                                                          bank 0 burst (15 cycles)
 M4    A core reset that clears the read data register while the   The core's read data register has   ``+test=core_reset``,
       acknowledge is still crossing gives the host zero data.     no reset                            read in each phase
@@ -136,7 +137,7 @@ short_clear            register_port        acknowledged request performed again
 ========
 
 The exchange model uses 2-bit timestamps, one ITL word and one flow slot, so
-saturation, wrap and slot exhaustion beyond one slot are not covered. It
+saturation, wrap and slot exhaustion beyond one slot are not modelled. It
 treats each event as atomic and takes the key swap of responder frames as
 given.
 
@@ -144,7 +145,7 @@ The pipeline model offers an event from one source in every cycle, from
 three event types, and idle cycles come only from stalls. A trial run with
 idle cycles as well, made while the model was written and kept in no
 record, had explored 10 million states after 280 s and was stopped, so gaps
-between events are covered only where a stall makes them. The flow
+between events are explored only where a stall makes them. The flow
 banks use one word each, so only the exchange and ITL buffers can overflow.
 Round robin over four ports, maintenance operations, the outlier queue, the
 table clear and BIST are left out, so the 13-cycle limit is checked for the

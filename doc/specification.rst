@@ -167,14 +167,14 @@ worst commit latency       13, equal to the specification's limit
 With the queue empty, ``outlier_valid`` rises two edges after the commit edge,
 and the testbench measures commit latency at the outlier port (interface
 section 5). The latency run prints ``FIGURE commit_latency_cycles`` as the
-largest latency over its conflict-free events, which are lone responses,
-four ports accepted at one edge with maintenance due, and two responses per
-port on rotating flow banks. It measured 13 cycles, and 9 for every lone
-response, in the bench run of whole sign-off run 4
-(``runs/clock_closure.rst``). A response that stalls at issue on a flow bank it is only
-booked in is checked for its record but left out of the figure, since
-interface section 4.3 counts that stall as a bank conflict. Amid a burst on
-flow bank 0 it measured 15 cycles in the same run.
+largest latency over its conflict-free events, which are lone responses, four
+ports accepted at one edge with maintenance due, and two responses per port on
+rotating flow banks. It measured 13 cycles, and 9 for every lone response, in
+the bench run of whole sign-off run 4 (``runs/clock_closure.rst``). A response
+that stalls at issue on a flow bank it is only booked in is checked for its
+record but left out of the figure, because interface section 4.3 counts that
+stall as a bank conflict. Amid a burst on flow bank 0 it measured 15 cycles in
+the same run.
 
 2.3 Arbitration and issue
 -------------------------
@@ -232,13 +232,13 @@ Because it ignores coalescing, it is an upper bound of the real occupancy. It
 is held as a thermometer code of ``WRITE_BUFFER_DEPTH`` bits and stepped each
 cycle with the bank's actual read and write enables. A new read of a bank
 always comes after the reads already booked for it, which reduces the check to
-one condition per bank:
+one condition per bank, as follows.
 
-* Exchange or ITL bank: the grant is refused when a write is booked for the
-  cycle of the new read and the occupancy projected to the cycle before is at
-  the depth.
-* Flow bank: the grant is refused when a write is booked at distance 5 and the
-  occupancy projected over the next four cycles is at the depth.
+* For an exchange or ITL bank the grant is refused when a write is booked for
+  the cycle of the new read and the occupancy projected to the cycle before is
+  at the depth.
+* For a flow bank the grant is refused when a write is booked at distance 5
+  and the occupancy projected over the next four cycles is at the depth.
 
 Each booking that issues has been checked against all earlier ones, and a
 release only lowers the projection. No buffer can overflow. A response learns
@@ -251,11 +251,11 @@ a booking that writes nothing.
 A bank serves at most one read and one drain per two cycles. Traffic on one
 bank alone thus runs at one event per two cycles at any depth. The depth sets
 how long a run of reads to one bank, as clustered or skewed keys produce, can
-continue before its writes must drain, so a deeper buffer rides out longer
-bursts on one bank. The rates below were measured by the workload run (sweep
-enabled, so one slot in eight is offered to maintenance) and by the one_bank
-run, whose last phase presents bursts of 8 to 16 events on one bank of each
-table in turn, at depths 2 and 4 by ``make sim-depth``.
+continue before its writes must drain. A deeper buffer therefore keeps the
+rate up over longer bursts on one bank. The rates below were measured by the
+workload run (sweep enabled, so one slot in eight is offered to maintenance)
+and by the one_bank run, whose last phase presents bursts of 8 to 16 events on
+one bank of each table in turn, at depths 2 and 4 by ``make sim-depth``.
 
 =========  ====================  ====================  ====================
 Depth      Workload, per 1,000   One bank, per 1,000   Bursts, per 1,000
@@ -290,14 +290,13 @@ Depth      Floor, per 1,000      Bursts, per 1,000
 6 (built)  837                   896
 =========  ====================  ====================
 
-The one_bank run holds the depth-6 floor, computed from its own burst
-lengths: 833 less the margin, 828 (``FIGURE burst_floor_permille``). The gap
-to the measured rate is made of stall cycles that the next burst fills. The
-bench cannot see the parameter, so ``make sim-depth`` accepts that the
-one_bank runs at depths 2 and 4 fail this check and no other. A schedule
-whose exchange and ITL checks hold back two of the six entries reaches 821
-and fails (``make sim-bad``). One that behaves as depth 5 reaches 863 and
-still passes.
+The one_bank run holds the depth-6 floor computed from its own burst lengths,
+which is 833 less the margin, or 828 (``FIGURE burst_floor_permille``). The
+gap to the measured rate is made of stall cycles that the next burst fills.
+The bench cannot see the parameter, so ``make sim-depth`` accepts that the
+one_bank runs at depths 2 and 4 fail this check and no other. A schedule whose
+exchange and ITL checks hold back two of the six entries reaches 821 and fails
+(``make sim-bad``). One that behaves as depth 5 reaches 863 and still passes.
 
 2.5 Forward windows and the update loop
 ---------------------------------------
@@ -715,7 +714,7 @@ takes few hold buffers. After the tree, setup is repaired at the slow corner.
 Hold is repaired from the global route on, at both corners, with 5 ps of
 margin and the kit's hold cells, because the routed clock wires move the
 arrivals of the leaf nets against the placement estimate. Scan shift is timed
-beside the functional mode, so that hold repair also covers the chains. Each
+beside the functional mode, so that hold is also repaired on the chains. Each
 switching port gets a buffer before the tree is built. ``reg_clk`` has a
 small local tree at the east end.
 
@@ -1074,9 +1073,9 @@ The project is signed off by the installed ``signoff`` command, configured in
 and both netlists, coverage and mutants, equivalence checking, clock-domain
 crossings, timing in both modes at the slow, typical and fast corners with
 extracted parasitics and 5% OCV, port budgets, electrical rules, placement,
-routing, the power grid, power and static IR drop, DRC and LVS. ``make signoff`` rebuilds
-the block from a clean checkout and runs it. Only SIGNOFF PASS is signed off,
-and each miss until then stands in ``signoff/pending``.
+routing, the power grid, power and static IR drop, DRC and LVS. ``make
+signoff`` rebuilds the block from a clean checkout and runs it. Only SIGNOFF
+PASS is signed off, and each miss until then stands in ``signoff/pending``.
 
 CI (``make ci``) runs the lock, design, testbench, coverage and mutant
 checks, the flow through global placement, equivalence checking of the placed

@@ -39,7 +39,7 @@ the constraints on the part of the clock paths that the two flops do not
 share, even a hop between leaves of equal arrival misses hold at the
 fast corner by several ps, and 3,522 of the 4,190 hops between leaves
 took a buffer. The unfenced bank schedulers, which the plan had placed
-in the channels, cost little here: no buffer pads a path into an SRAM,
+in the channels, cost little here. No buffer pads a path into an SRAM,
 and the centre's register-to-register paths take 218.
 
 The arrivals of the registers spread over 111 ps at the slow corner
@@ -77,11 +77,11 @@ with its own gate copies, in place of the trunk and taps of
 finished tree, which left them 130 ps apart and added more than 1,000
 hold buffers into them. The trunk of the first layout stays.
 
-The fixes that were kept:
+The fixes that were kept are listed below.
 
 * The chains are reordered after the tree (``flow/scan_reorder.tcl``).
   Chain membership, the first and last flop of each segment, the lockup
-  latch and the chain lengths stay; each segment visits one leaf net
+  latch and the chain lengths stay. Each segment visits one leaf net
   after another, nearest flop first, and takes as its next leaf the one
   whose hop has the least hold risk, counted with the derates on the
   clock paths below the cell where the two flops part. Scan hops needing
@@ -121,7 +121,7 @@ of line 8 with the ECO's setup aim. A first check of that layout
 The ten pins are the loads of one INVx1 in the scan enable tree, which case
 analysis holds constant in both modes, so no repair of the flow had timed
 it. The ECO's last repair now sees that tree without the case analysis, and
-mended it on 20 nets. The whole sign-off of that layout (``signoff run
+repaired it on 20 nets. The whole sign-off of that layout (``signoff run
 signoff/exchange_analytics.toml -j 8 --record``, 23:10 to 23:34 UTC) ended::
 
     PASS  electrical   13 of 13 items passed, 323 s
@@ -164,14 +164,14 @@ power at the workload (mW)               64.2                 64.6 [1]
 static IR drop, VDD and VSS              0.74% and 0.81%      0.81% and 0.79%
 =======================================  ===================  ===================
 
-[1] on the power-virus workload of the bench, which now toggles the event
-data at the stated rate per word; run 3 read the earlier workload.
+[1] On the power-virus workload of the bench, which now toggles the event
+data at the stated rate per word. Run 3 read the earlier workload.
 
 The hold buffers fell to 26% of the first count, and the spread and the
 port skew both narrowed. The insertion delay at the registers hardly moved
-(mean 335.5 ps before and 332.0 ps after, at SS). Setup keeps 65.4 ps, above 5% of the period. Hold at
-FF keeps 9.2 ps, of which the 5 ps margin of the repair is meant for flat
-timing at the top. The wire length rose by 4.7%, which was not broken
+(mean 335.5 ps before and 332.0 ps after, at SS). Setup keeps 65.4 ps,
+above 5% of the period. Hold at FF keeps 9.2 ps, of which the 5 ps margin of
+the repair is meant for flat timing at the top. The wire length rose by 4.7%, which was not broken
 down by net, and the routing stayed free of overflow and violations.
 
 The pictures below, drawn by ``flow/hold_map.py`` from each run's

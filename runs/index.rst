@@ -8,8 +8,8 @@ Run Table
 
 Each run that decided something is listed below with the stage it
 reached and its figures at that stage. Timing is at SS for setup and at
-the stage's own estimate of parasitics (placement: ideal clocks and
-placement wires). Area is the placed design area reported by the layout
+the stage's own estimate of parasitics (ideal clocks and placement wires
+at placement). Area is the placed design area reported by the layout
 tool. A record of each run is in the file named in the last column.
 
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
@@ -43,7 +43,7 @@ placement is with ideal clocks and is repaired after the clock tree. The
 overflow at placement is the global router's estimate during placement
 (edges over the adjusted capacity but with free tracks), not a routed
 figure. Sign-off rows give sign-off's own extraction and its cell area
-(standard cells only); the DRC column is the router's violation count,
+(standard cells only). The DRC column holds the router's violation count
 or the sign-off DRC verdict.
 
 The equivalence runs of the surviving mutants are recorded in

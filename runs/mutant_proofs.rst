@@ -55,7 +55,7 @@ issue stage alone (``tests/cases/mutant25_issue_unit.sv``, at the block's
 write-buffer depth of 6), which holds the flow-bank projection and the
 masks that book its reads and writes. The rest of the block is the same in
 both designs, so a proof for every input of the issue stage after its reset
-covers the block.
+holds for the block.
 
 Two further runs check the method. The unchanged RTL passes through the
 same synthesis and job. Mutant 22 of the same check (chip enable of flow

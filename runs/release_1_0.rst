@@ -10,8 +10,8 @@ Release 1.0 was built from a fresh clone of commit ``329ad9c`` into an
 empty build folder, with ``make signoff SIGNOFF_ARGS="-j 8 --record"`` and
 then ``make handoff``, started at 23:42 UTC. The clone stood in a folder of
 its own, beside no locked limits, so sign-off's lock check had nothing to
-compare there; ``signoff run ... --only lock`` in the project's checkout at
-the same limits file passed (2 of 2 items).
+compare there. In the project's checkout, ``signoff run ... --only lock``
+on the same limits file passed (2 of 2 items).
 
 1 Stages
 ========
@@ -47,7 +47,7 @@ The verdict line was::
 
     SIGNOFF PASS exchange_analytics: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The sign-off figures of the run are listed below; ``runs/signoff.csv``
+The sign-off figures of the run are listed below. ``runs/signoff.csv``
 holds the recorded ones.
 
 =====================================  =====================================
@@ -71,19 +71,20 @@ event rate, latency, burst rate        875 per 1,000, 13 cycles, 896 per 1,000
 ================
 
 The project's own checks that ``make signoff`` ran after the sign-off
-command all passed:
+command all passed. Their results are listed below.
 
-* ``gate``: scan shift through the eight chains; BIST with no fault
+* ``gate`` shifted through the eight chains and ran BIST with no fault
   (``BIST_FAIL`` 000) and with a stuck cell in each of the twelve macros in
-  turn, each setting only its own bit (001 to 800) and ``STATUS.bist_fail``;
-  SLVT 2.17% (1,204 of 55,366 cells) against 35%.
-* ``sim-xcheck``: no unknown control output after reset.
-* ``ci-layout-check``: 12 of 12 floorplan and scan targets.
-* ``ir-maps``: 11.12 mV (1.59%) on VDD and 9.57 mV (1.37%) on VSS at the
+  turn, each setting only its own bit (001 to 800) and ``STATUS.bist_fail``.
+  It measured an SLVT share of 2.17% (1,204 of 55,366 cells) against 35%.
+* ``sim-xcheck`` found no unknown control output after reset.
+* ``ci-layout-check`` met 12 of 12 floorplan and scan targets.
+* ``ir-maps`` gave 11.12 mV (1.59%) on VDD and 9.57 mV (1.37%) on VSS at the
   stated load of 80.71 mW, against 21 mV.
-* ``clock-census``: 1,316 hold buffers; ``clk`` arrivals at registers and
-  SRAMs from 278.1 to 376.8 ps at SS (98.7 ps) and over 70.3 ps at FF.
-* ``hold-map``: the picture of ``runs/images/hold_map_closure.png``.
+* ``clock-census`` counted 1,316 hold buffers, and ``clk`` arrivals at
+  registers and SRAMs from 278.1 to 376.8 ps at SS (98.7 ps) and over
+  70.3 ps at FF.
+* ``hold-map`` drew ``runs/images/hold_map_closure.png``.
 
 4 Hand-off
 ==========
@@ -93,18 +94,19 @@ command all passed:
 
     # design exchange_analytics, source 329ad9c, sign-off PASS (every check in build/signoff/exchange_analytics)
 
-The files and the checks that ``make handoff`` made on them are these.
+The files and the checks that ``make handoff`` made on them are listed
+below.
 
 * The final GDS, LEF abstract and netlists with and without supply pins,
   from the ECO stage. The GDS holds the SRAMs as empty cells.
 * Liberty models at SS, TT and FF, one session each, on sign-off's
-  extraction. The check of the corners passed: each output of the fast
-  model is 0.52 to 0.59 times as slow as in the slow one (``event1_ready``
+  extraction. The check of the corners passed, with each output of the fast
+  model 0.52 to 0.59 times as slow as in the slow one (``event1_ready``
   746.1 ps slow, 412.5 ps fast).
-* The LEF check passed: 522 signal pins on the north edge (M5), 66 on the
-  south (M5), 81 on the east (M4) and 17 on the west (M4); VDD and VSS as
-  USE POWER and USE GROUND pins on 63 strap shapes each on M8 and M9;
-  obstructions on M1 to M7.
+* The LEF check passed. The abstract has 522 signal pins on the north edge
+  (M5), 66 on the south (M5), 81 on the east (M4) and 17 on the west (M4).
+  VDD and VSS are USE POWER and USE GROUND pins on 63 strap shapes each on
+  M8 and M9, and M1 to M7 are obstructed.
 * SPEF at SS, TT and FF from sign-off's extraction, which the layout
   check ties to the sign-off report of the same ``final.def``.
 * The stand-alone SDC of each mode and corner. Its port slacks at SS

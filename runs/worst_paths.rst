@@ -10,19 +10,18 @@ The tables below come from ``make paths`` (``flow/worst_paths.tcl``) on the
 layout of whole sign-off run 4 (``runs/clock_closure.rst``), with that run's
 extraction. Each session loads one corner and one mode, and reads the
 sequential views with the clock gates' open-gate condition removed, as
-sign-off does. Its worst slacks equal sign-off's: +65.4 ps setup in ``func``
+sign-off does. Its worst slacks equal sign-off's, +65.4 ps setup in ``func``
 at SS and +9.2 ps hold at FF. Logic counts the cells other than buffers and
 inverters, Buffer the buffers, inverters and hold cells, and Wire the net
-delays. Span is the straight distance from launch to capture cell, and Hops
-the Manhattan length of the path's nets.
+delays. Start is the launch cell's clock-to-output delay or a port's input
+delay and driver, and Skew is the capture minus the launch clock arrival.
+Span is the straight distance from launch to capture cell, and Hops the
+Manhattan length of the path's nets. Delays are in ps and lengths in um.
 
 1 Mode ``func``, setup at SS
 ============================
 
-The 5 worst setup paths of mode ``func`` at SS are listed below, with
-delays in ps and lengths in um. Start is the launch cell's clock-to-output
-delay or a port's input delay and driver, and skew is the capture minus the
-launch clock arrival.
+The 5 worst setup paths of mode ``func`` at SS are listed below.
 
 ===  ========  =========================================================  ==================================================  =====  =====  ======  ====  ======  =======  =====  ====  ====  =====
 No.  Class     ``Startpoint``                                             ``Endpoint``                                        Start  Logic  Buffer  Wire  Launch  Capture  Skew   Span  Hops  Slack
@@ -37,10 +36,7 @@ No.  Class     ``Startpoint``                                             ``Endp
 2 Mode ``func``, hold at FF
 ===========================
 
-The 5 worst hold paths of mode ``func`` at FF are listed below, with
-delays in ps and lengths in um. Start is the launch cell's clock-to-output
-delay or a port's input delay and driver, and skew is the capture minus the
-launch clock arrival.
+The 5 worst hold paths of mode ``func`` at FF are listed below.
 
 ===  =====  =====================================================  =====================================================  =====  =====  ======  ====  ======  =======  ====  ====  ====  =====
 No.  Class  ``Startpoint``                                         ``Endpoint``                                           Start  Logic  Buffer  Wire  Launch  Capture  Skew  Span  Hops  Slack
@@ -55,10 +51,7 @@ No.  Class  ``Startpoint``                                         ``Endpoint`` 
 3 Mode ``shift``, setup at SS
 =============================
 
-The 5 worst setup paths of mode ``shift`` at SS are listed below, with
-delays in ps and lengths in um. Start is the launch cell's clock-to-output
-delay or a port's input delay and driver, and skew is the capture minus the
-launch clock arrival.
+The 5 worst setup paths of mode ``shift`` at SS are listed below.
 
 ===  ========  ===============================================  =====================================  ======  =====  ======  ====  =======  =======  =======  =====  =====  ======
 No.  Class     ``Startpoint``                                   ``Endpoint``                           Start   Logic  Buffer  Wire  Launch   Capture  Skew     Span   Hops   Slack
@@ -73,10 +66,7 @@ No.  Class     ``Startpoint``                                   ``Endpoint``    
 4 Mode ``shift``, hold at FF
 ============================
 
-The 5 worst hold paths of mode ``shift`` at FF are listed below, with
-delays in ps and lengths in um. Start is the launch cell's clock-to-output
-delay or a port's input delay and driver, and skew is the capture minus the
-launch clock arrival.
+The 5 worst hold paths of mode ``shift`` at FF are listed below.
 
 ===  =====  =====================================================  =====================================================  =====  =====  ======  ====  ======  =======  ====  ====  ====  =====
 No.  Class  ``Startpoint``                                         ``Endpoint``                                           Start  Logic  Buffer  Wire  Launch  Capture  Skew  Span  Hops  Slack
@@ -97,14 +87,14 @@ spare.
 * The port paths (1 and 4) count from the reference register at 331.2 ps
   and end on registers that the tree clocks 34 to 47 ps earlier. Path 1 runs
   from ``outlier_ready`` through 299 ps of logic into the outlier queue's
-  store count; path 4 runs from an event input through two full-adder sums
-  and 173 ps of buffers: the port's input buffer, which hold repair turned
+  store count. Path 4 runs from an event input through two full-adder sums
+  and 173 ps of buffers, namely the port's input buffer, which hold repair turned
   into a delay cell (47 ps), and one hold cell (30 ps), both asked for by
   the input's zero minimum delay. Next would be useful skew on those capture
   registers, within the 57 ps that sign-off allows them, or hold padding
   on a branch off the setup path.
 * The register paths (2, 3 and 5) are ripple carries, 845 to 891 ps of
-  logic within 3 to 28 um: the 32-bit counters of the register file, the
+  logic within 3 to 28 um, in the 32-bit counters of the register file, the
   engine time and the decide stage's request adder. Their capture
   registers arrive 52 to 63 ps before the launch ones. Next would be a
   prefix adder chosen in synthesis, since the RTL is frozen, or useful
@@ -114,9 +104,9 @@ Hold at FF is bound in both modes by scan hops without any cell between
 the flops, 0.5 to 2.8 um apart, where the capture clock arrives 26 to 30 ps
 after the launch clock and the flop's 25 ps clock-to-output covers it with
 9 to 11 ps to spare. These hops met the repair's 5 ps margin, so they were
-left unpadded; a delay cell on such a scan input would cost nothing at the
+left unpadded. A delay cell on such a scan input would cost nothing at the
 10 ns shift period if the margin at the top proves short.
 
 Setup in ``shift`` is bound by the reset inputs, whose paths are bounded to
-one core period and keep 850 ps, and by the lockup latch at 4.7 ns; shift
+one core period and keep 850 ps, and by the lockup latch at 4.7 ns. Shift
 carries no risk.

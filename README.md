@@ -1,3 +1,7 @@
+<!-- ======================================================================
+     README.md : overview of the exchange analytics engine
+     ====================================================================== -->
+
 # exchange_analytics
 
 `exchange_analytics` is the exchange latency analytics engine of a Fibre
@@ -14,16 +18,17 @@ switch carries twelve copies.
 
 ![Final layout](doc/images/layout.png)
 
-Final layout (`make pictures`, which runs `flow/picture.tcl` and
-`flow/shrink_picture.py` on the final DEF): the twelve macros stand upright in
-one row, flow, exchange and ITL banks outward from the centre on each side,
-with the pipeline in the centre. The core is 539.51 x 90.18 um.
+The final layout is drawn by `make pictures`, which runs `flow/picture.tcl`
+and `flow/shrink_picture.py` on the final DEF. The twelve macros stand upright
+in one row, with the flow, exchange and ITL banks placed outward from the
+centre on each side and the pipeline in the centre. The core is
+539.51 x 90.18 um.
 
-## Targets
+## 1 Targets
 
 Each target of the specification is listed below against its measured
 figure. "Sign-off 4" is whole sign-off run 4, whose figures the release run
-of version 1.0 repeated exactly (section Status).
+of version 1.0 repeated exactly (section 2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,15 +36,15 @@ of version 1.0 repeated exactly (section Status).
 | Hold at FF | both modes | +9.2 ps | sign-off 4 `slack` |
 | Port skew at port registers | 5% of the period (57.25 ps) | 40.3 ps | sign-off 4 `clocks` |
 | Sustained event rate | at least 750 per 1,000 cycles | 875 | bench `+test=workload` in sign-off 4 |
-| Rate under bank conflicts follows the depth | rises with `WRITE_BUFFER_DEPTH` (2 to 6) | 730, 822, 896 per 1,000 cycles on rotating bank bursts at depths 2, 4, 6; floor 828 at depth 6 | `make sim-depth`, bench `+test=one_bank` |
+| Rate under bank conflicts follows the depth | rises with `WRITE_BUFFER_DEPTH` (2 to 6) | 730, 822, 896 per 1,000 cycles on rotating bank bursts at depths 2, 4, 6, against a floor of 828 at depth 6 | `make sim-depth`, bench `+test=one_bank` |
 | Commit latency without bank conflict | at most 13 cycles | 13 (9 for a lone response) | bench `+test=latency` in sign-off 4 |
 | Power virus | four streams valid every cycle, every bank, payload toggling at half rate | valid 1000 per 1000 cycles on each port, 2,832 to 8,752 accesses per bank, 498 of 1000 words toggle each data bit on average | bench `+test=workload` FIGURE lines in sign-off 4 |
 | SLVT share | at most 35% of cells | 2.17% (1,204 of 55,366) | `make gate` on the final netlist |
 | Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.81% VDD (5.70 mV), 0.79% VSS at 64.6 mW | sign-off 4 `power`, `ir` |
 | Static IR drop, stated load (1.25 x cells, 2.5 mW a macro) | 3% of 0.7 V | 1.59% VDD, 1.37% VSS at 80.7 mW | `make ir-maps` |
 | Scan | 8 chains within 10% of the mean | 8 chains of 2,032 or 2,033 flops (0.04%), all shift | `make gate` on the final netlist |
-| Memory BIST | all 12 macros | pass; a stuck cell in each macro sets only its own bit | `make gate` on the final netlist |
-| Outline | 6:1 strip, 53% starting utilization | 539.51 x 90.18 um core, 53.0%; die 50,018 um2 (goal at most 50,020) | `make outline`, sign-off 4 `placement` |
+| Memory BIST | all 12 macros | pass, and a stuck cell in each macro sets only its own bit | `make gate` on the final netlist |
+| Outline | 6:1 strip, 53% starting utilization | 539.51 x 90.18 um core at 53.0% in a die of 50,018 um2 (goal at most 50,020) | `make outline`, sign-off 4 `placement` |
 | Routing layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, no signal on M8 or M9 | sign-off 4 `routing`, layout check |
 | Instances | about 47,000 | 43,217 synthesized cells and 12 macros, 55,366 placed | `make synth`, sign-off 4 `placement` |
 | Equivalence | final netlist equal to the RTL | proved (`scan_en` at 0) | sign-off 4 `equiv` and `rtl` |
@@ -51,21 +56,21 @@ The hand-off IR maps at the stated load are `doc/images/ir_vdd.png` and
 `make handoff` collects the hand-off views in `build/handoff/` with a
 manifest (`doc/integration.rst`, section 2).
 
-## Status
+## 2 Status
 
 The release run of version 1.0, from a fresh clone of commit `329ad9c` into
-an empty build folder, ended **SIGNOFF PASS** (27 checks passed; lock,
-frozen, antenna, rebuilt, levels, faults and record not applicable), every
-project check of `make signoff` passed, and `make handoff` built the
-hand-off folder (`runs/release_1_0.rst`). The clone had no locked limits
-beside it, so its lock check had nothing to compare; the lock check of this
-checkout passes. The release layout is byte-identical to that of whole
-sign-off run 4 at commit `1cfc568`, whose closure is recorded in
-`runs/clock_closure.rst` and `runs/worst_paths.rst`; the main figures are in
+an empty build folder, ended **SIGNOFF PASS** with 27 checks passed. The
+lock, frozen, antenna, rebuilt, levels, faults and record checks did not
+apply. Every project check of `make signoff` passed, and `make handoff`
+built the hand-off folder (`runs/release_1_0.rst`). The clone had no locked
+limits beside it, so its lock check had nothing to compare. The lock check
+of this checkout passes. The release layout is byte-identical to that of
+whole sign-off run 4 at commit `1cfc568`, whose closure is recorded in
+`runs/clock_closure.rst` and `runs/worst_paths.rst`. The main figures are in
 `runs/signoff.csv`. The RTL is frozen at commit `4a0cad9`, with the outline
-of commit `6187183`: a 539.51 x 90.18 um core at 53.0% starting utilization
-(5.98:1) in a 541.67 x 92.34 um die. A later RTL change must name the
-report, review finding or failing test that calls for it.
+of commit `6187183`, which places a 539.51 x 90.18 um core at 53.0% starting
+utilization (5.98:1) in a 541.67 x 92.34 um die. A later RTL change must
+name the report, review finding or failing test that calls for it.
 
 Closure cut the hold buffers from 5,032 to 1,316 and the spread of `clk`
 arrivals at registers and SRAMs at SS from 166.5 to 98.7 ps, with the scan
@@ -80,10 +85,10 @@ checks, since the bench may not override parameters. Slack, power and drop
 rest on the typical-only SRAM views and are estimates. The block is one flat
 level, so flat timing across a hierarchy does not apply.
 
-## Release 1.0
+## 3 Release 1.0
 
 Release 1.0 is commit `329ad9c`, built and signed off as above. The tag
-`v1.0` stands on the later commit that records that run; the commits in
+`v1.0` stands on the later commit that records that run. The commits in
 between change only documents and run records, so the tagged checkout
 builds the same layout. The rows of `signoff/pending` left open at the
 release are listed below.
@@ -92,23 +97,23 @@ release are listed below.
 |---|---|
 | `bench-one-port-distance-1` | one-port hits on an exchange entry start at distance 2 |
 | `bench-sweep-window` | a sweep 5% slow fails, one up to about 2.5% slow can pass |
-| `bench-bist-fail` | mutants 92, 97, 111 survive in sign-off's bench, which has no macro fault hook; `make sim-bist-stuck` catches each macro's fail bit |
-| `bench-mutant-20` | neither caught nor proved: the equivalence run ended without an answer |
+| `bench-bist-fail` | mutants 92, 97, 111 survive in sign-off's bench, which has no macro fault hook, and `make sim-bist-stuck` catches each macro's fail bit |
+| `bench-mutant-20` | neither caught nor proved, because the equivalence run ended without an answer |
 | `bench-depth-rise` | 730, 822, 896 per 1,000 cycles at depths 2, 4, 6, checked by `make sim-depth` alone |
-| `bench-burst-floor` | floor 828 against 896 measured; a depth-5-like schedule (863) passes |
+| `bench-burst-floor` | floor 828 against 896 measured, and a schedule that behaves as depth 5 (863) passes |
 | `bench-virus-toggle` | 498 of 1,000 words toggle each data bit, 101 to 108 of 1,000 cycles |
 | `bench-bank-accesses` | accesses per bank counted from the reference model, not at the macro pins |
 | `bench-outlier-order` | the burst phase assumes acceptance order for outliers where the interface leaves it free |
 
-## Building
+## 4 Building
 
 The design builds from this checkout and the installed tools. `make
 signoff` rebuilds every result from synthesis to the final layout, each
 stage only when the content of its inputs has changed, and then runs the
-whole sign-off and the project's own checks; `make handoff` collects the
+whole sign-off and the project's own checks. `make handoff` collects the
 hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, IR maps and the
-netlist simulation logs). The stages are `make synth`, `make outline` (run once, at RTL
-freeze), `make place`, and the later layout stages named in
+netlist simulation logs). The stages are `make synth`, `make outline` (run
+once, at RTL freeze), `make place`, and the later layout stages named in
 `tools/README.rst`. `make model` runs the protocol models, and `make gate`
 the netlist scan and BIST simulations.
 
@@ -124,17 +129,19 @@ and prints a count of passed and failed steps. `make signoff` rebuilds every
 stage to the final layout and runs the whole sign-off and the project's own
 checks.
 
-## Tools
+## 5 Tools
 
 Sign-off is the installed `signoff` command (`signoff run
 signoff/exchange_analytics.toml`), which this project needs and does not
-contain; only SIGNOFF PASS counts as signed off. The synthesis tool, the
+contain. Only SIGNOFF PASS counts as signed off. The synthesis tool, the
 router, the simulator and the equivalence checker, their versions and the
 step each runs are given in `tools/README.rst`. Verilator, OpenROAD and
 KLayout come with the machine, and `make model` needs the Debian package
 rumur.
 
-## Contents
+## 6 Contents
+
+The folders of the repository are listed below.
 
 | Folder | Content |
 |---|---|
