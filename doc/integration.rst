@@ -85,10 +85,12 @@ from the reference register, the port register nearest the mean arrival,
 with its late arrival for ``-max`` and its early arrival for ``-min``. The
 hand-off SDC therefore adds these arrivals to the budget of every input and
 takes them from the budget of every output. The arrivals of the final layout
-are listed below in ps. Both modes give the same figures.
+are listed below in ps, with the mean arrival over all registers of the
+clock, midway between early and late, from which sign-off measures port
+skew. Both modes give the same figures.
 
 ======  ========  =============  ============  =================================
-Corner  Clock     Early          Late          Mean of the port registers
+Corner  Clock     Early          Late          Mean of all registers
 ======  ========  =============  ============  =================================
 SS      clk       281.0          331.2         306.1
 SS      reg_clk   148.5          172.2         160.3
@@ -155,7 +157,7 @@ register outputs      33     4,000    2,000    clk to Q   743.8         172.2   
 ====================  =====  =======  =======  =========  ============  ======  =======  ========  ========  ========
 
 The 48 reserved event bits (43:32 of each stream) have no arc and are not
-counted. The model's margin and the slack differ by 35 to 77 ps, because the
+counted. The model's margin and the slack differ by 24 to 77 ps, because the
 model is read at a fixed transition and without the constraints' drivers.
 The difference has not been broken down further.
 
@@ -288,10 +290,11 @@ FF      shift   154.8    171.3     210.5    178.2      102.7         102.7
 ======  ======  =======  ========  =======  =========  ============  =============
 
 The ``reg_clk`` port registers lie within 7.4 ps of each other at every
-corner. The modes share one tree, and ``scan_en`` changes only the enables
+corner, by the minimum and maximum of the ``make clock-arrival`` report. The modes share one tree, and ``scan_en`` changes only the enables
 of the clock gates, so both modes give the same arrivals. The ``clk`` port
-registers lie within 40.3 ps of the mean at SS, against the 57.25 ps (5% of
-the period) that sign-off allows.
+registers lie within 40.3 ps of the reference at SS, the mean over all
+registers that sign-off's port skew check takes, against the 57.25 ps (5%
+of the period) that it allows.
 
 The figures are measured by ``make clock-arrival`` (``flow/clock_arrival.tcl``),
 one corner per session, on the final database with sign-off's extraction of

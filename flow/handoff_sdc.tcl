@@ -40,7 +40,7 @@ dict for {name clock} $arrival_clocks {
   }
   set mean [mean_clock_arrival $clock]
   dict set arrivals $name [dict create clock $clock pin $pin_name early $early late $late mean $mean]
-  puts [format "arrival  %-8s %-6s %-8s early %8.3f  late %8.3f  mean of port registers %8.3f  at %s" \
+  puts [format "arrival  %-8s %-6s %-8s early %8.3f  late %8.3f  mean of all registers %8.3f  at %s" \
           $::env(HANDOFF_MODE) $corner $clock $early $late $mean $pin_name]
 }
 

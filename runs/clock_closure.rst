@@ -113,7 +113,8 @@ share follows from the constraints and is left as it is.
 
 The stages from the clock tree on were rerun with the committed scripts
 (``make eco gds``), which gave a ``final.def`` byte-identical to the trial
-of line 8 with the ECO's setup aim. A first check of that layout
+of line 8 rerun with the ECO's setup aim of 60 ps, which had 1,316 hold
+buffers where line 8, aimed at 0, had 1,318. A first check of that layout
 (``signoff run ... --only slack,electrical,clocks``) failed on slew::
 
     fail slew/func/SS: 10 pins over; worst rebuffer138/A 0.3623 ns (at most 0.32)
@@ -169,10 +170,12 @@ data at the stated rate per word. Run 3 read the earlier workload.
 
 The hold buffers fell to 26% of the first count, and the spread and the
 port skew both narrowed. The insertion delay at the registers hardly moved
-(mean 335.5 ps before and 332.0 ps after, at SS). Setup keeps 65.4 ps,
+(mean late arrival 335.5 ps before and 332.0 ps after, at SS, as the census
+takes it). Setup keeps 65.4 ps,
 above 5% of the period. Hold at FF keeps 9.2 ps, of which the 5 ps margin of
-the repair is meant for flat timing at the top. The wire length rose by 4.7%, which was not broken
-down by net, and the routing stayed free of overflow and violations.
+the repair is meant for flat timing at the top. The wire length rose by
+4.7%, which was not broken down by net, and the routing stayed free of
+overflow and violations.
 
 The pictures below, drawn by ``flow/hold_map.py`` from each run's
 ``final.def`` (``make hold-map``), mark hold buffers red and clock
