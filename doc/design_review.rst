@@ -9,9 +9,9 @@ Exchange Analytics Engine: Design Review
 1 Scope
 =======
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and had only the requirements and the plan. They worked concrete cases
-through it and reported only faults they could show. The plan was then fixed.
+The plan was reviewed before any design work from the requirements and the
+plan alone. Concrete cases were worked through it, and only faults that a
+case could show were reported. The plan was then fixed.
 A second review took four further cases after the interface was written, and
 further cases were found while the specification was derived. Each row names
 the test or run that checks the fix. Stage names are those of the

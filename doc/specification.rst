@@ -255,7 +255,8 @@ continue before its writes must drain. A deeper buffer therefore keeps the
 rate up over longer bursts on one bank. The rates below were measured by the
 workload run (sweep enabled, so one slot in eight is offered to maintenance)
 and by the one_bank run, whose last phase presents bursts of 8 to 16 events on
-one bank of each table in turn, at depths 2 and 4 by ``make sim-depth``.
+one bank of each table in turn, at depths 2 and 4 by ``make sim-depth`` and
+at depth 6 in the bench runs of whole sign-off run 4.
 
 =========  ====================  ====================  ====================
 Depth      Workload, per 1,000   One bank, per 1,000   Bursts, per 1,000
@@ -296,7 +297,8 @@ gap to the measured rate is made of stall cycles that the next burst fills.
 The bench cannot see the parameter, so ``make sim-depth`` accepts that the
 one_bank runs at depths 2 and 4 fail this check and no other. A schedule whose
 exchange and ITL checks hold back two of the six entries reaches 821 and fails
-(``make sim-bad``). One that behaves as depth 5 reaches 863 and still passes.
+(``make sim-bad``). One that behaves as depth 5 reached 863 in a trial copy,
+which is kept in no case, and still passes.
 
 2.5 Forward windows and the update loop
 ---------------------------------------
@@ -331,8 +333,8 @@ in eight under load, which leaves 875 events per 1,000 cycles before bank
 conflicts. On uniform keys each exchange bank sees one read and one write per
 four events, which at the full rate uses half of its cycles. The workload run
 must show at least 750 events per 1,000 cycles and prints ``FIGURE
-event_rate_permille``, which was 875 in the recorded sign-off run
-(``runs/route_first.rst``).
+event_rate_permille``, which was 875 in whole sign-off run 4
+(``runs/clock_closure.rst``).
 
 3 Memories
 ==========
@@ -384,7 +386,8 @@ twelve banks clear in parallel in 256 cycles. Ready rises only after the
 clear. The time from the rise of ``rst_n`` to the first ready is made of the
 two synchronizer stages, the start cycle, the 256 clear cycles, and the enable
 and ready flops, about 261 cycles. The core reset run prints ``FIGURE
-ready_after_reset_cycles``, which was 262 in the recorded sign-off run.
+ready_after_reset_cycles``, which was 262 in whole sign-off run 4
+(``runs/clock_closure.rst``).
 
 4 Maintenance and Timeout Sweep
 ===============================

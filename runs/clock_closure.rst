@@ -85,20 +85,21 @@ The fixes that were kept are listed below.
   after another, nearest flop first, and takes as its next leaf the one
   whose hop has the least hold risk, counted with the derates on the
   clock paths below the cell where the two flops part. Scan hops needing
-  hold buffers fell from 3,974 buffers to 185, and the scan wiring from
-  67 to 51 mm of hop length.
+  hold buffers fell from 3,974 buffers to 185.
 * Each SRAM hangs on its tap behind one buffer, which clocks it among
   the registers that launch into it. Its 50 ps hold then needs 33 hold
-  buffers in all, its paths keep over 100 ps of setup slack, and the
+  buffers in all, its paths keep over 100 ps of setup slack (118.6 ps
+  into and 167.0 ps out of the SRAMs at the global route of line 2,
+  before the move, and none among the worst paths of the final layout in
+  ``worst_paths.rst``), and the
   spread of ``clk`` arrivals at registers and SRAMs falls below that of
   the registers alone.
 * Hold is repaired from the global route on, where the clock wires are
   routed, and no longer at the tree stage on the placement estimate,
   whose buffers stayed where the routed clock no longer needed them.
 * Hold repair may use the kit's delay cells, which every other step
-  bars, and keeps 5 ps of margin instead of 10, the 4 to 6 ps by which
-  flat timing at a top reads hold inside a block worse than the block
-  alone.
+  bars, and keeps 5 ps of margin instead of 10 for flat timing at a top,
+  which can read hold inside a block a few ps worse than the block alone.
 * The ECO aims setup at 60 ps on the routed wires, 5% of the period with
   3 ps in hand.
 

@@ -44,7 +44,7 @@ of version 1.0 repeated exactly (section 2).
 | Static IR drop, stated load (1.25 x cells, 2.5 mW a macro) | 3% of 0.7 V | 1.59% VDD, 1.37% VSS at 80.7 mW | `make ir-maps` |
 | Scan | 8 chains within 10% of the mean | 8 chains of 2,032 or 2,033 flops (0.04%), all shift | `make gate` on the final netlist |
 | Memory BIST | all 12 macros | pass, and a stuck cell in each macro sets only its own bit | `make gate` on the final netlist |
-| Outline | 6:1 strip, 53% starting utilization | 539.51 x 90.18 um core at 53.0% in a die of 50,018 um2 (goal at most 50,020) | `make outline`, sign-off 4 `placement` |
+| Outline | 6:1 strip, 53% starting utilization | 539.51 x 90.18 um core at 53.0% in a die of 50,018 um2 (goal of the limits file, at most 50,020) | `make outline`, sign-off 4 `placement` |
 | Routing layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, no signal on M8 or M9 | sign-off 4 `routing`, layout check |
 | Instances | about 47,000 | 43,217 synthesized cells and 12 macros, 55,366 placed | `make synth`, sign-off 4 `placement` |
 | Equivalence | final netlist equal to the RTL | proved (`scan_en` at 0) | sign-off 4 `equiv` and `rtl` |
