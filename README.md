@@ -89,8 +89,9 @@ level, so flat timing across a hierarchy does not apply.
 
 Release 1.0 is commit `329ad9c`, built and signed off as above. The tag
 `v1.0` stands on the later commit that records that run. The commits in
-between change only documents and run records, so the tagged checkout
-builds the same layout. The rows of `signoff/pending` left open at the
+between change documents, run records, the tools notes and one printed
+label of the hand-off script, so the tagged checkout builds the same
+layout. The rows of `signoff/pending` left open at the
 release are listed below.
 
 | Row | Figure |
