@@ -191,6 +191,13 @@ ports' padding.
 ===============
 
 * The input ports keep 743 hold buffers, for the reason given in section 2.
+  Hold repair also turned 105 of the input buffers that every switching
+  port gets into the kit's delay cells (HB1xp67 and larger). These are no
+  added cells, so the census, which counts the cells that hold repair
+  inserts, leaves them out; counted with them, the closure layout pads
+  hold with 1,421 cells, still under a third of the first count. The
+  first layout had no such cells, since its repair could not use the
+  delay cells.
 * The flow's own shift-mode timing reads the kit's clock-gate views, whose
   clock arc needs SE low, so it leaves gated registers untimed in shift
   mode. Hold on the scan hops is repaired in the functional mode, where

@@ -27,8 +27,13 @@ centre on each side and the pipeline in the centre. The core is
 ## 1 Targets
 
 Each target of the specification is listed below against its measured
-figure. "Sign-off 4" is whole sign-off run 4, whose figures the release run
-of version 1.0 repeated exactly (section 2).
+figure. "Sign-off 4" is whole sign-off run 4, on the layout of the flow at
+commit `1cfc568`, whose figures the release run of version 1.0 at commit
+`329ad9c` repeated exactly (section 2). The make targets named in the last
+column ran on that same layout (`make gate`, `make ir-maps` and
+`make synth` within the release run of `make signoff`, `make paths`
+after sign-off 4), and `make sim-depth` on the RTL of the same commit. What
+stays open is listed in section 3 and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,7 +80,7 @@ name the report, review finding or failing test that calls for it.
 Closure cut the hold buffers from 5,032 to 1,316 and the spread of `clk`
 arrivals at registers and SRAMs at SS from 166.5 to 98.7 ps, with the scan
 chains reordered by clock leaf after the tree and each SRAM clocked among
-the registers that launch into it.
+the registers that launch into it. Hold repair also turned 105 port input buffers into delay cells, which the count of 1,316 leaves out (`runs/clock_closure.rst`, section 5).
 
 Open items, none of which fails the sign-off, are listed in
 `signoff/pending`: weaknesses of the testbench with their figures, mutant 20,
