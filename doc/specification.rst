@@ -348,6 +348,23 @@ lie on one long edge on M4, and M1 to M4 are blocked over the whole macro. The
 kit ships a typical timing view only, with a clock-to-output of 218 ps and
 setup and hold of 50 ps. Figures derived from it are estimates.
 
+Each macro's clock passes a clock gate inside the wrapper, enabled by
+``chip_enable`` and opened by ``scan_en`` in scan shift, as every other gate
+is. Read data is defined only in the cycle after a read with ``chip_enable``
+high, and every user masks it with its own read flag, so a closed gate
+changes nothing that a user sees. BIST, the table clear and the sweep raise
+``chip_enable`` for each of their accesses.
+
+The gates were added in release 1.1 because of the power check of whole
+sign-off run 4 (release 1.0). Its per-instance table gave the twelve macros
+54.7 of the block's 64.6 mW on the power-virus workload: 24.0 mW of stated
+macro power and 30.7 mW from the macro view, of which 28.2 mW was internal
+power on the clock pins. The view charges 1.345 of its energy unit on each
+clock edge, whether ``ce_in`` is high or not, which is 2.35 mW per macro at
+873 MHz, while the macro clocks ran free and the banks access their macros
+in a minority of cycles. A compiled macro draws little with CE low, so on
+silicon the saving is smaller than the view shows.
+
 3.2 Tables
 ----------
 
@@ -708,12 +725,13 @@ below its tap. A clock gate whose registers spread over several regions gets a
 copy in each, so that no gated net runs along the strip. The clock is routed
 on M4 to M7, and signals on M2 to M7.
 
-The macros' clock pins are taken off the tree while it is built, because the
-tree builder would balance them as sinks and run their registers far behind.
-Each is then hung on the tap of its own channel behind one buffer (BUFx2) at
-its clock pin, which clocks it among the registers that launch into it. Its
-paths have over 100 ps of setup to spare, and its 50 ps hold (estimate) then
-takes few hold buffers. After the tree, setup is repaired at the slow corner.
+The macros' clock gates are taken off the tree while it is built, because
+the tree builder would balance the macros as sinks and run their registers
+far behind. Each gate is then hung on the tap of its own channel and placed
+at its macro's clock pin, which clocks the macro among the registers that
+launch into it. The gate's enable is checked at the gate's clock pin, one
+gate delay ahead of the macro's, and the macro's paths have over 100 ps of
+setup to spare, so its 50 ps hold (estimate) takes few hold buffers. After the tree, setup is repaired at the slow corner.
 Hold is repaired from the global route on, at both corners, with 5 ps of
 margin and the kit's hold cells, because the routed clock wires move the
 arrivals of the leaf nets against the placement estimate. Scan shift is timed

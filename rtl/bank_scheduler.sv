@@ -334,6 +334,7 @@ module bank_scheduler #(
 
   sram_256x128 u_sram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (macro_enable),
     .write_enable (macro_write),
     .address      (macro_address),
