@@ -35,21 +35,32 @@ set tap_buffer   BUFx12f_ASAP7_75t_L
 # ---------------------------------------------------------------- channels
 # Each macro's channel lies on the side of its clock pin; the centre is
 # what lies between the innermost channels.
+# Each SRAM's clock passes its own clock gate, which stands in the tree
+# where the macro's clock pin stood: the gate's clock pin is the sink of
+# the tap in the macro's channel.
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "name == clk"]
-set channels {}
+set channels    {}
+set macro_gates {}
 foreach pin $macro_clock_pins {
   set macro [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   regexp {(xch|itl|flow)_bank([0-3])[./]} [$macro getName] -> table bank
+  set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if {[llength $gate] != 1 || ![string match ICG* [get_property $gate ref_name]]} {
+    error "[$macro getName]: the clock pin is not driven by one clock gate"
+  }
+  set gate_pin [get_pins [get_full_name $gate]/CLK]
+  dict set macro_gates [get_full_name $gate] [list ${table}_bank$bank $pin]
   set box      [$macro getBBox]
   set macro_lx [ord::dbu_to_microns [$box xMin]]
   set macro_ux [ord::dbu_to_microns [$box xMax]]
   set pin_x    [ord::dbu_to_microns [[[$macro findITerm clk] getBBox] xMin]]
   if {$pin_x > ($macro_lx + $macro_ux) / 2.0} {
-    dict set channels ${table}_bank$bank [list $macro_ux [expr {$macro_ux + $bank_channel}] $pin]
+    dict set channels ${table}_bank$bank [list $macro_ux [expr {$macro_ux + $bank_channel}] $gate_pin]
   } else {
-    dict set channels ${table}_bank$bank [list [expr {$macro_lx - $bank_channel}] $macro_lx $pin]
+    dict set channels ${table}_bank$bank [list [expr {$macro_lx - $bank_channel}] $macro_lx $gate_pin]
   }
 }
+set macro_gate_pins [lmap gate [dict keys $macro_gates] {get_full_name [get_pins $gate/CLK]}]
 
 set centre_lx $core_lx
 set centre_ux $core_ux
@@ -100,6 +111,7 @@ proc centre_of {block pin} {
 # own and cannot even out a net that spans several regions.
 set copies 0
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  if {[dict exists $macro_gates [get_full_name $gate]]} { continue }
   set gate_inst [$block findInst [get_full_name $gate]]
   set output    [$gate_inst findITerm GCLK]
   set loads {}
@@ -148,7 +160,7 @@ set group_size   128
 set region_sinks {}
 set region_registers {}
 foreach pin [get_pins -of_objects [get_nets $clock_net] -filter "direction == input"] {
-  if {$pin in $macro_clock_pins} { continue }
+  if {[get_full_name $pin] in $macro_gate_pins} { continue }
   lassign [centre_of $block $pin] x y
   set region [nearest_region $channels $x]
   if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -174,11 +186,9 @@ dict for {region registers} $region_registers {
 
 # ---------------------------------------------------------------- sinks to taps
 # Gates and register groups go to the nearest tap along the strip, and
-# each macro's clock pin to the tap in its own channel for now.
-foreach pin $macro_clock_pins {
-  dict for {region channel} $channels {
-    if {[lindex $channel 2] eq $pin} { dict lappend region_sinks $region $pin }
-  }
+# each macro's gate to the tap in its own channel for now.
+dict for {region channel} $channels {
+  if {[lindex $channel 2] ne ""} { dict lappend region_sinks $region [lindex $channel 2] }
 }
 
 set taps {}
@@ -192,12 +202,13 @@ dict for {region channel} $channels {
   puts [format "tap %-12s x %6.1f um, %4d loads" $region $x [llength $sinks]]
 }
 
-# ---------------------------------------------------------------- macro clock pins
-# The SRAMs come off their taps while the tree is built, or the tree
-# builder balances them as sinks and runs their registers far behind;
-# they are hung on the built tree afterwards.
-foreach pin $macro_clock_pins {
-  disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+# ---------------------------------------------------------------- macro gates
+# The SRAMs' gates come off their taps while the tree is built, or the
+# tree builder balances the macros as sinks and runs their registers far
+# behind; they are hung on the built tree afterwards.
+dict for {region channel} $channels {
+  set pin [lindex $channel 2]
+  if {$pin ne ""} { disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin }
 }
 
 # ---------------------------------------------------------------- arms
@@ -265,6 +276,7 @@ foreach inst [$block getInsts] {
 # trunk above them stays as placed.
 set tree_nets {}
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  if {[dict exists $macro_gates [get_full_name $gate]]} { continue }
   lappend tree_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
 }
 dict for {region tap} $taps {
@@ -284,24 +296,25 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $tap_buffer \
   {*}$cts_args
 
 # ---------------------------------------------------------------- macros on the tree
-# Each SRAM goes back on its tap behind one buffer at its clock pin,
-# which clocks it among the registers that launch into it rather than
-# ahead of them.  Its paths have over 100 ps of setup to spare, and its
-# 50 ps hold then takes a few dozen hold buffers in all, where an early
-# SRAM widens the spread of clock arrivals by its lead.
-set macro_delay_buffer BUFx2_ASAP7_75t_R
+# Each SRAM's gate goes back on its tap and stands at the macro's clock
+# pin, which clocks the macro among the registers that launch into it
+# rather than ahead of them.  The gate's enable arrives from the bank's
+# registers with over 100 ps of setup to spare.
 dict for {bank channel} $channels {
   if {[string match centre* $bank]} { continue }
-  set pin [lindex $channel 2]
-  connect_pin [get_full_name [get_nets -of_objects [get_pins [lindex [dict get $taps $bank] 1]/Y]]] $pin
-  set macro [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set gate_pin [lindex $channel 2]
+  connect_pin [get_full_name [get_nets -of_objects [get_pins [lindex [dict get $taps $bank] 1]/Y]]] $gate_pin
+  set gate [$block findInst [get_full_name [get_cells -of_objects $gate_pin]]]
+  set macro_pin [lindex [dict get $macro_gates [get_full_name [get_cells -of_objects $gate_pin]]] 1]
+  set macro [$block findInst [get_full_name [get_cells -of_objects $macro_pin]]]
   set pin_box [[$macro findITerm clk] getBBox]
   set x [ord::dbu_to_microns [expr {[$pin_box xMin] > [[$macro getBBox] xMin] ? [$pin_box xMax] : [$pin_box xMin]}]]
   set x [expr {$x > [ord::dbu_to_microns [[$macro getBBox] xMin]] ? $x + $macro_halo : $x - $macro_halo}]
   set y [ord::dbu_to_microns [$pin_box yMin]]
-  insert_buffer -buffer_cell $macro_delay_buffer -load_pins $pin -location [list $x $y] \
-    -buffer_name clk_macro_$bank -net_name clk_macro_$bank
+  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $gate setPlacementStatus PLACED
 }
+detailed_placement
 
 # ======================================================================
 # Post-tree repair
