@@ -20,6 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
 .DEFAULT_GOAL := synth
 .PHONY: lint sim model synth floorplan place ci-flow early eq signoff ci clean hold-map FORCE \
+        power-breakdown power-breakdown-bad \
         ci-signoff ci-early eq-synth eq-placed
 
 # ----------------------------------------------------------------------
@@ -87,11 +88,44 @@ $(HOLD_MAP): $(FINAL_DEF) flow/hold_map.py
 hold-map: $(HOLD_MAP)
 
 # ----------------------------------------------------------------------
+# Clock and register power breakdown
+# ----------------------------------------------------------------------
+# POWER_RUN is a sign-off run folder with its power and activity steps,
+# POWER_DEF the layout that it signed off.
+POWER_RUN    ?= $(BUILD)/signoff/$(TOP)
+POWER_DEF    ?= $(FINAL_DEF)
+POWER_REPORT ?= $(BUILD)/power_breakdown.txt
+POWER_BAD    := $(BUILD)/power_breakdown_bad
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	$(PYTHON) flow/power_breakdown.py --run $(POWER_RUN) --def $(POWER_DEF) --out $(POWER_REPORT)
+
+# Each damaged copy of the table must be refused with its own message.
+power-breakdown-bad:
+	@status=0; \
+	for damage in "head -n 1000|missing from" "sed 1s/total_w/total/|unknown header"; do \
+		rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/power $(POWER_BAD)/activity || exit 1; \
+		$${damage%%|*} $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv || exit 1; \
+		cp $(POWER_RUN)/power/clocks.log $(POWER_BAD)/power/ || exit 1; \
+		cp $(POWER_RUN)/activity/activity.tcl $(POWER_BAD)/activity/ || exit 1; \
+		if $(PYTHON) flow/power_breakdown.py --run $(POWER_BAD) --def $(POWER_DEF) \
+			--out $(POWER_BAD)/breakdown.txt 2> $(POWER_BAD)/error.txt; then \
+			echo "power-breakdown-bad: '$${damage%%|*}' was accepted"; status=1; \
+		elif grep -q "$${damage##*|}" $(POWER_BAD)/error.txt; then \
+			echo "power-breakdown-bad: '$${damage%%|*}' refused: $$(cat $(POWER_BAD)/error.txt)"; \
+		else \
+			echo "power-breakdown-bad: '$${damage%%|*}' refused for another cause: $$(cat $(POWER_BAD)/error.txt)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 # Each step runs even when an earlier one failed, and the last line
 # counts them. A step that cannot run counts as failed.
-CI_STEPS := ci-signoff ci-flow eq-placed ci-early ci-layout-check gate
+CI_STEPS := ci-signoff unit ci-flow eq-placed ci-early ci-layout-check gate
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
