@@ -1,5 +1,5 @@
 # ======================================================================
-# gate.mk : scan and BIST netlist runs in poppy, SLVT share
+# gate.mk : scan, BIST and workload netlist runs in poppy, SLVT share
 # ======================================================================
 
 GATE_DIR        := $(BUILD)/gate
@@ -27,7 +27,8 @@ bist_plusargs    = +stuck_at_macro=u_$(1) +stuck_at_word=$(word 2,$(call bist_fa
                    +stuck_at_bit=$(word 3,$(call bist_fault,$(1))) +stuck_at_value=$(word 4,$(call bist_fault,$(1)))
 
 .PHONY: gate gate-bad gate-cells gate-netlist gate-scan gate-scan-bad gate-bist gate-bist-bad \
-        gate-bist-none $(addprefix gate-bist-,$(BIST_MACROS)) slvt-share slvt-share-bad
+        gate-bist-none $(addprefix gate-bist-,$(BIST_MACROS)) gate-pulses gate-pulses-bad \
+        slvt-share slvt-share-bad
 
 # ----------------------------------------------------------------------
 # Cell models
@@ -129,6 +130,45 @@ gate-bist-bad: gate-netlist $(GATE_CELLS)
 	$(call gate_sim,bist_tb,$(GATE_RUN)/bist_fail_bit_cut.v,bist_fail_bit_cut,$(call bist_plusargs,flow_bank1),BIST_FAIL reads)
 
 # ----------------------------------------------------------------------
+# Macro clock pulses
+# ----------------------------------------------------------------------
+# The locked testbench's workload run on the netlist, with a second top
+# that counts the clock pulses and ce_in cycles of every macro in the
+# bench's measured window. Its probe is bound to the macro model, so the
+# macros are found under whatever names the netlist gives them. A run
+# passes when it exits 0, the bench ends in BENCH PASS and the monitor's
+# last line is PULSES PASS. A run that must fail has to reach both ends
+# and report that error.
+PULSE_FILES = $(SIM_BENCH) tests/gate/macro_pulses.sv
+PULSE_ARGS  = +test=workload +period_ns=$(SIM_PERIOD)
+PULSE_OPEN  = ^ERROR macro_pulses .*xch_bank2: [0-9]+ macro clock pulses, ce_in high in [0-9]+ cycles
+
+define gate_pulses
+	@cd $(GATE_RUN) && start=$$(date +%s); \
+	$(GATE_SIM) $(abspath $(PULSE_FILES) $(1) $(GATE_CELLS) $(GATE_MEMORY)) \
+		--top exchange_analytics_tb --top macro_pulses $(PULSE_ARGS) > $(2).log 2> $(2).warnings; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(FIGURE (event_rate_permille|virus_accesses|macro)|NOTE macro|ERROR|  )' $(2).log | head -60; \
+	bench=$$(grep -E '^BENCH (PASS|FAIL)' $(2).log | tail -n 1); \
+	last=$$(tail -n 1 $(2).log); \
+	echo "$(2): $${bench:-no bench verdict}, $$last, exit $$status, $$seconds s, $(notdir $(1)) from $$(cat netlist.txt)"; \
+	if [ -z "$(3)" ]; then \
+		test $$status -eq 0 && test "$$bench" = "BENCH PASS" && test "$$last" = "PULSES PASS"; \
+	else \
+		case "$$bench/$$last" in "BENCH "*"/PULSES FAIL: "*" errors") ;; *) echo "$(2): did not run to its end"; exit 1;; esac; \
+		grep -q -E '$(3)' $(2).log || { echo "$(2): failed, but not with '$(3)'"; exit 1; }; \
+		echo "$(2): fails as it must"; \
+	fi
+endef
+
+gate-pulses: gate-netlist $(GATE_CELLS)
+	$(call gate_pulses,$(GATE_RUN)/netlist.v,macro_pulses,)
+
+gate-pulses-bad: gate-netlist $(GATE_CELLS)
+	$(call gate_bad_copy,macro_gate_open)
+	$(call gate_pulses,$(GATE_RUN)/macro_gate_open.v,macro_gate_open,$(PULSE_OPEN))
+
+# ----------------------------------------------------------------------
 # SLVT share
 # ----------------------------------------------------------------------
 gate_slvt = tclsh tests/gate/slvt_share.tcl $(1) $(SLVT_LIMIT) > $(GATE_RUN)/$(2).log 2>&1; \
@@ -150,6 +190,6 @@ slvt-share-bad: gate-netlist
 # ----------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------
-gate: gate-scan gate-bist slvt-share
+gate: gate-scan gate-bist gate-pulses slvt-share
 
-gate-bad: gate-scan-bad gate-bist-bad slvt-share-bad
+gate-bad: gate-scan-bad gate-bist-bad gate-pulses-bad slvt-share-bad

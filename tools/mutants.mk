@@ -5,14 +5,15 @@
 EQ_MUTANT_DIR    := $(BUILD)/eq_mutants
 EQ_MUTANT_BUDGET := 1200
 
-# Mutants that must prove equal, and one that must not
+# Mutants that must prove equal, and those that must not
 EQ_MUTANTS       := mutant20_entry_valid mutant25_flow_projection
-EQ_MUTANTS_BAD   := mutant22_flow_enable
+EQ_MUTANTS_BAD   := mutant22_flow_enable sram_gate_enable_tied
 
 # RTL file that each script of tests/cases/ edits
 EQ_MUTANT_FILE.mutant20_entry_valid     := rtl/bank_scheduler.sv
 EQ_MUTANT_FILE.mutant25_flow_projection := rtl/bank_schedule.sv
 EQ_MUTANT_FILE.mutant22_flow_enable     := rtl/bank_scheduler.sv
+EQ_MUTANT_FILE.sram_gate_enable_tied    := rtl/sram_256x128.sv
 
 # Proof unit, where it is smaller than the block
 EQ_MUTANT_UNIT_FILES                     := tests/cases/mutant25_issue_unit.sv

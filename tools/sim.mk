@@ -202,3 +202,81 @@ sim-bad:
 	done; \
 	echo "sim-bad: $$failed of $(words $(SIM_BAD_CASES)) cases did not fail as they must"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------
+# Each bench of tests/unit is built alone over the whole design, with
+# itself as top. A run passes on exit 0 with the bench's pass line last.
+UNIT_DIR     := $(SIM_DIR)/unit
+UNIT_BENCHES := bank_scheduler_tb reg_crossing_tb sram_clock_gate_tb
+UNIT_FLAGS   := $(filter-out --top-module $(SIM_TOP),$(VERILATOR_FLAGS))
+
+UNIT_PASS.bank_scheduler_tb  := UNIT PASS bank_scheduler depth 4 test all
+UNIT_PASS.reg_crossing_tb    := reg_crossing_tb: PASS
+UNIT_PASS.sram_clock_gate_tb := BENCH PASS
+
+.PHONY: unit sim-sram-gate sim-sram-gate-poppy sim-sram-gate-bad $(addprefix unit-,$(UNIT_BENCHES))
+
+define unit_run
+$(UNIT_DIR)/$(1)/V$(1): $(SIM_RTL) $(SIM_MODELS) tests/unit/$(1).sv
+	@mkdir -p $$(@D)
+	verilator $$(UNIT_FLAGS) --top-module $(1) -Mdir $$(@D) $(SIM_RTL) $(SIM_MODELS) tests/unit/$(1).sv \
+	  > $$(@D)/build.log 2>&1 || { tail -40 $$(@D)/build.log; exit 1; }
+
+unit-$(1): $(UNIT_DIR)/$(1)/V$(1)
+	@log=$(UNIT_DIR)/$(1)/run.log; \
+	$$< > $$$$log 2>&1; status=$$$$?; \
+	grep -E '^(NOTE|ERROR)' $$$$log | head -40; \
+	last=$$$$(grep -v '^- ' $$$$log | tail -1); echo "$(1): $$$$last (exit $$$$status)"; \
+	test $$$$status -eq 0 && test "$$$$last" = "$$(UNIT_PASS.$(1))"
+endef
+$(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_run,$(bench))))
+
+unit: $(addprefix $(UNIT_DIR)/,$(foreach bench,$(UNIT_BENCHES),$(bench)/V$(bench)))
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  $(MAKE) --no-print-directory unit-$$bench || failed=$$((failed + 1)); \
+	done; \
+	echo "unit: $$failed of $(words $(UNIT_BENCHES)) benches failed"; \
+	test $$failed -eq 0
+
+# Macro clock gate
+# Idle read data is masked, so a gate that never closes passes every
+# functional run. The unit bench counts the macro clock pulses instead.
+sim-sram-gate: unit-sram_clock_gate_tb
+
+$(UNIT_DIR)/poppy/bench.f: $(SIM_RTL) $(SIM_MODELS) tests/unit/sram_clock_gate_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $^) > $@
+
+sim-sram-gate-poppy: $(UNIT_DIR)/poppy/bench.f
+	cd $(UNIT_DIR)/poppy && poppy sim -f bench.f --top sram_clock_gate_tb --seed $(SIM_SEED) +seed=$(SIM_SEED) > run.log 2>&1; \
+	status=$$?; tail -3 run.log; test $$status -eq 0 && test "$$(tail -1 run.log)" = "BENCH PASS"
+
+# Unit bench checks on broken copies, which join those of sim-bad.
+# Arguments: case, file, bench, error.
+define unit_bad
+$(SIM_DIR)/bad/$(1)/V$(3): $(SIM_RTL) $(SIM_MODELS) tests/unit/$(3).sv tests/cases/$(1).sed
+	@mkdir -p $$(@D)/src
+	cp $(SIM_RTL) $$(@D)/src/
+	sed -i -f tests/cases/$(1).sed $$(@D)/src/$(notdir $(2))
+	! cmp -s $(2) $$(@D)/src/$(notdir $(2))
+	verilator $$(UNIT_FLAGS) --top-module $(3) -Mdir $$(@D) $$(addprefix $$(@D)/src/,$$(notdir $(SIM_RTL))) \
+	  $(SIM_MODELS) tests/unit/$(3).sv > $$(@D)/build.log 2>&1 || { tail -40 $$(@D)/build.log; exit 1; }
+
+sim-bad-$(1): $(SIM_DIR)/bad/$(1)/V$(3)
+	@log=$(SIM_DIR)/bad/$(1)/run.log; \
+	$$< > $$$$log 2>&1; \
+	grep -E '^ERROR' $$$$log | head -3; \
+	last=$$$$(grep -v '^- ' $$$$log | tail -1); echo "$(1): $$$$last"; \
+	case "$$$$last" in "BENCH FAIL ("*) ;; *) echo "$(1): did not run to its end"; exit 1;; esac; \
+	grep -q -E '^ERROR .*$(4)' $$$$log || { echo "$(1): failed, but not with '$(4)'"; exit 1; }; \
+	echo "$(1): fails as it must"
+
+SIM_BAD_CASES += $(1)
+endef
+
+$(eval $(call unit_bad,sram_gate_enable_tied,rtl/sram_256x128.sv,sram_clock_gate_tb,macro clock pulses with chip_enable and scan_en low))
+
+sim-sram-gate-bad: sim-bad-sram_gate_enable_tied
