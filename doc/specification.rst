@@ -725,14 +725,22 @@ below its tap. A clock gate whose registers spread over several regions gets a
 copy in each, so that no gated net runs along the strip. The clock is routed
 on M4 to M7, and signals on M2 to M7.
 
+The register file's access copy, read data, control and configuration
+registers and indirect data window stand behind four gates of their own,
+enabled by the start of an access, its completion, a register write and the
+end of an indirect access, with the reset ORed in where the registers have
+one. In release 1.0 they were clocked in every cycle, and the power
+breakdown of the power-virus workload (``make power-breakdown``) found their
+283 flops changing in under 5% of cycles.
+
 The macros' clock gates are taken off the tree while it is built, because
 the tree builder would balance the macros as sinks and run their registers
 far behind. Each gate is then hung on the tap of its own channel and placed
 at its macro's clock pin, which clocks the macro among the registers that
 launch into it. The gate's enable is checked at the gate's clock pin, one
 gate delay ahead of the macro's, and the macro's paths have over 100 ps of
-setup to spare, so its 50 ps hold (estimate) takes few hold buffers. After the tree, setup is repaired at the slow corner.
-Hold is repaired from the global route on, at both corners, with 5 ps of
+setup to spare, so its 50 ps hold (estimate) takes few hold buffers. After
+the tree, setup is repaired at the slow corner. Hold is repaired from the global route on, at both corners, with 5 ps of
 margin and the kit's hold cells, because the routed clock wires move the
 arrivals of the leaf nets against the placement estimate. Scan shift is timed
 beside the functional mode, so that hold is also repaired on the chains. Each

@@ -93,6 +93,12 @@ module reg_file (
   logic                           ind_clear_field;
   logic [127:0]                   indirect_data;
   logic [31:0]                    read_value;
+  logic                           access_clk;
+  logic                           read_clk;
+  logic                           config_enable;
+  logic                           config_clk;
+  logic                           indirect_enable;
+  logic                           indirect_clk;
   logic                           counter_select;
   logic [COUNTERS-1:0]            counter_increment;
   logic [COUNTER_WORDS-1:0][31:0] counter;
@@ -113,12 +119,17 @@ module reg_file (
   // Access copy
   // The port holds address and data stable while its request level is high,
   // so they are taken once when the access starts.
-  always_ff @(posedge clk) begin
-    if (access_start) begin
-      access_write <= xwrite;
-      access_addr  <= xaddr;
-      access_wdata <= xwdata;
-    end
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= xwrite;
+    access_addr  <= xaddr;
+    access_wdata <= xwdata;
   end
 
   // Access steps
@@ -171,17 +182,32 @@ module reg_file (
   // Read data
   // The read data register has no reset, so that an acknowledge still being
   // synchronized when a core reset hits is taken with the right data.
-  always_ff @(posedge clk) begin
-    if (access_perform) begin
-      xrdata <= access_write ? 32'd0 : read_value;
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_perform),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    xrdata <= access_write ? 32'd0 : read_value;
   end
 
   // --------------------------------------------------------------------------
   // Control registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // The reset opens the gate, so the registers see their reset edge
+  assign config_enable = write_perform || rst;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       ctrl_enable       <= 1'b1;
       ctrl_sweep_enable <= 1'b0;
@@ -199,7 +225,7 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       outlier_threshold <= THRESHOLD_RESET;
     end else if (write_perform && access_addr == ADDR_OUTLIER_THRESHOLD) begin
@@ -207,7 +233,7 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       sweep_timeout <= TIMEOUT_RESET;
     end else if (write_perform && access_addr == ADDR_SWEEP_TIMEOUT) begin
@@ -219,7 +245,7 @@ module reg_file (
   // Indirect access window
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       ind_index       <= '0;
       ind_table       <= '0;
@@ -233,12 +259,21 @@ module reg_file (
 
   assign ind_clear = ind_clear_field && ind_table == TABLE_FLOW;
 
-  always_ff @(posedge clk) begin
+  assign indirect_enable = indirect_finish || indirect_none || rst;
+
+  clock_gate u_indirect_gate (
+    .clk         (clk),
+    .enable      (indirect_enable),
+    .test_enable (scan_en),
+    .gated_clk   (indirect_clk)
+  );
+
+  always_ff @(posedge indirect_clk) begin
     if (rst) begin
       indirect_data <= '0;
     end else if (indirect_finish) begin
       indirect_data <= ind_data;
-    end else if (indirect_none) begin
+    end else begin
       indirect_data <= '0;
     end
   end
