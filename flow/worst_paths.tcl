@@ -509,3 +509,61 @@ puts $table ""
 close $table
 
 puts "worst_paths: $run, [llength $rows] paths, worst slack [ps_text [dict get [lindex $rows 0] slack]] ps"
+
+# ======================================================================
+# Macro pins
+# ======================================================================
+
+# Each SRAM's worst slack at its pins in the functional mode, in ps:
+# setup at the clock enable and, where a clock gate drives the macro
+# clock, at the gate's enable, and hold over every input pin. A macro
+# clocked by anything but a gate or a buffer stops the table.
+if {$mode eq "func"} {
+  set macro_rows {}
+  foreach macro [lsort [lmap cell [get_cells -filter "ref_name == $macro_master" *] {get_full_name $cell}]] {
+    set clock_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $macro/clk]] \
+      -filter "direction == output"]]
+    set driver_cell [get_property $clock_driver ref_name]
+    if {[string match ICG* $driver_cell]} {
+      set gate_pin [get_pins [get_full_name $clock_driver]/ENA]
+    } elseif {[string match BUF* $driver_cell]} {
+      set gate_pin ""
+    } else {
+      error "$macro: clock pin driven by $driver_cell"
+    }
+    set row [list $macro $driver_cell]
+    if {$check eq "setup"} {
+      lappend row [expr {$gate_pin eq "" ? "-" : [format %.1f [get_property $gate_pin slack_max]]}]
+      lappend row [format %.1f [get_property [get_pins $macro/ce_in] slack_max]]
+    } else {
+      set worst ""
+      set worst_slack 1e9
+      foreach pin [get_pins $macro/* -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "clk"} { continue }
+        set slack [get_property $pin slack_min]
+        if {$slack < $worst_slack} {
+          set worst_slack $slack
+          set worst [get_property $pin lib_pin_name]
+        }
+      }
+      lappend row [format %.1f $worst_slack] $worst
+    }
+    lappend row [format %.1f [get_property [get_pins $macro/clk] arrival_max_rise]]
+    lappend macro_rows $row
+  }
+
+  set macro_report [open $results_dir/macro_pins_$run.rpt w]
+  puts $macro_report "Macro pins, mode $mode, corner $corner, slack and clock arrival in ps"
+  if {$check eq "setup"} {
+    puts $macro_report [format "%-36s %-20s %9s %9s %9s" macro "clock driver" enable_setup ce_setup clk_arrival]
+    foreach row $macro_rows {
+      puts $macro_report [format "%-36s %-20s %9s %9s %9s" {*}$row]
+    }
+  } else {
+    puts $macro_report [format "%-36s %-20s %9s %-12s %9s" macro "clock driver" worst_hold pin clk_arrival]
+    foreach row $macro_rows {
+      puts $macro_report [format "%-36s %-20s %9s %-12s %9s" {*}$row]
+    }
+  }
+  close $macro_report
+}
