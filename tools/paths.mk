@@ -30,7 +30,7 @@ paths_name         = $(word 1,$(subst :, ,$(1)))_$(word 2,$(subst :, ,$(1)))
 paths:
 	@mkdir -p $(PATHS_DIR)
 	@test -f $(PATHS_LAYOUT) || { echo "paths: no layout $(PATHS_LAYOUT)"; exit 1; }
-	@rm -f $(PATHS_DIR)/worst_paths.rpt $(PATHS_DIR)/worst_paths.rst
+	@rm -f $(PATHS_DIR)/worst_paths.rpt $(PATHS_DIR)/worst_paths.rst $(PATHS_DIR)/macro_pins*.rpt
 	@signed=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], "none"))' \
 		$(PATHS_SIGNOFF)/report.json $(PATHS_LAYOUT) 2>/dev/null); \
 	current=$$(sha256sum $(PATHS_LAYOUT) | cut -d ' ' -f 1); \
@@ -50,3 +50,5 @@ paths:
 	@cat $(foreach run,$(PATHS_RUNS),$(PATHS_DIR)/$(call paths_name,$(run)).rpt) > $(PATHS_DIR)/worst_paths.rpt
 	@cat $(foreach run,$(PATHS_RUNS),$(PATHS_DIR)/$(call paths_name,$(run)).rst) > $(PATHS_DIR)/worst_paths.rst
 	@cat $(PATHS_DIR)/worst_paths.rst
+	@cat $(PATHS_DIR)/macro_pins_func_SS.rpt $(PATHS_DIR)/macro_pins_func_FF.rpt > $(PATHS_DIR)/macro_pins.rpt
+	@cat $(PATHS_DIR)/macro_pins.rpt
