@@ -193,3 +193,46 @@ slvt-share-bad: gate-netlist
 gate: gate-scan gate-bist gate-pulses slvt-share
 
 gate-bad: gate-scan-bad gate-bist-bad gate-pulses-bad slvt-share-bad
+
+# ----------------------------------------------------------------------
+# Power windows
+# ----------------------------------------------------------------------
+# The testbench's BIST run, with tests/gate/power_window.sv as a second
+# top, dumps one window of the layout's netlist: the table clear after
+# the core reset, or 2,000 cycles of BIST from its first read. The
+# bench's 1 ps precision would round the 1.145 ns period to 1.146 ns, so
+# the run takes 100 fs.
+WINDOW_LAYOUT_DIR ?= $(PNR_DIR)
+WINDOW_DIR        ?= $(BUILD)/windows
+WINDOWS           := clear bist
+WINDOW_SIM         = $(GATE_SIM) --timescale-override 1ns/100fs
+WINDOW_SCOPE       = $(SIM_TOP)/dut
+
+.PHONY: gate-windows window-netlist $(addprefix gate-window-,$(WINDOWS))
+
+window-netlist:
+	@test -f "$(WINDOW_LAYOUT_DIR)/final.v" || { echo "windows: no netlist $(WINDOW_LAYOUT_DIR)/final.v"; exit 1; }
+	@mkdir -p $(WINDOW_DIR)
+	@cp $(WINDOW_LAYOUT_DIR)/final.v $(WINDOW_DIR)/netlist.v
+	@tail -n 3 $(WINDOW_DIR)/netlist.v | grep -q '^endmodule' \
+		|| { echo "windows: $(WINDOW_LAYOUT_DIR)/final.v is incomplete"; exit 1; }
+	@echo "$(WINDOW_LAYOUT_DIR)/final.v of $$(date -u -r $(WINDOW_LAYOUT_DIR)/final.v '+%Y-%m-%d %H:%M:%S UTC')" \
+		> $(WINDOW_DIR)/netlist.txt
+	@echo "netlist: $$(cat $(WINDOW_DIR)/netlist.txt)"
+
+# A window passes when the run exits 0, its last line is WINDOW PASS and
+# the bench reported no error before the window ended.
+$(addprefix gate-window-,$(WINDOWS)): gate-window-%: window-netlist $(GATE_CELLS)
+	@mkdir -p $(WINDOW_DIR)/$*
+	@cd $(WINDOW_DIR)/$* && rm -f window.vcd window.txt && start=$$(date +%s); \
+	$(WINDOW_SIM) $(abspath $(SIM_BENCH) tests/gate/power_window.sv) $(abspath $(WINDOW_DIR)/netlist.v) \
+		$(abspath $(GATE_CELLS)) $(abspath $(GATE_MEMORY)) --top $(SIM_TOP) --top power_window \
+		+test=bist +period_ns=$(SIM_PERIOD) +window=$* +vcd=window.vcd > sim.log 2> sim.warnings; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(NOTE|FIGURE|ERROR)' sim.log | head -30; \
+	grep -E '^FIGURE window_' sim.log > window.txt; \
+	last=$$(tail -n 1 sim.log); \
+	echo "window $*: $$last, $$seconds s, $$(du -h window.vcd 2>/dev/null | cut -f 1) dump, netlist $$(cat ../netlist.txt)"; \
+	test $$status -eq 0 && test "$$last" = "WINDOW PASS" && ! grep -q -E '^ERROR' sim.log
+
+gate-windows: $(addprefix gate-window-,$(WINDOWS))
