@@ -295,51 +295,6 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $tap_buffer \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}$cts_args
 
-# ---------------------------------------------------------------- leaf buffer sizes
-# The tree builder keeps the tap's buffer size down to the last stage,
-# where a buffer below a gate or a group buffer drives about a dozen
-# registers.  The power breakdown of the power-virus workload put those
-# BUFx12f at three times the energy per edge of a BUFx4, so each buffer
-# that drives only registers is sized to its fanout.  The stages above
-# stay as built, and so does their balance.
-set leaf_sizes {12 BUFx4_ASAP7_75t_L 24 BUFx6f_ASAP7_75t_L}
-set leaf_nets {}
-foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-  if {[dict exists $macro_gates [get_full_name $gate]]} { continue }
-  lappend leaf_nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
-}
-foreach buffer [get_cells clk_group_*] {
-  lappend leaf_nets [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
-}
-set resized 0
-set leaf_buffers 0
-while {[llength $leaf_nets] > 0} {
-  set leaf_nets [lassign $leaf_nets net]
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {![string match BUF* [get_property $cell ref_name]]} { continue }
-    set output_net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
-    set loads [get_pins -of_objects $output_net -filter "direction == input"]
-    if {[llength [lsearch -all -inline -regexp [lmap load $loads {get_property [get_cells -of_objects $load] ref_name}] {^(BUF|ICG)}]] > 0} {
-      lappend leaf_nets $output_net
-      continue
-    }
-    incr leaf_buffers
-    set size ""
-    foreach {limit candidate} $leaf_sizes {
-      if {[llength $loads] <= $limit} {
-        set size $candidate
-        break
-      }
-    }
-    if {$size ne "" && [get_property $cell ref_name] ne $size} {
-      replace_cell [get_full_name $cell] $size
-      incr resized
-    }
-  }
-}
-puts "leaf buffers: $resized of $leaf_buffers resized to their fanout"
-
 # ---------------------------------------------------------------- macros on the tree
 # Each SRAM's gate goes back on its tap and stands at the macro's clock
 # pin, which clocks the macro among the registers that launch into it
