@@ -210,3 +210,35 @@ C8   With the kit's clock-gate views,        low       The worst-path script and
      shift mode every gated register is                the integration notes say so.
      untimed.
 ===  ======================================  ========  ======================================  =============================
+
+6 Clock Gating Findings
+=======================
+
+The SRAM clock gating of release 1.1 was reviewed from the requirements and
+the plan before it was built. The functional cases held: read-modify-write
+with forwarding, back-to-back accesses, the table clear, the sweep, BIST
+entry and exit, record reads, each reset alone, scan shift and X states at
+power-up. The cases below failed on the plan and were fixed.
+
+===  ======================================  ========  ======================================  =============================
+ID   Failing case                            Severity  Fix                                     Test or run
+===  ======================================  ========  ======================================  =============================
+R11  With the gates, the table clear (256    medium    The grid of release 1.0 stays. The      ``make ir-windows``,
+     cycles after each core reset and BIST)            power and drop of a clear window and    ``make ir-windows-bad``,
+     and BIST enable all twelve macros in              of a BIST window are measured from      integration notes 9.2
+     every cycle and draw more than the                zero-delay runs of the final netlist,
+     power-virus workload, and twelve                  held to 2.4% at their own power and
+     copies clear together after a chip                given beside the workload's power.
+     reset.
+R12  The expected power did not follow from  low       The figure is taken from sign-off's     sign-off ``power``,
+     the stated duties: 2.96 macros' worth             power check on the gate-level           ``make gate-pulses``
+     of clock edges give 7.0 mW and a total            workload, and the macro clock pulses
+     of 43.4 mW, not 8 to 10 mW.                       of each bank are counted there.
+R13  A gate enable stuck at 1 keeps every    low       A unit bench of ``sram_256x128``        ``make sim-sram-gate``,
+     access correct, because idle read data            checks that the macro clock pulses in   ``make sim-bad``,
+     is masked, so no bench run, BIST or               exactly the cycles with                 ``make eq-mutants-bad``,
+     scan pattern shows that the saving is             ``chip_enable`` high, and the netlist   ``make gate-pulses``,
+     lost.                                             workload run counts each bank's pulses  ``make gate-pulses-bad``
+                                                       against its ``ce_in`` cycles. Copies
+                                                       with the enable tied high fail both.
+===  ======================================  ========  ======================================  =============================
