@@ -120,22 +120,40 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y [expr {$halo_y + $row_height}]
 
 # ---------------------------------------------------------------- pins
-set die_uy [ord::dbu_to_microns [[$block getDieArea] yMax]]
-place_pin -pin_name clk   -layer $pin_layer_ver -location [list [expr {$centre_mid - 0.48}] $die_uy] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_ver -location [list [expr {$centre_mid + 0.48}] $die_uy] -force_to_die_boundary
+# The pins were placed once from the constraints below and frozen with
+# the outline in a pin file, whose places the chip's floorplan takes.
+# Without a pin file named, they are placed from the constraints again.
+if {[info exists ::env(PINS_FILE)] && $::env(PINS_FILE) ne ""} {
+  if {![file exists $::env(PINS_FILE)]} {
+    error "no pin file $::env(PINS_FILE)"
+  }
+  source $::env(PINS_FILE)
+} else {
+  set die_uy [ord::dbu_to_microns [[$block getDieArea] yMax]]
+  place_pin -pin_name clk   -layer $pin_layer_ver -location [list [expr {$centre_mid - 0.48}] $die_uy] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $pin_layer_ver -location [list [expr {$centre_mid + 0.48}] $die_uy] -force_to_die_boundary
 
-# Each port's pins lie over its own quarter of the centre, above its skid buffer.
-set quarter [expr {($centre_ux - $centre_lx) / 4.0}]
-for {set port 0} {$port < 4} {incr port} {
-  set lx [expr {$centre_lx + $port * $quarter}]
-  set_io_pin_constraint -pin_names [get_ports event${port}_*] \
-    -region top:[format %.2f $lx]-[format %.2f [expr {$lx + $quarter}]]
+  # Each port's pins lie over its own quarter of the centre, above its skid buffer.
+  set quarter [expr {($centre_ux - $centre_lx) / 4.0}]
+  for {set port 0} {$port < 4} {incr port} {
+    set lx [expr {$centre_lx + $port * $quarter}]
+    set_io_pin_constraint -pin_names [get_ports event${port}_*] \
+      -region top:[format %.2f $lx]-[format %.2f [expr {$lx + $quarter}]]
+  }
+  set_io_pin_constraint -pin_names [get_ports outlier_*] \
+    -region bottom:[format %.2f $centre_lx]-[format %.2f $centre_ux]
+  set_io_pin_constraint -pin_names [get_ports reg_*]  -region right:*
+  set_io_pin_constraint -pin_names [get_ports scan_*] -region left:*
+  place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
 }
-set_io_pin_constraint -pin_names [get_ports outlier_*] \
-  -region bottom:[format %.2f $centre_lx]-[format %.2f $centre_ux]
-set_io_pin_constraint -pin_names [get_ports reg_*]  -region right:*
-set_io_pin_constraint -pin_names [get_ports scan_*] -region left:*
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+
+# Every signal port must have its pin
+foreach term [$block getBTerms] {
+  if {[[$term getNet] getSigType] in {POWER GROUND}} { continue }
+  if {[llength [$term getBPins]] != 1} {
+    error "[$term getName]: [llength [$term getBPins]] pins after pin placement"
+  }
+}
 
 # ---------------------------------------------------------------- layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
