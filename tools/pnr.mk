@@ -5,6 +5,7 @@
 PNR_DIR        ?= $(BUILD)/pnr
 PNR_LOG_DIR    := $(PNR_DIR)/logs
 PNR_OUTLINE    ?= flow/$(TOP).outline.tcl
+PNR_PINS       ?= flow/$(TOP).pins.tcl
 POWER_SOURCES  ?= signoff/$(TOP).bumps.toml
 PNR_SCRIPTS    := flow/settings.tcl flow/open.tcl tools/pnr_checks.tcl
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
@@ -18,8 +19,8 @@ PLACE_THREADS  ?= 8
 # nothing, and at anything else that the tool would drop or guess.
 LAYPNR         := laypnr --no-guess -exit
 PNR_ENV         = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) \
-                  SDC_FILE=$(FUNC_SDC) OUTLINE_FILE=$(PNR_OUTLINE) POWER_SOURCES=$(POWER_SOURCES) \
-                  PNR_HOOK=tools/pnr_checks.tcl
+                  SDC_FILE=$(FUNC_SDC) OUTLINE_FILE=$(PNR_OUTLINE) PINS_FILE=$(PNR_PINS) \
+                  POWER_SOURCES=$(POWER_SOURCES) PNR_HOOK=tools/pnr_checks.tcl
 
 # CI stops after global placement, whose layout and netlist then stand
 # for the placed ones.
@@ -39,7 +40,7 @@ define pnr_run
 		|| { tail -n 20 $(PNR_LOG_DIR)/$(notdir $(basename $(2))).log; exit 1; }
 endef
 
-.PHONY: outline power-sources floorplan pdn scan-swap global-place place pictures ci-flow ci-layout-check
+.PHONY: outline freeze-pins power-sources floorplan pdn scan-swap global-place place pictures ci-flow ci-layout-check
 
 # ----------------------------------------------------------------------
 # Outline
@@ -50,6 +51,20 @@ outline: $(SYNTH_NETLIST)
 	$(call pnr_run,$(PNR_THREADS),flow/size_core.tcl)
 	@grep '^outline:' $(PNR_LOG_DIR)/size_core.log
 
+# The pins are frozen from a layout whose pins the constraints of
+# flow/floorplan.tcl placed, named by FREEZE_PINS_DEF, and rebuilt only on
+# request.
+FREEZE_PINS_DEF    ?=
+FREEZE_PINS_SOURCE ?= pins of $(FREEZE_PINS_DEF)
+
+freeze-pins:
+	@test -f "$(FREEZE_PINS_DEF)" || { echo "freeze-pins: name a layout with FREEZE_PINS_DEF"; exit 1; }
+	@mkdir -p $(PNR_LOG_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) FREEZE_PINS_DEF=$(FREEZE_PINS_DEF) FREEZE_PINS_FILE=$(PNR_PINS) \
+		FREEZE_PINS_SOURCE="$(FREEZE_PINS_SOURCE)" $(LAYPNR) -threads 1 flow/freeze_pins.tcl > $(PNR_LOG_DIR)/freeze_pins.log 2>&1 \
+		|| { tail -n 20 $(PNR_LOG_DIR)/freeze_pins.log; exit 1; }
+	@grep '^freeze_pins:' $(PNR_LOG_DIR)/freeze_pins.log
+
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
@@ -59,7 +74,7 @@ outline: $(SYNTH_NETLIST)
 PNR_STAGES     := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_placed
 $(foreach stage,$(PNR_STAGES),$(PNR_DIR)/$(stage).sha): STAMP_NOTE = $(shell laypnr --version) $(PNR_THREADS) $(PLACE_THREADS)
 
-$(PNR_DIR)/1_floorplan.sha: $(SYNTH_NETLIST) $(FUNC_SDC) $(PNR_OUTLINE) flow/floorplan.tcl $(PNR_SCRIPTS) FORCE
+$(PNR_DIR)/1_floorplan.sha: $(SYNTH_NETLIST) $(FUNC_SDC) $(PNR_OUTLINE) $(PNR_PINS) flow/floorplan.tcl $(PNR_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha
