@@ -170,6 +170,38 @@ foreach {mode value} {func 0 shift 1} {
 set_mode func
 route_changes $block $before $filler_cells $reports_dir limits
 
+# ---------------------------------------------------------------- scan enable round
+# The limits round repairs on the wires of the round before, and the
+# router can then take a new scan enable net far round a macro: one net
+# of 26 um routed over 160 um read 389 ps of slew against 320 at SS, which
+# the checks below miss, since case analysis holds the tree constant.  The
+# tree is checked again on its own routed wires and mended where needed.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set enable_violators [sta::redirect_string_end]
+set enable_count [regexp -all {VIOLATED} $enable_violators]
+puts "eco: $enable_count slew violations with the scan enable free"
+if {$enable_count > 0} {
+  set before [cell_states $block]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin
+}
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
+set_mode func
+if {$enable_count > 0} {
+  route_changes $block $before $filler_cells $reports_dir enable
+}
+
 # ---------------------------------------------------------------- outputs
 write_db $results_dir/9_eco.odb
 write_def $results_dir/final.def
@@ -188,4 +220,10 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
   -format full_clock_expanded > $reports_dir/eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 \
   -format full_clock_expanded > $reports_dir/eco_hold.rpt
+# The limits are reported with the scan enable free, as sign-off checks them
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode func
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco_limits.rpt
