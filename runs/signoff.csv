@@ -32,16 +32,16 @@ exchange_analytics,bench_virus_valid_duty_port0_permille,1000
 exchange_analytics,bench_virus_valid_duty_port1_permille,1000
 exchange_analytics,bench_virus_valid_duty_port2_permille,1000
 exchange_analytics,bench_virus_valid_duty_port3_permille,1000
-exchange_analytics,cell_area_um2,10372.9
+exchange_analytics,cell_area_um2,10255
 exchange_analytics,core_area_um2,47051.2
 exchange_analytics,die_area_um2,50018.2
 exchange_analytics,excepted_endpoints,170
 exchange_analytics,exceptions,22
-exchange_analytics,hold_slack_ns,0.008909
+exchange_analytics,hold_slack_ns,0.007319
 exchange_analytics,max_delays_ns,1.145
 exchange_analytics,period_ns,1.145
-exchange_analytics,power_mw,38.8644
-exchange_analytics,setup_slack_ns,0.075013
+exchange_analytics,power_mw,38.8227
+exchange_analytics,setup_slack_ns,0.098924
 exchange_analytics,synth_cells,42373
-exchange_analytics,timed_endpoints,67354
-exchange_analytics,wire_length_um,998623
+exchange_analytics,timed_endpoints,67316
+exchange_analytics,wire_length_um,1.00152e+06
