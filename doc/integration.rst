@@ -28,10 +28,11 @@ supply                 0.7 V nominal, VDD and VSS bumps over the block
 routing                signals on M2 to M7, pins on M4 and M5, M8 and M9 supply only
 =====================  ==============================================================
 
-Measured figures in these notes come from whole sign-off run 4, on the
-layout of the flow at commit ``1cfc568``, and from the project's checks and
-``make handoff`` on the same final layout (``runs/clock_closure.rst``,
-``runs/signoff.csv``), unless another run is named.
+Measured figures in these notes come from whole sign-off run 8, on the
+layout of the flow at commit ``f576ed9``, and from the project's checks and
+``make handoff`` on the same final layout (``runs/power_recovery.rst``,
+``runs/signoff.csv``), unless another run is named. The release run of
+release 1.1 rebuilt that layout byte for byte (``runs/release_1_1.rst``).
 
 2 Hand-off Views
 ================
@@ -92,12 +93,12 @@ skew. Both modes give the same figures.
 ======  ========  =============  ============  =================================
 Corner  Clock     Early          Late          Mean of all registers
 ======  ========  =============  ============  =================================
-SS      clk       281.0          331.2         306.1
-SS      reg_clk   148.5          172.2         160.3
-TT      clk       205.0          241.8         223.4
-TT      reg_clk   114.8          132.5         123.6
-FF      clk       164.0          192.4         178.2
-FF      reg_clk   95.9           109.5         102.7
+SS      clk       280.9          331.8         306.4
+SS      reg_clk   139.5          161.7         150.5
+TT      clk       205.8          242.1         224.0
+TT      reg_clk   105.5          122.4         113.9
+FF      clk       164.6          193.4         179.0
+FF      reg_clk   86.3           99.5          92.9
 ======  ========  =============  ============  =================================
 
 At SS, with the final netlist and its parasitics in OpenSTA, every port slack
@@ -128,10 +129,10 @@ the block (9.1).
 Each Liberty model is written in a session of its own corner from the final
 database with sign-off's extraction, and from the functional SDC without
 its driving cells. With several corners in one session the fast model would
-take the slow corner's delays. The largest clock-to-output of the models
-(``event1_ready``, at 20 ps clock transition and 4 fF) is 746.1 ps at SS,
-528.2 ps at TT and 412.5 ps at FF, and every output of the fast model is
-0.52 to 0.59 times as slow as in the slow one. The check fails on a slow
+take the slow corner's delays. The largest clock-to-output of the slow
+model (``event3_ready``, at 20 ps clock transition and 4 fF) is 690.4 ps, and
+the largest of the fast model 377.3 ps. Every output of the fast model is
+0.52 to 0.57 times as slow as in the slow one. The check fails on a slow
 model renamed to the fast corner.
 
 The slow model is compared with the port budgets below. Setup and
@@ -145,19 +146,19 @@ under the hand-off SDC. Times are in ps.
 ====================  =====  =======  =======  =========  ============  ======  =======  ========  ========  ========
 Ports                 Timed  Period   Outside  Model arc  Model (ps)    Late    Used     Allowed   Margin    Slack
 ====================  =====  =======  =======  =========  ============  ======  =======  ========  ========  ========
-event inputs          468    1,145    460      setup      280.8         331.2   612.0    650.0     38.0      73.3
-``eventN_ready``      4      1,145    460      clk to Q   746.1         331.2   414.9    650.0     235.1     157.9
-``outlier_ready``     1      1,145    575      setup      173.4         331.2   504.7    535.0     30.3      65.4
-outlier outputs       65     1,145    575      clk to Q   602.4         331.2   271.2    535.0     263.8     194.3
-``scan_in``           8      1,145    460      setup      24.0          331.2   355.2    650.0     294.8     318.4
-``scan_out[6:0]``     7      1,145    460      clk to Q   616.9         331.2   285.6    650.0     364.4     287.2
-register inputs       46     4,000    2,000    setup      540.5         172.2   712.7    1,965.0   1,252.3   1,186.4
-register outputs      33     4,000    2,000    clk to Q   743.8         172.2   571.6    1,965.0   1,393.4   1,345.9
-``scan_out[7]``       1      4,000    460      clk to Q   682.0         172.2   509.8    3,505.0   2,995.2   2,943.7
+event inputs          468    1,145    460      setup      215.9         331.8   547.7    650.0     102.3     136.2
+``eventN_ready``      4      1,145    460      clk to Q   690.4         331.8   358.6    650.0     291.4     217.0
+``outlier_ready``     1      1,145    575      setup      108.0         331.8   439.8    535.0     95.2      130.9
+outlier outputs       65     1,145    575      clk to Q   597.3         331.8   265.5    535.0     269.5     198.9
+``scan_in``           8      1,145    460      setup      28.1          331.8   359.9    650.0     290.1     284.2
+``scan_out[6:0]``     7      1,145    460      clk to Q   636.2         331.8   304.4    650.0     345.6     267.6
+register inputs       46     4,000    2,000    setup      412.9         161.7   574.6    1,965.0   1,390.4   1,401.1
+register outputs      33     4,000    2,000    clk to Q   716.9         161.7   555.1    1,965.0   1,409.9   1,359.5
+``scan_out[7]``       1      4,000    460      clk to Q   766.7         161.7   605.0    3,505.0   2,900.0   2,841.2
 ====================  =====  =======  =======  =========  ============  ======  =======  ========  ========  ========
 
 The 48 reserved event bits (43:32 of each stream) have no arc and are not
-counted. The model's margin and the slack differ by 24 to 77 ps, because the
+counted. The model's margin and the slack differ by 6 to 78 ps, because the
 model is read at a fixed transition and without the constraints' drivers.
 The difference has not been broken down further.
 
@@ -281,18 +282,19 @@ listed below in ps for each corner and mode.
 ======  ======  =======  ========  =======  =========  ============  =============
 Corner  Mode    clk min  clk mean  clk max  clk ref.   reg_clk mean  reg_clk ref.
 ======  ======  =======  ========  =======  =========  ============  =============
-SS      func    279.5    302.9     346.5    306.3      160.2         160.3
-SS      shift   279.5    302.9     346.5    306.3      160.2         160.3
-TT      func    198.7    217.6     259.7    223.4      123.5         123.6
-TT      shift   198.7    217.6     259.7    223.4      123.5         123.6
-FF      func    154.8    171.3     210.5    178.2      102.7         102.7
-FF      shift   154.8    171.3     210.5    178.2      102.7         102.7
+SS      func    278.5    303.7     343.5    306.5      150.6         150.6
+SS      shift   278.5    303.7     343.5    306.5      150.6         150.6
+TT      func    200.0    218.0     254.2    224.0      113.9         113.9
+TT      shift   200.0    218.0     254.2    224.0      113.9         113.9
+FF      func    155.8    171.5     204.2    179.0      92.9          93.0
+FF      shift   155.8    171.5     204.2    179.0      92.9          93.0
 ======  ======  =======  ========  =======  =========  ============  =============
 
-The ``reg_clk`` port registers lie within 7.4 ps of each other at every
-corner, by the minimum and maximum of the ``make clock-arrival`` report. The modes share one tree, and ``scan_en`` changes only the enables
+The ``reg_clk`` port registers lie within 5.7 ps of each other at every
+corner, by the minimum and maximum of the ``make clock-arrival`` report. The
+modes share one tree, and ``scan_en`` changes only the enables
 of the clock gates, so both modes give the same arrivals. The ``clk`` port
-registers lie within 40.3 ps of the reference at SS, the mean over all
+registers lie within 37.1 ps of the reference at SS, the mean over all
 registers that sign-off's port skew check takes, against the 57.25 ps (5%
 of the period) that it allows.
 
@@ -418,9 +420,9 @@ after ``clk`` is listed below, from the worst hold slack in each direction
 ======  ========================  ========================
 Corner  ``reg_clk`` before (ps)   ``reg_clk`` after (ps)
 ======  ========================  ========================
-SS      64.9                      232.1
-TT      38.5                      152.2
-FF      23.4                      109.6
+SS      58.2                      234.4
+TT      41.9                      153.6
+FF      24.2                      106.8
 ======  ========================  ========================
 
 The tightest paths end on the data inputs of the register crossing's held
@@ -456,40 +458,70 @@ be drawn on M8 or M9 over the block. Below M8 the grid steps down through M7
 (0.544 um at 10 um), M6 and M5 (0.288 um and 0.12 um at 5.4 um) to the cell
 rails.
 
-9.2 IR drop
------------
+9.2 Power and IR drop
+---------------------
 
 The specification allows a static drop of 3% of 0.7 V (21 mV) per rail at the
 stated load, 1.25 times the power-virus power. The block's drop is measured
-from its bump pads, taken as ideal supplies, to each cell. Its figures are
-listed below.
+from its bump pads, taken as ideal supplies, to each cell. Its figures on the
+power-virus workload are listed below. The SRAM clocks are gated, so the
+macro view charges clock energy only in the cycles in which a macro is
+accessed.
 
 =====================================  =======================  ===============================
 Figure                                 Value                    Run
 =====================================  =======================  ===============================
-power-virus power (TT, 2.0 mW a        64.6 mW                  whole sign-off, ``power``
+power-virus power (TT, 2.0 mW a        38.8 mW                  whole sign-off, ``power``
 macro)
-VDD drop at 1.0 x                      5.70 mV (0.81%)          whole sign-off, ``ir``
-VSS drop at 1.0 x                      5.51 mV (0.79%)          whole sign-off, ``ir``
-stated load (cells x 1.25, 2.5 mW a    80.7 mW                  ``make ir-maps``
+VDD drop at 1.0 x                      3.70 mV (0.53%)          whole sign-off, ``ir``
+VSS drop at 1.0 x                      4.28 mV (0.61%)          whole sign-off, ``ir``
+stated load (cells x 1.25, 2.5 mW a    48.5 mW                  ``make ir-maps``
 macro)
-VDD drop at the stated load            11.12 mV (1.59%)         ``make ir-maps``
-VSS drop at the stated load            9.57 mV (1.37%)          ``make ir-maps``
-left for the drop above the block      9.88 mV on VDD,          21 mV less the above
-                                       11.43 mV on VSS
+VDD drop at the stated load            5.38 mV (0.77%)          ``make ir-maps``
+VSS drop at the stated load            5.95 mV (0.85%)          ``make ir-maps``
+left for the drop above the block      15.62 mV on VDD,         21 mV less the above
+                                       15.05 mV on VSS
 =====================================  =======================  ===============================
 
 The maps read higher than sign-off's own analysis because they take the
 platform's layer resistances where sign-off takes the kit's. Their worst
-points lie at the west end, by the westernmost macro (``u_itl_bank0``): a
-filler cell's rail at (19.1, 87.8) um on VDD and the macro's supply pin on
-VSS.
+points lie at the arms of the clock trunk, the centre arm at (260.2, 46.7) um
+on VDD and the west arm at (76.8, 47.0) um on VSS.
 
 Drops at different levels of the hierarchy add. The drop in the package, the
 bumps and any chip-level grid above the block therefore adds to the block's
 own, and the two together must stay within 21 mV at the stated load. The
-block leaves 9.88 mV (1.41%) on VDD and 11.43 mV (1.63%) on VSS for the
-levels above it.
+block leaves 15.62 mV (2.23%) on VDD and 15.05 mV (2.15%) on VSS for the
+levels above it at the power-virus load. The table clear and BIST draw more
+(9.3), and their drop leaves less.
+
+9.3 Table clear and BIST
+------------------------
+
+The power-virus workload is not the block's highest sustained load. The table
+clear, 256 cycles after each core reset and after each BIST run, and BIST
+itself enable all twelve macros in every cycle, so the macro clock power
+returns in full for those windows. Twelve copies of the block clear together
+after a chip reset. The grid is the one derived for release 1.0. The power
+and drop of each window, from zero-delay runs of the final netlist with the
+workload's feed points and 2.0 mW a macro added (``make ir-windows``), are
+listed below beside the workload's, in the same analysis.
+
+==========================  ========  ===========  ==================  ==================
+Window                      Cycles    Power (mW)   VDD drop            VSS drop
+==========================  ========  ===========  ==================  ==================
+table clear after reset     256       57.6         8.70 mV (1.24%)     7.59 mV (1.08%)
+BIST, elements 1 to 4       2,000     69.3         13.14 mV (1.88%)    11.46 mV (1.64%)
+power-virus workload        20,000    38.8         4.30 mV (0.61%)     4.76 mV (0.68%)
+==========================  ========  ===========  ==================  ==================
+
+BIST is the highest sustained load, at 1.78 times the power-virus power,
+and the clear follows at 1.48 times. Both stay within 2.4% at their own
+power, as the workload does. A chip reset starts the clear in all twelve
+copies at once, about 0.69 W for 256 cycles (0.29 us), and BIST run on all
+copies together draws about 0.83 W. The drop analysis of ``make ir-windows``
+takes the platform's layer resistances, as the maps of 9.2 do, and reads the
+workload at 0.61% VDD where sign-off reads 0.53%.
 
 10 Estimates
 ============
@@ -499,7 +531,11 @@ power and drop figure of the block therefore rests on that view and is an
 estimate. The macro timing arcs carry 10% of derate each way, and the macro
 power is taken as 2.0 mW each at the power-virus power and 2.5 mW each at the
 stated load, for one access per cycle. The power comes from a zero-delay
-gate-level run, which leaves glitch power out. The clock insertion delays
+gate-level run, which leaves glitch power out. The macro view charges
+clock energy on every edge that reaches a macro, and the SRAM clock gates
+pass an edge only with ``chip_enable`` high. A compiled macro draws little
+with CE low, so on silicon the saving of the gates is smaller than the
+figures of 9.2 show. The clock insertion delays
 (4.2) and the shift skew window (8.2) do not rest on the macro views, but
 they follow the clock tree and are measured again on each final layout, as
 are the drop figures (9.2).

@@ -34,9 +34,9 @@ Process                     ASAP7, one level placed flat
 Core clock ``clk``          873 MHz (1.145 ns), timed at SS, 0.63 V, 100 C
 Register clock ``reg_clk``  250 MHz (4.0 ns), asynchronous to ``clk``
 Shift clock                 100 MHz on both clock ports
-Instances                   43,229 after synthesis, of which 43,217 cells and twelve
-                            256 x 128 SRAM macros (``make synth`` of the RTL frozen at
-                            commit ``4a0cad9``), against about 47,000 planned
+Instances                   42,385 after synthesis, of which 42,373 cells and twelve
+                            256 x 128 SRAM macros (``make synth`` of release 1.1),
+                            against about 47,000 planned
 Issue rate                  one event or maintenance operation per cycle
 Sustained event rate        at least 750 events per 1,000 cycles on uniform keys
 Commit latency              9 cycles alone, at most 13 without bank conflict
@@ -616,7 +616,9 @@ commit ``4a0cad9`` (``WRITE_BUFFER_DEPTH`` of 6), with the outline of commit
 sites) at 53.0% starting utilization and 5.98:1, in a die of 541.67 x 92.34
 um, with the core 1.08 um in from each die edge. Every later
 RTL change must name the report, review finding or failing test that calls
-for it.
+for it. Release 1.1 changed the RTL twice, for the power check of whole
+sign-off 4: the SRAM clock gates (3.1) and the register file's gates (8),
+and kept the outline, the pins and the pin order.
 
 7.2 Macro columns
 -----------------
@@ -667,6 +669,12 @@ The 130 pins of one event port take 0.40 um each of its 52.2 um quarter, about
 eight M5 tracks. They fit over their skid buffer without spreading over the
 macros. The pin positions of the final layout are listed in the integration
 notes, section 3.1.
+
+The pin placer placed the pins of release 1.0 from these edges and the
+netlist. Its places are frozen in ``flow/exchange_analytics.pins.tcl``,
+written by ``flow/freeze_pins.tcl`` (``make freeze-pins``) from the final
+layout of release 1.0, and every later floorplan takes the pins from that
+file, because a changed netlist would move them along their edges.
 
 7.4 Crossing the macro columns
 ------------------------------
@@ -737,9 +745,12 @@ The macros' clock gates are taken off the tree while it is built, because
 the tree builder would balance the macros as sinks and run their registers
 far behind. Each gate is then hung on the tap of its own channel and placed
 at its macro's clock pin, which clocks the macro among the registers that
-launch into it. The gate's enable is checked at the gate's clock pin, one
-gate delay ahead of the macro's, and the macro's paths have over 100 ps of
-setup to spare, so its 50 ps hold (estimate) takes few hold buffers. After
+launch into it. The gate drives one 25 fF pin, and the layout makes it an
+ICGx2 in RVT, whose delay is that of the buffer of release 1.0 (93 against
+97 ps at SS). The wrapper's ICGx4 in LVT clocked the macros 62 ps ahead of
+their registers' mean. The gate's enable is checked at the gate's clock pin,
+one gate delay ahead of the macro's, with at least 183 ps of setup at SS,
+and the macro's 50 ps hold (estimate) takes few hold buffers. After
 the tree, setup is repaired at the slow corner. Hold is repaired from the global route on, at both corners, with 5 ps of
 margin and the kit's hold cells, because the routed clock wires move the
 arrivals of the leaf nets against the placement estimate. Scan shift is timed
@@ -776,6 +787,17 @@ l'émission parasite des micro-contrôleurs en CMOS sub-micronique*, chapter 2,
 section 2.C.2.e (activity from gate-level simulation). The IR maps handed over
 are drawn by the project at 1.25 times the cell currents with 2.5 mW per
 macro.
+
+With the SRAM clocks gated (3.1), the power-virus workload draws 38.8 mW
+in whole sign-off 8, against 64.6 mW in release 1.0, and is no longer the
+block's highest sustained load. The table clear (256 cycles after each core
+reset and each BIST run) and BIST enable all twelve macros in every cycle,
+so the macro clock power returns in full there. The grid of release 1.0 is
+kept, and the power and static drop of a clear window and of a BIST window
+are taken from zero-delay runs of the final netlist with the same feed
+points and 2.0 mW a macro, and held to 2.4% at their own power
+(``make ir-windows``). The clear drew 57.6 mW with 1.24% of drop on VDD,
+and BIST 69.3 mW with 1.88% (``runs/power_recovery.rst``, section 7).
 
 9.2 Bumps and straps
 --------------------
@@ -975,7 +997,8 @@ Instance                               Synchronizer
 =====================================  ====================================
 
 Each clock gate is the kit's ICG cell (ICGx4) behind ``clock_gate``, with its
-test enable on ``scan_en``, and all gated registers shift. The chain figures
+test enable on ``scan_en``, and all gated registers shift. The layout makes
+each SRAM's gate an ICGx2 in RVT (8). The chain figures
 of the final netlist, from its stitching and from the scan shift run of
 ``make gate``, are listed below. Chain 6 holds the odd flop.
 
@@ -1064,8 +1087,14 @@ cell from plusargs, and ``make sim-bist-stuck`` runs the bist run once for
 each of the twelve macros. The sign-off runs use the kit's model, which has
 no stuck cell, so there every fail bit must stay clear.
 
-The unit testbenches in ``tests/unit`` check the bank scheduler and the
-register crossing alone.
+The unit testbenches in ``tests/unit`` check the bank scheduler, the
+register crossing and the macro clock gate alone (``make unit``). The macro
+clock gate's bench drives ``chip_enable`` at random duties, in runs and single
+cycles, and checks in every cycle that the macro's clock pulses once exactly
+when ``chip_enable`` or ``scan_en`` is high, with a full high phase, and that
+read data comes back. A copy with the gate's enable tied high must fail it
+(``make sim-bad``), because idle read data is masked and no other run would
+see the saving lost.
 
 12.2 Protocol models
 --------------------
@@ -1107,9 +1136,9 @@ signoff`` rebuilds the block from a clean checkout and runs it. Only SIGNOFF
 PASS is signed off, and each miss until then stands in ``signoff/pending``.
 
 CI (``make ci``) runs the lock, design, testbench, coverage and mutant
-checks, the flow through global placement, equivalence checking of the placed
-netlist, the early check of the placed design, the floorplan check and the
-netlist scan and BIST runs. The four-state, scan, BIST and SLVT checks also
+checks, the unit testbenches, the flow through global placement, equivalence
+checking of the placed netlist, the early check of the placed design, the
+floorplan check and the netlist scan, BIST and macro clock pulse runs. The four-state, scan, BIST and SLVT checks also
 run on a copy with one fault planted (the ``-bad`` targets), and the models on
 broken copies (``model-faults``), and each of these runs must fail. The
 project's own checks deal with what the command leaves out, and are listed
@@ -1122,35 +1151,46 @@ Make target             Check
 ``sim-depth``           the workload and one_bank runs at depths 2, 4 and 6, with
                         the rate under bank bursts rising with the depth
 ``sim-xcheck``          four-state simulation, no control output unknown after reset
+``unit``                the unit testbenches, among them the macro clock gate's,
+                        which checks that each macro clock pulses in exactly the
+                        cycles with ``chip_enable`` high
 ``gate-scan``           scan shift through each chain of the netlist
 ``gate-bist``           BIST on the netlist, fault free and with stuck cells
+``gate-pulses``         the workload on the netlist, each macro's clock pulses
+                        equal to its ``ce_in`` cycles, beside the model's
+                        bookings
 ``slvt-share``          SLVT share of the netlist against the 35% limit
 ``ci-layout-check``     utilization, keep-outs, pin sides, macro orientation,
                         chains, routing layers and feed points
 ``ir-maps``             drop maps of both rails at the stated load, against 3%
+``ir-windows``          power and drop of a table clear and a BIST window of the
+                        netlist, each against 2.4% at its own power (9.1)
+``power-breakdown``     clock network and register power by tree stage and group
 ``model``               the Murphi models
 ======================  ============================================================
 
 12.4 Results
 ------------
 
-The sign-off figures come from whole sign-off run 4, on the layout of the
-flow at commit ``1cfc568``, and the others from the project's checks that
-``make signoff`` runs, on the same final layout. Both are recorded in
-``runs/clock_closure.rst``. All rest on the typical-only SRAM timing and power
-views, so the slack, power and drop figures are estimates. The targets and
-their measured figures are listed below.
+The sign-off figures come from the release run of release 1.1
+(``runs/release_1_1.rst``), whose final layout is byte-identical to that of
+whole sign-off 8, and the others from the project's checks on the same
+final layout (``runs/power_recovery.rst``). All rest on the typical-only
+SRAM timing and power views, so the slack, power and drop figures are
+estimates. The targets and their measured figures are listed below.
 
 ====================================  ==============  ==================================  ====================
 Target                                Limit           Measured                            Run
 ====================================  ==============  ==================================  ====================
 sustained event rate                  >= 750 / 1,000  875                                 sign-off ``bench``
 commit latency without bank conflict  <= 13 cycles    13, 9 for a lone response           sign-off ``bench``
-setup slack, both modes at SS         >= 0            +65.4 ps (``func``)                 sign-off ``slack``
-hold slack, both modes at FF          >= 0            +9.2 ps                             sign-off ``slack``
-static IR drop per rail at 1.0 x      <= 2.4%         0.81% VDD, 0.79% VSS at 64.6 mW     sign-off ``ir``
-static IR drop at the stated load     <= 3%           1.59% VDD, 1.37% VSS at 80.7 mW     ``make ir-maps``
-SLVT share of cells                   <= 35%          2.17% (1,204 of 55,366)             ``make gate``
+setup slack, both modes at SS         >= 0            +98.9 ps (``func``)                 sign-off ``slack``
+hold slack, both modes at FF          >= 0            +7.3 ps                             sign-off ``slack``
+power at the power-virus workload     <= 48.0 mW      38.82 mW                            sign-off ``power``
+static IR drop per rail at 1.0 x      <= 2.4%         0.53% VDD, 0.61% VSS at 38.8 mW     sign-off ``ir``
+static IR drop at the stated load     <= 3%           0.77% VDD, 0.85% VSS at 48.5 mW     ``make ir-maps``
+static IR drop, clear and BIST        <= 2.4%         1.24% at 57.6 mW, 1.88% at 69.3 mW  ``make ir-windows``
+SLVT share of cells                   <= 35%          2.85% (1,564 of 54,950)             ``make gate``
 scan chain deviation from the mean    <= 10%          0.04%, chains of 2,032 or 2,033     ``make gate``
 sign-off verdict                      SIGNOFF PASS    SIGNOFF PASS, 28 checks             whole sign-off
 ====================================  ==============  ==================================  ====================

@@ -36,6 +36,11 @@ closure layout, slew check      sign-off     +65.4     0         +9.2       n/a 
 whole sign-off 4, recorded      sign-off     +65.4     0         +9.2       0           0      10,287      clock_closure.rst,
                                                                                                            worst_paths.rst
 release 1.0, fresh clone        sign-off     +65.4     0         +9.2       0           0      10,287      release_1_0.rst
+SRAM gates, trial 1             sign-off     +110.3    0         +2.1       n/a         n/a    n/a         power_recovery.rst
+whole sign-off 5, last stage    sign-off     +60.2     0         +8.0       0           0      10,223      power_recovery.rst
+whole sign-off 6, pins moved    sign-off     +75.0     0         +8.9       0           0      10,373      power_recovery.rst
+whole sign-off 7, slew          sign-off     stopped   n/a       n/a        0           n/a    n/a         power_recovery.rst
+whole sign-off 8, recorded      sign-off     +98.9     0         +7.3       0           0      10,255      power_recovery.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at
@@ -49,4 +54,6 @@ or the sign-off DRC verdict.
 The equivalence runs of the surviving mutants are recorded in
 ``mutant_proofs.rst``. The run "closure layout, slew check" ran sign-off's
 slack, electrical and clocks checks alone and failed electrical on the slew
-of the scan enable tree.
+of the scan enable tree. Trial 1 of the SRAM gates ran the slack, clocks,
+electrical, power and IR checks alone. Whole sign-off 7 failed electrical
+on one scan enable net and was stopped before its end.

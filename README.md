@@ -27,34 +27,41 @@ centre on each side and the pipeline in the centre. The core is
 ## 1 Targets
 
 Each target of the specification is listed below against its measured
-figure. "Sign-off 4" is whole sign-off run 4, on the layout of the flow at
-commit `1cfc568`, whose figures the release run of version 1.0 at commit
-`329ad9c` repeated exactly (section 2). The make targets named in the last
-column ran on that same layout (`make gate`, `make ir-maps` and
-`make synth` within the release run of `make signoff`, `make paths`
-after sign-off 4), and `make sim-depth` on the RTL of the same commit. What
-stays open is listed in section 3 and in `signoff/pending`.
+figure in release 1.1. "Release run" is the run of `make signoff` from a
+fresh clone of commit `4c3ef45` (section 3). Until its record is in
+`runs/release_1_1.rst`, the figures are those of whole sign-off 8 at the
+same commit's flow (`runs/power_recovery.rst`).
+The make targets in the last column ran on that same layout (`make gate`,
+`make ir-maps` and `make clock-census` within `make signoff`, `make paths`,
+`make ir-windows` and `make power-breakdown` after whole sign-off 8), and
+`make sim-depth` on the RTL of the same commit. What stays open is listed in
+section 3 and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.145 ns, both modes | +65.4 ps (`func`), +849.6 ps (`shift`) | sign-off 4 `slack`, `make paths` |
-| Hold at FF | both modes | +9.2 ps | sign-off 4 `slack` |
-| Port skew at port registers | 5% of the period (57.25 ps) | 40.3 ps | sign-off 4 `clocks` |
-| Sustained event rate | at least 750 per 1,000 cycles | 875 | bench `+test=workload` in sign-off 4 |
+| Core clock, setup at SS | 1.145 ns, both modes; at least +57 ps in `func` | +98.9 ps (`func`), +1,060.0 ps (`shift`) | release run `slack` |
+| Hold at FF | both modes, 5 ps repair margin | +7.3 ps | release run `slack` |
+| Port skew at port registers | 5% of the period (57.25 ps) | 37.1 ps | release run `clocks` |
+| Power on the power-virus workload | at most 48.0 mW, with 2.0 mW a macro stated | 38.82 mW (64.57 mW in release 1.0) | release run `power` |
+| `clk` spread at registers and SRAMs | under 150 ps at SS | 108.7 ps | `make clock-census` |
+| Hold cells | at most 1,421 (release 1.0) | 1,289: 1,204 hold buffers and 85 port input buffers made delay cells | `make clock-census` |
+| Sustained event rate | at least 750 per 1,000 cycles | 875 | bench `+test=workload` in the release run |
 | Rate under bank conflicts follows the depth | rises with `WRITE_BUFFER_DEPTH` (2 to 6) | 730, 822, 896 per 1,000 cycles on rotating bank bursts at depths 2, 4, 6, against a floor of 828 at depth 6 | `make sim-depth`, bench `+test=one_bank` |
-| Commit latency without bank conflict | at most 13 cycles | 13 (9 for a lone response) | bench `+test=latency` in sign-off 4 |
-| Power virus | four streams valid every cycle, every bank, payload toggling at half rate | valid 1000 per 1000 cycles on each port, 2,832 to 8,752 accesses per bank, 498 of 1000 words toggle each data bit on average | bench `+test=workload` FIGURE lines in sign-off 4 |
-| SLVT share | at most 35% of cells | 2.17% (1,204 of 55,366) | `make gate` on the final netlist |
-| Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.81% VDD (5.70 mV), 0.79% VSS at 64.6 mW | sign-off 4 `power`, `ir` |
-| Static IR drop, stated load (1.25 x cells, 2.5 mW a macro) | 3% of 0.7 V | 1.59% VDD, 1.37% VSS at 80.7 mW | `make ir-maps` |
+| Commit latency without bank conflict | at most 13 cycles | 13 (9 for a lone response) | bench `+test=latency` in the release run |
+| Power virus | four streams valid every cycle, every bank, payload toggling at half rate | valid 1000 per 1000 cycles on each port, 2,832 to 8,752 accesses per bank, 498 of 1000 words toggle each data bit on average | bench `+test=workload` FIGURE lines in the release run |
+| SLVT share | at most 35% of cells | 2.85% (1,564 of 54,950) | `make gate` on the final netlist |
+| Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.53% VDD (3.70 mV), 0.61% VSS (4.28 mV) at 38.8 mW | release run `power`, `ir` |
+| Static IR drop, stated load (1.25 x cells, 2.5 mW a macro) | 3% of 0.7 V | 0.77% VDD, 0.85% VSS at 48.5 mW | `make ir-maps` |
+| Static IR drop, table clear and BIST | 2.4% of 0.7 V at their own power | clear 1.24% VDD, 1.08% VSS at 57.6 mW; BIST 1.88% VDD, 1.64% VSS at 69.3 mW | `make ir-windows` |
 | Scan | 8 chains within 10% of the mean | 8 chains of 2,032 or 2,033 flops (0.04%), all shift | `make gate` on the final netlist |
 | Memory BIST | all 12 macros | pass, and a stuck cell in each macro sets only its own bit | `make gate` on the final netlist |
-| Outline | 6:1 strip, 53% starting utilization | 539.51 x 90.18 um core at 53.0% in a die of 50,018 um2 (goal of the limits file, at most 50,020) | `make outline`, sign-off 4 `placement` |
-| Routing layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, no signal on M8 or M9 | sign-off 4 `routing`, layout check |
-| Instances | about 47,000 | 43,217 synthesized cells and 12 macros, 55,366 placed | `make synth`, sign-off 4 `placement` |
-| Equivalence | final netlist equal to the RTL | proved (`scan_en` at 0) | sign-off 4 `equiv` and `rtl` |
-| DRC and LVS | no marker beyond a stock block's | pass | sign-off 4 `drc` and `lvs` |
-| Setup uncertainty, hold uncertainty | 35 ps, 8 ps | in both SDC modes | sign-off 4 `sdc` |
+| Macro clock gates | each macro clocked only with `chip_enable` high | pulses equal to `ce_in` cycles in every bank, 22.9% clock duty on the workload | `make gate-pulses`, `make sim-sram-gate` |
+| Outline | 6:1 strip, 53% starting utilization, outline and pins of release 1.0 | 539.51 x 90.18 um core at 53.0% in a die of 50,018 um2 (goal of the limits file, at most 50,020), the 686 signal pins at the places of release 1.0 (`flow/exchange_analytics.pins.tcl`) | `make outline`, `make pin-table`, release run `placement` |
+| Routing layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, no signal on M8 or M9 | release run `routing`, layout check |
+| Instances | about 47,000 | 42,373 synthesized cells and 12 macros, 54,950 placed | `make synth`, release run `placement` |
+| Equivalence | final netlist equal to the RTL | proved (`scan_en` at 0) | release run `equiv` and `rtl` |
+| DRC and LVS | no marker beyond a stock block's | pass | release run `drc` and `lvs` |
+| Setup uncertainty, hold uncertainty | 35 ps, 8 ps | in both SDC modes | release run `sdc` |
 
 The hand-off IR maps at the stated load are `doc/images/ir_vdd.png` and
 `doc/images/ir_vss.png`, drawn by `make ir-maps` (`flow/ir_maps.tcl`).
@@ -63,41 +70,61 @@ manifest (`doc/integration.rst`, section 2).
 
 ## 2 Status
 
-The release run of version 1.0, from a fresh clone of commit `329ad9c` into
-an empty build folder, ended **SIGNOFF PASS** with 27 checks passed. The
-lock, frozen, antenna, rebuilt, levels, faults and record checks did not
-apply. Every project check of `make signoff` passed, and `make handoff`
-built the hand-off folder (`runs/release_1_0.rst`). The clone had no locked
-limits beside it, so its lock check had nothing to compare. The lock check
-of this checkout passes. The release layout is byte-identical to that of
-whole sign-off run 4 at commit `1cfc568`, whose closure is recorded in
-`runs/clock_closure.rst` and `runs/worst_paths.rst`. The main figures are in
-`runs/signoff.csv`. The RTL is frozen at commit `4a0cad9`, with the outline
-of commit `6187183`, which places a 539.51 x 90.18 um core at 53.0% starting
-utilization (5.98:1) in a 541.67 x 92.34 um die. A later RTL change must
-name the report, review finding or failing test that calls for it.
-
-Closure cut the hold buffers from 5,032 to 1,316 and the spread of `clk`
-arrivals at registers and SRAMs at SS from 166.5 to 98.7 ps, with the scan
-chains reordered by clock leaf after the tree and each SRAM clocked among
-the registers that launch into it. Hold repair also turned 105 port input buffers into delay cells, which the count of 1,316 leaves out (`runs/clock_closure.rst`, section 5).
+Whole sign-off 8 of the layout of commit `4c3ef45` ended **SIGNOFF PASS**
+with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record
+not applicable, since it renewed `runs/signoff.csv`), and every project check
+of `make signoff` passed. `make handoff` built the hand-off folder from it.
+The release run from a fresh clone of that commit beside the locked files is
+recorded in `runs/release_1_1.rst`.
 
 Open items, none of which fails the sign-off, are listed in
 `signoff/pending`: weaknesses of the testbench with their figures, mutant 20,
 which neither a test nor the equivalence checker settles, and the rise of
 the sustained rate with `WRITE_BUFFER_DEPTH`, which `make sim-depth` alone
 checks, since the bench may not override parameters. Slack, power and drop
-rest on the typical-only SRAM views and are estimates. The block is one flat
-level, so flat timing across a hierarchy does not apply.
+rest on the typical-only SRAM views and are estimates. The macro view
+charges clock energy on every edge that reaches a macro, while a compiled
+macro draws little with CE low, so on silicon the saving of the SRAM clock
+gates is smaller than the power figures show. The block is one flat level,
+so flat timing across a hierarchy does not apply.
 
-## 3 Release 1.0
+## 3 Release 1.1
 
-Release 1.0 is commit `329ad9c`, built and signed off as above. The tag
-`v1.0` stands on the later commit that records that run. The commits in
-between change documents, run records, the tools notes and one printed
-label of the hand-off script, so the tagged checkout builds the same
-layout. The rows of `signoff/pending` left open at the
-release are listed below.
+Release 1.1 gates the SRAM clocks and recovers clock power on the
+power-virus workload, with every target of release 1.0 kept. Each macro's
+clock passes a clock gate inside `sram_256x128`, enabled by `chip_enable`,
+and the register file's rarely written registers stand behind gates of their
+own. The cause, the runs and the figures are recorded in
+`runs/power_recovery.rst`, and the release run in `runs/release_1_1.rst`.
+The power by group before and after is listed below.
+
+| Group | Release 1.0 (mW) | Release 1.1 (mW) |
+|---|---|---|
+| macro view | 30.71 | 5.51 |
+| stated macro power (2.0 mW a macro) | 24.00 | 24.00 |
+| clock network | 4.50 | 4.26 |
+| registers | 3.77 | 3.51 |
+| combinational | 1.58 | 1.54 |
+| total | 64.57 | 38.82 |
+
+The table clear and BIST now draw more than the power-virus workload,
+because they enable all twelve macros in every cycle. The clear draws
+57.6 mW and BIST 69.3 mW, and their static drop stays within 2.4% at their
+own power (1.24% and 1.88% on VDD, `make ir-windows`).
+The power grid of release 1.0 is kept, and the integration notes give these
+loads (`doc/integration.rst`, section 9.3).
+
+The rows of `signoff/pending` left open at release 1.1 are those of release
+1.0 (section 4), and `bench-bank-accesses` now names `make gate-pulses`,
+which counts each macro's clock pulses at its pins on the layout netlist.
+
+## 4 Release 1.0
+
+Release 1.0 is commit `329ad9c`, which still builds release 1.0. Its release
+run, from a fresh clone with no locked files beside it, passed sign-off with
+27 checks (lock not applicable there) at 64.57 mW, setup +65.4 ps and hold
++9.2 ps (`runs/release_1_0.rst`). The rows of `signoff/pending` left open at
+that release are listed below.
 
 | Row | Figure |
 |---|---|
@@ -111,7 +138,7 @@ release are listed below.
 | `bench-bank-accesses` | accesses per bank counted from the reference model, not at the macro pins |
 | `bench-outlier-order` | the burst phase assumes acceptance order for outliers where the interface leaves it free |
 
-## 4 Building
+## 5 Building
 
 The design builds from this checkout and the installed tools. `make
 signoff` rebuilds every result from synthesis to the final layout, each
@@ -120,22 +147,22 @@ whole sign-off and the project's own checks. `make handoff` collects the
 hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, IR maps and the
 netlist simulation logs). The stages are `make synth`, `make outline` (run
 once, at RTL freeze), `make place`, and the later layout stages named in
-`tools/README.rst`. `make model` runs the protocol models, and `make gate`
-the netlist scan and BIST simulations.
+`tools/README.rst`. `make model` runs the protocol models, `make gate` the
+netlist scan, BIST and macro clock pulse simulations, and `make ir-windows`
+the power and drop of the table clear and BIST windows.
 
 The test command, which continuous integration runs, is:
 
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through global placement with its constraint and supply
-checks, the equivalence proof of the placed netlist, the early sign-off run,
-the floorplan and scan target check and the netlist scan and BIST benches,
-and prints a count of passed and failed steps. `make signoff` rebuilds every
-stage to the final layout and runs the whole sign-off and the project's own
-checks.
+checks, the unit testbenches, the flow through global placement with its
+constraint and supply checks, the equivalence proof of the placed netlist,
+the early sign-off run, the floorplan and scan target check and the netlist
+scan, BIST and macro clock pulse benches, and prints a count of passed and
+failed steps.
 
-## 5 Tools
+## 6 Tools
 
 Sign-off is the installed `signoff` command (`signoff run
 signoff/exchange_analytics.toml`), which this project needs and does not
@@ -145,7 +172,7 @@ step each runs are given in `tools/README.rst`. Verilator, OpenROAD and
 KLayout come with the machine, and `make model` needs the Debian package
 rumur.
 
-## 6 Contents
+## 7 Contents
 
 The folders of the repository are listed below.
 
@@ -153,7 +180,7 @@ The folders of the repository are listed below.
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | top-level testbench, reference model, cell and macro models for simulation |
-| `tests/` | unit benches, netlist scan and BIST benches, test inputs in `tests/cases/` |
+| `tests/` | unit benches, netlist scan, BIST, macro clock pulse and power window benches, test inputs in `tests/cases/` |
 | `model/` | protocol models of the exchange messages, the pipeline and the register crossing |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
