@@ -105,7 +105,7 @@ At SS, with the final netlist and its parasitics in OpenSTA, every port slack
 under the hand-off SDC equals that under the sign-off SDC within 0.001 ps, in
 both modes (686 ports, setup and hold). The check allows 2 ps. On the
 functional SDC with the arrival left out, 1,363 port slacks differ by up to
-331 ps and the check fails (``make handoff-bad``).
+332 ps and the check fails (``make handoff-bad``).
 
 The kit's clock gate views pass the clock from CLK to GCLK only under a
 ``when`` condition, so with ``scan_en`` high OpenSTA passes no clock through
