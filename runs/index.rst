@@ -41,6 +41,7 @@ whole sign-off 5, last stage    sign-off     +60.2     0         +8.0       0   
 whole sign-off 6, pins moved    sign-off     +75.0     0         +8.9       0           0      10,373      power_recovery.rst
 whole sign-off 7, slew          sign-off     stopped   n/a       n/a        0           n/a    n/a         power_recovery.rst
 whole sign-off 8, recorded      sign-off     +98.9     0         +7.3       0           0      10,255      power_recovery.rst
+release 1.1, fresh clone        sign-off     +98.9     0         +7.3       0           0      10,255      release_1_1.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at

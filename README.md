@@ -28,9 +28,8 @@ centre on each side and the pipeline in the centre. The core is
 
 Each target of the specification is listed below against its measured
 figure in release 1.1. "Release run" is the run of `make signoff` from a
-fresh clone of commit `4c3ef45` (section 3). Until its record is in
-`runs/release_1_1.rst`, the figures are those of whole sign-off 8 at the
-same commit's flow (`runs/power_recovery.rst`).
+fresh clone of commit `4c3ef45` (section 3), whose final layout is
+byte-identical to that of whole sign-off 8 (`runs/power_recovery.rst`).
 The make targets in the last column ran on that same layout (`make gate`,
 `make ir-maps` and `make clock-census` within `make signoff`, `make paths`,
 `make ir-windows` and `make power-breakdown` after whole sign-off 8), and
@@ -70,12 +69,16 @@ manifest (`doc/integration.rst`, section 2).
 
 ## 2 Status
 
-Whole sign-off 8 of the layout of commit `4c3ef45` ended **SIGNOFF PASS**
-with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record
-not applicable, since it renewed `runs/signoff.csv`), and every project check
-of `make signoff` passed. `make handoff` built the hand-off folder from it.
-The release run from a fresh clone of that commit beside the locked files is
-recorded in `runs/release_1_1.rst`.
+The release run of version 1.1, from a fresh clone of commit `4c3ef45` into
+an empty build folder, beside the locked files, ended **SIGNOFF PASS** with
+29 checks passed, the lock and record checks among them. The frozen,
+antenna, rebuilt, levels and faults checks did not apply. Every project
+check of `make signoff` passed, and `make handoff` built the hand-off folder
+(`runs/release_1_1.rst`). The release layout is byte-identical to that of
+whole sign-off 8, whose figures `runs/signoff.csv` holds. Continuous
+integration (`.ci/run`) passed its 7 steps in 567 s from a fresh clone of
+commit `199d6a1`, with an empty HOME. The commits after `4c3ef45` change
+documents and run records only, so they build the same layout.
 
 Open items, none of which fails the sign-off, are listed in
 `signoff/pending`: weaknesses of the testbench with their figures, mutant 20,
@@ -90,8 +93,9 @@ so flat timing across a hierarchy does not apply.
 
 ## 3 Release 1.1
 
-Release 1.1 gates the SRAM clocks and recovers clock power on the
-power-virus workload, with every target of release 1.0 kept. Each macro's
+Release 1.1 is commit `4c3ef45`. It gates the SRAM clocks and recovers
+clock power on the power-virus workload, with every target of release 1.0
+kept. Each macro's
 clock passes a clock gate inside `sram_256x128`, enabled by `chip_enable`,
 and the register file's rarely written registers stand behind gates of their
 own. The cause, the runs and the figures are recorded in
@@ -106,6 +110,10 @@ The power by group before and after is listed below.
 | registers | 3.77 | 3.51 |
 | combinational | 1.58 | 1.54 |
 | total | 64.57 | 38.82 |
+
+The saving rests on the macro view, which charges clock energy on every edge
+that reaches a macro. A compiled macro draws little with CE low, so on
+silicon the saving is smaller than the table shows.
 
 The table clear and BIST now draw more than the power-virus workload,
 because they enable all twelve macros in every cycle. The clear draws
