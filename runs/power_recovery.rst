@@ -265,6 +265,26 @@ time step stops the power step.
 * The macro view is the only source of SRAM power, and it charges every
   clock edge. The saving is an estimate, and smaller on silicon.
 * The power comes from a zero-delay run, which leaves glitch power out.
+* The BIST window covers 2,000 of BIST's 2,560 cycles (elements 1 to 4).
+  Element 0 writes only and element 5 reads only, and neither was measured.
+  Only the clear after power-up was measured, with the event inputs idle,
+  and not the clears after BIST or after a core reset in traffic.
+* The macro model drives its read data to X after each write, and the
+  timer counts each change to or from X as half a transition. In the BIST
+  window of the release 1.0 layout a one-off run with those nets held read
+  0.6 mW less in the cells; the window figures keep them.
+* The drop of the windows is the project's analysis with the platform's
+  layer resistances, not sign-off's, and reads higher than sign-off's on the
+  workload.
+* ``make gate-pulses`` compares each macro's clock pulses with its own
+  ``ce_in`` cycles and prints the model's bookings beside them without a
+  bound, so a ``chip_enable`` held high ahead of the gate would pass it. The
+  bench's random stream differs between the simulator of that run and
+  sign-off's, so its bookings differ slightly from sign-off's.
+* The unit bench's checks of pulse width and edge placement run on the RTL
+  model of the gate cell without delays. On silicon, a clean gated clock
+  rests on the cell and on the enable's setup at the gate, which sign-off's
+  gating check times.
 * The last-stage buffer sizing (section 3) and copies of a gate only in
   regions with several of its registers were not taken further. The second
   was estimated at up to 0.7 mW by the breakdown and not tried.
