@@ -100,3 +100,24 @@ at all 686 ports. The IR maps read 0.77% on VDD and 0.85% on VSS at the
 stated load, and the scan shift and BIST logs of the final netlist all end
 in BENCH PASS. Every view that rests on the SRAM's typical-only views is
 marked an estimate in the manifest.
+
+5 Other checks
+==============
+
+The checks below ran in the project's checkout on the RTL of the release
+commit and on the byte-identical layout of whole sign-off 8, and all passed.
+
+* ``.ci/run`` from a fresh clone of commit ``199d6a1`` with an empty HOME:
+  7 steps passed, 0 failed, in 567 s.
+* ``make sim-depth``: 730, 822 and 896 per 1,000 cycles under bank bursts
+  at depths 2, 4 and 6.
+* ``make sim-bad``: each of the 6 broken copies, the macro clock gate with
+  its enable tied high among them, fails as it must.
+* ``make sim-bist-stuck``: each of the 12 stuck cells sets only its own
+  macro's bit.
+* ``make gate-bad``: the cut scan link, the cut BIST fail bit, the macro
+  clock gate held open and the SLVT copy fail as they must.
+* ``make eq-mutants-bad``: the copy with the macro clock gate's enable tied
+  high differs from the RTL under equivalence, as does mutant 22.
+* ``make ir-windows-bad`` and ``make handoff-bad``: every bad input fails as
+  it must.
