@@ -33,14 +33,14 @@ whole sign-off 3, recorded      sign-off     +66.7     0         +11.5      0   
 scan order trials, lines 1-7    ECO          n/a       0         n/a        0           n/a    n/a         clock_closure.rst
 scan order by leaf, trial       ECO          +62.6     0         +9.2       0           0      n/a         clock_closure.rst
 closure layout, slew check      sign-off     +65.4     0         +9.2       n/a         n/a    n/a         clock_closure.rst
-whole sign-off 4, recorded      sign-off     +65.4     0         +9.2       0           0      10,287      clock_closure.rst,
-                                                                                                           worst_paths.rst
+whole sign-off 4, recorded      sign-off     +65.4     0         +9.2       0           0      10,287      clock_closure.rst
 release 1.0, fresh clone        sign-off     +65.4     0         +9.2       0           0      10,287      release_1_0.rst
 SRAM gates, trial 1             sign-off     +110.3    0         +2.1       n/a         n/a    n/a         power_recovery.rst
 whole sign-off 5, last stage    sign-off     +60.2     0         +8.0       0           0      10,223      power_recovery.rst
 whole sign-off 6, pins moved    sign-off     +75.0     0         +8.9       0           0      10,373      power_recovery.rst
 whole sign-off 7, slew          sign-off     stopped   n/a       n/a        0           n/a    n/a         power_recovery.rst
-whole sign-off 8, recorded      sign-off     +98.9     0         +7.3       0           0      10,255      power_recovery.rst
+whole sign-off 8, recorded      sign-off     +98.9     0         +7.3       0           0      10,255      power_recovery.rst,
+                                                                                                           worst_paths.rst
 release 1.1, fresh clone        sign-off     +98.9     0         +7.3       0           0      10,255      release_1_1.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
