@@ -4,9 +4,21 @@
 
 HANDOFF_DIR      := $(BUILD)/handoff
 HANDOFF_WORK     := $(BUILD)/handoff_work
-HANDOFF_LAYOUT   := $(BUILD)/pnr
+
+# Layout, its sign-off run, and the configuration for sign-off's own
+# extraction when that run judged another layout
+HANDOFF_LAYOUT   ?= $(BUILD)/pnr
+HANDOFF_DATABASE ?= $(HANDOFF_LAYOUT)/9_eco.odb
+HANDOFF_STAGE    ?= 9_eco
 HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_CONFIG   ?= $(CONFIG)
 HANDOFF_REPORT   := $(HANDOFF_SIGNOFF)/report.json
+
+# Start layout and cell list of an ECO, named in the manifest's header
+HANDOFF_START         ?=
+HANDOFF_START_RELEASE ?=
+HANDOFF_ECO           ?=
+
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
 HANDOFF_THREADS  ?= 4
@@ -31,7 +43,7 @@ HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check/slacks_$
 
 handoff: $(HANDOFF_DIR)/manifest.tsv
 	@cat $(HANDOFF_DIR)/reports/views.txt $(HANDOFF_DIR)/reports/port_slacks.txt $(HANDOFF_DIR)/reports/port_budgets.txt
-	@echo "hand-off: $(HANDOFF_DIR), $$(($$(wc -l < $<) - 3)) files listed in manifest.tsv"
+	@echo "hand-off: $(HANDOFF_DIR), $$(($$(grep -c -v '^#' $<) - 1)) files listed in manifest.tsv"
 
 # ----------------------------------------------------------------------
 # Sign-off run of the final layout
@@ -45,15 +57,26 @@ handoff_from  = $$(cat $(HANDOFF_RUN))
 handoff_judge = $(PYTHON) flow/handoff_check.py layout --report $(1)/report.json \
                 --layout $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds
 
+# The folders hold one layout's views at a time. Switching to another
+# layout leaves older files newer than the views made from the last one,
+# so the inputs' names are kept here and every view is made again when
+# they change.
+HANDOFF_INPUTS := $(HANDOFF_WORK)/check/inputs.txt
+
+$(HANDOFF_INPUTS): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,LAYOUT DATABASE STAGE SIGNOFF CONFIG START START_RELEASE ECO,'$(name) $(HANDOFF_$(name))') > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
 $(HANDOFF_WORK)/check/layout.txt: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds $(wildcard $(HANDOFF_REPORT)) \
-                                  $(CONFIG) flow/handoff_check.py
+                                  $(HANDOFF_CONFIG) $(HANDOFF_INPUTS) flow/handoff_check.py
 	@mkdir -p $(@D)
 	@if $(call handoff_judge,$(HANDOFF_SIGNOFF)) > $@.next; then \
 		echo $(HANDOFF_SIGNOFF) > $(HANDOFF_RUN); \
 	else \
 		cat $@.next; \
 		$(call handoff_judge,$(HANDOFF_WORK)/signoff) > $@.next \
-			|| signoff run $(CONFIG) --only parasitics,power --out $(HANDOFF_WORK)/signoff > $(HANDOFF_WORK)/signoff.log 2>&1 \
+			|| signoff run $(HANDOFF_CONFIG) --only parasitics,power --out $(HANDOFF_WORK)/signoff > $(HANDOFF_WORK)/signoff.log 2>&1 \
 			|| { tail -n 20 $(HANDOFF_WORK)/signoff.log; exit 1; }; \
 		$(call handoff_judge,$(HANDOFF_WORK)/signoff) > $@.next || { cat $@.next; exit 1; }; \
 		echo $(HANDOFF_WORK)/signoff > $(HANDOFF_RUN); \
@@ -88,11 +111,11 @@ $(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(HANDOFF_WORK)/check/layout.txt
 # session.
 HANDOFF_VIEWS := $(HANDOFF_WORK)/views
 
-$(HANDOFF_VIEWS)/$(TOP)_%.lib: $(HANDOFF_LAYOUT)/9_eco.odb $(HANDOFF_DIR)/spef/$(TOP)_%.spef $(FUNC_SDC) \
+$(HANDOFF_VIEWS)/$(TOP)_%.lib: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/spef/$(TOP)_%.spef $(FUNC_SDC) \
                                flow/views.tcl flow/settings.tcl tools/route_checks.tcl
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(HANDOFF_PLATFORM) RESULTS_DIR=$(HANDOFF_VIEWS) SDC_FILE=$(FUNC_SDC) PNR_HOOK=tools/route_checks.tcl \
-		VIEW_STAGE=9_eco VIEW_DATABASE=$(HANDOFF_LAYOUT)/9_eco.odb VIEW_PARASITICS=$(HANDOFF_DIR)/spef/$(TOP)_$*.spef \
+		VIEW_STAGE=$(HANDOFF_STAGE) VIEW_DATABASE=$(HANDOFF_DATABASE) VIEW_PARASITICS=$(HANDOFF_DIR)/spef/$(TOP)_$*.spef \
 		VIEW_CORNER=$* laypnr --no-guess -exit -threads $(HANDOFF_THREADS) flow/views.tcl > $(HANDOFF_VIEWS)/views_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_VIEWS)/views_$*.log; exit 1; }
 
@@ -217,7 +240,8 @@ $(HANDOFF_DIR)/ir/%: $(HANDOFF_IR)/%
 # names.
 HANDOFF_GATE := $(HANDOFF_WORK)/gate
 
-$(HANDOFF_GATE)/summary.txt: $(HANDOFF_LAYOUT)/final.v $(wildcard tests/gate/*) tb/models/fakeram_256x128.sv tools/gate.mk
+$(HANDOFF_GATE)/summary.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_INPUTS) $(wildcard tests/gate/*) tb/models/fakeram_256x128.sv \
+                             tools/gate.mk
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory gate-scan gate-bist GATE_DIR=$(HANDOFF_GATE) GATE_NETLIST=$(HANDOFF_LAYOUT)/final.v > $@.next \
 		|| { cat $@.next; exit 1; }
@@ -234,10 +258,12 @@ $(HANDOFF_DIR)/simulation/scan_shift.log $(HANDOFF_DIR)/simulation/bist.log: $(H
 # ----------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------
-$(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) flow/manifest.py
+$(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) $(HANDOFF_INPUTS) $(HANDOFF_ECO) \
+                             flow/manifest.py
 	$(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) --report $(handoff_from)/report.json \
 		--netlist $(HANDOFF_GATE)/final/netlist.txt --simulated $(HANDOFF_GATE)/final/netlist.v --handed $(TOP).v \
-		--require $(HANDOFF_FILES) > $@.next
+		$(if $(HANDOFF_START),--start-layout $(HANDOFF_START) --start-release "$(HANDOFF_START_RELEASE)") \
+		$(if $(HANDOFF_ECO),--eco-list $(HANDOFF_ECO)) --require $(HANDOFF_FILES) > $@.next
 	@mv $@.next $@
 
 # ----------------------------------------------------------------------
@@ -246,7 +272,8 @@ $(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HAN
 # Each check must fail on its bad input of tests/cases/ with its own
 # message: the functional SDC with the clock arrival left out, a fast
 # view that holds the slow delays, an abstract with M9 blocked, and a
-# sign-off report of another layout.
+# sign-off report of another layout. The last case names release 1.1's
+# DEF, so its copy is aimed at the DEF of the layout handed over.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 define handoff_must_fail
@@ -256,7 +283,7 @@ define handoff_must_fail
 endef
 
 define handoff_bad_copy
-	@sed -f tests/cases/$(1).sed $(2) > $(3)
+	@sed -f $(or $(4),tests/cases/$(1).sed) $(2) > $(3)
 	@! cmp -s $(2) $(3) || { echo "$(1).sed changes nothing"; exit 1; }
 endef
 
@@ -274,6 +301,7 @@ handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spe
 		--fast $(HANDOFF_BAD)/fast_from_slow.lib,fast_from_slow,corners)
 	$(call handoff_bad_copy,handoff_lef_m9_blocked,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_BAD)/m9_blocked.lef)
 	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py lef --lef $(HANDOFF_BAD)/m9_blocked.lef,m9_blocked,lef)
-	$(call handoff_bad_copy,handoff_other_layout,$(handoff_from)/report.json,$(HANDOFF_BAD)/other_layout.json)
+	@sed 's|build\\/pnr\\/|$(subst /,\\/,$(HANDOFF_LAYOUT))\\/|g' tests/cases/handoff_other_layout.sed > $(HANDOFF_BAD)/other_layout.sed
+	$(call handoff_bad_copy,handoff_other_layout,$(handoff_from)/report.json,$(HANDOFF_BAD)/other_layout.json,$(HANDOFF_BAD)/other_layout.sed)
 	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py layout --report $(HANDOFF_BAD)/other_layout.json \
 		--layout $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds,other_layout,layout)
