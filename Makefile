@@ -14,6 +14,24 @@ RTL       := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
+# Release 1.2's ECO: patched copies, synthesis and layout
+ECO_DIR       := $(BUILD)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_RELEASE   := $(ECO_DIR)/release
+ECO_PNR       := $(ECO_DIR)/pnr
+ECO_CONFIG    := signoff/$(TOP)_eco.toml
+
+# Release 1.2 is handed over from the ECO layout. The hand-off rules read
+# these in their prerequisites, so they are set before the includes.
+HANDOFF_LAYOUT        ?= $(ECO_PNR)
+HANDOFF_DATABASE      ?= $(ECO_PNR)/eco.odb
+HANDOFF_STAGE         ?= eco
+HANDOFF_SIGNOFF       ?= $(BUILD)/signoff/$(TOP)_eco
+HANDOFF_CONFIG        ?= $(ECO_CONFIG)
+HANDOFF_START         ?= $(BUILD)/pnr/final.def
+HANDOFF_START_RELEASE ?= 1.1
+HANDOFF_ECO           ?= eco/first_response.eco
+
 # The netlist that every later stage reads
 SYNTH_DIR     ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
@@ -68,10 +86,13 @@ early: $(EARLY_INPUT)
 SIGNOFF_OWN  := gate sim-xcheck ci-layout-check ir-maps clock-census hold-map
 SIGNOFF_ARGS ?= -j 8
 
+# Release 1.1's layout is signed off first and must be byte-identical to
+# the release's; the first-response ECO is then made on it and signed
+# off with its own configuration.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	for step in $(SIGNOFF_OWN); do \
+	for step in $(SIGNOFF_OWN) eco-base-check eco-signoff; do \
 		echo "---- $$step"; \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
 	done; \
@@ -121,11 +142,152 @@ power-breakdown-bad:
 	exit $$status
 
 # ----------------------------------------------------------------------
+# Release 1.2: first-response ECO
+# ----------------------------------------------------------------------
+# rtl/ and tb/ stay as release 1.1 left them, so that the release 1.1
+# layout is rebuilt byte for byte and is the ECO's start. The changes of
+# release 1.2 are patches in eco/, applied to a copy under build/eco/src.
+# The ECO bench copy takes bench.patch; the release copy takes only the
+# new expectation for reads of 0x005. The ECO bench's three first_* runs
+# go on their own here; sign-off holds a bench to twelve runs, so there
+# they follow the outlier run (+test=outliers +first_response).
+ECO_RTL           := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_BENCH         := $(addprefix $(ECO_SRC)/,$(SIM_BENCH))
+ECO_RELEASE_BENCH := $(addprefix $(ECO_RELEASE)/,$(SIM_BENCH))
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SOURCES       := $(RTL) $(sort $(wildcard tb/*.sv tb/*/*.sv))
+ECO_RUNS          := $(SIM_RUNS) first_response first_response_traffic first_response_reset
+ECO_SIGNOFF       := $(BUILD)/signoff/$(TOP)_eco
+ECO_OWN           := eco-gate eco-bench-gate eco-xcheck eco-ir-maps eco-census eco-hold-map
+
+.PHONY: eco-patch eco-synth eco-sim eco-sim-release eco-bench-base eco-eq eco-signoff eco-list-check \
+        eco-base-check eco-gate eco-bench-gate eco-xcheck eco-ci eco-ir-maps eco-hold-map eco-paths \
+        eco-ir-windows eco-map
+
+# Each copy is made again when the content of the sources or its patches
+# changes.
+$(ECO_DIR)/src.sha: $(ECO_SOURCES) eco/rtl.patch eco/bench.patch FORCE
+	$(content_stamp)
+
+$(ECO_SRC)/patched: $(ECO_DIR)/src.sha
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@cd $(ECO_SRC) && patch -s -p1 --no-backup-if-mismatch < $(abspath eco/rtl.patch) \
+		&& patch -s -p1 --no-backup-if-mismatch < $(abspath eco/bench.patch)
+	@touch $@
+
+$(ECO_DIR)/release.sha: $(ECO_SOURCES) eco/rtl.patch eco/bench_0x005.patch FORCE
+	$(content_stamp)
+
+$(ECO_RELEASE)/patched: $(ECO_DIR)/release.sha
+	@rm -rf $(ECO_RELEASE) && mkdir -p $(ECO_RELEASE)
+	@cp -r rtl tb $(ECO_RELEASE)/
+	@cd $(ECO_RELEASE) && patch -s -p1 --no-backup-if-mismatch < $(abspath eco/rtl.patch) \
+		&& patch -s -p1 --no-backup-if-mismatch < $(abspath eco/bench_0x005.patch)
+	@touch $@
+
+eco-patch: $(ECO_SRC)/patched $(ECO_RELEASE)/patched
+
+# The list of ECO cells is generated and committed; it must match its
+# generator.
+eco-list-check:
+	@$(PYTHON) eco/first_response.py | diff -q - eco/first_response.eco > /dev/null \
+		|| { echo "eco/first_response.eco differs from the output of eco/first_response.py"; exit 1; }
+	@echo "eco list: $$(tail -n 1 eco/first_response.eco | sed 's/^# //')"
+
+# The start of the ECO must be release 1.1's final layout, byte for byte.
+eco-base-check: $(FINAL_DEF)
+	@sha256sum -c --quiet eco/release_1_1.sha256 \
+		&& echo "release 1.1 final layout: $$(cut -d ' ' -f 1 eco/release_1_1.sha256)"
+
+# Synthesis of the patched copy with release 1.1's settings, the
+# reference for equivalence
+eco-synth: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL="$(ECO_RTL)"
+
+# Benches in the simulator: the ECO bench on the patched RTL, the release
+# bench (0x005 expectation only) on the patched RTL, and the ECO bench on
+# release 1.1's RTL, which must fail.
+eco-sim: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory sim SIM_DIR=$(ECO_DIR)/sim SIM_RTL="$(ECO_RTL)" SIM_BENCH="$(ECO_BENCH)" \
+		SIM_RUNS="$(ECO_RUNS)"
+
+eco-sim-release: $(ECO_RELEASE)/patched
+	@$(MAKE) --no-print-directory sim SIM_DIR=$(ECO_DIR)/sim-release \
+		SIM_RTL="$(addprefix $(ECO_RELEASE)/,$(RTL))" SIM_BENCH="$(ECO_RELEASE_BENCH)"
+
+eco-bench-base: $(ECO_SRC)/patched
+	@if $(MAKE) --no-print-directory sim SIM_DIR=$(ECO_DIR)/sim-base SIM_BENCH="$(ECO_BENCH)" \
+		SIM_RUNS="$(filter first_%,$(ECO_RUNS))" > $(ECO_DIR)/sim-base.log 2>&1; then \
+		cat $(ECO_DIR)/sim-base.log; echo "eco-bench-base: the ECO bench passed on release 1.1's RTL"; exit 1; \
+	fi; \
+	grep -E '^(first_[a-z_]*:|sim:)' $(ECO_DIR)/sim-base.log; \
+	grep -q -E '^sim: [1-9][0-9]* of [0-9]+ runs failed' $(ECO_DIR)/sim-base.log \
+		|| { echo "eco-bench-base: the runs did not reach their ends"; exit 1; }; \
+	echo "eco-bench-base: the ECO bench fails on release 1.1's RTL, as it must"
+
+# Equivalence of the ECO netlist with the patched RTL's synthesis, in
+# functional mode, by the sign-off command's own check. Every register of
+# release 1.1 keeps its name, so a register whose next state changed
+# beyond the ECO list fails it, and the ECO layout then gets no GDS.
+eco-eq: $(ECO_PNR)/eco.odb eco-synth
+	signoff run $(ECO_CONFIG) --only equiv --out $(ECO_DIR)/signoff-equiv
+
+eco-layout: eco-eq
+	@$(MAKE) --no-print-directory $(ECO_PNR)/final.gds
+
+# Scan shift, BIST, macro clock pulses with the release bench, and the
+# four-state reset run on the ECO netlist
+eco-gate: $(ECO_PNR)/final.v $(ECO_RELEASE)/patched
+	@$(MAKE) --no-print-directory gate GATE_DIR=$(ECO_DIR)/gate GATE_NETLIST=$(ECO_PNR)/final.v \
+		SIM_BENCH="$(ECO_RELEASE_BENCH)"
+
+# Drop maps at the stated load, the hold buffer picture, the worst paths
+# and the power windows of the ECO layout, as for release 1.1's
+eco-ir-maps: $(ECO_PNR)/final.def
+	@$(MAKE) --no-print-directory ir-maps IR_DIR=$(ECO_DIR)/ir IR_LAYOUT=$(ECO_PNR)/final.def \
+		IR_POWER=$(ECO_SIGNOFF)/power/instances.tsv
+
+eco-hold-map: $(ECO_PNR)/final.def
+	@$(MAKE) --no-print-directory hold-map FINAL_DEF=$(ECO_PNR)/final.def HOLD_MAP=$(ECO_PNR)/hold_map.png
+
+eco-paths: $(ECO_PNR)/final.def
+	@$(MAKE) --no-print-directory paths PATHS_DIR=$(ECO_DIR)/paths PATHS_LAYOUT=$(ECO_PNR)/final.def \
+		PATHS_ROUTER_SPEF=$(ECO_PNR)/final.spef PATHS_SIGNOFF=$(ECO_SIGNOFF)
+
+eco-ir-windows: $(ECO_PNR)/final.def $(ECO_RELEASE)/patched
+	@$(MAKE) --no-print-directory ir-windows WINDOW_LAYOUT_DIR=$(ECO_PNR) WINDOW_DIR=$(ECO_DIR)/windows \
+		WINDOW_SIGNOFF=$(ECO_SIGNOFF) SIM_BENCH="$(ECO_RELEASE_BENCH)"
+
+# The ECO layout over release 1.1's, its cells marked
+ECO_MAP := $(ECO_PNR)/eco_map.png
+
+$(ECO_MAP): $(ECO_PNR)/final.def $(FINAL_DEF) $(ECO_LIST) flow/eco_map.py
+	$(PYTHON) flow/eco_map.py --start $(FINAL_DEF) --eco $(ECO_PNR)/final.def --list $(ECO_LIST) \
+		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --out $@
+
+eco-map: $(ECO_MAP)
+
+# The ECO sign-off: its configuration, then the project's own checks on
+# the ECO netlist
+eco-signoff: eco-layout eco-synth
+	@status=0; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF) || status=1; \
+	for step in $(ECO_OWN); do \
+		echo "---- $$step"; \
+		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
+	done; \
+	exit $$status
+
+eco-ci: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-eco
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 # Each step runs even when an earlier one failed, and the last line
 # counts them. A step that cannot run counts as failed.
-CI_STEPS := ci-signoff unit ci-flow eq-placed ci-early ci-layout-check gate
+CI_STEPS := ci-signoff eco-ci unit ci-flow eq-placed ci-early ci-layout-check gate
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci

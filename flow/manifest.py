@@ -15,11 +15,11 @@ import sys
 # stage it comes from, and the basis where a figure is an estimate.
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 ENTRIES = [
-    ("*.gds",                  "-",      "final layout (9_eco), merged GDS",
+    ("*.gds",                  "-",      "final layout, merged GDS",
      "SRAM macros are empty cells, since fakeram_256x128 has no layout"),
-    ("*.lef",                  "-",      "final layout (9_eco), abstract", ""),
-    ("*_pg.v",                 "-",      "final layout (9_eco), netlist with supply pins", ""),
-    ("*.v",                    "-",      "final layout (9_eco), netlist", ""),
+    ("*.lef",                  "-",      "final layout, abstract", ""),
+    ("*_pg.v",                 "-",      "final layout, netlist with supply pins", ""),
+    ("*.v",                    "-",      "final layout, netlist", ""),
     ("liberty/*_{corner}.lib", "corner", "timing model of the final layout with sign-off parasitics",
      "estimate: SRAM arcs from the typical view, derated by 10%"),
     ("spef/*_{corner}.spef",   "corner", "sign-off extraction of the final layout", ""),
@@ -63,7 +63,12 @@ def main():
     parser.add_argument("--simulated", required=True, help="the simulations' copy of the netlist")
     parser.add_argument("--handed", required=True, help="the netlist of the folder that the simulations must have run on")
     parser.add_argument("--require", nargs="+", default=[], help="files the folder must hold")
+    parser.add_argument("--start-layout", help="final DEF of the release that an ECO was made on")
+    parser.add_argument("--start-release", default="", help="that release's number")
+    parser.add_argument("--eco-list", help="cell list of the ECO")
     options = parser.parse_args()
+    if bool(options.start_layout) != bool(options.eco_list):
+        parser.error("--start-layout and --eco-list go together")
 
     files = sorted(os.path.relpath(os.path.join(root, name), options.folder)
                    for root, _, names in os.walk(options.folder) for name in names
@@ -81,19 +86,39 @@ def main():
             errors.append(f"{path} is missing")
     if sha256(options.simulated) != sha256(os.path.join(options.folder, options.handed)):
         errors.append(f"the simulations ran on {options.simulated}, which differs from {options.handed}")
+
+    with open(options.report) as source:
+        report = json.load(source)
+
+    # ECO start and size
+    if options.start_layout:
+        start_hash = sha256(options.start_layout)
+        judged = report.get("inputs", {}).get(options.start_layout)
+        if judged is not None and judged != start_hash:
+            errors.append(f"the sign-off run read {options.start_layout} as {judged}, and it is now {start_hash}")
+        with open(options.eco_list) as source:
+            records = [line.split()[0] for line in source if line.strip() and not line.startswith("#")]
+        eco_cells = sum(1 for record in records if record in ("cell", "flop"))
+        if eco_cells == 0:
+            errors.append(f"{options.eco_list} lists no cell")
+
     if errors:
         for line in errors:
             print(f"manifest: {line}", file=sys.stderr)
         return 1
 
-    with open(options.report) as source:
-        report = json.load(source)
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
     with open(options.netlist) as source:
         simulated = source.read().strip()
     checks = "every check" if not report.get("not_run") else "checks " + ", ".join(sorted(report.get("checks", {})))
     print(f"# design {report.get('top')}, source {commit or 'unknown'}, sign-off {report.get('verdict')} "
           f"({checks} in {os.path.dirname(options.report)})")
+    if options.start_layout:
+        release = f"release {options.start_release} " if options.start_release else ""
+        print(f"# layout {release}final layout (sha256 of {options.start_layout} {start_hash}) "
+              f"with the ECO of {options.eco_list} ({eco_cells} cells)")
+        if judged is None:
+            print(f"# the sign-off run did not read {options.start_layout}")
     print(f"# written by flow/manifest.py; simulations ran on {simulated}")
     print("file\tcorner\tstage\tsha256\tbasis")
     for row in rows:
