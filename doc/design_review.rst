@@ -15,7 +15,8 @@ case could show were reported. The plan was then fixed.
 A second review took four further cases after the interface was written, and
 further cases were found while the specification was derived. Each row names
 the test or run that checks the fix. Stage names are those of the
-specification (P0 accept, P1 issue, P5 decide, P9 update).
+specification (P0 accept, P1 issue, P5 decide, P9 update). The changes of
+releases 1.1 and 1.2 were reviewed in the same way (sections 6 and 7).
 
 2 Plan Review
 =============
@@ -241,4 +242,61 @@ R13  A gate enable stuck at 1 keeps every    low       A unit bench of ``sram_25
      lost.                                             workload run counts each bank's pulses  ``make gate-pulses-bad``
                                                        against its ``ce_in`` cycles. Copies
                                                        with the enable tied high fail both.
+===  ======================================  ========  ======================================  =============================
+
+7 ECO Findings
+==============
+
+The cases below were found in the plan of release 1.2, the first-response
+outliers added by a functional ECO, and concern the ECO method and its
+claims. Each was fixed before the ECO was built.
+
+===  ======================================  ========  ======================================  =============================
+ID   Failing case                            Severity  Fix                                     Test or run
+===  ======================================  ========  ======================================  =============================
+R14  The scan flop has only an inverted      medium    The claim of release 1.1 behaviour is   ``make eco-gate`` (scan shift
+     output. The chains hold 2,032 and                 limited to functional mode. The         on the ECO netlist), chain
+     2,033 flops, and 33 new flops stitched            integration notes give each chain's     table of integration notes
+     into the nearest segments give at                 length and inversion after the ECO,     13.2
+     least one chain an odd gain. A test               the test program is regenerated, and
+     program of release 1.1 reads that                 the scan shift simulation runs on the
+     chain one bit late and inverted, so               ECO netlist.
+     the block does not behave as release
+     1.1 in shift and capture.
+R15  Gate names of two syntheses never       medium    The ECO logic is written at the D pins  sign-off ``equiv`` and
+     match, so the patched netlist's                   of the changed registers as a list      ``rtl`` of the ECO
+     difference holds the whole 29-bit                 (``eco/first_response.eco``, generated  configuration, ``frozen``
+     read-multiplexer cones and a second               by ``eco/first_response.py``) and       figures against
+     comparator, about 350 to 500 cells,               proved against the synthesis of the     ``eco/first_response.eco``
+     and leaves the cones of release 1.1               patched copy. The goal on added cells
+     driving nothing. Sweeping them removes            counts against that list.
+     start cells, and keeping them leaves
+     dead cells.
+R16  Registers keep their RTL names by       medium    The flag is carried in registers of     ``make eco-eq``, sign-off
+     packed bit, and the outlier flag is               its own (``p7_first_late`` to           ``equiv`` register by
+     bit 0 of the stage struct. A flag                 ``p9_first_late``,                      register, sign-off ``frozen``
+     added after it renames 297 registers              ``update_first_late``), and no
+     of ``p7_stage`` to ``p9_stage``, and              register of release 1.1 is renamed or
+     every reader of ``p9_stage``, the                 repacked. Any other register with a
+     update loop among them, would be                  changed next-state function fails
+     rebuilt on a locked placement.                    equivalence.
+R17  The threshold flops, placed near the    medium    Each new flop takes the gate that the   ECO testbench, write of 0x005
+     P6 comparator, would hang on the P7               patched RTL gives it                    on an idle block and then a
+     gate of their neighbours (enable                  (``u_config_gate`` for the threshold,   response (``first_response``)
+     ``p6_valid | rst``). A write of 0x005             the P7, P8, P9 and update gates for     on the ECO netlist (``make
+     on an idle block then never loads,                the flags), hangs on that gate's        eco-bench-gate``), ``make
+     0x005 reads 0x1FFF_FFFF and no                    nearest copy, and is placed beside      eco-eq``
+     first-response record leaves.                     that leaf.
+     Equivalence sees it only after
+     routing.
+R18  Synthesis keeps every register, so      low       33 flops are added, and the input of    sign-off ``frozen`` of the
+     ``stage_record[48]``, the seven store             ``stage_record[48]`` is reconnected,    ECO configuration
+     entries and ``outlier_data[48]`` stand            which feeds the other eight. The
+     in release 1.1 with a constant input.             removed tie is listed under
+     Creating 42 flops by name collides                ``except``, the clock tree is kept
+     with nine of them, and the replaced               with the added flops excepted, and the
+     tie shows as a removed cell that the              start is the final DEF of release 1.1.
+     ``[frozen]`` table did not except.
+     Sign-off reads the final DEF, not the
+     router's database.
 ===  ======================================  ========  ======================================  =============================

@@ -33,6 +33,9 @@ layout of the flow at commit ``f576ed9``, and from the project's checks and
 ``make handoff`` on the same final layout (``runs/power_recovery.rst``,
 ``runs/signoff.csv``), unless another run is named. The release run of
 release 1.1 rebuilt that layout byte for byte (``runs/release_1_1.rst``).
+Release 1.2 adds logic to that layout by a functional ECO (section 13).
+The figures of sections 2 to 12 are those of release 1.1, except where
+section 13 gives one of the ECO layout.
 
 2 Hand-off Views
 ================
@@ -403,7 +406,9 @@ other chains deliver them unchanged. Chain 7 holds the 1,945 easternmost
 is open while ``clk`` is low, so the ``reg_clk`` flops receive the bit half a
 cycle later. No other chain changes clock domain. The lengths, the inversion
 and a clean shift of every chain were checked by the scan shift simulation of
-``make gate`` on ``final.v``.
+``make gate`` on ``final.v``. These are the chains of release 1.1. The ECO of
+release 1.2 changes their lengths and the inversion of some, as listed in
+section 13.2.
 
 8.2 Shift
 ---------
@@ -570,3 +575,66 @@ chains and bumps. The chip therefore carries 144 SRAM macros in these blocks
 and 96 scan chains from them. Each copy must land on the same bump pattern
 (9.1), which holds when the copies stand at a pitch that is a multiple of 100
 um along the stripe.
+
+13 Release 1.2: First-Response Outliers
+=======================================
+
+13.1 Register and outlier records
+---------------------------------
+
+Release 1.2 adds the register ``FIRST_RESPONSE_THRESHOLD`` at word address
+0x005 and sends a second kind of outlier, a response whose first response
+came later than that threshold. The register and the rule are specified in
+interface sections 5 and 6.2. The register is reset by the core reset, like
+every register of the map, and the register-port reset alone leaves it as it
+is. Its reset value, 0x1FFF_FFFF, is the largest first-response delay that
+the block can hold, so a host that never writes it sees the outlier stream
+of release 1.1.
+
+Bit 48 of an outlier record is set when the first response was late. A
+record with bit 48 set may carry a completion latency at or below
+``OUTLIER_THRESHOLD``, so a telemetry block that takes every record as a
+slow completion must look at bit 48. Bits 52:49 stay 0. Release 1.1 reads
+0x005 as 0, and release 1.2 reads it as 0x1FFF_FFFF after a core reset,
+which lets the host tell the two releases apart.
+
+The ECO must keep the ports, the pin places and the outline of release 1.1,
+and the frozen check of its sign-off configuration compares them with the
+final layout of release 1.1. The bump pattern and the grid are those of section 9.
+
+13.2 Scan chains after the ECO
+------------------------------
+
+The ECO adds 33 scan flops, each stitched into the chain segment that passes
+nearest. The kit's scan flop has only an inverted output, so a chain that
+gains an odd number of flops changes its polarity as well as its length. A
+test program written for release 1.1 must therefore be regenerated. The
+chains of the ECO netlist, from the scan shift simulation of ``make
+eco-gate``, are listed beside those of release 1.1 below. A chain marked
+inverted delivers the complement of the bits shifted in. Chain 4 gained one
+flop and now inverts. Chains 1 and 2 gained two flops each and chain 3
+gained 28, which leaves the longest chain 1.2% above the mean of 2,036.25.
+
+=====  ===================  ===================  ==========
+Chain  Release 1.1 length   Release 1.2 length   Inverted
+=====  ===================  ===================  ==========
+0      2,032                2,032                no
+1      2,032                2,034                no
+2      2,032                2,034                no
+3      2,032                2,060                no
+4      2,032                2,033                yes (new)
+5      2,032                2,032                no
+6      2,033                2,033                yes
+7      2,032                2,032                no
+=====  ===================  ===================  ==========
+
+The block therefore behaves as release 1.1 in functional mode only, and
+shift and capture differ.
+
+13.3 Layout changes
+-------------------
+
+The layouts of release 1.x carry no spare cells. The ECO therefore places
+its cells on free sites and redraws the fill around them, so it changes base
+layers as well as metal. A later fix of this kind after masks would change
+base layers too, and could not be made in the metal masks alone.

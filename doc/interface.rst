@@ -12,8 +12,10 @@ Exchange Analytics Engine: Interface
 The engine ``exchange_analytics`` receives the merged event streams of four
 32GFC F_Ports, tracks every open Fibre Channel exchange, and keeps one latency
 record per initiator-target-LUN (ITL) flow. Completions slower than a
-programmed threshold are sent on the outlier stream. A 32-bit register port on
-its own clock gives access to control, status, counters and the records.
+programmed threshold are sent on the outlier stream, and from release 1.2 so
+are completions whose first response came later than a second threshold. A
+32-bit register port on its own clock gives access to control, status,
+counters and the records.
 
 All behaviour visible at the ports is defined here. Internal structure is
 described in the specification.
@@ -211,18 +213,32 @@ untracked entry holds flow slot 0.
 5 Outlier Stream
 ================
 
-A response that updates a flow record with ``lat`` greater than
-``OUTLIER_THRESHOLD`` produces one outlier record, laid out as below.
+A response that updates a flow record produces one outlier record when
+``lat`` is greater than ``OUTLIER_THRESHOLD`` or, from release 1.2, when
+``frd`` is greater than ``FIRST_RESPONSE_THRESHOLD``. Both comparisons are
+strict and unsigned, and ``lat`` and ``frd`` are those of the flow record
+update (4.3). A response that meets both conditions produces one record.
+Untracked, replaced, aborted and timed-out exchanges update no flow record
+and produce no record, and neither does an indirect access. The record is
+laid out as below.
 
 =========  ==========================================================
 Bits       Field
 =========  ==========================================================
 63:54      flow slot
 53         direction (0 read, 1 write)
-52:48      0
+52:49      0
+48         first response late: 1 when ``frd`` is greater than
+           ``FIRST_RESPONSE_THRESHOLD`` (from release 1.2, 0 before)
 47:32      the direction's count in the record after the update
 31:0       completion latency ``lat`` in ns
 =========  ==========================================================
+
+A record with bit 48 set may carry a ``lat`` at or below
+``OUTLIER_THRESHOLD``, when only the first response was late. The
+first-response delay ``frd`` never exceeds 2^29 - 1, so with
+``FIRST_RESPONSE_THRESHOLD`` at its reset value bit 48 stays 0 and the
+stream in functional mode is exactly that of release 1.1.
 
 Records leave in commit order. The queue holds eight records. When it is
 full, a new record is dropped and ``OUTLIER_DROPS`` is incremented. The
@@ -255,40 +271,43 @@ core can serve it. An indirect access also waits for a BIST run to end.
 Addresses are word addresses. Unlisted addresses read as 0 and ignore writes.
 All registers live in the core clock domain and are reset by the core reset.
 
-=======  ======================  ======  ==============  ==================================================
-Addr     Name                    Access  Reset           Description
-=======  ======================  ======  ==============  ==================================================
-0x000    CONTROL                 RW      0x0000_0001     [0] enable: events are accepted only while 1.
-                                                         [1] sweep_enable. [2] bist_start: writing 1
-                                                         starts BIST, reads as 0. Other bits read 0.
-0x001    STATUS                  RO      (varies)        [0] running (ready may rise), [1] reads 0,
-                                                         [2] bist_busy, [3] bist_done, [4] bist_fail
-0x002    BIST_FAIL               RO      0               [11:0] one fail bit per macro, cleared when BIST
-                                                         starts: exchange banks 0..3 in bits 3:0, ITL
-                                                         banks in 7:4, flow banks in 11:8
-0x003    OUTLIER_THRESHOLD       RW      0xFFFF_FFFF     completion latency threshold in ns
-0x004    SWEEP_TIMEOUT           RW      0x05F5_E100     [30:0] exchange timeout in ns (0.1 s). Bit 31
-                                                         reads 0 and ignores writes
-0x008    INDIRECT_CONTROL        RW      0               [9:0] index, [13:12] table (0 exchange, 1 ITL,
-                                                         2 flow, 3 none), [16] clear. A write starts the
-                                                         access and is acknowledged after the data is in
-                                                         INDIRECT_DATA. Clear applies to the flow table
-                                                         only and writes zero as the record's update.
-0x009    INDIRECT_DATA0          RO      0               word bits 31:0
-0x00A    INDIRECT_DATA1          RO      0               word bits 63:32
-0x00B    INDIRECT_DATA2          RO      0               word bits 95:64
-0x00C    INDIRECT_DATA3          RO      0               word bits 127:96
-0x010    EVENTS_PORT0            RO      0               events accepted on port 0 (likewise 0x011..0x013)
-0x014    MALFORMED               RO      0               events of type 6 or 7
-0x015    ORPHANS                 RO      0               non-commands that matched no entry
-0x016    UNTRACKED_OPENED        RO      0               commands opened as untracked
-0x017    UNTRACKED_CLOSED        RO      0               responses that closed an untracked entry
-0x018    REPLACED                RO      0               commands that replaced a non-free entry
-0x019    TIMEOUTS                RO      0               entries closed by the sweep
-0x01A    ABORTS                  RO      0               aborts that closed an entry
-0x01B    OUTLIER_DROPS           RO      0               outlier records dropped on a full queue
-0x01C    SLOTS_USED              RO      0               flow slots allocated, 0 to 1,024
-=======  ======================  ======  ==============  ==================================================
+=======  ========================  ======  ==============  ==================================================
+Addr     Name                      Access  Reset           Description
+=======  ========================  ======  ==============  ==================================================
+0x000    CONTROL                   RW      0x0000_0001     [0] enable: events are accepted only while 1.
+                                                           [1] sweep_enable. [2] bist_start: writing 1
+                                                           starts BIST, reads as 0. Other bits read 0.
+0x001    STATUS                    RO      (varies)        [0] running (ready may rise), [1] reads 0,
+                                                           [2] bist_busy, [3] bist_done, [4] bist_fail
+0x002    BIST_FAIL                 RO      0               [11:0] one fail bit per macro, cleared when BIST
+                                                           starts: exchange banks 0..3 in bits 3:0, ITL
+                                                           banks in 7:4, flow banks in 11:8
+0x003    OUTLIER_THRESHOLD         RW      0xFFFF_FFFF     completion latency threshold in ns
+0x004    SWEEP_TIMEOUT             RW      0x05F5_E100     [30:0] exchange timeout in ns (0.1 s). Bit 31
+                                                           reads 0 and ignores writes
+0x005    FIRST_RESPONSE_THRESHOLD  RW      0x1FFF_FFFF     [28:0] first-response delay threshold in ns.
+                                                           Bits 31:29 read 0 and ignore writes. From
+                                                           release 1.2, which release 1.1 reads as 0
+0x008    INDIRECT_CONTROL          RW      0               [9:0] index, [13:12] table (0 exchange, 1 ITL,
+                                                           2 flow, 3 none), [16] clear. A write starts the
+                                                           access and is acknowledged after the data is in
+                                                           INDIRECT_DATA. Clear applies to the flow table
+                                                           only and writes zero as the record's update.
+0x009    INDIRECT_DATA0            RO      0               word bits 31:0
+0x00A    INDIRECT_DATA1            RO      0               word bits 63:32
+0x00B    INDIRECT_DATA2            RO      0               word bits 95:64
+0x00C    INDIRECT_DATA3            RO      0               word bits 127:96
+0x010    EVENTS_PORT0              RO      0               events accepted on port 0 (likewise 0x011..0x013)
+0x014    MALFORMED                 RO      0               events of type 6 or 7
+0x015    ORPHANS                   RO      0               non-commands that matched no entry
+0x016    UNTRACKED_OPENED          RO      0               commands opened as untracked
+0x017    UNTRACKED_CLOSED          RO      0               responses that closed an untracked entry
+0x018    REPLACED                  RO      0               commands that replaced a non-free entry
+0x019    TIMEOUTS                  RO      0               entries closed by the sweep
+0x01A    ABORTS                    RO      0               aborts that closed an entry
+0x01B    OUTLIER_DROPS             RO      0               outlier records dropped on a full queue
+0x01C    SLOTS_USED                RO      0               flow slots allocated, 0 to 1,024
+=======  ========================  ======  ==============  ==================================================
 
 The counters at 0x010 to 0x01B are 32 bits and wrap.
 
@@ -389,6 +408,10 @@ follows.
 * A sweep visit and an event on the same entry behave as if processed one
   after the other, in either order.
 * Two register accesses never overlap (four-phase handshake).
+* A response accepted after ``reg_ack`` of a write to ``OUTLIER_THRESHOLD``
+  or ``FIRST_RESPONSE_THRESHOLD`` has risen is compared with the written
+  value, until a core reset restores the reset value. A response accepted
+  earlier may be compared with the old or the new value.
 * ``CONTROL.bist_start`` written while BIST runs has no effect.
 
 11 Throughput

@@ -16,8 +16,9 @@ engine follows each exchange from its command to its response and keeps, for
 each initiator-target-LUN (ITL) flow, the read and write counts, the sums of
 completion and first-response latency, and the worst completion. Completions
 slower than a programmed threshold are also sent to the telemetry block as
-outlier records. The switch ASIC carries twelve copies of the engine, one per
-port group.
+outlier records, and from release 1.2 so are completions whose first response
+came later than a second threshold (section 13). The switch ASIC carries
+twelve copies of the engine, one per port group.
 
 Everything visible at the ports and registers is defined in the interface
 specification (``interface.rst``) and is not repeated here. This document
@@ -57,8 +58,9 @@ rules of interface section 4. A command opens its exchange entry with a flow
 slot found in or allocated from the ITL index. Transfer ready or first data
 stamps the first-response delay. A response closes the entry, reads the flow
 record of its slot, and updates it four stages later. When the completion
-latency exceeds ``OUTLIER_THRESHOLD``, an outlier record is formed from the
-committed record and queued for the south port.
+latency exceeds ``OUTLIER_THRESHOLD``, or from release 1.2 the first-response
+delay exceeds ``FIRST_RESPONSE_THRESHOLD``, an outlier record is formed from
+the committed record and queued for the south port.
 
 The tables are held in twelve single-port SRAM macros, four per table. Each
 macro has a bank scheduler beside it with a small write buffer, which holds
@@ -126,7 +128,8 @@ P4     read data ORed onto the return bus, window lookup at distances 2      wir
 P5     key compare, state, latency arithmetic, exchange and ITL writes,      centre
        flow request
 P6     exchange and ITL writes enter their buffers, flow read at the bank,   bank channel, centre
-       worst-latency clamp and outlier flag
+       worst-latency clamp, outlier flag, first-response flag (from
+       release 1.2, 13.2)
 P7     flow macro read (as P3)                                               bank channel
 P8     flow return and window lookup (as P4)                                 wire, centre
 P9     record update into the update register (commit)                       centre
@@ -618,7 +621,9 @@ um, with the core 1.08 um in from each die edge. Every later
 RTL change must name the report, review finding or failing test that calls
 for it. Release 1.1 changed the RTL twice, for the power check of whole
 sign-off 4: the SRAM clock gates (3.1) and the register file's gates (8),
-and kept the outline, the pins and the pin order.
+and kept the outline, the pins and the pin order. Release 1.2 leaves the RTL
+of release 1.1 frozen and makes its change as a patch and an ECO on the
+routed layout (section 13).
 
 7.2 Macro columns
 -----------------
@@ -1010,6 +1015,10 @@ chain lengths          2,032 (seven), 2,033 (one)
 largest deviation      0.04%
 =====================  ==========================
 
+These are the figures of release 1.1. From release 1.2 the ECO adds 33 scan
+flops to the chains, which changes their lengths and the inversion of some
+of them (13.4).
+
 11.2 Memory test
 ----------------
 
@@ -1177,7 +1186,9 @@ The sign-off figures come from the release run of release 1.1
 whole sign-off 8, and the others from the project's checks on the same
 final layout (``runs/power_recovery.rst``). All rest on the typical-only
 SRAM timing and power views, so the slack, power and drop figures are
-estimates. The targets and their measured figures are listed below.
+estimates. Release 1.2 is judged by a configuration of its own (13.3), and
+its figures are not in this table. The targets and their measured figures
+are listed below.
 
 ====================================  ==============  ==================================  ====================
 Target                                Limit           Measured                            Run
@@ -1194,3 +1205,251 @@ SLVT share of cells                   <= 35%          2.85% (1,564 of 54,950)   
 scan chain deviation from the mean    <= 10%          0.04%, chains of 2,032 or 2,033     ``make gate``
 sign-off verdict                      SIGNOFF PASS    SIGNOFF PASS, 28 checks             whole sign-off
 ====================================  ==============  ==================================  ====================
+
+13 Release 1.2: First-Response Outliers
+=======================================
+
+The telemetry block must tell a target that is slow to answer from a transfer
+that is slow to finish. Release 1.1 sends an outlier record only when the
+completion latency exceeds ``OUTLIER_THRESHOLD``. Release 1.2 adds a
+programmable first-response threshold. The change is made as a functional
+ECO on the routed layout of release 1.1, as it would be after the block's
+hand-off.
+
+13.1 Function
+-------------
+
+The register ``FIRST_RESPONSE_THRESHOLD`` at word address 0x005 and the
+outlier rule that uses it are specified in interface sections 5 and 6.2. A
+response that updates a flow record produces one record when either
+threshold is exceeded, and bit 48 of the record shows whether the first
+response was late. The queue depth, the drop rule, the commit order and the
+two cycles from the commit edge to ``outlier_valid`` are those of release
+1.1.
+
+The first-response delay ``frd`` never exceeds 2^29 - 1, the largest value of
+its 29-bit field, and the threshold resets to 0x1FFF_FFFF. A block whose
+threshold keeps its reset value therefore behaves in functional mode exactly
+as release 1.1 at every port, apart from reads of 0x005, which release 1.1
+answers with 0. In scan shift and capture it does not (13.4).
+
+13.2 Logic and pipeline
+-----------------------
+
+P6 of ``flow_update`` compares ``p6_request.first_delay`` (29 bits) with the
+threshold beside the completion comparison. The outlier flag becomes
+``response`` AND the OR of the two comparisons, so P6 gains one OR level.
+The first-response flag is carried from P7 to P9 and into the update register
+in flops of its own, and P10 puts it into bit 48 of the record. The added
+flops are listed below.
+
+=========================================  ====  =================  ==================================
+Register                                   Bits  Clock gate         Next state
+=========================================  ====  =================  ==================================
+``u_reg_file.first_response_threshold``    29    ``u_config_gate``  write data bits 28:0 on a write
+                                                                    to 0x005, 0x1FFF_FFFF in reset
+``u_update.p7_first_late``                 1     ``u_p7_gate``      first-response comparison of P6
+``u_update.p8_first_late``                 1     ``u_p8_gate``      ``p7_first_late``
+``u_update.p9_first_late``                 1     ``u_p9_gate``      ``p8_first_late``
+``u_update.update_first_late``             1     ``u_update_gate``  ``p9_first_late``
+total                                      33
+=========================================  ====  =================  ==================================
+
+The flag is kept out of the stage struct. The netlist names each stage
+register by its packed bit, and a field added to the struct would rename
+every register of ``p7_stage``, ``p8_stage`` and ``p9_stage`` and rebuild
+their readers, the update loop among them, on a locked placement.
+
+Each new flop is clocked by the gate that the patched RTL gives it. The
+configuration gate opens on every register write and in reset, so a write of
+0x005 on an idle block loads the threshold. The P7 gate, which clocks the
+registers nearest the comparator, opens only with ``p6_valid`` and would miss
+that write. The threshold changes only with a register write, but it gets no
+timing exception, because a write can land in any cycle while responses pass
+P6.
+
+Three groups of release 1.1 registers change their next-state function, as
+listed below. Every other register keeps its name and its function.
+
+=====================================  ====================================================
+Register                               Change
+=====================================  ====================================================
+``u_reg_file.xrdata[28:0]``            the read multiplexer gains address 0x005, whose
+                                       bits 31:29 read 0 as before
+``u_update.p7_stage[0]``               the outlier flag, now ``response`` AND the OR of
+                                       the two comparisons
+``u_outlier.stage_record[48]``         ``update_first_late`` in place of a constant 0
+=====================================  ====================================================
+
+Synthesis of release 1.1 keeps every register, so the queue's nine bit-48
+flops (the stage register, the seven store entries and ``outlier_data[48]``)
+already stand in the layout. In the synthesized netlist of release 1.1 only
+the stage register has a tied input, and the store entries and the output
+register take their bit 48 from it. The ECO therefore reconnects one input
+and adds no queue flop.
+
+13.3 ECO method
+---------------
+
+The ``rtl/`` and ``tb/`` folders of release 1.1 are frozen and locked, and
+make rebuilds the layout of release 1.1 byte for byte. The final DEF of the
+release run of release 1.1 has the SHA-256 checksum
+``dd2c5c2d8d7178383b1ec29626025dd89e3faf25391d886ce556223482a68922``. The
+changes to the RTL, the reference model and the testbench stand as the
+patches below, which make applies to a copy under ``build/eco/src``.
+
+===========================  =========  ======================================================
+Patch                        Folder     Content
+===========================  =========  ======================================================
+``eco/rtl.patch``            ``rtl/``   the register, the comparison, the flags and bit 48
+                                        (13.2)
+``eco/bench.patch``          ``tb/``    the reference model's register and outlier rule, and
+                                        the runs of the ECO testbench
+``eco/bench_0x005.patch``    ``tb/``    the release testbench with only its expectation for
+                                        reads of 0x005 changed
+===========================  =========  ======================================================
+
+The patched copy is synthesized with the settings of release 1.1, as the
+reference for equivalence. Its netlist is not the list of cells to add,
+because the gate names of two syntheses never match, and its difference
+from release 1.1 holds whole read-multiplexer cones and a second comparator
+while release 1.1's cones would be left driving nothing. The ECO logic is
+therefore written at the D pins of the changed registers, as the list
+``eco/first_response.eco``, which ``eco/first_response.py`` generates. The
+list holds the items below.
+
+* the 0x005 decode, and for each of bits 28:0 the threshold's next state
+  (one AOI22 of the write and hold selects) and one AND-OR ahead of
+  ``xrdata``
+* the 29-bit comparator, whose output is the input of ``p7_first_late``,
+  and one AO21 ahead of ``p7_stage[0]``, which adds ``response`` AND the
+  first-response comparison to the release 1.1 flag
+* the 33 flops of 13.2, and an inverter ahead of each later flag, because
+  the scan flop has only an inverted output
+* the connection of ``update_first_late`` to the input of
+  ``stage_record[48]``, which replaces its tie
+
+The AND-OR ahead of ``xrdata`` is a NOR2 of the complements of the read
+select and the threshold bit, followed by an OR2 with the release 1.1 input,
+because the threshold flop gives only its complement. The comparator takes
+``first_delay > threshold`` as the carry out of ``first_delay + ~threshold``,
+in a tree of generate and propagate terms five levels deep. The list holds
+244 cells, 33 of them flops.
+
+The stage ``flow/eco_first_response.tcl`` applies the list to the routed
+database of release 1.1 in the steps below.
+
+=====  ========================================================================
+Step   Work
+=====  ========================================================================
+1      Create the cells by the names of the list and connect them by query of
+       their pins and nets.
+2      Place them on free sites near their loads, with every start cell locked.
+3      Hang each new flop on the nearest copy of the gate that the patched RTL
+       gives it, and place it beside that leaf.
+4      Stitch each new scan flop into the chain segment that passes nearest.
+5      Repair hold and slew on new and changed nets only.
+6      Route incrementally and put the fill back.
+7      Prove the ECO netlist equal to the patched copy's synthesis, register
+       by register. A release 1.1 register whose next state changed beyond
+       the list fails it, and the ECO layout then gets no GDS.
+=====  ========================================================================
+
+The start cells are locked during both legalizations, so that only new
+cells move. The stage reports the cells that it moved, resized, removed and
+added, and the nets that it routed again.
+
+The ECO has its own sign-off configuration,
+``signoff/exchange_analytics_eco.toml``, with the same locked limits and bump
+points as the block. Its design is the patched copy, and its ``[frozen]``
+table holds the ECO layout to the start listed below.
+
+=========  ===================================================================
+Item       Setting
+=========  ===================================================================
+start      final DEF of release 1.1, which is what sign-off reads
+kept       placement, pins, pin order, outline and clock tree
+excepted   the added flops, which are new clock tree sinks, and the tie cell
+           that the ECO removes, each with its reason
+goals      no start cell moved, no start cell removed but the listed tie, and
+           at most twice as many cells added as ``eco/first_response.eco``
+           holds, hold buffers included
+=========  ===================================================================
+
+The make targets of the release are listed below.
+
+=========================  ================================================================
+Make target                Work
+=========================  ================================================================
+``eco-patch``              applies the patches of ``eco/`` to the copies in ``build/eco``
+``eco-list-check``         the ECO list must equal its generator's output
+``eco-synth``              synthesizes the patched copy with the settings of release 1.1
+``eco-layout``             runs ``flow/eco_first_response.tcl`` on the routed database of
+                           release 1.1, then ``eco-eq``, then the GDS
+``eco-eq``                 sign-off's equivalence of the ECO netlist with the patched
+                           copy's synthesis
+``eco-base-check``         release 1.1's final DEF must keep its checksum
+``eco-signoff``            sign-off of ``signoff/exchange_analytics_eco.toml`` and the
+                           project's own checks on the ECO layout
+``eco-sim``                the ECO testbench on the patched RTL (15 runs)
+``eco-sim-release``        the release testbench, with the 0x005 expectation patched, on
+                           the patched RTL (12 runs)
+``eco-bench-base``         the ECO testbench's ``first_*`` runs on the RTL of release
+                           1.1, which must fail
+``eco-gate``               scan shift, BIST with a stuck cell in each macro, macro clock
+                           pulses with the release testbench, and the SLVT share on the
+                           ECO netlist
+``eco-bench-gate``         the ECO testbench's ``first_*`` runs and the release
+                           testbench's ``latency`` and ``exchanges`` runs on the ECO
+                           netlist (``eco-bench-gate-base``: on release 1.1's netlist,
+                           which must fail)
+``eco-xcheck``             the four-state reset run on the ECO netlist
+                           (``eco-xcheck-bad``: a copy with a reset cut, which must fail)
+``eco-census``             clock census of the ECO layout
+``eco-ir-maps``            drop maps at the stated load
+``eco-ir-windows``         power and drop of the clear and BIST windows
+``eco-paths``              worst paths and SRAM pin tables
+``eco-map``                picture of the ECO cells over the layout
+``eco-ci``                 the ECO configuration's lock, design and bench checks
+=========================  ================================================================
+
+Sign-off holds a testbench to twelve runs. The ECO configuration therefore
+lists the release runs with ``+test=outliers +first_response``, in which
+the three ``first_*`` runs follow the outlier run, each after a core reset.
+The project's own targets run the ``first_*`` runs on their own.
+
+13.4 Scan
+---------
+
+The kit's scan flop (SDFH) has only an inverted output, and each flop feeds
+the next from it. A chain with an odd number of flops delivers the complement
+of the bits shifted in, so a chain that gains an odd number of flops changes
+its polarity as well as its length. A test program of release 1.1 would read
+such a chain late and inverted, and must be regenerated from the chains of
+release 1.2. The integration notes give each chain's length and inversion
+after the ECO, and ``make eco-gate`` runs the scan shift simulation on the
+ECO netlist.
+
+The chains stay balanced wherever the flops are stitched. The 16,290 flops
+give a mean of 2,036.25 per chain. The nearest segments put 28 new flops in
+chain 3, which now holds 2,060 flops, 1.2% above the mean, against the 10%
+that the specification allows. Chain 4 gained one flop and now inverts.
+
+13.5 Limits
+-----------
+
+The claim of 13.1, that release 1.2 with the threshold at its reset value
+behaves as release 1.1, holds in functional mode only. The chain lengths and
+inversions differ (13.4).
+
+The layouts of release 1.x carry no spare cells. The ECO places new cells on
+free sites and redraws the fill, so it changes base layers, and a fix of
+this kind after masks would need new base-layer masks too.
+
+Equivalence proves the ECO netlist against the patched RTL, not against the
+interface. The ECO testbench checks the patched RTL and the ECO netlist
+against the reference model, and it must fail on the RTL of release 1.1
+(``make eco-bench-base``), which shows that its runs see the change. The
+added cells and wires change the parasitics of the nets around them, so the
+timing, power and drop figures of 12.4 are those of release 1.1 and are not
+carried over to release 1.2. The ECO configuration measures them again.
