@@ -65,12 +65,12 @@ define window_power
 endef
 
 # Sets signed to yes when sign-off's last run read this DEF, and spef to
-# the parasitics to use.
+# the parasitics to use. An ECO's run reads its start DEF as well.
 window_inputs = signed=no; \
 	read=$$($(PYTHON) -c 'import json, sys; print(" ".join(sorted(set(value for key, value in json.load(open(sys.argv[1]))["inputs"].items() if key.endswith(".def")))))' \
 		$(WINDOW_SIGNOFF)/report.json 2>/dev/null); \
 	current=$$(sha256sum $(WINDOW_LAYOUT_DIR)/final.def 2>/dev/null | cut -d " " -f 1); \
-	if [ -n "$$read" ] && [ "$$read" = "$$current" ]; then signed=yes; fi; \
+	case " $$read " in *" $$current "*) [ -n "$$current" ] && signed=yes;; esac; \
 	spef="$(WINDOW_SPEF)"; \
 	if [ -z "$$spef" ]; then \
 		spef=$(WINDOW_LAYOUT_DIR)/final.spef; \
