@@ -162,7 +162,7 @@ ECO_OWN           := eco-gate eco-bench-gate eco-xcheck eco-ir-maps eco-census e
 
 .PHONY: eco-patch eco-synth eco-sim eco-sim-release eco-bench-base eco-eq eco-signoff eco-list-check \
         eco-base-check eco-gate eco-bench-gate eco-xcheck eco-ci eco-ir-maps eco-hold-map eco-paths \
-        eco-ir-windows eco-map
+        eco-ir-windows eco-map eco-picture
 
 # Each copy is made again when the content of the sources or its patches
 # changes.
@@ -267,6 +267,15 @@ $(ECO_MAP): $(ECO_PNR)/final.def $(FINAL_DEF) $(ECO_LIST) flow/eco_map.py
 		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --out $@
 
 eco-map: $(ECO_MAP)
+
+# Layout picture of the ECO layout, drawn as release 1.1's
+$(ECO_PNR)/final.png: $(ECO_PNR)/final.def flow/picture.tcl flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_PNR) PICTURE_STAGE=final \
+		timeout 600 openroad -no_init -threads 4 -exit flow/picture.tcl > $(ECO_PNR)/logs/picture_final.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(ECO_PNR)/final_full.png \
+		-rd target=$@ -rd width=1200 -r flow/shrink_picture.py
+
+eco-picture: $(ECO_PNR)/final.png
 
 # The ECO sign-off: its configuration, then the project's own checks on
 # the ECO netlist
