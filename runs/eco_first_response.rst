@@ -157,6 +157,20 @@ The project's own checks ran on the ECO netlist and layout and passed.
 * ``eco-ir-maps``: 5.39 mV (0.77%) on VDD and 5.95 mV (0.85%) on VSS at the
   stated load, against 21 mV.
 
+``make eco-ir-windows`` ran once on the ECO layout, with sign-off's typical
+extraction of it, and gave the figures below. Release 1.1 gave 57.6 and
+69.3 mW with the same drops.
+
+========  ======  =========  ================  ================
+Window    Cycles  Power      VDD drop          VSS drop
+========  ======  =========  ================  ================
+clear     256     57.55 mW   8.70 mV, 1.24%    7.59 mV, 1.08%
+BIST      2,000   69.28 mW   13.14 mV, 1.88%   11.46 mV, 1.64%
+workload          38.83 mW   4.31 mV, 0.62%    4.76 mV, 0.68%
+========  ======  =========  ================  ================
+
+The limit is 2.4% of 0.7 V (16.8 mV), with 2.0 mW a macro added.
+
 The ECO testbench passes its 15 runs on the patched RTL (``make eco-sim``)
 and fails on release 1.1's RTL (``make eco-bench-base``: 29, 794 and 64
 errors in the three ``first_*`` runs). The release testbench with only its

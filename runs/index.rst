@@ -42,6 +42,10 @@ whole sign-off 7, slew          sign-off     stopped   n/a       n/a        0   
 whole sign-off 8, recorded      sign-off     +98.9     0         +7.3       0           0      10,255      power_recovery.rst,
                                                                                                            worst_paths.rst
 release 1.1, fresh clone        sign-off     +98.9     0         +7.3       0           0      10,255      release_1_1.rst
+ECO stage, first run            ECO          +86.1     0         +0.1       n/a         0      n/a         eco_first_response.rst
+ECO stage, scan output fixed    ECO          +85.9     0         +0.6       n/a         0      n/a         eco_first_response.rst
+ECO sign-off 1, 15 bench runs   sign-off     +98.6     0         +7.2       0           0      10,289      eco_first_response.rst
+ECO sign-off 2, recorded        sign-off     +98.6     0         +7.2       0           0      10,289      eco_first_response.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at
@@ -57,4 +61,8 @@ The equivalence runs of the surviving mutants are recorded in
 slack, electrical and clocks checks alone and failed electrical on the slew
 of the scan enable tree. Trial 1 of the SRAM gates ran the slack, clocks,
 electrical, power and IR checks alone. Whole sign-off 7 failed electrical
-on one scan enable net and was stopped before its end.
+on one scan enable net and was stopped before its end. The ECO stage rows
+give the router's own slack on its extraction. ECO sign-off 1 failed the
+design check on its fifteen bench runs, against twelve at most, and its
+record check, since the ECO configuration had no row yet. ECO sign-off 2
+passed with ``--record``.
