@@ -42,11 +42,14 @@ section 13 gives one of the ECO layout.
 
 The hand-off views are built from a clean checkout by ``make handoff`` in
 ``build/handoff/`` and are never committed. They are taken from the final
-layout, the output of the ECO stage, and from the sign-off run that judged
-that layout. ``manifest.tsv`` lists every file with its corner, the stage it
-comes from, its SHA-256 checksum and, where a figure is an estimate, the
-reason. Its first lines give the source commit and the sign-off run. The
-files are listed below.
+layout and from the sign-off run that judged that layout. From release 1.2
+the final layout is the ECO layout (``build/eco/pnr``) and its run is that
+of ``signoff/exchange_analytics_eco.toml``. ``manifest.tsv`` lists every
+file with its corner, the stage it comes from, its SHA-256 checksum and,
+where a figure is an estimate, the reason. Its first lines give the source
+commit, the sign-off run and its verdict, and the layout: release 1.1's
+final layout, by its checksum, with the ECO of ``eco/first_response.eco``.
+The files are listed below.
 
 ===============================================  ======  ===================================================
 File in build/handoff                            Corner  Content
@@ -91,18 +94,20 @@ hand-off SDC therefore adds these arrivals to the budget of every input and
 takes them from the budget of every output. The arrivals of the final layout
 are listed below in ps, with the mean arrival over all registers of the
 clock, midway between early and late, from which sign-off measures port
-skew. Both modes give the same figures.
+skew. Both modes give the same figures. From release 1.2 the hand-off is
+made from the ECO layout, whose arrivals follow those of release 1.1 in
+the same row (ECO sign-off 2 and ``make handoff`` on the ECO layout).
 
-======  ========  =============  ============  =================================
-Corner  Clock     Early          Late          Mean of all registers
-======  ========  =============  ============  =================================
-SS      clk       280.9          331.8         306.4
-SS      reg_clk   139.5          161.7         150.5
-TT      clk       205.8          242.1         224.0
-TT      reg_clk   105.5          122.4         113.9
-FF      clk       164.6          193.4         179.0
-FF      reg_clk   86.3           99.5          92.9
-======  ========  =============  ============  =================================
+======  ========  ====================  ====================  ==========================
+Corner  Clock     Early, 1.1 / 1.2      Late, 1.1 / 1.2       Mean of all registers
+======  ========  ====================  ====================  ==========================
+SS      clk       280.9 / 281.3         331.8 / 332.1         306.4 / 306.7
+SS      reg_clk   139.5 / 140.1         161.7 / 161.2         150.5 / 150.5
+TT      clk       205.8 / 205.9         242.1 / 242.5         224.0 / 224.2
+TT      reg_clk   105.5 / 105.5         122.4 / 122.3         113.9 / 113.9
+FF      clk       164.6 / 165.0         193.4 / 193.3         179.0 / 179.2
+FF      reg_clk   86.3 / 86.4           99.5 / 99.5           92.9 / 92.9
+======  ========  ====================  ====================  ==========================
 
 At SS, with the final netlist and its parasitics in OpenSTA, every port slack
 under the hand-off SDC equals that under the sign-off SDC within 0.001 ps, in

@@ -128,6 +128,13 @@ mutants                                28 of 30, control 17   28 of 30, control 
 event rate, latency, burst rate        875, 13 cycles, 896    875, 13 cycles, 896
 =====================================  =====================  =====================
 
+``make eco-paths`` on the ECO layout, with its sign-off extraction, gives
+the same five worst setup paths as release 1.1 (the flow record's 36-bit
+add from ``near_match`` into ``update_record``, +98.6 ps) and the same worst
+hold endpoints (event inputs of ingress 3, +7.2 ps). The SRAM pin tables
+moved by 2.2 ps at most (enable setup of flow bank 3, 350.1 to 347.9 ps at
+SS), and the worst hold into an SRAM stays 20.7 ps at FF (ITL bank 3).
+
 Hold cells are the census's hold buffers (1,204 and 1,218) and the 85 port
 input buffers that hold repair of release 1.1 made delay cells. The worst
 setup path through the ECO cells (the outlier flag at ``p7_stage[0]``) had
