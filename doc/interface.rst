@@ -287,7 +287,7 @@ Addr     Name                      Access  Reset           Description
                                                            reads 0 and ignores writes
 0x005    FIRST_RESPONSE_THRESHOLD  RW      0x1FFF_FFFF     [28:0] first-response delay threshold in ns.
                                                            Bits 31:29 read 0 and ignore writes. From
-                                                           release 1.2, which release 1.1 reads as 0
+                                                           release 1.2. Release 1.1 reads 0 here.
 0x008    INDIRECT_CONTROL          RW      0               [9:0] index, [13:12] table (0 exchange, 1 ITL,
                                                            2 flow, 3 none), [16] clear. A write starts the
                                                            access and is acknowledged after the data is in

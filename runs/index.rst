@@ -46,6 +46,7 @@ ECO stage, first run            ECO          +86.1     0         +0.1       n/a 
 ECO stage, scan output fixed    ECO          +85.9     0         +0.6       n/a         0      n/a         eco_first_response.rst
 ECO sign-off 1, 15 bench runs   sign-off     +98.6     0         +7.2       0           0      10,289      eco_first_response.rst
 ECO sign-off 2, recorded        sign-off     +98.6     0         +7.2       0           0      10,289      eco_first_response.rst
+release 1.2, fresh clone        sign-off     +98.6     0         +7.2       0           0      10,289      release_1_2.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at
