@@ -1452,4 +1452,6 @@ against the reference model, and it must fail on the RTL of release 1.1
 (``make eco-bench-base``), which shows that its runs see the change. The
 added cells and wires change the parasitics of the nets around them, so the
 timing, power and drop figures of 12.4 are those of release 1.1 and are not
-carried over to release 1.2. The ECO configuration measures them again.
+carried over to release 1.2. The ECO configuration measures them again,
+and ``runs/eco_first_response.rst`` gives them beside release 1.1's (setup
++98.6 ps, hold +7.2 ps, 38.83 mW in the release run of version 1.2).

@@ -117,9 +117,10 @@ manifest.
 The checks below ran in the project's checkout on the sources of the
 release commit and on the byte-identical ECO layout, and all passed.
 
-* ``.ci/run`` from a fresh clone of commit ``e1bc614``, whose make rules
-  and sources equal the release commit's, with an empty HOME: 8 steps
-  passed, 0 failed, in 623 s.
+* ``.ci/run`` from a fresh clone of commit ``2dbf2b3``, which adds records
+  and documents to the release commit, with an empty HOME: 8 steps passed,
+  0 failed, in 573 s. It runs the ECO configuration's lock, design and bench
+  checks beside the block's.
 * ``make eco-sim`` (15 runs), ``make eco-sim-release`` (12 runs, rate 875,
   latency 13) and ``make eco-bench-base`` (the three ``first_*`` runs fail
   on release 1.1's RTL with 29, 794 and 64 errors).

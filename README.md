@@ -86,8 +86,8 @@ rtl, goals and record. Every project check of `make signoff` passed on both
 layouts, and `make handoff` built the hand-off of release 1.2 from the ECO
 layout (`runs/release_1_2.rst`). The ECO configuration's figures are those
 of ECO sign-off 2, which `runs/signoff.csv` holds. Continuous integration
-(`.ci/run`) passed its 8 steps in 623 s from a fresh clone of commit
-`e1bc614`, with an empty HOME. The commits after `7b0265e` change
+(`.ci/run`) passed its 8 steps in 573 s from a fresh clone of commit
+`2dbf2b3`, with an empty HOME. The commits after `7b0265e` change
 documents, run records and the wording of pending rows only, so they build
 the same layouts.
 
