@@ -184,7 +184,10 @@ errors in the three ``first_*`` runs). The release testbench with only its
 0x005 expectation patched passes its 12 runs on the patched RTL (``make
 eco-sim-release``: rate 875, latency 13). A copy of the patched RTL with
 the threshold on the P7 gate, with bit 48 tied, with ``>=`` in place of
-``>``, and eleven more faults each failed at least one new run.
+``>``, and eleven more faults each failed at least one new run. The first
+three are kept as cases of ``make eco-sim-bad`` (``tests/cases/eco_*.sed``),
+and each fails the ``first_response`` run as it must (38 errors for bit 48
+tied, 18 for ``>=``).
 
 6 Picture
 =========

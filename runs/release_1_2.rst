@@ -125,7 +125,10 @@ release commit and on the byte-identical ECO layout, and all passed.
   latency 13) and ``make eco-bench-base`` (the three ``first_*`` runs fail
   on release 1.1's RTL with 29, 794 and 64 errors).
 * ``make eco-bench-gate-base`` (every ``first_*`` run fails on release
-  1.1's netlist) and ``make eco-xcheck-bad`` (386 unknown outputs).
+  1.1's netlist), ``make eco-xcheck-bad`` (386 unknown outputs) and ``make
+  eco-sim-bad`` (the threshold on the P7 gate, bit 48 tied and ``>=``, each
+  failing ``first_response``; run after the release run, on the same
+  sources).
 * ``make eco-ir-windows``: clear 57.55 mW (1.24% VDD, 1.08% VSS), BIST
   69.28 mW (1.88%, 1.64%).
 * ``make eco-paths``: the worst paths of release 1.1, SRAM pin slacks within
