@@ -1396,6 +1396,8 @@ Make target                Work
                            the patched RTL (12 runs)
 ``eco-bench-base``         the ECO testbench's ``first_*`` runs on the RTL of release
                            1.1, which must fail
+``eco-sim-bad``            the ECO testbench on three broken copies of the patched RTL,
+                           each of which must fail
 ``eco-gate``               scan shift, BIST with a stuck cell in each macro, macro clock
                            pulses with the release testbench, and the SLVT share on the
                            ECO netlist
