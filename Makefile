@@ -222,9 +222,10 @@ eco-bench-base: $(ECO_SRC)/patched
 		cat $(ECO_DIR)/sim-base.log; echo "eco-bench-base: the ECO bench passed on release 1.1's RTL"; exit 1; \
 	fi; \
 	grep -E '^(first_[a-z_]*:|sim:)' $(ECO_DIR)/sim-base.log; \
-	grep -q -E '^sim: [1-9][0-9]* of [0-9]+ runs failed' $(ECO_DIR)/sim-base.log \
-		|| { echo "eco-bench-base: the runs did not reach their ends"; exit 1; }; \
-	echo "eco-bench-base: the ECO bench fails on release 1.1's RTL, as it must"
+	runs=$(words $(filter first_%,$(ECO_RUNS))); \
+	test $$(grep -c -E '^first_[a-z_]*: BENCH FAIL \(' $(ECO_DIR)/sim-base.log) -eq $$runs \
+		|| { echo "eco-bench-base: not every first_* run reached its end and failed"; exit 1; }; \
+	echo "eco-bench-base: all $$runs first_* runs fail on release 1.1's RTL, as they must"
 
 # Equivalence of the ECO netlist with the patched RTL's synthesis, in
 # functional mode, by the sign-off command's own check. Every register of

@@ -586,6 +586,13 @@ set summary [format "start cells moved %d, resized %d, removed %d (%s); cells ad
   $moved $resized [llength $removed] [join $removed ", "] $added [dict size $new_insts] [llength $repair_cells] [dict size $reroute]]
 puts "eco: $summary"
 
+# The stage stops, before it writes the layout, if a start cell moved or
+# changed size, or went other than a listed tie.
+if {![info exists removed_ties]} { set removed_ties {} }
+if {$moved > 0 || $resized > 0 || [lsort $removed] ne [lsort $removed_ties]} {
+  error "eco: start cells changed beyond the list: $summary"
+}
+
 # ---------------------------------------------------------------- outputs
 write_db $results_dir/eco.odb
 write_def $results_dir/final.def

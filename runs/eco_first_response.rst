@@ -70,9 +70,10 @@ Its log gave the lines below.
     [INFO DRT-0199]   Number of violations = 0.
     eco: start cells moved 0, resized 0, removed 1 (_69873_); cells added 264 (list 244, repair 20); nets rerouted 426
 
-The 29 threshold flops took leaves of the configuration gate's main copy
-(``clknet_leaf_0__17809_`` and ``clknet_leaf_1__17809_``), each leaf taking
-at most half as many new sinks as it had. The flags took leaves of the P7,
+The 29 threshold flops took four leaves of the configuration gate's main
+copy (9, 10, 1 and 9 flops on ``clknet_leaf_0__17809_`` to
+``clknet_leaf_3__17809_``), each leaf taking at most half as many new sinks
+as it had. The flags took leaves of the P7,
 P8, P9 and update gates next to the comparator and the update register. The
 decode's first gates stand beside the address flops near the north edge of
 the east half, as their inputs are there. The repair saw only the 406 new
@@ -236,3 +237,10 @@ buffers in yellow, over the whole die above and around the ECO below.
 * The decode's first two gates stand about 100 um from the register file,
   beside the address flops, which the plan's centre-slice estimate did not
   foresee. Their nets met the slew limit after one repair buffer.
+* After the release run, the stage gained a stop before it writes the
+  layout: it fails if a start cell moved or changed size, or went other
+  than a listed tie. The stage run again with it gave a ``final.def``
+  byte-identical to the release run's (sha256 ``e54bb1cf2518501a``). The
+  stop has not been seen to fail, since no input found makes the router
+  move a locked cell. ``make eco-bench-base`` now requires every
+  ``first_*`` run to fail, not one of them; all three do.

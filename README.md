@@ -88,8 +88,10 @@ layout (`runs/release_1_2.rst`). The ECO configuration's figures are those
 of ECO sign-off 2, which `runs/signoff.csv` holds. Continuous integration
 (`.ci/run`) passed its 8 steps in 573 s from a fresh clone of commit
 `2dbf2b3`, with an empty HOME. The commits after `7b0265e` change
-documents, run records and the wording of pending rows, and add the check
-`make eco-sim-bad` with its cases, so they build the same layouts.
+documents, run records and the wording of pending rows, add the check
+`make eco-sim-bad` with its cases, tighten `make eco-bench-base`, and give
+the ECO stage a stop on changed start cells. The ECO stage run again at
+`HEAD` wrote a final DEF byte-identical to the release run's.
 
 Open items, none of which fails the sign-off, are listed in
 `signoff/pending`: weaknesses of the testbench with their figures, mutant 20
