@@ -11,6 +11,52 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set eco_list $::env(ECO_LIST)
 
+# ---------------------------------------------------------------- start table
+# The start cells come from a table of release 1.1's final DEF, not from
+# the database, so that a start database that differs from that layout
+# stops the stage. Names and places are compared before the extraction,
+# which would otherwise stop, unnamed, on the open nets of a moved cell.
+proc first_names {names} {
+  set shown [join [lrange $names 0 4] ", "]
+  if {[llength $names] > 5} { append shown ", ..." }
+  return $shown
+}
+
+set def_orient {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+if {![info exists ::env(START_CELLS)]} { error "eco: START_CELLS names no start cell table" }
+set start_state {}
+set file [open $::env(START_CELLS)]
+while {[gets $file line] >= 0} {
+  if {[string index $line 0] eq "#"} { continue }
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 5 || ![dict exists $def_orient [lindex $fields 4]]} {
+    error "eco: cannot read '$line' in $::env(START_CELLS)"
+  }
+  lassign $fields name master x y orient
+  dict set start_state $name [list $master [list $x $y] [dict get $def_orient $orient]]
+}
+close $file
+if {[dict size $start_state] == 0} { error "eco: no start cells in $::env(START_CELLS)" }
+
+set moved {}
+set unlisted {}
+set found {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_state $name]} {
+    dict set found $name 1
+    lassign [dict get $start_state $name] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { lappend moved $name }
+  } elseif {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    lappend unlisted $name
+  }
+}
+set missing [lmap name [dict keys $start_state] {if {[dict exists $found $name]} continue; set name}]
+if {[llength $moved] > 0 || [llength $missing] > 0 || [llength $unlisted] > 0} {
+  error "eco: start layout differs from $::env(START_CELLS): moved [llength $moved] ([first_names $moved]),\
+    missing [llength $missing] ([first_names $missing]), not in the table [llength $unlisted] ([first_names $unlisted])"
+}
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 set report $reports_dir/eco_first_response.rpt
@@ -27,10 +73,6 @@ foreach flavour $vt_flavours {
 }
 remove_fillers
 
-set start_state {}
-foreach inst [$block getInsts] {
-  dict set start_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 set start_nets {}
 foreach net [$block getNets] {
   dict set start_nets [$net getName] $net
@@ -566,30 +608,34 @@ check_placement -verbose -report_file_name $reports_dir/eco_first_response_place
 detailed_route -output_drc $reports_dir/eco_first_response_drc.rpt -or_seed 1 -verbose 1
 
 # ---------------------------------------------------------------- start cells
-set moved 0
+set moved {}
 set removed {}
-set resized 0
+set resized {}
 dict for {name state} $start_state {
+  lassign $state master location orient
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    if {[lsearch -glob $filler_cells [lindex $state 0]] < 0} { lappend removed $name }
+    lappend removed $name
     continue
   }
-  if {[[$inst getMaster] getName] ne [lindex $state 0]} { incr resized }
-  if {[$inst getLocation] ne [lindex $state 1]} { incr moved }
+  if {[[$inst getMaster] getName] ne $master} { lappend resized $name }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { lappend moved $name }
 }
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $start_state [$inst getName]] && [lsearch -glob $filler_cells [[$inst getMaster] getName]] < 0} { incr added }
 }
-set summary [format "start cells moved %d, resized %d, removed %d (%s); cells added %d (list %d, repair %d); nets rerouted %d" \
-  $moved $resized [llength $removed] [join $removed ", "] $added [dict size $new_insts] [llength $repair_cells] [dict size $reroute]]
+set moved_names   [expr {[llength $moved] > 0 ? " ([first_names $moved])" : ""}]
+set resized_names [expr {[llength $resized] > 0 ? " ([first_names $resized])" : ""}]
+set summary [format "start cells moved %d%s, resized %d%s, removed %d (%s); cells added %d (list %d, repair %d); nets rerouted %d" \
+  [llength $moved] $moved_names [llength $resized] $resized_names [llength $removed] [first_names $removed] \
+  $added [dict size $new_insts] [llength $repair_cells] [dict size $reroute]]
 puts "eco: $summary"
 
 # The stage stops, before it writes the layout, if a start cell moved or
 # changed size, or went other than a listed tie.
 if {![info exists removed_ties]} { set removed_ties {} }
-if {$moved > 0 || $resized > 0 || [lsort $removed] ne [lsort $removed_ties]} {
+if {[llength $moved] > 0 || [llength $resized] > 0 || [lsort $removed] ne [lsort $removed_ties]} {
   error "eco: start cells changed beyond the list: $summary"
 }
 
