@@ -21,16 +21,24 @@ ECO_RELEASE   := $(ECO_DIR)/release
 ECO_PNR       := $(ECO_DIR)/pnr
 ECO_CONFIG    := signoff/$(TOP)_eco.toml
 
-# Release 1.2 is handed over from the ECO layout. The hand-off rules read
-# these in their prerequisites, so they are set before the includes.
-HANDOFF_LAYOUT        ?= $(ECO_PNR)
-HANDOFF_DATABASE      ?= $(ECO_PNR)/eco.odb
-HANDOFF_STAGE         ?= eco
-HANDOFF_SIGNOFF       ?= $(BUILD)/signoff/$(TOP)_eco
-HANDOFF_CONFIG        ?= $(ECO_CONFIG)
-HANDOFF_START         ?= $(BUILD)/pnr/final.def
-HANDOFF_START_RELEASE ?= 1.1
-HANDOFF_ECO           ?= eco/first_response.eco
+# Release 1.3: spare cell islands in release 1.2's layout
+SPARE_DIR     := $(BUILD)/spares
+SPARE_PNR     := $(SPARE_DIR)/pnr
+SPARE_CONFIG  := signoff/$(TOP)_spares.toml
+SPARE_DEF     := $(SPARE_PNR)/final.def
+
+# Release 1.3 is handed over from the spare layout. The hand-off rules
+# read these in their prerequisites, so they are set before the includes.
+# Each stage is RELEASE:KIND:DEF[:SOURCE], in the order they were made.
+HANDOFF_LAYOUT   ?= $(SPARE_PNR)
+HANDOFF_DATABASE ?= $(SPARE_PNR)/spares.odb
+HANDOFF_STAGE    ?= spares
+HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)_spares
+HANDOFF_CONFIG   ?= $(SPARE_CONFIG)
+HANDOFF_STAGES   ?= 1.1:layout:$(BUILD)/pnr/final.def \
+                    1.2:eco:$(ECO_PNR)/final.def:eco/first_response.eco \
+                    1.3:spares:$(SPARE_DEF):spare_
+HANDOFF_HASHES   ?= eco/release_1_1.sha256 spares/release_1_2.sha256
 
 # The netlist that every later stage reads
 SYNTH_DIR     ?= $(BUILD)/synth
@@ -92,7 +100,7 @@ SIGNOFF_ARGS ?= -j 8
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	for step in $(SIGNOFF_OWN) eco-base-check eco-signoff; do \
+	for step in $(SIGNOFF_OWN) eco-base-check eco-signoff spare-base-check spare-signoff; do \
 		echo "---- $$step"; \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
 	done; \
@@ -293,11 +301,122 @@ eco-ci: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-eco
 
 # ----------------------------------------------------------------------
+# Release 1.3: spare cells
+# ----------------------------------------------------------------------
+# Spare islands are placed in the free sites of release 1.2's layout, by
+# a stage of their own with every start cell locked (variables at the
+# top). The stage reads the ECO's database, which make rebuilds from
+# release 1.1's, and its sign-off reads the ECO configuration's design.
+SPARE_SIGNOFF := $(BUILD)/signoff/$(TOP)_spares
+SPARE_OWN     := spare-census spare-gate spare-bench-gate spare-xcheck spare-ir-maps spare-clock-census \
+                 spare-hold-map
+
+.PHONY: spare-layout spare-base-check spare-signoff spare-ir-maps spare-hold-map spare-paths spare-ir-windows \
+        spare-map spare-picture spare-ci
+
+spare-layout: $(SPARE_PNR)/final.gds
+
+# The stage's two starts must be releases 1.1 and 1.2, byte for byte.
+spare-base-check: $(FINAL_DEF) $(ECO_PNR)/final.def
+	@sha256sum -c --quiet eco/release_1_1.sha256 \
+		&& echo "release 1.1 final layout: $$(cut -d ' ' -f 1 eco/release_1_1.sha256)"
+	@sha256sum -c --quiet spares/release_1_2.sha256 \
+		&& echo "release 1.2 final layout: $$(cut -d ' ' -f 1 spares/release_1_2.sha256)"
+
+# Drop maps at the stated load, the hold buffer picture, the worst paths
+# and the power windows of the spare layout, as for release 1.2's
+spare-ir-maps: $(SPARE_DEF)
+	@$(MAKE) --no-print-directory ir-maps IR_DIR=$(SPARE_DIR)/ir IR_LAYOUT=$(SPARE_DEF) \
+		IR_POWER=$(SPARE_SIGNOFF)/power/instances.tsv
+
+spare-hold-map: $(SPARE_DEF)
+	@$(MAKE) --no-print-directory hold-map FINAL_DEF=$(SPARE_DEF) HOLD_MAP=$(SPARE_PNR)/hold_map.png
+
+spare-paths: $(SPARE_DEF)
+	@$(MAKE) --no-print-directory paths PATHS_DIR=$(SPARE_DIR)/paths PATHS_LAYOUT=$(SPARE_DEF) \
+		PATHS_ROUTER_SPEF=$(SPARE_PNR)/final.spef PATHS_SIGNOFF=$(SPARE_SIGNOFF)
+
+spare-ir-windows: $(SPARE_DEF) $(ECO_RELEASE)/patched
+	@$(MAKE) --no-print-directory ir-windows WINDOW_LAYOUT_DIR=$(SPARE_PNR) WINDOW_DIR=$(SPARE_DIR)/windows \
+		WINDOW_SIGNOFF=$(SPARE_SIGNOFF) SIM_BENCH="$(ECO_RELEASE_BENCH)"
+
+# Layout picture of the spare layout, drawn as release 1.2's
+$(SPARE_PNR)/final.png: $(SPARE_DEF) flow/picture.tcl flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(SPARE_PNR) PICTURE_STAGE=final \
+		timeout 600 openroad -no_init -threads 4 -exit flow/picture.tcl > $(SPARE_PNR)/logs/picture_final.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(SPARE_PNR)/final_full.png \
+		-rd target=$@ -rd width=1200 -r flow/shrink_picture.py
+
+spare-picture: $(SPARE_PNR)/final.png
+
+# The spare sign-off: its configuration, then the project's own checks on
+# the spare layout and netlist
+spare-signoff: spare-layout eco-synth
+	@status=0; \
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS) --out $(SPARE_SIGNOFF) || status=1; \
+	for step in $(SPARE_OWN); do \
+		echo "---- $$step"; \
+		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
+	done; \
+	exit $$status
+
+spare-ci: $(ECO_SRC)/patched
+	signoff run $(SPARE_CONFIG) --only lock,design --out $(BUILD)/signoff-ci-spares
+
+# spare census
+# The census counts the islands, checks the ties, open outputs and clock
+# leaves, and measures the largest distance from a cell to an island.
+SPARE_CENSUS  := $(SPARE_DIR)/census
+SPARE_LEF     := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+                 asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+SPARE_ISLANDS := 54
+SPARE_REACH   := 30
+spare_census   = $(PYTHON) flow/spare_census.py --lef $(SPARE_LEF) --islands $(SPARE_ISLANDS) --limit $(SPARE_REACH) --def
+
+.PHONY: spare-census spare-census-bad
+
+spare-census: $(SPARE_DEF)
+	@mkdir -p $(SPARE_CENSUS)
+	@$(spare_census) $(SPARE_DEF) > $(SPARE_CENSUS)/spare_census.rpt 2>&1; status=$$?; \
+		cat $(SPARE_CENSUS)/spare_census.rpt; exit $$status
+
+# Each damaged copy of the spare layout must be refused with its own
+# message, and a script that changes nothing is an error.
+spare-census-bad: $(SPARE_DEF)
+	@rm -rf $(SPARE_CENSUS)/bad && mkdir -p $(SPARE_CENSUS)/bad || exit 1; \
+	status=0; \
+	for damage in "spare_open_input|open input spare_c23_nand0/B" \
+	              "spare_output_connected|output spare_c23_inv0/Y is connected"; do \
+		name=$${damage%%|*}; copy=$(SPARE_CENSUS)/bad/$$name.def; output=$(SPARE_CENSUS)/bad/$$name.txt; \
+		sed -f tests/cases/$$name.sed $(SPARE_DEF) > $$copy || exit 1; \
+		if cmp -s $(SPARE_DEF) $$copy; then \
+			echo "spare-census-bad: $$name.sed changes nothing"; status=1; \
+		elif $(spare_census) $$copy > $$output 2>&1; then \
+			echo "spare-census-bad: $$name was accepted"; status=1; \
+		elif grep -q "$${damage#*|}" $$output; then \
+			echo "spare-census-bad: $$name refused: $$(grep -m 1 "$${damage#*|}" $$output | sed 's/^ *//')"; \
+		else \
+			echo "spare-census-bad: $$name refused for another cause:"; \
+			grep -E '^FAIL|^      |^spare_census:' $$output; status=1; \
+		fi; \
+		rm -f $$copy; \
+	done; \
+	exit $$status
+
+# Island map: every island over the layout, and the centre enlarged below
+SPARE_MAP := $(SPARE_PNR)/spare_map.png
+
+$(SPARE_MAP): $(SPARE_DEF) flow/spare_map.py
+	$(PYTHON) flow/spare_map.py --def $(SPARE_DEF) --lef $(SPARE_LEF) --out $@
+
+spare-map: $(SPARE_MAP)
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 # Each step runs even when an earlier one failed, and the last line
 # counts them. A step that cannot run counts as failed.
-CI_STEPS := ci-signoff eco-ci unit ci-flow eq-placed ci-early ci-layout-check gate
+CI_STEPS := ci-signoff eco-ci spare-ci unit ci-flow eq-placed ci-early ci-layout-check gate
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci

@@ -55,6 +55,109 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def read_hashes(paths, errors):
+    """Release hash files in sha256sum's format, by the DEF each names."""
+    hashes = {}
+    for path in paths:
+        try:
+            with open(path) as source:
+                lines = [line.split() for line in source if line.strip()]
+        except OSError as error:
+            errors.append(f"release hash file {path} cannot be read: {error.strerror}")
+            continue
+        for words in lines:
+            if len(words) != 2 or len(words[0]) != 64:
+                errors.append(f"{path}: not a sha256sum line: {' '.join(words)}")
+                continue
+            hashes[os.path.normpath(words[1].lstrip("*"))] = (words[0], path)
+    return hashes
+
+
+def count_cells(def_path, prefix):
+    """Components of a DEF whose names start with the prefix, and their islands."""
+    cells = 0
+    islands = set()
+    inside = False
+    with open(def_path) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                inside = True
+            elif inside and words[0] == "END":
+                break
+            elif inside and words[0] == "-" and len(words) > 1 and words[1].startswith(prefix):
+                cells += 1
+                islands.add(words[1].rsplit("_", 1)[0])
+    return cells, len(islands)
+
+
+def describe_stage(kind, source, def_path, errors, where):
+    """What a stage added to the layout before it."""
+    if kind == "layout":
+        return "layout of the RTL, synthesis to routing"
+    if kind == "eco":
+        if not source or not os.path.isfile(source):
+            errors.append(f"{where}: no ECO cell list {source or '(none given)'}")
+            return ""
+        with open(source) as lines:
+            records = [line.split()[0] for line in lines if line.strip() and not line.startswith("#")]
+        cells = sum(1 for record in records if record in ("cell", "flop"))
+        if cells == 0:
+            errors.append(f"{where}: {source} lists no cell")
+        return f"ECO of {source}, {cells:,} cells"
+    if kind == "spares":
+        if not source:
+            errors.append(f"{where}: no name prefix of the spare cells given")
+            return ""
+        cells, islands = count_cells(def_path, source)
+        if cells == 0:
+            errors.append(f"{where}: {def_path} holds no cell named {source}*")
+        return f"{islands} spare islands ({source}*), {cells:,} cells"
+    errors.append(f"{where}: unknown stage kind {kind}")
+    return ""
+
+
+def read_stages(options, report, errors):
+    """Each stage with what it added, its final DEF's hash and what that hash was checked against."""
+    hashes = read_hashes(options.release_hashes, errors)
+    judged = {os.path.normpath(name): value for name, value in report.get("inputs", {}).items()}
+    stages = []
+    for words in options.stage:
+        if len(words) not in (3, 4):
+            errors.append(f"stage {' '.join(words)}: give RELEASE KIND DEF [SOURCE]")
+            continue
+        release, kind, def_path = words[:3]
+        source = words[3] if len(words) == 4 else ""
+        where = f"stage {release}"
+        key = os.path.normpath(def_path)
+        if not os.path.isfile(def_path):
+            errors.append(f"{where}: its final DEF {def_path} is missing")
+            hashes.pop(key, None)
+            continue
+        digest = sha256(def_path)
+        held = []
+        if key in hashes:
+            expected, hash_file = hashes.pop(key)
+            if expected != digest:
+                errors.append(f"{where}: {def_path} is {digest}, and {hash_file} gives {expected}")
+            held.append(hash_file)
+        if key in judged:
+            if judged[key] != digest:
+                errors.append(f"{where}: the sign-off run read {def_path} as {judged[key]}, and it is now {digest}")
+            held.append("sign-off run's input")
+        added = describe_stage(kind, source, def_path, errors, where)
+        stages.append((release, kind, added, def_path, digest, ", ".join(held) or "nothing"))
+    for key, (_, hash_file) in sorted(hashes.items()):
+        errors.append(f"{hash_file} names {key}, which is no stage's final DEF")
+    if stages and os.path.normpath(stages[-1][3]) != os.path.normpath(options.layout):
+        errors.append(f"the last stage ends in {stages[-1][3]}, not in {options.layout}, the layout handed over")
+    if not options.stage:
+        errors.append("no stage given")
+    return stages
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True)
@@ -63,12 +166,13 @@ def main():
     parser.add_argument("--simulated", required=True, help="the simulations' copy of the netlist")
     parser.add_argument("--handed", required=True, help="the netlist of the folder that the simulations must have run on")
     parser.add_argument("--require", nargs="+", default=[], help="files the folder must hold")
-    parser.add_argument("--start-layout", help="final DEF of the release that an ECO was made on")
-    parser.add_argument("--start-release", default="", help="that release's number")
-    parser.add_argument("--eco-list", help="cell list of the ECO")
+    parser.add_argument("--layout", required=True, help="final DEF of the layout handed over")
+    parser.add_argument("--stage", nargs="+", action="append", default=[], metavar="WORD",
+                        help="RELEASE KIND DEF [SOURCE] of each stage, in order; KIND is layout, eco "
+                             "(SOURCE the ECO cell list) or spares (SOURCE the name prefix)")
+    parser.add_argument("--release-hashes", nargs="*", default=[],
+                        help="committed sha256sum files of release DEFs, each held to the stage that ends in it")
     options = parser.parse_args()
-    if bool(options.start_layout) != bool(options.eco_list):
-        parser.error("--start-layout and --eco-list go together")
 
     files = sorted(os.path.relpath(os.path.join(root, name), options.folder)
                    for root, _, names in os.walk(options.folder) for name in names
@@ -89,18 +193,7 @@ def main():
 
     with open(options.report) as source:
         report = json.load(source)
-
-    # ECO start and size
-    if options.start_layout:
-        start_hash = sha256(options.start_layout)
-        judged = report.get("inputs", {}).get(options.start_layout)
-        if judged is not None and judged != start_hash:
-            errors.append(f"the sign-off run read {options.start_layout} as {judged}, and it is now {start_hash}")
-        with open(options.eco_list) as source:
-            records = [line.split()[0] for line in source if line.strip() and not line.startswith("#")]
-        eco_cells = sum(1 for record in records if record in ("cell", "flop"))
-        if eco_cells == 0:
-            errors.append(f"{options.eco_list} lists no cell")
+    stages = read_stages(options, report, errors)
 
     if errors:
         for line in errors:
@@ -113,12 +206,12 @@ def main():
     checks = "every check" if not report.get("not_run") else "checks " + ", ".join(sorted(report.get("checks", {})))
     print(f"# design {report.get('top')}, source {commit or 'unknown'}, sign-off {report.get('verdict')} "
           f"({checks} in {os.path.dirname(options.report)})")
-    if options.start_layout:
-        release = f"release {options.start_release} " if options.start_release else ""
-        print(f"# layout {release}final layout (sha256 of {options.start_layout} {start_hash}) "
-              f"with the ECO of {options.eco_list} ({eco_cells} cells)")
-        if judged is None:
-            print(f"# the sign-off run did not read {options.start_layout}")
+
+    # Stages
+    heading = ("release", "stage", "added", "final DEF", "sha256", "checked against")
+    widths = [max(len(row[column]) for row in [heading] + stages) for column in range(len(heading) - 1)]
+    for row in [heading] + stages:
+        print("# " + "  ".join(value.ljust(width) for value, width in zip(row, widths)) + "  " + row[-1])
     print(f"# written by flow/manifest.py; simulations ran on {simulated}")
     print("file\tcorner\tstage\tsha256\tbasis")
     for row in rows:

@@ -1,0 +1,562 @@
+#!/usr/bin/env python3
+# ======================================================================
+# spare_census.py : count, tie and distance checks of spare islands
+# ======================================================================
+
+import argparse
+import sys
+from collections import defaultdict
+
+LIBRARY = "_ASAP7_75t_R"
+KINDS = {
+    "sdf0": "SDFHx1", "sdf1": "SDFHx1", "icg": "ICGx1",
+    "nand0": "NAND2xp5", "nand1": "NAND2xp5", "nor0": "NOR2xp33", "nor1": "NOR2xp33",
+    "aoi0": "AOI22xp5", "aoi1": "AOI22xp5", "oai": "OAI21xp5", "ao": "AO21x1",
+    "xnor0": "XNOR2xp5", "xnor1": "XNOR2xp5", "inv0": "INVx1", "inv1": "INVx1",
+    "buf": "BUFx2", "hold": "HB1xp67", "tielo": "TIELOx1", "tiehi": "TIEHIx1",
+}
+TIES = ("tielo", "tiehi")
+CLOCKED = ("sdf0", "sdf1", "icg")
+PREFIX = "spare_"
+
+
+class LayoutError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lines:
+            for number, line in enumerate(lines, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) == 2:
+                    name = words[1]
+                    macro = macros[name] = {"class": "", "size": None, "pins": {}}
+                elif macro is None:
+                    continue
+                elif words[0] == "CLASS":
+                    macro["class"] = " ".join(word for word in words[1:] if word != ";")
+                elif words[0] == "SIZE" and pin is None:
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and pin is None:
+                    pin = words[1]
+                    macro["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                elif words[0] == "DIRECTION" and pin is not None:
+                    macro["pins"][pin]["direction"] = words[1]
+                elif words[0] == "USE" and pin is not None:
+                    macro["pins"][pin]["use"] = words[1]
+                elif words[0] == "END" and len(words) == 2:
+                    if pin is not None and words[1] == pin:
+                        pin = None
+                    elif pin is None and words[1] == name:
+                        if macro["size"] is None:
+                            raise LayoutError(f"{path}:{number}: macro {name} has no SIZE")
+                        macro = None
+    if not macros:
+        raise LayoutError("no macro in the LEF files")
+    return macros
+
+
+# ----------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------
+SECTIONS = ("PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "STYLES", "REGIONS", "PINS", "PINPROPERTIES",
+            "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "SCANCHAINS", "GROUPS", "COMPONENTMASKSHIFT",
+            "COMPONENTS", "NETS")
+STATEMENTS = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "UNITS", "HISTORY", "DIEAREA",
+              "ROW", "TRACKS", "GCELLGRID", "END")
+PLACEMENTS = ("PLACED", "FIXED", "COVER")
+
+
+def parse_component(words, where):
+    if len(words) < 3 or words[0] != "-":
+        raise LayoutError(f"{where}: unparsed component: {' '.join(words)[:120]}")
+    name, master = words[1], words[2]
+    place = None
+    for index, word in enumerate(words):
+        if word in PLACEMENTS:
+            try:
+                if words[index + 1] != "(" or words[index + 4] != ")":
+                    raise ValueError
+                place = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+            except (IndexError, ValueError):
+                raise LayoutError(f"{where}: unparsed placement of {name}") from None
+    return name, master, place
+
+
+# Returns the pins of words[start:] and the state after them: "out" at
+# the end of the statement, "wires" after its first attribute, or
+# "connections" when the pins go on in the next line.
+def parse_connections(words, start, net, where):
+    pins = []
+    index = start
+    while index < len(words):
+        word = words[index]
+        if word == "(":
+            if index + 3 >= len(words) or words[index + 3] != ")":
+                raise LayoutError(f"{where}: unparsed connection of net {net}")
+            pins.append((words[index + 1], words[index + 2]))
+            index += 4
+        elif word == "+":
+            return pins, "out" if words[-1].endswith(";") else "wires"
+        elif word == ";":
+            return pins, "out"
+        else:
+            raise LayoutError(f"{where}: unparsed word '{word}' in the connections of net {net}")
+    return pins, "connections"
+
+
+def read_def(path):
+    units = None
+    components = {}
+    nets = {}
+    declared = {}
+    found = set()
+    section = None
+    state = "out"
+    statement = []
+    net = None
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            where = f"{path}:{number}"
+
+            # nets: pins, then attributes and wires up to ';'
+            if section == "NETS":
+                if state == "wires":
+                    if text[0] != "+" and not text.startswith("NEW"):
+                        raise LayoutError(f"{where}: unparsed line in net {net}")
+                    if text.endswith(";"):
+                        state = "out"
+                elif state == "connections":
+                    if text[0] == "+":
+                        state = "out" if text.endswith(";") else "wires"
+                    elif text == ";":
+                        state = "out"
+                    else:
+                        pins, state = parse_connections(text.split(), 0, net, where)
+                        nets[net].extend(pins)
+                elif text.startswith("- "):
+                    words = text.split()
+                    net = words[1]
+                    if net in nets:
+                        raise LayoutError(f"{where}: net {net} is given twice")
+                    nets[net], state = parse_connections(words, 2, net, where)
+                elif text.split()[:2] == ["END", "NETS"]:
+                    section = None
+                else:
+                    raise LayoutError(f"{where}: unparsed line in NETS")
+                continue
+
+            # components: one statement each, possibly over several lines
+            if section == "COMPONENTS":
+                if not statement and text.split()[:2] == ["END", "COMPONENTS"]:
+                    section = None
+                    continue
+                if not statement and not text.startswith("- "):
+                    raise LayoutError(f"{where}: unparsed line in COMPONENTS")
+                statement.extend(text.split())
+                if text.endswith(";"):
+                    name, master, place = parse_component(statement, where)
+                    if name in components:
+                        raise LayoutError(f"{where}: component {name} is given twice")
+                    components[name] = (master, place)
+                    statement = []
+                continue
+
+            # other sections are read only for their end
+            if section is not None:
+                if text.split()[:2] == ["END", section]:
+                    section = None
+                continue
+
+            words = text.split()
+            if words[0] in SECTIONS:
+                section = words[0]
+                found.add(section)
+                if len(words) >= 2 and words[1].isdigit():
+                    declared[section] = int(words[1])
+            elif words[0] not in STATEMENTS:
+                raise LayoutError(f"{where}: unparsed line: {text[:120]}")
+            elif words[0] == "UNITS":
+                units = int(words[3])
+            elif words[:2] == ["END", "DESIGN"]:
+                found.add("END DESIGN")
+
+    if section is not None or state != "out" or statement:
+        raise LayoutError(f"{path}: ends inside {section or 'a statement'}")
+    for needed in ("COMPONENTS", "NETS", "END DESIGN"):
+        if needed not in found:
+            raise LayoutError(f"{path}: no {needed} section")
+    if units is None:
+        raise LayoutError(f"{path}: no UNITS DISTANCE MICRONS line")
+    for needed, read in (("COMPONENTS", len(components)), ("NETS", len(nets))):
+        if declared.get(needed) != read:
+            raise LayoutError(f"{path}: {needed} declares {declared.get(needed)}, {read} read")
+    return units, components, nets
+
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+def pin_name(pin):
+    return f"port {pin[1]}" if pin[0] == "PIN" else f"{pin[0]}/{pin[1]}"
+
+
+class Layout:
+    def __init__(self, def_path, lef_paths):
+        self.macros = read_lef(lef_paths)
+        self.units, self.components, self.nets = read_def(def_path)
+        unknown = sorted({master for master, _ in self.components.values() if master not in self.macros})
+        if unknown:
+            raise LayoutError(f"{len(unknown)} masters are in no LEF, such as {unknown[0]}")
+        self.net_of = defaultdict(list)
+        for net, pins in self.nets.items():
+            for pin in pins:
+                if pin[0] == "PIN":
+                    continue
+                if pin[0] not in self.components:
+                    raise LayoutError(f"net {net} connects {pin_name(pin)}, which is no component")
+                self.net_of[pin].append(net)
+
+    def master(self, name):
+        return self.macros[self.components[name][0]]
+
+    def centre(self, name):
+        master, (x, y, orient) = self.components[name]
+        width, height = self.macros[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return x / self.units + width / 2, y / self.units + height / 2
+
+    def direction(self, pin):
+        return self.master(pin[0])["pins"].get(pin[1], {}).get("direction", "")
+
+    def signal_pins(self, name):
+        return [(label, pin) for label, pin in sorted(self.master(name)["pins"].items())
+                if pin["use"] not in ("POWER", "GROUND")]
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def result(check, errors, passed, limit=10):
+    if errors:
+        print(f"FAIL  {check}  {len(errors)} errors")
+        for line in errors[:limit]:
+            print(f"      {line}")
+        if len(errors) > limit:
+            print(f"      and {len(errors) - limit} more")
+        return 1
+    print(f"PASS  {check}  {passed}")
+    return 0
+
+
+# ----------------------------------------------------------------------
+# Count
+# ----------------------------------------------------------------------
+def find_islands(layout):
+    islands = defaultdict(dict)
+    errors = []
+    for name, (master, place) in layout.components.items():
+        if not name.startswith(PREFIX):
+            continue
+        island, _, kind = name[len(PREFIX):].rpartition("_")
+        if kind not in KINDS or not island:
+            errors.append(f"{name} ({master}) is of no known kind")
+            continue
+        if master != KINDS[kind] + LIBRARY:
+            errors.append(f"{name} is a {master}, not a {KINDS[kind]}{LIBRARY}")
+        if place is None:
+            errors.append(f"{name} is not placed")
+        islands[island][kind] = name
+    return islands, errors
+
+
+def check_count(layout, islands, expected):
+    errors = []
+    for island, cells in sorted(islands.items()):
+        missing = [kind for kind in KINDS if kind not in cells]
+        if missing:
+            errors.append(f"island {island} lacks {' '.join(missing)}")
+    if len(islands) != expected:
+        errors.append(f"{len(islands)} islands, {expected} expected")
+
+    box = {}
+    for island, cells in islands.items():
+        points = [layout.centre(name) for name in cells.values()]
+        box[island] = (min(point[0] for point in points), min(point[1] for point in points),
+                       max(point[0] for point in points), max(point[1] for point in points))
+    spares = sum(1 for cells in islands.values() for kind in cells if kind not in TIES)
+    ties = sum(1 for cells in islands.values() for kind in cells if kind in TIES)
+    print(f"{len(layout.components)} components; {len(islands)} islands, {spares} spares and {ties} ties")
+    print("island centre: middle of the bounding box of its cell centres, um")
+    print()
+    header = " ".join(f"{kind:>{len(kind)}}" for kind in KINDS)
+    print(f"{'island':<16} {'x':>8} {'y':>7}  {header}")
+    for island in sorted(islands, key=lambda island: (box[island][0] + box[island][2], box[island][1])):
+        x0, y0, x1, y1 = box[island]
+        counts = " ".join(f"{int(kind in islands[island]):>{len(kind)}}" for kind in KINDS)
+        print(f"{island:<16} {(x0 + x1) / 2:8.2f} {(y0 + y1) / 2:7.2f}  {counts}")
+    totals = " ".join(f"{sum(kind in cells for cells in islands.values()):>{len(kind)}}" for kind in KINDS)
+    print(f"{'total':<16} {'':>8} {'':>7}  {totals}")
+    print()
+    return result("count", errors, f"{len(islands)} islands, each with the 17 spares and 2 ties, no other spare_ cell")
+
+
+# ----------------------------------------------------------------------
+# Ties and open outputs
+# ----------------------------------------------------------------------
+def check_ties(layout, islands):
+    tie_errors = []
+    open_errors = []
+    tied = 0
+    outputs = 0
+    for island, cells in sorted(islands.items()):
+        own = set(cells.values())
+        tie_net = None
+        tie_pin = (cells.get("tielo", f"{PREFIX}{island}_tielo"), "L")
+        tie_nets = layout.net_of.get(tie_pin, [])
+        if len(tie_nets) != 1:
+            tie_errors.append(f"{pin_name(tie_pin)} is on {len(tie_nets)} nets, not one")
+        else:
+            tie_net = tie_nets[0]
+            for pin in layout.nets[tie_net]:
+                if pin != tie_pin and (pin[0] not in own or layout.direction(pin) != "INPUT" or pin[1] == "CLK"):
+                    tie_errors.append(f"tie-low net {tie_net} of island {island} also connects {pin_name(pin)}")
+
+        for kind, name in cells.items():
+            for label, pin in layout.signal_pins(name):
+                key = (name, label)
+                on = layout.net_of.get(key, [])
+                if len(on) > 1:
+                    tie_errors.append(f"{pin_name(key)} is on {len(on)} nets: {' '.join(on)}")
+                if pin["direction"] == "INPUT" and label != "CLK":
+                    if not on:
+                        tie_errors.append(f"open input {pin_name(key)}: on no net")
+                    elif tie_net is None or on != [tie_net]:
+                        tie_errors.append(f"input {pin_name(key)} is on net {on[0]}, not on the tie-low net of its island")
+                    else:
+                        tied += 1
+                elif pin["direction"] == "OUTPUT" and kind != "tielo":
+                    outputs += 1
+                    for net in on:
+                        others = [other for other in layout.nets[net] if other != key]
+                        if others:
+                            open_errors.append(f"output {pin_name(key)} is connected: net {net} also has "
+                                               f"{len(others)} pins, such as {pin_name(others[0])}")
+    status = result("ties", tie_errors, f"{tied} spare inputs, every one other than CLK on its own island's "
+                                        f"tie-low net, and nothing else on those nets")
+    status |= result("outputs", open_errors, f"{outputs} spare outputs (QN, GCLK, Y and the tie-high H) open")
+    return status
+
+
+# ----------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------
+# Every net reached from the port through buffers, inverters and clock
+# gates, with the pin that drives it and whether a clock gate is above it
+def trace_tree(layout, port):
+    roots = [net for net, pins in layout.nets.items() if ("PIN", port) in pins]
+    if len(roots) != 1:
+        raise LayoutError(f"{len(roots)} nets connect the port {port}, not one")
+    driver = {roots[0]: ("PIN", port)}
+    gated = {roots[0]: False}
+    queue = [roots[0]]
+    while queue:
+        net = queue.pop()
+        for pin in layout.nets[net]:
+            if pin[0] == "PIN":
+                continue
+            master = layout.components[pin[0]][0]
+            if master.startswith(("BUF", "INV", "HB")) and layout.direction(pin) == "INPUT":
+                outputs = [(pin[0], label) for label, value in layout.macros[master]["pins"].items()
+                           if value["direction"] == "OUTPUT"]
+            elif master.startswith("ICG") and pin[1] == "CLK":
+                outputs = [(pin[0], "GCLK")]
+            else:
+                continue
+            for output in outputs:
+                for following in layout.net_of.get(output, []):
+                    if following not in driver:
+                        driver[following] = output
+                        gated[following] = gated[net] or master.startswith("ICG")
+                        queue.append(following)
+    return driver, gated
+
+
+def design_clock_pins(layout, net):
+    count = 0
+    for pin in layout.nets[net]:
+        if pin[0] == "PIN" or pin[0].startswith(PREFIX):
+            continue
+        master = layout.master(pin[0])
+        if master["pins"].get(pin[1], {}).get("use") == "CLOCK" or master["class"].startswith("BLOCK"):
+            count += 1
+    return count
+
+
+def check_clocks(layout, islands, clock, other_clock):
+    driver, gated = trace_tree(layout, clock)
+    other, _ = trace_tree(layout, other_clock)
+    errors = []
+    leaves = defaultdict(list)
+    for island, cells in sorted(islands.items()):
+        for kind in CLOCKED:
+            if kind not in cells:
+                continue
+            key = (cells[kind], "CLK")
+            on = layout.net_of.get(key, [])
+            net = on[0] if on else None
+            if net is None:
+                errors.append(f"clock pin {pin_name(key)} is on no net")
+            elif net in other:
+                errors.append(f"clock pin {pin_name(key)} is on net {net} of the {other_clock} tree")
+            elif net not in driver:
+                errors.append(f"clock pin {pin_name(key)} is on net {net}, which is not on the {clock} tree")
+            elif driver[net][0] == "PIN":
+                errors.append(f"clock pin {pin_name(key)} is on the root net {net} of the {clock} tree")
+            elif design_clock_pins(layout, net) == 0:
+                errors.append(f"clock pin {pin_name(key)} is on net {net}, which clocks no register of the design")
+            else:
+                leaves[net].append(key)
+
+    clocked = sum(len(pins) for pins in leaves.values())
+    if leaves:
+        busiest = max(leaves, key=lambda net: len(leaves[net]))
+        below_gate = sum(len(pins) for net, pins in leaves.items() if gated[net])
+        farthest = max((distance(layout.centre(pin[0]), layout.centre(driver[net][0])), pin)
+                       for net, pins in leaves.items() for pin in pins)
+        print()
+        print(f"{clock} leaves that took spare clock pins, a few of them:")
+        print(f"  {'spare pin':<30} {'leaf net':<34} {'driver':<36} {'master':<22} {'design clock pins':>17}")
+        for net in sorted(leaves, key=lambda net: leaves[net][0])[:: max(1, len(leaves) // 6)][:6]:
+            print(f"  {pin_name(leaves[net][0]):<30} {net:<34} {pin_name(driver[net]):<36} "
+                  f"{layout.components[driver[net][0]][0]:<22} {design_clock_pins(layout, net):>17}")
+        print(f"{len(leaves)} leaves took {clocked} spare clock pins, at most {len(leaves[busiest])} on one "
+              f"({busiest}), {below_gate} of the pins below a clock gate of the design")
+        print(f"farthest spare from its leaf driver: {pin_name(farthest[1])}, {farthest[0]:.2f} um along x plus along y")
+    return result("clocks", errors, f"{clocked} spare clock pins, each on a leaf of the {clock} tree "
+                                    f"that clocks registers of the design")
+
+
+# ----------------------------------------------------------------------
+# Distance to the nearest island
+# ----------------------------------------------------------------------
+def check_distance(layout, islands, limit):
+    targets = {island: [layout.centre(name) for kind, name in cells.items() if kind not in TIES]
+               for island, cells in islands.items()}
+    boxes = {island: (min(point[0] for point in points), min(point[1] for point in points),
+                      max(point[0] for point in points), max(point[1] for point in points))
+             for island, points in targets.items()}
+    measured = 0
+    left_out = 0
+    unplaced = []
+    largest = (-1.0, None, None)
+    beyond = 0
+    bins = [0, 0, 0, 0]
+    for name, (master, place) in layout.components.items():
+        lef_class = layout.macros[master]["class"]
+        if name.startswith(PREFIX) or not lef_class.startswith("CORE"):
+            continue
+        if lef_class == "CORE SPACER":
+            left_out += 1
+            continue
+        if place is None:
+            unplaced.append(name)
+            continue
+
+        # Islands are tried in the order of the distance to their box,
+        # which is never more than the distance to any of their spares.
+        cell = layout.centre(name)
+        ranked = sorted((max(x0 - cell[0], 0.0, cell[0] - x1) + max(y0 - cell[1], 0.0, cell[1] - y1), island)
+                        for island, (x0, y0, x1, y1) in boxes.items())
+        best, nearest = float("inf"), None
+        for bound, island in ranked:
+            if bound >= best:
+                break
+            for target in targets[island]:
+                if distance(cell, target) < best:
+                    best, nearest = distance(cell, target), island
+
+        measured += 1
+        bins[sum(best > edge for edge in (10.0, 20.0, limit))] += 1
+        beyond += best > limit
+        if best > largest[0]:
+            largest = (best, name, nearest)
+
+    print()
+    print("distance to the nearest island: along x plus along y, from a cell's centre to the nearest spare centre")
+    print(f"of an island (ties not counted); {measured} placed standard cells measured, {left_out} fill and decap")
+    print("cells (CLASS CORE SPACER) and the macros left out")
+    print(f"  cells up to 10 um {bins[0]}, to 20 um {bins[1]}, to {limit:g} um {bins[2]}, farther {bins[3]}")
+    errors = [f"{name} is not placed" for name in unplaced]
+    if largest[1] is None:
+        errors.append("no cell was measured")
+    else:
+        x, y = layout.centre(largest[1])
+        print(f"  largest {largest[0]:.2f} um: {largest[1]} ({layout.components[largest[1]][0]}) "
+              f"at ({x:.2f}, {y:.2f}), nearest island {largest[2]}")
+        if beyond:
+            errors.append(f"{beyond} cells are more than {limit:g} um from every island, "
+                          f"the farthest {largest[1]} at {largest[0]:.2f} um")
+    return result("distance", errors, f"every placed standard cell within {limit:g} um of an island, "
+                                      f"largest {largest[0]:.2f} um")
+
+
+# ----------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="layout", required=True, help="the spare layout")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--islands", type=int, required=True, help="expected number of islands")
+    parser.add_argument("--limit", type=float, required=True, help="largest distance to an island, um")
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--other-clock", default="reg_clk")
+    options = parser.parse_args()
+
+    try:
+        layout = Layout(options.layout, options.lef)
+    except (LayoutError, OSError) as error:
+        print(f"spare_census: {error}", file=sys.stderr)
+        return 2
+
+    # A spare of unknown kind or master stops the census, because the
+    # checks below look up pins by kind.
+    print(f"spare islands of {options.layout}")
+    islands, errors = find_islands(layout)
+    if errors:
+        result("kinds", errors, "")
+        print("spare_census: spare cells of unknown kind or master, or unplaced", file=sys.stderr)
+        return 2
+
+    status = check_count(layout, islands, options.islands)
+    if not islands:
+        for check in ("ties", "outputs", "clocks", "distance"):
+            print(f"FAIL  {check}  no spare cell to check")
+        return 1
+    status |= check_ties(layout, islands)
+    try:
+        status |= check_clocks(layout, islands, options.clock, options.other_clock)
+    except LayoutError as error:
+        print(f"FAIL  clocks  {error}")
+        status = 1
+    status |= check_distance(layout, islands, options.limit)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
