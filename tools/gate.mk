@@ -11,6 +11,7 @@ GATE_MEMORY     := tb/models/fakeram_256x128.sv
 GATE_THREADS    := 4
 GATE_SIM        := poppy sim -nospecify --threads $(GATE_THREADS) --build-threads $(GATE_THREADS)
 SCAN_FLOP_LINE  := ^ *SDF[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)[[:space:]]
+SCAN_FLOP_SKIP  ?=
 
 # The specification's SLVT limit, in percent of cells
 SLVT_LIMIT      ?= 35
@@ -91,8 +92,9 @@ endef
 # ----------------------------------------------------------------------
 # The bench finds each chain's length and parity and needs the netlist's
 # scan flop count, which the chains together must hold. The count is
-# taken in the run folder.
-SCAN_FLOPS = +scan_flops=$$(grep -c -E '$(SCAN_FLOP_LINE)' netlist.v)
+# taken in the run folder. Flops whose line also matches SCAN_FLOP_SKIP,
+# when it is given, stand in no chain and are left out.
+SCAN_FLOPS = +scan_flops=$$(grep -E '$(SCAN_FLOP_LINE)' netlist.v $(if $(SCAN_FLOP_SKIP),| grep -v -E '$(SCAN_FLOP_SKIP)') | grep -c .)
 
 gate-scan: gate-netlist $(GATE_CELLS)
 	$(call gate_sim,scan_shift_tb,$(GATE_RUN)/netlist.v,scan_shift,$(SCAN_FLOPS))

@@ -14,10 +14,11 @@ HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_CONFIG   ?= $(CONFIG)
 HANDOFF_REPORT   := $(HANDOFF_SIGNOFF)/report.json
 
-# Start layout and cell list of an ECO, named in the manifest's header
-HANDOFF_START         ?=
-HANDOFF_START_RELEASE ?=
-HANDOFF_ECO           ?=
+# Stages that made the layout, each RELEASE:KIND:DEF[:SOURCE], and the
+# committed hashes of earlier releases' DEFs, named in the manifest's
+# header
+HANDOFF_STAGES   ?= 1.1:layout:$(HANDOFF_LAYOUT)/final.def
+HANDOFF_HASHES   ?=
 
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
@@ -65,7 +66,7 @@ HANDOFF_INPUTS := $(HANDOFF_WORK)/check/inputs.txt
 
 $(HANDOFF_INPUTS): FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(foreach name,LAYOUT DATABASE STAGE SIGNOFF CONFIG START START_RELEASE ECO,'$(name) $(HANDOFF_$(name))') > $@.next
+	@printf '%s\n' $(foreach name,LAYOUT DATABASE STAGE SIGNOFF CONFIG,'$(name) $(HANDOFF_$(name))') > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
 $(HANDOFF_WORK)/check/layout.txt: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds $(wildcard $(HANDOFF_REPORT)) \
@@ -237,14 +238,16 @@ $(HANDOFF_DIR)/ir/%: $(HANDOFF_IR)/%
 # ----------------------------------------------------------------------
 # make gate-scan and gate-bist run on the final netlist in a folder of
 # their own. Their logs are copied whole, one for each run that gate.mk
-# names.
-HANDOFF_GATE := $(HANDOFF_WORK)/gate
+# names. The spare flops are tied off and stand in no chain, so the scan
+# run leaves them out of its flop count by name.
+HANDOFF_GATE      := $(HANDOFF_WORK)/gate
+HANDOFF_SCAN_SKIP := _ASAP7_75t_[A-Z]+ +\\?spare_
 
 $(HANDOFF_GATE)/summary.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_INPUTS) $(wildcard tests/gate/*) tb/models/fakeram_256x128.sv \
                              tools/gate.mk
 	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory gate-scan gate-bist GATE_DIR=$(HANDOFF_GATE) GATE_NETLIST=$(HANDOFF_LAYOUT)/final.v > $@.next \
-		|| { cat $@.next; exit 1; }
+	$(MAKE) --no-print-directory gate-scan gate-bist GATE_DIR=$(HANDOFF_GATE) GATE_NETLIST=$(HANDOFF_LAYOUT)/final.v \
+		SCAN_FLOP_SKIP='$(HANDOFF_SCAN_SKIP)' > $@.next || { cat $@.next; exit 1; }
 	@mv $@.next $@
 
 $(HANDOFF_DIR)/simulation/summary.txt: $(HANDOFF_GATE)/summary.txt
@@ -258,12 +261,27 @@ $(HANDOFF_DIR)/simulation/scan_shift.log $(HANDOFF_DIR)/simulation/bist.log: $(H
 # ----------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------
-$(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) $(HANDOFF_INPUTS) $(HANDOFF_ECO) \
+# The header lists each stage with what it added and the hash of its
+# final DEF. The stage DEFs are read, never made, from here: a stamp
+# holds their hashes so that the manifest is written again when one
+# changes.
+HANDOFF_STAGE_SUMS  := $(HANDOFF_WORK)/check/stages.txt
+HANDOFF_STAGE_FILES  = $(foreach stage,$(HANDOFF_STAGES),$(word 3,$(subst :, ,$(stage))) \
+                       $(wildcard $(word 4,$(subst :, ,$(stage)))))
+handoff_manifest     = $(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) --report $(handoff_from)/report.json \
+                       --netlist $(HANDOFF_GATE)/final/netlist.txt --simulated $(HANDOFF_GATE)/final/netlist.v \
+                       --handed $(TOP).v --layout $(HANDOFF_LAYOUT)/final.def \
+                       $(foreach stage,$(1),--stage $(subst :, ,$(stage))) --release-hashes $(2) --require $(HANDOFF_FILES)
+
+$(HANDOFF_STAGE_SUMS): FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(HANDOFF_STAGES) $(HANDOFF_HASHES); sha256sum $(HANDOFF_STAGE_FILES) $(HANDOFF_HASHES) < /dev/null 2>&1 || true; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
+$(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) $(HANDOFF_INPUTS) $(HANDOFF_STAGE_SUMS) \
                              flow/manifest.py
-	$(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) --report $(handoff_from)/report.json \
-		--netlist $(HANDOFF_GATE)/final/netlist.txt --simulated $(HANDOFF_GATE)/final/netlist.v --handed $(TOP).v \
-		$(if $(HANDOFF_START),--start-layout $(HANDOFF_START) --start-release "$(HANDOFF_START_RELEASE)") \
-		$(if $(HANDOFF_ECO),--eco-list $(HANDOFF_ECO)) --require $(HANDOFF_FILES) > $@.next
+	$(call handoff_manifest,$(HANDOFF_STAGES),$(HANDOFF_HASHES)) > $@.next
+	@sed -n '1,/^# written/p' $@.next
 	@mv $@.next $@
 
 # ----------------------------------------------------------------------
@@ -272,24 +290,41 @@ $(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HAN
 # Each check must fail on its bad input of tests/cases/ with its own
 # message: the functional SDC with the clock arrival left out, a fast
 # view that holds the slow delays, an abstract with M9 blocked, and a
-# sign-off report of another layout. The last case names release 1.1's
-# DEF, so its copy is aimed at the DEF of the layout handed over.
+# sign-off report of another layout. That case names release 1.1's DEF,
+# so its copy is aimed at the DEF of the layout handed over. The
+# manifest must then refuse a release hash file that gives another hash
+# for its DEF, and a stage whose DEF is missing.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
+# Arguments: command, case name, check name, and the message where it is
+# not the check's FAIL line
 define handoff_must_fail
 	@status=0; $(1) > $(HANDOFF_BAD)/$(2).txt 2>&1 || status=$$?; tail -n 4 $(HANDOFF_BAD)/$(2).txt; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL  $(3) ' $(HANDOFF_BAD)/$(2).txt; then echo "$(2): fails as it must"; \
+	if [ $$status -eq 1 ] && grep -q '$(if $(4),$(4),^FAIL  $(3) )' $(HANDOFF_BAD)/$(2).txt; then echo "$(2): fails as it must"; \
 	else echo "$(2): did not fail with its message"; exit 1; fi
 endef
+
+# The empty file's hash in the copied report and in a copy of the last
+# release hash file, and a stage before the first with no DEF
+HANDOFF_EMPTY_HASH   := e3b0c44298fc1c149afbf4c8996fb92427ae41e4649b934ca495991b7852b855
+HANDOFF_BAD_HASHES    = $(filter-out $(lastword $(HANDOFF_HASHES)),$(HANDOFF_HASHES)) \
+                        $(HANDOFF_BAD)/$(notdir $(lastword $(HANDOFF_HASHES)))
+HANDOFF_BAD_STAGES    = 1.0:layout:$(HANDOFF_BAD)/missing.def $(HANDOFF_STAGES)
+HANDOFF_OTHER_LAYOUT  = ^      the run judged $(HANDOFF_LAYOUT)/final.def $(HANDOFF_EMPTY_HASH),
+HANDOFF_OTHER_RELEASE = ^manifest: stage [0-9.]*: .* gives $(HANDOFF_EMPTY_HASH)
+HANDOFF_MISSING_STAGE = ^manifest: stage 1.0: its final DEF $(HANDOFF_BAD)/missing.def is missing
 
 define handoff_bad_copy
 	@sed -f $(or $(4),tests/cases/$(1).sed) $(2) > $(3)
 	@! cmp -s $(2) $(3) || { echo "$(1).sed changes nothing"; exit 1; }
 endef
 
+# The folder is emptied first: the layout check dates a run by its
+# oldest file, and an older leftover would fail the other_layout case
+# for its date rather than for the hash.
 handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spef/$(TOP)_slow.spef \
-             $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef
-	@mkdir -p $(HANDOFF_BAD)
+             $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/manifest.tsv
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	$(call handoff_bad_copy,handoff_no_arrival,$(FUNC_SDC),$(HANDOFF_BAD)/no_arrival.sdc)
 	@$(call handoff_env,slow) SDC_FILE=$(HANDOFF_BAD)/no_arrival.sdc PORT_SLACKS=$(HANDOFF_BAD)/no_arrival.tsv \
 		$(HANDOFF_STA) flow/port_slacks.tcl > $(HANDOFF_BAD)/no_arrival.log 2>&1 \
@@ -304,4 +339,9 @@ handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spe
 	@sed 's|build\\/pnr\\/|$(subst /,\\/,$(HANDOFF_LAYOUT))\\/|g' tests/cases/handoff_other_layout.sed > $(HANDOFF_BAD)/other_layout.sed
 	$(call handoff_bad_copy,handoff_other_layout,$(handoff_from)/report.json,$(HANDOFF_BAD)/other_layout.json,$(HANDOFF_BAD)/other_layout.sed)
 	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py layout --report $(HANDOFF_BAD)/other_layout.json \
-		--layout $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds,other_layout,layout)
+		--layout $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds,other_layout,layout,$(HANDOFF_OTHER_LAYOUT))
+	@test -n "$(HANDOFF_HASHES)" || { echo "other_release: no release hash file to change"; exit 1; }
+	@echo 's/^[0-9a-f]*/$(HANDOFF_EMPTY_HASH)/' > $(HANDOFF_BAD)/other_release.sed
+	$(call handoff_bad_copy,handoff_other_release,$(lastword $(HANDOFF_HASHES)),$(lastword $(HANDOFF_BAD_HASHES)),$(HANDOFF_BAD)/other_release.sed)
+	$(call handoff_must_fail,$(call handoff_manifest,$(HANDOFF_STAGES),$(HANDOFF_BAD_HASHES)),other_release,manifest,$(HANDOFF_OTHER_RELEASE))
+	$(call handoff_must_fail,$(call handoff_manifest,$(HANDOFF_BAD_STAGES),$(HANDOFF_HASHES)),missing_stage,manifest,$(HANDOFF_MISSING_STAGE))
