@@ -71,7 +71,7 @@
    localparam bit [11:0] INDIRECT_CONTROL  = 12'h008;
    localparam bit [11:0] INDIRECT_DATA0    = 12'h009;
    localparam bit [11:0] EVENTS_PORT0      = 12'h010;
-@@ -48,6 +49,14 @@
+@@ -48,6 +49,17 @@
    localparam real       SWEEP_CHECK_NS    = 8.0;
    localparam int        SWEEP_SPACING     = 16;
  
@@ -82,11 +82,14 @@
 +  localparam int        FIRST_LOW         = 500;
 +  localparam int        FIRST_HIGH        = 1500;
 +  localparam int        FIRST_COMPLETION  = 2000;
++  localparam int        STREAM_PAIRS      = 64;
++  localparam int        STREAM_PHASES     = 16;
++  localparam int        STREAM_PAUSE      = 3;
 +
    // Power virus margins
    localparam int        VIRUS_STEPS       = 2000;
    localparam int        VIRUS_DUTY        = 1000;
-@@ -132,6 +141,7 @@
+@@ -132,6 +144,7 @@
      int         accept_edge;
      int         port;
      bit         lone;
@@ -94,17 +97,18 @@
    } expected_t;
  
    ea_reference model = new();
-@@ -160,6 +170,9 @@
+@@ -160,6 +173,10 @@
    bit           measure_latency = 1'b0;
    int           latency_max = 0;
    int           latency_count = 0;
 +  bit [63:0]    last_outlier = '0;
 +  bit           late_window = 1'b0;
 +  int           late_window_flips = 0;
++  int           unexpected_outliers = 0;
  
    int           edge_count = 0;
    int           edges_in_reset = 0;
-@@ -292,6 +305,7 @@
+@@ -292,6 +309,7 @@
        entry.accept_edge = edge_count;
        entry.port        = port;
        entry.lone        = lone_next;
@@ -112,7 +116,7 @@
        expected.push_back(entry);
      end
    endfunction
-@@ -299,7 +313,12 @@
+@@ -299,7 +317,12 @@
    function automatic void match_outlier(bit [63:0] record, int shown_edge);
      int latency;
      for (int k = 0; k < expected.size(); k++) begin
@@ -126,7 +130,7 @@
          // earlier records of the same port can only have been dropped
          for (int j = k - 1; j >= 0; j--) begin
            if (expected[j].port == expected[k].port) begin
-@@ -324,6 +343,7 @@
+@@ -324,9 +347,11 @@
          end
          expected.delete(k);
          received_outliers++;
@@ -134,7 +138,11 @@
          return;
        end
      end
-@@ -1500,7 +1520,7 @@
++    unexpected_outliers++;
+     error($sformatf("unexpected outlier record %016h", record));
+   endfunction
+ 
+@@ -1500,7 +1525,7 @@
      reg_write_word(CONTROL, 32'hFFFF_FFF9);
      check_register(CONTROL, 32'h1, "CONTROL unused bits");
      reg_write_word(12'h005, 32'hFFFF_FFFF);
@@ -143,7 +151,7 @@
      reg_write_word(INDIRECT_CONTROL, 32'hFFFF_F155);
      check_register(INDIRECT_CONTROL, 32'h0001_3155, "INDIRECT_CONTROL");
      for (int k = 0; k < 4; k++)
-@@ -2522,6 +2542,515 @@
+@@ -2522,6 +2547,637 @@
    endtask
  
    // ------------------------------------------------------------------------
@@ -187,6 +195,55 @@
 +    check_word(TABLE_FLOW, flow.slot, where);
 +  endtask
 +
++  // A command and a stamp in turn, from one port alone, rewrite the entry at
++  // the flow's slot at the bank's full rate, and every word they write holds
++  // a first delay above 0. A flow read of that slot, started some cycles into
++  // the stream, therefore passes such a word in whatever cycle it issues.
++  task automatic stream_flow_read(input flow_t flow, input int port, input int offset, input bit clear,
++                                  inout int pause, inout int outside);
++    exchange_t  exchange;
++    bit [31:0]  base;
++    bit [31:0]  data;
++    bit [127:0] word;
++    bit [127:0] record;
++    int         first;
++    int         table_id;
++
++    exchange = frames::make_exchange(flow, flow.slot, 1'(offset));
++    base     = 32'h4000_0000 + 32'(offset) * 32'h0001_0000;
++    first    = accept_log[port].size();
++    for (int k = 0; k < STREAM_PAIRS; k++) begin
++      send(port, frames::command(exchange, base + 32'(k) * 32'd16));
++      send(port, frames::frame(exchange, exchange.write ? TYPE_XFER_READY : TYPE_FIRST_DATA, 1'b1,
++                               base + 32'(k) * 32'd16 + 32'd1000 + 32'(k)));
++    end
++    send(port, frames::frame(exchange, TYPE_ABORT, 1'b0, base + 32'd2000));
++
++    while (accept_log[port].size() < first + 4)
++      @(posedge clk);
++    repeat (offset) @(posedge clk);
++    record   = model.flow_record[flow.slot];
++    table_id = TABLE_FLOW;
++    reg_write_word(INDIRECT_CONTROL, {15'b0, clear, 2'b0, table_id[1:0], 2'b0, 10'(flow.slot)});
++    // The read is done before its acknowledge, so events still queued now
++    // put it inside the stream.
++    if (port_queue[port].size() == 0)
++      outside++;
++    for (int k = 0; k < 4; k++) begin
++      reg_read(INDIRECT_DATA0 + 12'(k), data);
++      word[32*k +: 32] = data;
++    end
++    wait_quiet(30);
++
++    for (int j = first + 1; j < accept_log[port].size(); j++)
++      if (accept_log[port][j] - accept_log[port][j - 1] > pause)
++        pause = accept_log[port][j] - accept_log[port][j - 1];
++    if (word != record)
++      error($sformatf("flow read %0d cycles into a stream at its index: %032h, expected %032h", offset, word, record));
++    if (clear)
++      model.flow_record[flow.slot] = '0;
++  endtask
++
 +  // ------------------------------------------------------------------------
 +  // Test: first_response
 +  // ------------------------------------------------------------------------
@@ -201,6 +258,12 @@
 +    bit [31:0]  patterns [] = '{32'h0AAA_AAAA, 32'hB555_5555, 32'h0000_0001, 32'h1000_0000, 32'hE000_0000};
 +    int         delivered;
 +    int         drops;
++    int         pause;
++    int         outside;
++    int         phases;
++    int         records_before;
++    bit [31:0]  base;
++    flow_t      exchange_flow;
 +
 +    check_register(FIRST_THRESHOLD, FIRST_RESET, "FIRST_RESPONSE_THRESHOLD reset value");
 +
@@ -289,6 +352,73 @@
 +    set_first_threshold(32'hFFFF_FFFF);
 +    first_case(flows[2], 34, 1'b0, 32'h3000_0000, 32'h3000_0010, 0, 1'b0, "all ones written, saturated stamp");
 +    measure_latency = 1'b0;
++
++    // flow reads inside a stream of exchange writes at their index
++    // Both thresholds are 0, so only the response flag keeps these reads from
++    // sending a record, whatever word they meet.
++    set_threshold(32'd0);
++    set_first_threshold(32'd0);
++    pause   = 0;
++    outside = 0;
++    phases  = 0;
++    for (int r = 0; r < STREAM_PHASES; r++) begin
++      records_before = unexpected_outliers;
++      stream_flow_read(flows[r % 8], r % 4, r, r[1], pause, outside);
++      phases += unexpected_outliers != records_before;
++    end
++    $display("NOTE flow reads inside a stream at their index: %0d phases, longest pause %0d cycles", STREAM_PHASES,
++             pause);
++    if (pause > STREAM_PAUSE || outside != 0)
++      error($sformatf("bench setup: stream paused %0d cycles, %0d flow reads outside it", pause, outside));
++    if (phases != 0)
++      error($sformatf("flow reads inside a stream of exchange writes at their index: records in %0d of %0d phases",
++                      phases, STREAM_PHASES));
++
++    // responses and stamps that update no flow record
++    // Untracked, aborted, replaced and unopened exchanges on all four ports
++    // at once, each with a first delay and a latency above 0
++    records_before = unexpected_outliers;
++    for (int p = 0; p < 4; p++)
++      for (int k = 0; k < 8; k++) begin
++        base          = 32'h6000_0000 + 32'(p * 8 + k) * 32'h0001_0000;
++        exchange_flow = (k % 4 == 0) ? frames::conflicting_flow(flows[(p + k) % 8]) : flows[(p + k) % 8];
++        exchange      = frames::make_exchange(exchange_flow, (p << 8) | (64 + k), 1'(k / 4));
++        case (k % 4)
++          0: begin
++            send(p, frames::command(exchange, base));
++            send(p, frames::frame(exchange, TYPE_FIRST_DATA, 1'b1, base + 32'd700));
++            send(p, frames::frame(exchange, TYPE_RESPONSE, 1'b1, base + 32'd900));
++          end
++          1: begin
++            send(p, frames::command(exchange, base));
++            send(p, frames::frame(exchange, TYPE_XFER_READY, 1'b1, base + 32'd700));
++            send(p, frames::frame(exchange, TYPE_ABORT, 1'b0, base + 32'd800));
++            send(p, frames::frame(exchange, TYPE_RESPONSE, 1'b1, base + 32'd900));
++          end
++          2: begin
++            other = frames::make_exchange(flows[(p + k + 1) % 8], (p << 8) | (64 + k), 1'b1);
++            send(p, frames::command(exchange, base));
++            send(p, frames::frame(exchange, TYPE_FIRST_DATA, 1'b1, base + 32'd700));
++            send(p, frames::command(other, base + 32'd750));
++            send(p, frames::frame(other, TYPE_XFER_READY, 1'b1, base + 32'd1450));
++            send(p, frames::frame(exchange, TYPE_RESPONSE, 1'b1, base + 32'd1500));
++            send(p, frames::frame(other, TYPE_ABORT, 1'b0, base + 32'd1600));
++          end
++          default: begin
++            send(p, frames::frame(exchange, TYPE_FIRST_DATA, 1'b1, base + 32'd700));
++            send(p, frames::frame(exchange, TYPE_RESPONSE, 1'b1, base + 32'd900));
++            send(p, frames::frame(exchange, 3'd6, 1'b1, base + 32'd950));
++          end
++        endcase
++      end
++    wait_quiet(40);
++    if (unexpected_outliers != records_before)
++      error($sformatf("responses and stamps that update no flow record: %0d records",
++                      unexpected_outliers - records_before));
++    check_counters("responses and stamps that update no flow record");
++    check_flows(flows, "responses and stamps that update no flow record");
++    check_no_outliers_left("responses and stamps that update no flow record");
++    set_threshold(32'hFFFF_FFFF);
 +
 +    // flow reads beside exchange writes at the same index
 +    // A record read meets whatever exchange word passes at its index, so only
@@ -659,7 +789,7 @@
    // Run
    // ------------------------------------------------------------------------
    initial begin
-@@ -2537,11 +3066,29 @@
+@@ -2537,11 +3193,29 @@
        "exchanges":  test_exchanges();
        "saturation": test_saturation();
        "sweep":      test_sweep();
