@@ -190,6 +190,18 @@ three are kept as cases of ``make eco-sim-bad`` (``tests/cases/eco_*.sed``),
 and each fails the ``first_response`` run as it must (38 errors for bit 48
 tied, 18 for ``>=``).
 
+The ``first_response`` run at first caught the copy with ``response`` AND
+moved inside the OR in only 3 of 32 timing offsets of one sweep. That
+copy flags any operation that reaches the flow stage with ``response`` low
+once its first delay is late, and only an indirect flow read does so. The
+run now sets both thresholds to 0 and issues flow reads at 16 phases inside
+a stream of exchange writes at the read's own index, and expects no outlier
+record. The copy is caught in all 16 phases, at five clock periods and
+three seeds, and is the fourth case of ``make eco-sim-bad``
+(``tests/cases/eco_response_inside.sed``). After that change the four cases
+fail ``first_response`` with 31, 40, 18 and 21 errors, and ``make eco-sim``
+passes its 15 runs.
+
 6 Picture
 =========
 
@@ -223,9 +235,14 @@ buffers in yellow, over the whole die above and around the ECO below.
 * Hold repair found 43 endpoints under its 5 ps margin and mended those on
   new and changed nets (RSZ-0064). The rest are release 1.1 endpoints on
   held nets, whose hold sign-off measures at +7.2 ps at worst.
-* One mutant of the patched RTL (``response`` AND moved inside the OR) is
-  caught by 3 of 32 timing offsets of one sweep in ``first_response``, so a
-  change of pipeline timing could let it pass. Sign-off's mutant survivors
+* One mutant of the patched RTL (``response`` AND moved inside the OR) was
+  caught by 3 of 32 timing offsets of one sweep in ``first_response``. The
+  run was extended after the release run (section 5) and now catches it in
+  all 16 phases. That run rests on the stream rewriting the read's entry
+  at least every three cycles, which the bench checks, so that the read
+  meets a late first delay in whatever cycle it issues. Its second part,
+  which closes untracked, aborted, replaced and unopened exchanges, caught
+  none of the copies tried. Sign-off's mutant survivors
   are those of release 1.1 (21, 25, 92 and 98 here), none in the ECO logic.
 * Around a threshold write, bit 48 may follow either value for responses
   accepted from 64 cycles before the write until its acknowledge. The bench
