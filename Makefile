@@ -309,7 +309,7 @@ eco-ci: $(ECO_SRC)/patched
 # release 1.1's, and its sign-off reads the ECO configuration's design.
 SPARE_SIGNOFF := $(BUILD)/signoff/$(TOP)_spares
 SPARE_OWN     := spare-census spare-gate spare-bench-gate spare-xcheck spare-ir-maps spare-clock-census \
-                 spare-hold-map
+                 spare-hold-map spare-reach
 
 .PHONY: spare-layout spare-base-check spare-signoff spare-ir-maps spare-hold-map spare-paths spare-ir-windows \
         spare-map spare-picture spare-ci
@@ -335,6 +335,44 @@ spare-hold-map: $(SPARE_DEF)
 spare-paths: $(SPARE_DEF)
 	@$(MAKE) --no-print-directory paths PATHS_DIR=$(SPARE_DIR)/paths PATHS_LAYOUT=$(SPARE_DEF) \
 		PATHS_ROUTER_SPEF=$(SPARE_PNR)/final.spef PATHS_SIGNOFF=$(SPARE_SIGNOFF)
+
+# Reach of a spare gate: its cost by distance at SS, the setup slack below
+# which a path cannot take one, the endpoints below that slack, one
+# insertion probe in the timer and the islands nearest the register file.
+# The probe changes the layout only in its own session, which writes
+# nothing back.
+SPARE_REACH       := $(SPARE_DIR)/reach
+SPARE_REACH_PATHS := 20
+spare_reach        = $(PYTHON) flow/spare_reach.py
+
+.PHONY: spare-reach spare-reach-bad
+
+spare-reach: $(SPARE_DEF)
+	@mkdir -p $(SPARE_REACH)
+	@rm -f $(SPARE_REACH)/places.tsv $(SPARE_REACH)/timing.tsv $(SPARE_REACH)/spare_reach.rpt
+	@timeout 300 $(spare_reach) layout --def $(SPARE_DEF) --lef $(SPARE_LEF) --router-spef $(SPARE_PNR)/final.spef \
+		--signoff $(SPARE_SIGNOFF) --out $(SPARE_REACH)/places.tsv
+	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(SPARE_REACH) REACH_PLACES=$(SPARE_REACH)/places.tsv \
+		REACH_SDC=$(FUNC_SDC) REACH_CORNER=SS REACH_PATHS=$(SPARE_REACH_PATHS) \
+		timeout 900 openroad -no_init -threads 4 -exit flow/spare_reach.tcl > $(SPARE_REACH)/spare_reach.log 2>&1 \
+		|| { tail -n 20 $(SPARE_REACH)/spare_reach.log; exit 1; }
+	@timeout 300 $(spare_reach) report --places $(SPARE_REACH)/places.tsv --timing $(SPARE_REACH)/timing.tsv \
+		--signoff $(SPARE_SIGNOFF) --sdc $(FUNC_SDC) --liberty $(PLATFORM_DIR)/lib/NLDM \
+		--out $(SPARE_REACH)/spare_reach.rpt
+
+# Release 1.2's final DEF is the spare layout without its islands, and
+# must be refused.
+spare-reach-bad: $(ECO_PNR)/final.def
+	@mkdir -p $(SPARE_REACH)/bad
+	@output=$(SPARE_REACH)/bad/no_islands.txt; \
+	if timeout 300 $(spare_reach) layout --def $(ECO_PNR)/final.def --lef $(SPARE_LEF) \
+		--router-spef $(ECO_PNR)/final.spef --out $(SPARE_REACH)/bad/places.tsv > $$output 2>&1; then \
+		echo "spare-reach-bad: release 1.2's layout was accepted"; exit 1; \
+	elif grep -q "no spare island in $(ECO_PNR)/final.def" $$output; then \
+		echo "spare-reach-bad: release 1.2's layout refused: $$(cat $$output)"; \
+	else \
+		echo "spare-reach-bad: release 1.2's layout refused for another cause:"; cat $$output; exit 1; \
+	fi
 
 spare-ir-windows: $(SPARE_DEF) $(ECO_RELEASE)/patched
 	@$(MAKE) --no-print-directory ir-windows WINDOW_LAYOUT_DIR=$(SPARE_PNR) WINDOW_DIR=$(SPARE_DIR)/windows \
