@@ -91,3 +91,49 @@ exchange_analytics_eco,setup_slack_ns,0.098638
 exchange_analytics_eco,synth_cells,42681
 exchange_analytics_eco,timed_endpoints,67450
 exchange_analytics_eco,wire_length_um,1.00609e+06
+exchange_analytics_spares,bench_burst_floor_permille,828
+exchange_analytics_spares,bench_burst_rate_end_ns,83777
+exchange_analytics_spares,bench_burst_rate_permille,896
+exchange_analytics_spares,bench_burst_rate_start_ns,76901
+exchange_analytics_spares,bench_commit_latency_cycles,13
+exchange_analytics_spares,bench_event_rate_end_ns,24371
+exchange_analytics_spares,bench_event_rate_permille,875
+exchange_analytics_spares,bench_event_rate_start_ns,1451
+exchange_analytics_spares,bench_one_bank_rate_end_ns,4359
+exchange_analytics_spares,bench_one_bank_rate_permille,500
+exchange_analytics_spares,bench_one_bank_rate_start_ns,921
+exchange_analytics_spares,bench_ready_after_reset_cycles,262
+exchange_analytics_spares,bench_virus_accesses_exchange_bank0,8744
+exchange_analytics_spares,bench_virus_accesses_exchange_bank1,8752
+exchange_analytics_spares,bench_virus_accesses_exchange_bank2,8752
+exchange_analytics_spares,bench_virus_accesses_exchange_bank3,8752
+exchange_analytics_spares,bench_virus_accesses_flow_bank0,3012
+exchange_analytics_spares,bench_virus_accesses_flow_bank1,2968
+exchange_analytics_spares,bench_virus_accesses_flow_bank2,2832
+exchange_analytics_spares,bench_virus_accesses_flow_bank3,2852
+exchange_analytics_spares,bench_virus_accesses_itl_bank0,2860
+exchange_analytics_spares,bench_virus_accesses_itl_bank1,3010
+exchange_analytics_spares,bench_virus_accesses_itl_bank2,2966
+exchange_analytics_spares,bench_virus_accesses_itl_bank3,2836
+exchange_analytics_spares,bench_virus_toggle_cycle_mean_permille,108
+exchange_analytics_spares,bench_virus_toggle_cycle_min_permille,101
+exchange_analytics_spares,bench_virus_toggle_word_max_permille,666
+exchange_analytics_spares,bench_virus_toggle_word_mean_permille,498
+exchange_analytics_spares,bench_virus_toggle_word_min_permille,462
+exchange_analytics_spares,bench_virus_valid_duty_port0_permille,1000
+exchange_analytics_spares,bench_virus_valid_duty_port1_permille,1000
+exchange_analytics_spares,bench_virus_valid_duty_port2_permille,1000
+exchange_analytics_spares,bench_virus_valid_duty_port3_permille,1000
+exchange_analytics_spares,cell_area_um2,10404
+exchange_analytics_spares,core_area_um2,47051.2
+exchange_analytics_spares,die_area_um2,50018.2
+exchange_analytics_spares,excepted_endpoints,170
+exchange_analytics_spares,exceptions,22
+exchange_analytics_spares,hold_slack_ns,0.008343
+exchange_analytics_spares,max_delays_ns,1.145
+exchange_analytics_spares,period_ns,1.145
+exchange_analytics_spares,power_mw,38.8617
+exchange_analytics_spares,setup_slack_ns,0.098631
+exchange_analytics_spares,synth_cells,42681
+exchange_analytics_spares,timed_endpoints,67450
+exchange_analytics_spares,wire_length_um,1.00708e+06
