@@ -16,7 +16,7 @@ A second review took four further cases after the interface was written, and
 further cases were found while the specification was derived. Each row names
 the test or run that checks the fix. Stage names are those of the
 specification (P0 accept, P1 issue, P5 decide, P9 update). The changes of
-releases 1.1 and 1.2 were reviewed in the same way (sections 6 and 7).
+releases 1.1, 1.2 and 1.3 were reviewed in the same way (sections 6 to 8).
 
 2 Plan Review
 =============
@@ -299,4 +299,53 @@ R18  Synthesis keeps every register, so      low       33 flops are added, and t
      ``[frozen]`` table did not except.
      Sign-off reads the final DEF, not the
      router's database.
+===  ======================================  ========  ======================================  =============================
+
+8 Spare Cell Findings
+=====================
+
+The cases below were found in the plan of release 1.3, the spare cell islands
+placed in release 1.2's layout for later metal-only fixes. Each was fixed
+before the spare stage was built.
+
+===  ======================================  ========  ======================================  =============================
+ID   Failing case                            Severity  Fix                                     Test or run
+===  ======================================  ========  ======================================  =============================
+R19  The first spare plan tied the clock     high      Each island's two flops and clock gate  sign-off ``timing``,
+     pins of its spare flops and clock                 hang on the nearest leaf net of the     ``clocks`` and ``frozen`` of
+     gates low. Sign-off's setup check,                ``clk`` tree that drives register       the spare configuration,
+     which must be clean, reports a                    clock pins only and keeps 15 ps of      ``make spare-census`` (clock
+     register clock pin that no clock                  hold at FF in both modes, one island a  pins on ``clk`` leaves),
+     reaches in every mode and corner,                 leaf. The frozen clock tree excepts     ``make spare-clock-census``
+     constant or not, so the spare layout              ``spare_*``, and clock spread, port
+     would fail the timing group.                      skew, FF hold and clock power are
+                                                       measured again on the spare layout.
+R20  A fix on the worst path                 medium    The centre gets four rows of six        ``make spare-census``
+     (``near_match`` to ``update_record``,             islands at 34.8 um pitch and one        (largest distance to an
+     +98.6 ps at SS) takes a NAND2 from an             island beside each of P6, P9, the       island), ``make spare-reach``
+     island 35 um away. The detour and the             outlier queue and the register file.    (slack limit), integration
+     gate cost about 110 ps at SS with the             The integration notes give, from the    notes 14.4
+     derate, so setup fails, and the update            layout, the setup slack below which a
+     loop cannot be pipelined.                         path cannot take a spare.
+R21  A 29-bit compare fix needs 29 XNOR2,    medium    Two AOI22 and two XNOR2 an island, 28   integration notes 14.5
+     and a 16-bit register needs 16 AOI22              islands in the centre, and the stock    (centre stock against the
+     for its next state and 16 more for its            sized against one reference fix (16     reference fix)
+     read mux. With one XNOR2 and one AOI22            register bits with write decode, read
+     an island, such a fix draws on bank               mux and a 16-bit compare). No trial
+     channel islands 100 to 160 um away.               metal-only fix is made, so the first
+                                                       real fix is the first use of the
+                                                       spares.
+R22  A fix stitches a used spare flop into   medium    A used spare flop is stitched into the  integration notes 14.6,
+     the chain that passes its island. Its             chain segment of its own leaf. Spare    ``make spare-gate`` (chains
+     neighbours in that chain sit on other             flops stand in no chain until used,     equal to release 1.2), ``make
+     leaves, and most links between leaves             and the chains of the spare netlist     spare-gate-bad`` (a stitched
+     need about two hold buffers in shift              equal release 1.2's.                    spare flop changes one chain)
+     at FF, while an island holds one
+     ``HB1xp67``.
+R23  The first spare plan's module added to  low       The figures are recomputed for the      ``make spare-census`` (count
+     15 cells, not 16, its 44 islands gave             17-cell module and 54 islands (918      by island and kind), power of
+     660 spares, not about 700, its 40 um              spares, 108 ties), and the added power  the spare configuration's
+     pitch gave five centre columns, not               is measured and given in place of a     sign-off
+     the count stated, and its leakage                 leakage target.
+     target could not fail.
 ===  ======================================  ========  ======================================  =============================

@@ -33,23 +33,25 @@ layout of the flow at commit ``f576ed9``, and from the project's checks and
 ``make handoff`` on the same final layout (``runs/power_recovery.rst``,
 ``runs/signoff.csv``), unless another run is named. The release run of
 release 1.1 rebuilt that layout byte for byte (``runs/release_1_1.rst``).
-Release 1.2 adds logic to that layout by a functional ECO (section 13).
-The figures of sections 2 to 12 are those of release 1.1, except where
-section 13 gives one of the ECO layout.
+Release 1.2 adds logic to that layout by a functional ECO (section 13), and
+release 1.3 adds spare cells to the ECO layout for later metal-only fixes
+(section 14). The figures of sections 2 to 12 are those of release 1.1,
+except where section 13 or 14 gives one of a later layout.
 
 2 Hand-off Views
 ================
 
 The hand-off views are built from a clean checkout by ``make handoff`` in
 ``build/handoff/`` and are never committed. They are taken from the final
-layout and from the sign-off run that judged that layout. From release 1.2
-the final layout is the ECO layout (``build/eco/pnr``) and its run is that
-of ``signoff/exchange_analytics_eco.toml``. ``manifest.tsv`` lists every
-file with its corner, the stage it comes from, its SHA-256 checksum and,
-where a figure is an estimate, the reason. Its first lines give the source
-commit, the sign-off run and its verdict, and the layout: release 1.1's
-final layout, by its checksum, with the ECO of ``eco/first_response.eco``.
-The files are listed below.
+layout and from the sign-off run that judged that layout. From release 1.3
+the final layout is the spare layout (``build/spares/pnr``) and its run is
+that of ``signoff/exchange_analytics_spares.toml``. ``manifest.tsv`` lists
+every file with its corner, the stage it comes from, its SHA-256 checksum
+and, where a figure is an estimate, the reason. Its first lines give the
+source commit, the sign-off run and its verdict, and the three stages of
+the layout, each with the checksum of its final DEF: release 1.1's layout,
+release 1.2's ECO of ``eco/first_response.eco``, and release 1.3's spare
+islands. The files are listed below.
 
 ===============================================  ======  ===================================================
 File in build/handoff                            Corner  Content
@@ -413,7 +415,7 @@ cycle later. No other chain changes clock domain. The lengths, the inversion
 and a clean shift of every chain were checked by the scan shift simulation of
 ``make gate`` on ``final.v``. These are the chains of release 1.1. The ECO of
 release 1.2 changes their lengths and the inversion of some, as listed in
-section 13.2.
+section 13.2, and release 1.3 keeps those chains (14.6).
 
 8.2 Shift
 ---------
@@ -639,7 +641,197 @@ shift and capture differ.
 13.3 Layout changes
 -------------------
 
-The layouts of release 1.x carry no spare cells. The ECO therefore places
-its cells on free sites and redraws the fill around them, so it changes base
-layers as well as metal. A later fix of this kind after masks would change
-base layers too, and could not be made in the metal masks alone.
+The layouts of releases 1.0 to 1.2 carry no spare cells. The ECO therefore
+places its cells on free sites and redraws the fill around them, so it
+changes base layers as well as metal. Release 1.3 adds spare cells to the
+ECO layout, so that a later fix can be made in the metal and via layers
+alone (section 14).
+
+14 Release 1.3: Spare Cells
+===========================
+
+Release 1.3 places islands of spare cells in the free sites of release
+1.2's layout, so that a fix after masks can be made in the metal and via
+layers alone. Function, ports, pins, outline, the place and size of every
+cell of release 1.2 and its scan chains stay as they are. The spares serve
+no function until a fix connects them, and are the block's post-mask repair
+stock. The stage and its results are recorded in ``runs/spare_cells.rst``.
+
+14.1 Spare module
+-----------------
+
+Each island holds one copy of the module below, with one ``TIELOx1`` and one
+``TIEHIx1`` of its own. Every cell is RVT (``_ASAP7_75t_R``), and each is
+named ``spare_ISLAND_KIND``, such as ``spare_c23_aoi1``. The module takes
+7.56 um of row and 2.04 um2.
+
+=========  ================  =====  ===========================================
+Kind       Cell              Count  Use in a fix
+=========  ================  =====  ===========================================
+sdf0, 1    ``SDFHx1``        2      new state (scan flop, ``QN`` output only)
+icg        ``ICGx1``         1      clock gate for new flops
+nand0, 1   ``NAND2xp5``      2      decode and control
+nor0, 1    ``NOR2xp33``      2      decode and control
+aoi0, 1    ``AOI22xp5``      2      next state and read mux bits
+oai        ``OAI21xp5``      1      AND-OR term
+ao         ``AO21x1``        1      AND-OR term
+xnor0, 1   ``XNOR2xp5``      2      compare bits
+inv0, 1    ``INVx1``         2      polarity, the flop's inverted output
+buf        ``BUFx2``         1      slew on a new long net
+hold       ``HB1xp67``       1      hold delay
+tielo      ``TIELOx1``       1      low level for the island's inputs
+tiehi      ``TIEHIx1``       1      high level for a fix, output open
+=========  ================  =====  ===========================================
+
+14.2 Islands
+------------
+
+The 54 islands hold 918 spares and 108 ties, 1,026 cells in all, 1.86% of release 1.2's 55,213 placed
+cells, and 114.9 um2, 1.12% of its cell area. They stand where
+standard cells stand: in the centre, the bank channels and the east end.
+The island names and places are listed below. The census of ``make
+spare-census`` gives each island's centre in um.
+
+========================  ======  ===================================================
+Islands                   Count   Place
+========================  ======  ===================================================
+``c11`` to ``c46``        24      centre, rows 1 to 4 at 12.3, 34.9, 57.4 and 79.9 um
+                                  up, columns 1 to 6 at 34.8 um pitch from 178.8 um
+``p6``, ``p9``            2       median place of the P6 and P7 stage registers, and
+                                  of the P9 and update registers
+``outlier``               1       median place of the outlier queue's registers
+``regfile``               1       median place of the register file's registers
+``BANK_s``, ``BANK_n``    24      each bank channel, on the macro's pin side, at a
+                                  quarter and three quarters of the core height
+``east_s``, ``east_n``    2       east end, as the channels
+========================  ======  ===================================================
+
+Every placed standard cell is within 27.05 um (along x plus along y) of
+an island. The map below marks the islands on the layout: centre grid in
+orange, unit islands in red, bank channel islands in cyan and east-end
+islands in magenta, with the centre enlarged below.
+
+.. image:: ../runs/images/spare_cells.png
+   :width: 100%
+
+14.3 Ties and clocks
+--------------------
+
+Every data, scan and enable input of an island's spares is tied low by its
+own ``TIELOx1`` on the net ``spare_ISLAND_lo``. A fix therefore reconnects
+and reroutes only its own island's tie net. The ``TIEHIx1`` output is open.
+Every spare output is open.
+
+The two flops and the clock gate of each island hang on one leaf net of the
+``clk`` tree, because a register clock pin that no clock reaches is reported
+by the setup check in every mode. The leaf is the nearest one that drives
+register clock pins only and whose registers keep 15 ps of hold at FF in
+both modes with the added load, one island a leaf. Most islands found such a leaf within 2 um. The south islands
+of the bank channels and both east-end islands took leaves 12 to 46 um away,
+because no register leaf passes there. The 54 leaves carry 162 spare clock
+pins, at most three on one, and the slowest clock transition of the layout
+is now 32.7 ps at TT, at ``spare_xch_bank1_s_sdf0``. The clock gate's
+``GCLK`` is open, and its ``ENA`` and ``SE`` are tied low.
+
+A fix that uses a spare flop moves its ``CLK`` pin to a leaf of the gate that
+its function needs, if that is not the leaf it hangs on, and routes the new
+clock stub. Most spare flops hang on a leaf behind a clock gate (53 of 54
+islands), so a flop that needs the free-running clock must always move.
+
+14.4 Setup slack limit
+----------------------
+
+A spare gate costs a path its detour to the island and back, plus its own
+delay. The cost below comes from the spare layout (``make
+spare-reach``). It is the added delay of one spare gate cut into a net at
+SS, with the constraints' 5% late derate: the driver at its new load, the
+wire out to the island and back to the sink, the gate on its worst input and
+the sink at its slower input slew. Wire R and C are the medians of the
+extraction's two-pin nets (0.186 fF and 26.9 ohm a um), and the range is
+over the 106 stages of the 20 worst setup paths. Times are in ps.
+
+==========================  =============  =============  =============
+Distance (x plus y)         ``NAND2xp5``   ``AOI22xp5``   ``XNOR2xp5``
+==========================  =============  =============  =============
+5 um                        29 to 54       37 to 67       47 to 79
+10 um                       43 to 80       54 to 94       60 to 109
+15 um                       57 to 109      71 to 120      73 to 139
+20 um                       71 to 137      88 to 146      89 to 172
+25 um                       86 to 167      105 to 173     107 to 204
+27.05 um (largest)          91 to 179      112 to 185     114 to 217
+==========================  =============  =============  =============
+
+A path with less than 179 ps of setup slack at SS therefore cannot take a
+``NAND2xp5`` from the farthest island, and one with less than 80 ps cannot
+take one from 10 um. The highest costs are behind full-adder carry outputs,
+the weakest drivers on those paths. In ``func`` at SS, 198 of 33,725
+endpoints lie below 179 ps and none below 80 ps: 72 start at
+``u_update.u_flow_window.near_match``, 59 at
+``u_decide.exchange_write_valid``, 26 at ``outlier_ready``, 25 at the event
+data inputs, and 16 elsewhere. A fix on those paths must take a spare from
+an island near both ends of the net, or cannot be made in metal.
+
+The model was checked by one insertion in the timer: ``spare_c16_nand0`` cut
+into a net 28.4 um away cost 145.9 ps, where the model gives 158.8 ps. The
+range covers only the drivers of the worst paths, so a weaker driver
+elsewhere may cost more.
+
+14.5 Stock against a reference fix
+----------------------------------
+
+The stock is sized against one reference fix in the centre: 16 register bits
+with write decode, read multiplexer and a 16-bit compare. The 28 centre
+islands hold the stock below against what that fix needs.
+
+============================  =============  ==============================
+Cell                          Centre stock   Reference fix
+============================  =============  ==============================
+``SDFHx1``                    56             16 register bits
+``ICGx1``                     28             1 for the 16 bits
+``AOI22xp5``                  56             16 next state, 16 read mux
+``XNOR2xp5``                  56             16 compare bits
+``NAND2xp5``, ``NOR2xp33``    56 each        about 15 compare tree, 4 decode
+``INVx1``                     56             up to 16
+``OAI21xp5``, ``AO21x1``      28 each        a few
+``BUFx2``, ``HB1xp67``        28 each        slew and hold repair
+============================  =============  ==============================
+
+Two ``AOI22xp5`` an island bind first: the fix takes every one of 16
+islands. The islands nearest the register file's registers (median place
+314.5, 57.4 um) are ``regfile`` and ``c35`` within 3.4 um, and the 8th and
+16th nearest stand 47.1 um (``c15``) and 76.0 um (``c14``) away. The
+reference fix therefore spreads over the centre. A ``NAND2xp5`` taken 76 um
+from its nets costs 245 to 452 ps at SS, so each far bit must sit on a path
+with that much setup slack (14.4).
+
+14.6 Scan after a fix
+---------------------
+
+The spare flops stand in no scan chain, and the chains of release 1.3 equal
+those of release 1.2 in length and polarity (13.2, ``make spare-gate``). A
+fix that uses a spare flop must stitch it into the chain segment of its own
+clock leaf, between two flops of that leaf. A link between flops of
+different leaves needs about two hold buffers in shift at FF, and an island
+holds one ``HB1xp67``. The chain then gains one flop and, since the kit's
+scan flop has only an inverted output, changes polarity for an odd gain, so
+the test program must be regenerated as after release 1.2.
+
+14.7 Metal-only fix
+-------------------
+
+A fix after masks changes only the metal and via layers that the block's
+signal routing uses (M2 to M7 and V1 to V6). It is made on the spare layout
+in these steps:
+
+1. Disconnect the used spares' inputs from their island's tie net and connect
+   them, and the spares' outputs, to the nets of the fix. Move a used flop's
+   ``CLK`` pin to the leaf that its function needs (14.3).
+2. Leave every cell, spare or not, and every fill and decap cell in place
+   and at its size. Unused spares stay tied.
+3. Route the changed nets incrementally, with every other net's wiring kept
+   where the router allows it, and nothing on M1, M8 or M9.
+4. Stitch a used spare flop into its leaf's chain segment (14.6).
+5. Sign the fixed layout off with a configuration of its own whose
+   ``[frozen]`` start is release 1.3's final DEF, keeping placement, pins,
+   pin order, outline and the base layers, with the changed nets excepted.
+6. Regenerate the scan test program.

@@ -1357,7 +1357,10 @@ Step   Work
 
 The start cells are locked during both legalizations, so that only new
 cells move. The stage reports the cells that it moved, resized, removed and
-added, and the nets that it routed again.
+added, and the nets that it routed again. Before step 1 it compares every
+cell of the database with the table of release 1.1's final DEF, taken only
+at that DEF's release checksum, and stops if a start cell moved, changed
+size or went away, or if the database holds a cell that the table lacks.
 
 The ECO has its own sign-off configuration,
 ``signoff/exchange_analytics_eco.toml``, with the same locked limits and bump
@@ -1389,6 +1392,8 @@ Make target                Work
 ``eco-eq``                 sign-off's equivalence of the ECO netlist with the patched
                            copy's synthesis
 ``eco-base-check``         release 1.1's final DEF must keep its checksum
+``eco-stop-bad``           the stage on two bad starts (a start cell moved by a site, and
+                           one of another size), each of which must stop it
 ``eco-signoff``            sign-off of ``signoff/exchange_analytics_eco.toml`` and the
                            project's own checks on the ECO layout
 ``eco-sim``                the ECO testbench on the patched RTL (15 runs)
@@ -1396,7 +1401,7 @@ Make target                Work
                            the patched RTL (12 runs)
 ``eco-bench-base``         the ECO testbench's ``first_*`` runs on the RTL of release
                            1.1, which must fail
-``eco-sim-bad``            the ECO testbench on three broken copies of the patched RTL,
+``eco-sim-bad``            the ECO testbench on four broken copies of the patched RTL,
                            each of which must fail
 ``eco-gate``               scan shift, BIST with a stuck cell in each macro, macro clock
                            pulses with the release testbench, and the SLVT share on the
@@ -1444,9 +1449,10 @@ The claim of 13.1, that release 1.2 with the threshold at its reset value
 behaves as release 1.1, holds in functional mode only. The chain lengths and
 inversions differ (13.4).
 
-The layouts of release 1.x carry no spare cells. The ECO places new cells on
-free sites and redraws the fill, so it changes base layers, and a fix of
-this kind after masks would need new base-layer masks too.
+The layouts of releases 1.0 to 1.2 carry no spare cells. The ECO places new
+cells on free sites and redraws the fill, so it changes base layers, and a
+fix of this kind after masks would need new base-layer masks too. Release
+1.3 adds spare cells for such fixes (section 14).
 
 Equivalence proves the ECO netlist against the patched RTL, not against the
 interface. The ECO testbench checks the patched RTL and the ECO netlist
@@ -1457,3 +1463,110 @@ timing, power and drop figures of 12.4 are those of release 1.1 and are not
 carried over to release 1.2. The ECO configuration measures them again,
 and ``runs/eco_first_response.rst`` gives them beside release 1.1's (setup
 +98.6 ps, hold +7.2 ps, 38.83 mW in the release run of version 1.2).
+
+14 Release 1.3: Spare Cells
+===========================
+
+The ECO of release 1.2 placed new cells, so it changed the base layers and
+could not have been made after masks. Release 1.3 places islands of spare
+cells in the free sites of release 1.2's layout, so that a later fix can be
+made in the metal and via layers alone. Function, ports, pins, outline,
+scan chains and the place and size of every cell of release 1.2 stay as
+they are.
+
+14.1 Islands
+------------
+
+Each island holds a 17-cell module of RVT cells (two ``SDFHx1``, one
+``ICGx1``, two each of ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``,
+``XNOR2xp5`` and ``INVx1``, and one each of ``OAI21xp5``, ``AO21x1``,
+``BUFx2`` and ``HB1xp67``), with a ``TIELOx1`` and a ``TIEHIx1`` of its own.
+The module holds the cells that the ECO of release 1.2 used, and the delay
+and drive cells that a fix needs for its own hold and slew repair, since it
+can add no cell. Two ``AOI22xp5`` and two ``XNOR2xp5`` an island serve a
+multi-bit register and compare.
+
+Standard cells stand only in the centre, the twelve bank channels and the
+east end. A fix is most likely in the centre (the update stage, the outlier
+queue and the register file), so the centre gets four rows of six islands,
+at a quarter-height pitch and a column pitch of one sixth of its width
+(34.8 um). One more island stands at the median place of the registers of
+each of P6, P9, the outlier queue and the register file. Each bank channel
+gets two islands, at a quarter and three quarters of the core height on the
+macros' pin side, and the east end two. That makes 54 islands, 918 spares
+and 108 ties, and puts every placed standard cell within 30 um (along x
+plus along y) of an island. Each island is placed as a compact group on the
+free sites nearest its point.
+
+Every input of a spare other than a clock pin is tied low by its island's
+``TIELOx1``, and every output is open. The flops and the clock gate hang on
+the nearest leaf net of the ``clk`` tree whose registers keep 15 ps of hold
+at FF with the added load, because the timing checks report a register clock
+pin that no clock reaches. The integration notes (section 14) give the
+table, the map, the slack limit of a fix and its steps.
+
+14.2 Method
+-----------
+
+The stage (``flow/spares.tcl``) runs on release 1.2's routed database,
+which make rebuilds after release 1.1's layout and the ECO. Both final
+DEFs must keep their release checksums (``eco/release_1_1.sha256``,
+``spares/release_1_2.sha256``). The stage checks every cell against the
+table of release 1.2's final DEF and stops if a start cell moved, changed
+size or went away. It removes the fill, creates the spares by name at their
+island points, legalizes them with every start cell locked, connects the
+ties and clock pins by query, routes only the tie nets and the leaves that
+took clock pins, and puts the fill back.
+
+The spare layout has its own sign-off configuration
+(``signoff/exchange_analytics_spares.toml``) with the locked limits and
+bumps, release 1.2's patched copy as its design and its synthesis as
+``files.synth``. Its ``[frozen]`` table starts from release 1.2's final
+DEF and keeps placement, netlist, pins, pin order, outline and clock tree,
+with ``spare_*`` excepted. Its goals allow no cell moved, removed or
+resized and at most 1,026 cells added. The project's targets for the spare
+layout are listed below.
+
+=========================  ================================================================
+Target                     Content
+=========================  ================================================================
+``spare-layout``           the spare stage and the GDS merge
+``spare-base-check``       release 1.1's and 1.2's final DEFs must keep their checksums
+``spare-signoff``          sign-off of the spare configuration and the targets below, from
+                           ``spare-census`` to ``spare-hold-map``
+``spare-census``           spares by island and kind, ties, open outputs, clock leaves and
+                           the largest distance from a cell to an island
+                           (``spare-census-bad``: an open input and a connected output,
+                           each of which must fail)
+``spare-gate``             scan shift against release 1.2's chains, BIST with a stuck cell
+                           in each macro, macro clock pulses and the SLVT share on the
+                           spare netlist (``spare-gate-bad``: a spare flop stitched into
+                           a chain, which must change that chain alone)
+``spare-bench-gate``       the ECO testbench's ``first_*`` runs and the release
+                           testbench's ``latency`` and ``exchanges`` runs on the spare
+                           netlist (``spare-bench-gate-bad``: a flag flop's input moved
+                           onto a tie net, which must fail)
+``spare-xcheck``           the four-state reset run on the spare netlist
+                           (``spare-xcheck-bad``: a copy with a reset cut, which must fail)
+``spare-ir-maps``          drop maps at the stated load
+``spare-clock-census``     clock census of the spare layout
+``spare-hold-map``         picture of the hold buffers
+``spare-stop-bad``         the stage on three bad starts (a start cell moved by a site,
+                           resized or renamed), each of which must stop it
+``spare-reach``            the setup slack below which a path cannot take a spare
+``spare-ir-windows``       power and drop of the clear and BIST windows
+``spare-paths``            worst paths and SRAM pin tables
+``spare-map``              picture of the islands over the layout
+``spare-ci``               the spare configuration's lock and design checks
+=========================  ================================================================
+
+14.3 Limits
+-----------
+
+The spares are never driven in simulation, and no trial metal-only fix has
+been made, so the first real fix is the first use of the stock. A spare gate
+costs a path its detour and its own delay, and a path with less setup slack
+than the limit of the integration notes (14.4) cannot take one. The added
+cells and clock loads change the parasitics and clock arrivals around them,
+so the spare configuration measures timing, clock, power and drop again,
+and ``runs/spare_cells.rst`` gives them beside release 1.2's.
