@@ -341,32 +341,32 @@ spare-paths: $(SPARE_DEF)
 # insertion probe in the timer and the islands nearest the register file.
 # The probe changes the layout only in its own session, which writes
 # nothing back.
-SPARE_REACH       := $(SPARE_DIR)/reach
+SPARE_REACH_DIR   := $(SPARE_DIR)/reach
 SPARE_REACH_PATHS := 20
 spare_reach        = $(PYTHON) flow/spare_reach.py
 
 .PHONY: spare-reach spare-reach-bad
 
 spare-reach: $(SPARE_DEF)
-	@mkdir -p $(SPARE_REACH)
-	@rm -f $(SPARE_REACH)/places.tsv $(SPARE_REACH)/timing.tsv $(SPARE_REACH)/spare_reach.rpt
+	@mkdir -p $(SPARE_REACH_DIR)
+	@rm -f $(SPARE_REACH_DIR)/places.tsv $(SPARE_REACH_DIR)/timing.tsv $(SPARE_REACH_DIR)/spare_reach.rpt
 	@timeout 300 $(spare_reach) layout --def $(SPARE_DEF) --lef $(SPARE_LEF) --router-spef $(SPARE_PNR)/final.spef \
-		--signoff $(SPARE_SIGNOFF) --out $(SPARE_REACH)/places.tsv
-	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(SPARE_REACH) REACH_PLACES=$(SPARE_REACH)/places.tsv \
+		--signoff $(SPARE_SIGNOFF) --out $(SPARE_REACH_DIR)/places.tsv
+	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(SPARE_REACH_DIR) REACH_PLACES=$(SPARE_REACH_DIR)/places.tsv \
 		REACH_SDC=$(FUNC_SDC) REACH_CORNER=SS REACH_PATHS=$(SPARE_REACH_PATHS) \
-		timeout 900 openroad -no_init -threads 4 -exit flow/spare_reach.tcl > $(SPARE_REACH)/spare_reach.log 2>&1 \
-		|| { tail -n 20 $(SPARE_REACH)/spare_reach.log; exit 1; }
-	@timeout 300 $(spare_reach) report --places $(SPARE_REACH)/places.tsv --timing $(SPARE_REACH)/timing.tsv \
+		timeout 900 openroad -no_init -threads 4 -exit flow/spare_reach.tcl > $(SPARE_REACH_DIR)/spare_reach.log 2>&1 \
+		|| { tail -n 20 $(SPARE_REACH_DIR)/spare_reach.log; exit 1; }
+	@timeout 300 $(spare_reach) report --places $(SPARE_REACH_DIR)/places.tsv --timing $(SPARE_REACH_DIR)/timing.tsv \
 		--signoff $(SPARE_SIGNOFF) --sdc $(FUNC_SDC) --liberty $(PLATFORM_DIR)/lib/NLDM \
-		--out $(SPARE_REACH)/spare_reach.rpt
+		--out $(SPARE_REACH_DIR)/spare_reach.rpt
 
 # Release 1.2's final DEF is the spare layout without its islands, and
 # must be refused.
 spare-reach-bad: $(ECO_PNR)/final.def
-	@mkdir -p $(SPARE_REACH)/bad
-	@output=$(SPARE_REACH)/bad/no_islands.txt; \
+	@mkdir -p $(SPARE_REACH_DIR)/bad
+	@output=$(SPARE_REACH_DIR)/bad/no_islands.txt; \
 	if timeout 300 $(spare_reach) layout --def $(ECO_PNR)/final.def --lef $(SPARE_LEF) \
-		--router-spef $(ECO_PNR)/final.spef --out $(SPARE_REACH)/bad/places.tsv > $$output 2>&1; then \
+		--router-spef $(ECO_PNR)/final.spef --out $(SPARE_REACH_DIR)/bad/places.tsv > $$output 2>&1; then \
 		echo "spare-reach-bad: release 1.2's layout was accepted"; exit 1; \
 	elif grep -q "no spare island in $(ECO_PNR)/final.def" $$output; then \
 		echo "spare-reach-bad: release 1.2's layout refused: $$(cat $$output)"; \
