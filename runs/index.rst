@@ -47,6 +47,11 @@ ECO stage, scan output fixed    ECO          +85.9     0         +0.6       n/a 
 ECO sign-off 1, 15 bench runs   sign-off     +98.6     0         +7.2       0           0      10,289      eco_first_response.rst
 ECO sign-off 2, recorded        sign-off     +98.6     0         +7.2       0           0      10,289      eco_first_response.rst
 release 1.2, fresh clone        sign-off     +98.6     0         +7.2       0           0      10,289      release_1_2.rst
+spare stage, --only tries       sign-off     +98.6     0         +8.3       n/a         n/a    n/a         spare_cells.rst
+spare sign-off 1, first         sign-off     +98.6     0         +8.3       0           0      10,404      spare_cells.rst,
+release run                                                                                                release_1_3.rst
+spare sign-off 2, recorded      sign-off     +98.6     0         +8.3       0           0      10,404      spare_cells.rst
+release 1.3, fresh clone        sign-off     +98.6     0         +8.3       0           0      10,404      release_1_3.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at
@@ -66,4 +71,9 @@ on one scan enable net and was stopped before its end. The ECO stage rows
 give the router's own slack on its extraction. ECO sign-off 1 failed the
 design check on its fifteen bench runs, against twelve at most, and its
 record check, since the ECO configuration had no row yet. ECO sign-off 2
-passed with ``--record``.
+passed with ``--record``. The spare stage's ``--only`` tries ran sign-off's
+timing, clocks, logic, equiv and frozen checks, each with its own folder,
+on the first spare layout, and rejected nothing. Spare sign-off 1, in the
+first release run of version 1.3, passed every check but record, since the
+spare configuration had no row yet. Spare sign-off 2 ran every check on
+the same layout with ``--record`` and passed.

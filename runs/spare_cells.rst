@@ -13,10 +13,10 @@ so that a later fix can be made in the metal and via layers alone. Function,
 ports, pins, outline and every start cell stay as they are. This record
 gives the plan and what was built, the stage, the frozen figures, timing,
 clock and power before and after, and what failed or went unchecked.
-Sign-off figures are those of spare sign-off 2, which renewed the spare configuration's rows of
-``runs/signoff.csv`` (``--record``) on the layout that the first release run
-of version 1.3 built, and which the release run (``runs/release_1_3.rst``)
-rebuilt byte for byte.
+Sign-off figures are those of spare sign-off 2, which renewed the spare
+configuration's rows of ``runs/signoff.csv`` (``--record``) on the layout
+that the first release run of version 1.3 built, and which the release run
+(``runs/release_1_3.rst``) rebuilt byte for byte.
 
 1 Plan and result
 =================
@@ -41,9 +41,10 @@ bank channels                         two in each, 24         two in each, at a 
                                                               quarters of the core height, 24
 east end                              two                     two, as the channels
 spares, ties                          918, 108                918, 108 (``make spare-census``)
-share of placed cells, of cell area   1.7%, 1.1%              1,026 cells, 1.86% of   1,026 cells, 1.86% of release 1.2's
-                                      1.2's cells; 1.1% of    55,213 placed cells; 114.9 um2, 1.12%
-                                      cell area               of its cell area
+share of placed cells, of cell area   1.7%, 1.1%              918 spares, 1.66% of release 1.2's
+                                                              55,213 placed cells, 1,026 cells with
+                                                              the ties; 114.9 um2, 1.12% of its cell
+                                                              area
 largest distance from a cell to an    about 30 um (x plus y)  27.05 um (``_62956_``, NAND2x1, to
 island                                                        island c16)
 island extent                         compact group           at most 4.4 by 3.0 um
@@ -85,8 +86,8 @@ layout if a start cell moved, changed size or went away. Its log:
    spares: 108 nets to route: 54 ties, 54 clock leaves
    spares: start cells moved 0 (), resized 0 (), removed 0 (); cells added 1026; nets routed again 108
 
-The stage took 22 s on 8 threads, and detailed routing ended with no
-violation. Most islands found a leaf within 2 um (median 1.2 um). Twelve
+The stage took 34 s on 8 threads in the first release run (peak 4.8 GB),
+and detailed routing ended with no violation. Most islands found a leaf within 2 um (median 1.2 um). Twelve
 took a leaf more than 10 um away: the south islands of the bank channels
 (12 to 46 um) and both east-end islands (24 and 41 um), since no register
 leaf passes there. The longest new clock stub, from ``spare_xch_bank1_s``
@@ -109,9 +110,7 @@ names the cell, and no layout is written:
 
 The spare configuration (``signoff/exchange_analytics_spares.toml``) keeps
 placement, netlist, pins, pin order, outline and clock tree against release
-1.2's final DEF, with ``spare_*`` excepted. Its figures:
-
-Every kept item reported 0 changes outside ``spare_*``, and the goals
+1.2's final DEF, with ``spare_*`` excepted. Every kept item reported 0 changes outside ``spare_*``, and the goals
 passed. The figures are listed below.
 
 ======================  ============  =====================================
@@ -204,6 +203,8 @@ Target                     Result
 ``spare-clock-census``     ``clk`` arrivals at registers and SRAMs over 109.2 ps at
                            SS and 69.7 ps at FF, 1,218 hold buffers
 ``spare-hold-map``         the hold buffer picture
+``spare-reach``            the setup slack limit of a fix, 178.9 ps, with 198 ``func``
+                           endpoints below it (integration notes 14.4)
 =========================  ==========================================================
 
 The must-fail targets were run in the project's checkout on the same
@@ -213,7 +214,14 @@ spare-gate-bad`` stitches one spare flop into a chain link, and exactly that
 chain differs from release 1.2. ``make spare-bench-gate-bad`` moves a flag
 flop's input onto a spare tie net, and every ``first_*`` run fails. ``make
 spare-xcheck-bad`` cuts the outlier count's reset, and the reset run fails.
+``make spare-reach-bad`` refuses release 1.2's layout, which has no island.
 ``make spare-stop-bad`` is described in section 2.
+
+``make spare-ir-windows`` ran once on the spare layout in the checkout. The
+table clear draws 57.56 mW and drops 8.70 mV (1.24%) on VDD and 7.59 mV
+(1.08%) on VSS, and BIST draws 69.29 mW and drops 13.14 mV (1.88%) and
+11.47 mV (1.64%), within the 2.4% limit at their own power, as on release
+1.2's layout.
 
 6 Picture
 =========
