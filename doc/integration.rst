@@ -662,8 +662,8 @@ stock. The stage and its results are recorded in ``runs/spare_cells.rst``.
 
 Each island holds one copy of the module below, with one ``TIELOx1`` and one
 ``TIEHIx1`` of its own. Every cell is RVT (``_ASAP7_75t_R``), and each is
-named ``spare_ISLAND_KIND``, such as ``spare_c23_aoi1``. The module takes
-7.56 um of row and 2.04 um2.
+named ``spare_ISLAND_KIND``, such as ``spare_c23_aoi1``. The 17 spares take
+7.56 um of row (2.04 um2), and 7.88 um (2.13 um2) with the ties.
 
 =========  ================  =====  ===========================================
 Kind       Cell              Count  Use in a fix
@@ -686,9 +686,10 @@ tiehi      ``TIEHIx1``       1      high level for a fix, output open
 14.2 Islands
 ------------
 
-The 54 islands hold 918 spares and 108 ties, 1,026 cells in all, 1.86% of release 1.2's 55,213 placed
-cells, and 114.9 um2, 1.12% of its cell area. They stand where
-standard cells stand: in the centre, the bank channels and the east end.
+The 54 islands hold 918 spares and 108 ties, 1,026 cells in all, 1.86% of
+release 1.2's 55,213 placed cells, and 114.9 um2, 1.12% of its cell area.
+They stand where standard cells stand: in the centre, the bank channels and
+the east end.
 The island names and places are listed below. The census of ``make
 spare-census`` gives each island's centre in um.
 
@@ -726,8 +727,9 @@ The two flops and the clock gate of each island hang on one leaf net of the
 ``clk`` tree, because a register clock pin that no clock reaches is reported
 by the setup check in every mode. The leaf is the nearest one that drives
 register clock pins only and whose registers keep 15 ps of hold at FF in
-both modes with the added load, one island a leaf. Most islands found such a leaf within 2 um. The south islands
-of the bank channels and both east-end islands took leaves 12 to 46 um away,
+both modes with the added load, one island a leaf. Most islands found such
+a leaf within 2 um. The south islands of the bank channels and both east-end
+islands took leaves 12 to 46 um away,
 because no register leaf passes there. The 54 leaves carry 162 spare clock
 pins, at most three on one, and the slowest clock transition of the layout
 is now 32.7 ps at TT, at ``spare_xch_bank1_s_sdf0``. The clock gate's
@@ -768,8 +770,9 @@ the weakest drivers on those paths. In ``func`` at SS, 198 of 33,725
 endpoints lie below 179 ps and none below 80 ps: 72 start at
 ``u_update.u_flow_window.near_match``, 59 at
 ``u_decide.exchange_write_valid``, 26 at ``outlier_ready``, 25 at the event
-data inputs, and 16 elsewhere. A fix on those paths must take a spare from
-an island near both ends of the net, or cannot be made in metal.
+data inputs, and 16 elsewhere. A fix on those paths must take its spare
+from a nearer island. Every endpoint keeps more than the 10 um cost, so
+each can take a spare from within 10 um of its net.
 
 The model was checked by one insertion in the timer: ``spare_c16_nand0`` cut
 into a net 28.4 um away cost 145.9 ps, where the model gives 158.8 ps. The

@@ -1359,8 +1359,11 @@ The start cells are locked during both legalizations, so that only new
 cells move. The stage reports the cells that it moved, resized, removed and
 added, and the nets that it routed again. Before step 1 it compares every
 cell of the database with the table of release 1.1's final DEF, taken only
-at that DEF's release checksum, and stops if a start cell moved, changed
-size or went away, or if the database holds a cell that the table lacks.
+at that DEF's release checksum, and stops if a start cell moved or went
+away, or if the database holds a cell that the table lacks. A start cell of
+another size passes that check and stops the stage at its end, before the
+layout is written, where every start cell's size and place are compared
+again (``make eco-stop-bad`` shows both stops).
 
 The ECO has its own sign-off configuration,
 ``signoff/exchange_analytics_eco.toml``, with the same locked limits and bump
@@ -1392,8 +1395,8 @@ Make target                Work
 ``eco-eq``                 sign-off's equivalence of the ECO netlist with the patched
                            copy's synthesis
 ``eco-base-check``         release 1.1's final DEF must keep its checksum
-``eco-stop-bad``           the stage on two bad starts (a start cell moved by a site, and
-                           one of another size), each of which must stop it
+``eco-stop-bad``           the stage on three bad starts (a start cell moved by a site,
+                           resized or renamed), each of which must stop it
 ``eco-signoff``            sign-off of ``signoff/exchange_analytics_eco.toml`` and the
                            project's own checks on the ECO layout
 ``eco-sim``                the ECO testbench on the patched RTL (15 runs)
