@@ -3,22 +3,14 @@
 # ======================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set ir_dir $::env(IR_DIR)
 file mkdir $ir_dir
 
 # ---------------------------------------------------------------- layout
 set layout $::env(IR_LAYOUT)
-if {[file extension $layout] eq ".odb"} {
-  read_db $layout
-} else {
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavour $vt_flavours {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  read_lef $platform_dir/lef/$macro_master.lef
-  read_def $layout
-}
+read_layout $layout
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- resistances

@@ -454,6 +454,21 @@ def check_clocks(layout, islands, clock, other_clock):
 # ----------------------------------------------------------------------
 # Distance to the nearest island
 # ----------------------------------------------------------------------
+# Islands are tried in the order of the distance to their box, which is
+# never more than the distance to any of their spares.
+def nearest_island(point, targets, boxes):
+    ranked = sorted((max(x0 - point[0], 0.0, point[0] - x1) + max(y0 - point[1], 0.0, point[1] - y1), island)
+                    for island, (x0, y0, x1, y1) in boxes.items())
+    best, nearest = float("inf"), None
+    for bound, island in ranked:
+        if bound >= best:
+            break
+        for target in targets[island]:
+            if distance(point, target) < best:
+                best, nearest = distance(point, target), island
+    return best, nearest
+
+
 def check_distance(layout, islands, limit):
     targets = {island: [layout.centre(name) for kind, name in cells.items() if kind not in TIES]
                for island, cells in islands.items()}
@@ -477,19 +492,7 @@ def check_distance(layout, islands, limit):
             unplaced.append(name)
             continue
 
-        # Islands are tried in the order of the distance to their box,
-        # which is never more than the distance to any of their spares.
-        cell = layout.centre(name)
-        ranked = sorted((max(x0 - cell[0], 0.0, cell[0] - x1) + max(y0 - cell[1], 0.0, cell[1] - y1), island)
-                        for island, (x0, y0, x1, y1) in boxes.items())
-        best, nearest = float("inf"), None
-        for bound, island in ranked:
-            if bound >= best:
-                break
-            for target in targets[island]:
-                if distance(cell, target) < best:
-                    best, nearest = distance(cell, target), island
-
+        best, nearest = nearest_island(layout.centre(name), targets, boxes)
         measured += 1
         bins[sum(best > edge for edge in (10.0, 20.0, limit))] += 1
         beyond += best > limit

@@ -55,21 +55,6 @@ def spare_points(layout, islands):
             for island, cells in islands.items()}
 
 
-# Islands are tried in the order of the distance to their box, which is
-# never more than the distance to any of their spares.
-def nearest_island(point, targets, boxes):
-    ranked = sorted((max(x0 - point[0], 0.0, point[0] - x1) + max(y0 - point[1], 0.0, point[1] - y1), island)
-                    for island, (x0, y0, x1, y1) in boxes.items())
-    best, nearest = float("inf"), None
-    for bound, island in ranked:
-        if bound >= best:
-            break
-        for target in targets[island]:
-            if census.distance(point, target) < best:
-                best, nearest = census.distance(point, target), island
-    return best, nearest
-
-
 # Every placed standard cell but fill, measured to the nearest spare
 # centre of an island, ties left out, as the spare census measures it
 def farthest_cells(layout, islands):
@@ -83,7 +68,7 @@ def farthest_cells(layout, islands):
             continue
         if place is None:
             raise ReachError(f"{name} is not placed")
-        best, nearest = nearest_island(layout.centre(name), targets, boxes)
+        best, nearest = census.nearest_island(layout.centre(name), targets, boxes)
         measured.append((best, name, nearest))
     if not measured:
         raise ReachError("no placed standard cell to measure")

@@ -3,6 +3,7 @@
 # ======================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set corner     $::env(REACH_CORNER)
 set path_count $::env(REACH_PATHS)
@@ -39,16 +40,7 @@ foreach flavour $vt_flavours {
 read_liberty $lib_dir/$macro_master.lib
 
 # ---------------------------------------------------------------- layout
-if {[file extension $layout] eq ".odb"} {
-  read_db $layout
-} else {
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavour $vt_flavours {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  read_lef $platform_dir/lef/$macro_master.lef
-  read_def $layout
-}
+read_layout $layout
 read_spef $spef
 
 # A driver without a load may go unannotated. Any other one means an

@@ -3,6 +3,7 @@
 # ======================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # Setup is read at the slow corner and hold at the fast one. Each session
 # loads one corner, so that no fast path takes a slow library's delays.
@@ -75,16 +76,7 @@ read_liberty $lib_dir/$macro_master.lib
 
 # ---------------------------------------------------------------- layout
 set layout $::env(PATHS_LAYOUT)
-if {[file extension $layout] eq ".odb"} {
-  read_db $layout
-} else {
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavour $vt_flavours {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  read_lef $platform_dir/lef/$macro_master.lef
-  read_def $layout
-}
+read_layout $layout
 set spef $::env(PATHS_SPEF)
 read_spef $spef
 
