@@ -222,7 +222,7 @@ $(HANDOFF_DIR)/reports/port_budgets.txt: $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib 
 # a folder of its own.
 HANDOFF_IR := $(HANDOFF_WORK)/ir
 
-$(HANDOFF_IR)/ir_summary.txt: $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_LAYOUT)/final.def signoff/$(TOP).bumps.toml flow/ir_maps.tcl flow/settings.tcl
+$(HANDOFF_IR)/ir_summary.txt: $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_LAYOUT)/final.def signoff/$(TOP).bumps.toml flow/ir_maps.tcl flow/read_layout.tcl flow/settings.tcl
 	$(MAKE) --no-print-directory ir-maps IR_DIR=$(HANDOFF_IR) IR_LAYOUT=$(HANDOFF_LAYOUT)/final.def \
 		IR_POWER=$(handoff_from)/power/instances.tsv
 

@@ -26,7 +26,7 @@ IR_ENV         = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(IR_DIR) \
 # same load.  laypnr draws no pictures, so the script writes them.  The
 # layout and the power report are read as they stand, never rebuilt
 # here, and the script refuses a pair that does not match.
-ir-maps: $(IR_SOURCES) flow/ir_maps.tcl flow/settings.tcl
+ir-maps: $(IR_SOURCES) flow/ir_maps.tcl flow/read_layout.tcl flow/settings.tcl
 	@mkdir -p $(IR_DIR)
 	@rm -f $(IR_DIR)/ir_summary.txt $(IR_DIR)/VDD_drop.png $(IR_DIR)/VSS_drop.png
 	@$(IR_ENV) timeout 1800 laypnr -threads $(IR_THREADS) -exit flow/ir_maps.tcl \
