@@ -175,6 +175,12 @@ and all passed.
   69.29 mW (1.88%, 1.64%).
 * ``make spare-paths``: the worst setup and hold paths of the spare layout,
   the same endpoints as release 1.2's.
+* After the release, commits ``82ac614`` and ``ed4de9a`` moved the layout
+  reader of three scripts and the census's nearest-island search into
+  shared code. ``make spare-census``, ``spare-census-bad``,
+  ``spare-reach``, ``spare-reach-bad``, ``spare-ir-maps`` and
+  ``spare-paths``, run again with them on the spare layout, gave reports
+  identical to those of the release commit.
 * The hand-off of release 1.2, built by the command that the README gives
   for it, wrote its 39 files from the ECO layout, with
   every hand-off check passing and the manifest naming the stages of

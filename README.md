@@ -93,7 +93,10 @@ which then had no row (`runs/release_1_3.rst`, section 5). Continuous
 integration (`.ci/run`) passed its 9 steps, the spare configuration's lock
 and design checks among them, in 606 s from a fresh clone of the release
 commit `a4433fd`, with an empty HOME. The commits after `a4433fd` change
-documents and run records only.
+documents and run records, and move a layout reader and the nearest-island
+search that several scripts repeated into shared code (`ed4de9a`). The
+census, reach, drop map and path reports of the spare layout, made again
+with the shared code, are identical to the release run's.
 
 Open items, none of which fails the sign-off, are listed in
 `signoff/pending`: weaknesses of the testbench with their figures, mutant 20
