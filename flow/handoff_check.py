@@ -19,6 +19,58 @@ def fail(lines):
     return 1
 
 
+def file_sha256(file_name):
+    digest = hashlib.sha256()
+    with open(file_name, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# ----------------------------------------------------------------------
+# Verdict of the sign-off run
+# ----------------------------------------------------------------------
+# Only a whole run that ended in SIGNOFF PASS signs the layout off, and
+# only if it read the DEF handed over, and the GDS where it read one, as
+# they are now. Any other verdict, or a report without one, stops the
+# hand-off.
+def check_verdict(options):
+    try:
+        with open(options.report) as source:
+            report = json.load(source)
+    except (OSError, ValueError) as error:
+        return fail([f"FAIL  verdict  no sign-off report to read, so no verdict: {error}"])
+    verdict = report.get("verdict") if isinstance(report, dict) else None
+    if not isinstance(verdict, str) or not verdict.strip():
+        return fail([f"FAIL  verdict  {options.report} holds no verdict, and only SIGNOFF PASS is signed off"])
+    checks = report.get("checks") or {}
+    status = {name: check.get("status") if isinstance(check, dict) else None for name, check in checks.items()}
+    failed = sorted(name for name, value in status.items() if value not in ("pass", "n/a"))
+    if verdict != "PASS":
+        return fail([f"FAIL  verdict  {options.report} ends in SIGNOFF {verdict}, and only SIGNOFF PASS is signed off",
+                     f"      not passed: {' '.join(failed) or 'none listed'}; "
+                     f"not run: {' '.join(report.get('not_run') or []) or 'none'}"])
+    judged = {os.path.normpath(name): value for name, value in (report.get("inputs") or {}).items()}
+    errors = []
+    for position, file_name in enumerate(options.layout):
+        key = os.path.normpath(file_name)
+        if position > 0 and key not in judged:
+            continue
+        try:
+            digest = file_sha256(file_name)
+        except OSError as error:
+            errors.append(f"      {file_name} cannot be read: {error.strerror}")
+            continue
+        if judged.get(key) != digest:
+            errors.append(f"      the run read {file_name} as {judged.get(key) or 'never'}, and it is now {digest}")
+    if errors:
+        return fail([f"FAIL  verdict  {options.report} ends in SIGNOFF PASS of another layout"] + errors)
+    passed = sum(1 for value in status.values() if value == "pass")
+    print(f"PASS  verdict  {options.report} ends in SIGNOFF PASS on {options.layout[0]}, {passed} passed, "
+          f"{len(status) - passed} not applicable")
+    return 0
+
+
 # ----------------------------------------------------------------------
 # Layout of the sign-off run
 # ----------------------------------------------------------------------
@@ -40,15 +92,12 @@ def check_layout(options):
     if os.path.getmtime(options.layout[0]) >= started:
         errors.append(f"      {options.layout[0]} was written after the run in {folder} had started")
     for position, file_name in enumerate(options.layout):
-        digest = hashlib.sha256()
-        with open(file_name, "rb") as layout:
-            for block in iter(lambda: layout.read(1 << 20), b""):
-                digest.update(block)
+        digest = file_sha256(file_name)
         if position > 0 and file_name not in judged:
             notes.append(f"      note: the run did not read {file_name}")
-        elif judged.get(file_name) != digest.hexdigest():
+        elif judged.get(file_name) != digest:
             errors.append(f"      the run judged {file_name} {judged.get(file_name) or 'never'}, "
-                          f"and it is now {digest.hexdigest()}")
+                          f"and it is now {digest}")
     if errors:
         return fail([f"FAIL  layout  {options.report} is not of this layout"] + errors)
     print(f"PASS  layout  {options.report} judged {options.layout[0]}, verdict {report.get('verdict')}")
@@ -209,6 +258,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
+    verdict = commands.add_parser("verdict")
+    verdict.add_argument("--report", required=True)
+    verdict.add_argument("--layout", nargs="+", required=True,
+                         help="the DEF handed over, which the run must have read, then files it must have read if it read them")
+
     layout = commands.add_parser("layout")
     layout.add_argument("--report", required=True)
     layout.add_argument("--layout", nargs="+", required=True,
@@ -234,7 +288,7 @@ def main():
     lef.add_argument("--obstruction-layers", nargs="+", default=[f"M{level}" for level in range(1, 8)])
 
     options = parser.parse_args()
-    check = {"layout": check_layout, "slacks": check_slacks, "corners": check_corners, "lef": check_lef}[options.command]
+    check = {"verdict": check_verdict, "layout": check_layout, "slacks": check_slacks, "corners": check_corners, "lef": check_lef}[options.command]
     return check(options)
 
 

@@ -161,7 +161,9 @@ def read_stages(options, report, errors):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report", required=True, help="report of the run whose extraction the folder holds")
+    parser.add_argument("--signoff", required=True,
+                        help="report of the whole sign-off run that judged the layout, which must end in SIGNOFF PASS")
     parser.add_argument("--netlist", required=True, help="the simulations' note of the netlist they ran on")
     parser.add_argument("--simulated", required=True, help="the simulations' copy of the netlist")
     parser.add_argument("--handed", required=True, help="the netlist of the folder that the simulations must have run on")
@@ -195,6 +197,17 @@ def main():
         report = json.load(source)
     stages = read_stages(options, report, errors)
 
+    # Verdict of the run that judged the layout
+    try:
+        with open(options.signoff) as source:
+            signoff = json.load(source)
+    except (OSError, ValueError) as error:
+        errors.append(f"no sign-off report to read, so no verdict: {error}")
+        signoff = {}
+    verdict = signoff.get("verdict") if isinstance(signoff, dict) else None
+    if verdict != "PASS":
+        errors.append(f"{options.signoff} ends in SIGNOFF {verdict or '(no verdict)'}, and only SIGNOFF PASS is signed off")
+
     if errors:
         for line in errors:
             print(f"manifest: {line}", file=sys.stderr)
@@ -203,9 +216,9 @@ def main():
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
     with open(options.netlist) as source:
         simulated = source.read().strip()
-    checks = "every check" if not report.get("not_run") else "checks " + ", ".join(sorted(report.get("checks", {})))
-    print(f"# design {report.get('top')}, source {commit or 'unknown'}, sign-off {report.get('verdict')} "
-          f"({checks} in {os.path.dirname(options.report)})")
+    extraction = "" if os.path.samefile(options.report, options.signoff) else f", extraction of {os.path.dirname(options.report)}"
+    print(f"# design {signoff.get('top')}, source {commit or 'unknown'}, sign-off PASS "
+          f"(every check in {os.path.dirname(options.signoff)}{extraction})")
 
     # Stages
     heading = ("release", "stage", "added", "final DEF", "sha256", "checked against")
