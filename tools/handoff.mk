@@ -4,9 +4,10 @@
 
 HANDOFF_DIR      := $(BUILD)/handoff
 HANDOFF_WORK     := $(BUILD)/handoff_work
+HANDOFF_VERDICT  := $(HANDOFF_WORK)/check/verdict.txt
 
 # Layout, its sign-off run, and the configuration for sign-off's own
-# extraction when that run judged another layout
+# extraction when the layout's files are newer than that run
 HANDOFF_LAYOUT   ?= $(BUILD)/pnr
 HANDOFF_DATABASE ?= $(HANDOFF_LAYOUT)/9_eco.odb
 HANDOFF_STAGE    ?= 9_eco
@@ -42,17 +43,37 @@ HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check/slacks_$
 
 .PHONY: handoff handoff-bad
 
-handoff: $(HANDOFF_DIR)/manifest.tsv
+handoff: $(HANDOFF_VERDICT) $(HANDOFF_DIR)/manifest.tsv
 	@cat $(HANDOFF_DIR)/reports/views.txt $(HANDOFF_DIR)/reports/port_slacks.txt $(HANDOFF_DIR)/reports/port_budgets.txt
 	@echo "hand-off: $(HANDOFF_DIR), $$(($$(grep -c -v '^#' $<) - 1)) files listed in manifest.tsv"
+
+# ----------------------------------------------------------------------
+# Verdict of the sign-off run
+# ----------------------------------------------------------------------
+# Every file of the folder waits for this step. It passes only when the
+# run of HANDOFF_SIGNOFF ended in SIGNOFF PASS and read the final DEF,
+# and the GDS where it read one, as they are now. A layout written again
+# with the same content still passes and takes its views from the
+# extraction run below. The step runs on every make and removes its
+# record when it refuses, so that an earlier pass never stands in for a
+# report that has since changed or gone. It is the first prerequisite of
+# handoff, and a refusal stops make before any other step.
+$(HANDOFF_VERDICT): FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/handoff_check.py verdict --report $(HANDOFF_REPORT) \
+		--layout $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds > $@.next; \
+		status=$$?; cat $@.next; \
+		if [ $$status -ne 0 ]; then rm -f $@ $@.next; echo "hand-off: stopped before any file of $(HANDOFF_DIR)"; exit 1; fi
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
 # ----------------------------------------------------------------------
 # Sign-off run of the final layout
 # ----------------------------------------------------------------------
 # The parasitics and the power report come from a sign-off run that
 # judged this very layout: its report names the DEF and GDS by their
-# hashes. Where the whole run is of another layout, or missing, sign-off
-# extracts and measures power in a run of its own here.
+# hashes. Where the files are newer than the whole run, sign-off
+# extracts and measures power in a run of its own here. The verdict step
+# has already held their content to the whole run.
 HANDOFF_RUN  := $(HANDOFF_WORK)/check/signoff_run.txt
 handoff_from  = $$(cat $(HANDOFF_RUN))
 handoff_judge = $(PYTHON) flow/handoff_check.py layout --report $(1)/report.json \
@@ -69,8 +90,8 @@ $(HANDOFF_INPUTS): FORCE
 	@printf '%s\n' $(foreach name,LAYOUT DATABASE STAGE SIGNOFF CONFIG,'$(name) $(HANDOFF_$(name))') > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-$(HANDOFF_WORK)/check/layout.txt: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds $(wildcard $(HANDOFF_REPORT)) \
-                                  $(HANDOFF_CONFIG) $(HANDOFF_INPUTS) flow/handoff_check.py
+$(HANDOFF_WORK)/check/layout.txt: $(HANDOFF_VERDICT) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds \
+                                  $(wildcard $(HANDOFF_REPORT)) $(HANDOFF_CONFIG) $(HANDOFF_INPUTS) flow/handoff_check.py
 	@mkdir -p $(@D)
 	@if $(call handoff_judge,$(HANDOFF_SIGNOFF)) > $@.next; then \
 		echo $(HANDOFF_SIGNOFF) > $(HANDOFF_RUN); \
@@ -243,8 +264,8 @@ $(HANDOFF_DIR)/ir/%: $(HANDOFF_IR)/%
 HANDOFF_GATE      := $(HANDOFF_WORK)/gate
 HANDOFF_SCAN_SKIP := _ASAP7_75t_[A-Z]+ +\\?spare_
 
-$(HANDOFF_GATE)/summary.txt: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_INPUTS) $(wildcard tests/gate/*) tb/models/fakeram_256x128.sv \
-                             tools/gate.mk
+$(HANDOFF_GATE)/summary.txt: $(HANDOFF_VERDICT) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_INPUTS) $(wildcard tests/gate/*) \
+                             tb/models/fakeram_256x128.sv tools/gate.mk
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory gate-scan gate-bist GATE_DIR=$(HANDOFF_GATE) GATE_NETLIST=$(HANDOFF_LAYOUT)/final.v \
 		SCAN_FLOP_SKIP='$(HANDOFF_SCAN_SKIP)' > $@.next || { cat $@.next; exit 1; }
@@ -268,7 +289,7 @@ $(HANDOFF_DIR)/simulation/scan_shift.log $(HANDOFF_DIR)/simulation/bist.log: $(H
 HANDOFF_STAGE_SUMS  := $(HANDOFF_WORK)/check/stages.txt
 HANDOFF_STAGE_FILES  = $(foreach stage,$(HANDOFF_STAGES),$(word 3,$(subst :, ,$(stage))) \
                        $(wildcard $(word 4,$(subst :, ,$(stage)))))
-handoff_manifest     = $(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) --report $(handoff_from)/report.json \
+handoff_manifest     = $(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) --report $(handoff_from)/report.json --signoff $(HANDOFF_REPORT) \
                        --netlist $(HANDOFF_GATE)/final/netlist.txt --simulated $(HANDOFF_GATE)/final/netlist.v \
                        --handed $(TOP).v --layout $(HANDOFF_LAYOUT)/final.def \
                        $(foreach stage,$(1),--stage $(subst :, ,$(stage))) --release-hashes $(2) --require $(HANDOFF_FILES)
@@ -345,3 +366,69 @@ handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spe
 	$(call handoff_bad_copy,handoff_other_release,$(lastword $(HANDOFF_HASHES)),$(lastword $(HANDOFF_BAD_HASHES)),$(HANDOFF_BAD)/other_release.sed)
 	$(call handoff_must_fail,$(call handoff_manifest,$(HANDOFF_STAGES),$(HANDOFF_BAD_HASHES)),other_release,manifest,$(HANDOFF_OTHER_RELEASE))
 	$(call handoff_must_fail,$(call handoff_manifest,$(HANDOFF_BAD_STAGES),$(HANDOFF_HASHES)),missing_stage,manifest,$(HANDOFF_MISSING_STAGE))
+
+# ----------------------------------------------------------------------
+# Stop on a verdict other than SIGNOFF PASS, seen to fail
+# ----------------------------------------------------------------------
+# Copies of the sign-off report, each in a folder of its own: the verdict
+# FAIL, the verdict left out, no report at all, and a pass of another
+# final DEF (its hash replaced by the empty file's). The verdict step must
+# refuse each with its message, keep no record and leave the case's
+# hand-off folder unmade. An unchanged copy must pass, so that a refusal
+# is known to come from the verdict. Every file of the folder waits for
+# the layout check or the netlist simulations, and make's own rules must
+# show the verdict as the first prerequisite of those two and of handoff.
+# make handoff itself is not run here: a step out of order would start
+# the layout's stages in the shared build.
+HANDOFF_STOP_BAD   := $(HANDOFF_WORK)/stop-bad
+HANDOFF_STOP_CASES := passed failed missing absent other
+
+.PHONY: handoff-stop-bad
+handoff-stop-bad:
+	@test -f $(HANDOFF_REPORT) || { echo "handoff-stop-bad: no sign-off report $(HANDOFF_REPORT) to copy"; exit 1; }
+	@rm -rf $(HANDOFF_STOP_BAD) && mkdir -p $(HANDOFF_STOP_BAD) && touch $(HANDOFF_STOP_BAD)/started
+	@status=0; \
+	for case in $(HANDOFF_STOP_CASES); do \
+		dir=$(HANDOFF_STOP_BAD)/$$case; \
+		report=$$dir/signoff/report.json; \
+		mkdir -p $$dir/signoff; \
+		case $$case in \
+			passed)  cp $(HANDOFF_REPORT) $$report; \
+			         message='^PASS  verdict  ';; \
+			failed)  sed -E 's/^( *"verdict": *)"[A-Z]+"/\1"FAIL"/' $(HANDOFF_REPORT) > $$report; \
+			         message='^FAIL  verdict  .* ends in SIGNOFF FAIL, and only SIGNOFF PASS is signed off';; \
+			missing) sed -E '/^ *"verdict": /d' $(HANDOFF_REPORT) > $$report; \
+			         message='^FAIL  verdict  .* holds no verdict';; \
+			absent)  message='^FAIL  verdict  no sign-off report to read';; \
+			other)   sed -E 's|^( *"$(HANDOFF_LAYOUT)/final.def": *")[0-9a-f]{64}"|\1$(HANDOFF_EMPTY_HASH)"|' $(HANDOFF_REPORT) > $$report; \
+			         message='^FAIL  verdict  .* ends in SIGNOFF PASS of another layout';; \
+		esac; \
+		if [ -f $$report ] && [ $$case != passed ]; then \
+			! cmp -s $(HANDOFF_REPORT) $$report || { echo "handoff-stop-bad: $$case: the copy equals the report"; exit 1; }; \
+		fi; \
+		$(MAKE) --no-print-directory HANDOFF_SIGNOFF=$$dir/signoff HANDOFF_WORK=$$dir/work HANDOFF_DIR=$$dir/handoff \
+			$$dir/work/check/verdict.txt > $$dir/verdict.log 2>&1; \
+		result=$$?; \
+		if ! grep -q -E -- "$$message" $$dir/verdict.log; then \
+			cat $$dir/verdict.log; echo "handoff-stop-bad: $$case: the verdict step gave no message of its case"; status=1; \
+		elif [ $$case = passed ]; then \
+			if [ $$result -eq 0 ] && [ -f $$dir/work/check/verdict.txt ]; then \
+				grep -E -- "$$message" $$dir/verdict.log; echo "handoff-stop-bad: $$case: the copy passes"; \
+			else echo "handoff-stop-bad: $$case: the unchanged copy did not pass"; status=1; fi; \
+		elif [ $$result -eq 0 ] || [ -e $$dir/work/check/verdict.txt ] || [ -e $$dir/handoff ]; then \
+			echo "handoff-stop-bad: $$case: the step did not stop, or left a record or a hand-off folder"; status=1; \
+		else \
+			grep -E -- "$$message|^hand-off: stopped" $$dir/verdict.log; \
+			echo "handoff-stop-bad: $$case: the hand-off stops, as it must"; \
+		fi; \
+	done; \
+	rules=$$($(MAKE) --no-print-directory -pq FORCE 2>/dev/null); \
+	for rule in "handoff" "$(HANDOFF_WORK)/check/layout.txt" "$(HANDOFF_GATE)/summary.txt"; do \
+		if printf '%s\n' "$$rules" | grep -q -E "^$$rule: $(HANDOFF_VERDICT)( |$$$$)"; then \
+			echo "handoff-stop-bad: $$rule waits for the verdict"; \
+		else echo "handoff-stop-bad: $$rule does not take the verdict first"; status=1; fi; \
+	done; \
+	if [ -n "$$(find $(HANDOFF_DIR) -newer $(HANDOFF_STOP_BAD)/started 2>/dev/null | head -n 1)" ]; then \
+		echo "handoff-stop-bad: $(HANDOFF_DIR) changed during the cases"; status=1; \
+	fi; \
+	exit $$status
