@@ -1,7 +1,69 @@
 # ======================================================================
-# bad_start.tcl : routed database with one start cell changed
+# bad_start.tcl : one start cell changed, before a stage or within it
 # ======================================================================
 
+# ---------------------------------------------------------------- late change
+# A stage sources this file after routing when LATE_CHANGE holds a case
+# and a cell (e.g. "resized _43938_"), so that its end check is seen to
+# fail. An added cell is a copy of the named one, placed on top of it.
+# No change need be legal, since that check must stop the stage before
+# it writes anything.
+proc late_change {change} {
+  if {![regexp {^\s*(moved|resized|removed|added)\s+(\S+)\s*$} $change -> kind name]} {
+    error "late change: cannot read '$change', give moved, resized, removed or added and a cell"
+  }
+  set block  [ord::get_db_block]
+  set inst   [$block findInst $name]
+  if {$inst eq "NULL"} { error "late change: no cell $name" }
+  set master [[$inst getMaster] getName]
+
+  switch $kind {
+    moved {
+      set site [[[lindex [$block getRows] 0] getSite] getWidth]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $site}] $y
+      puts "late change: moved $name ($master) from ($x $y) to ([expr {$x + $site}] $y)"
+    }
+    resized {
+      if {![regexp {^([A-Z0-9]+x)[a-z0-9]+(_.+)$} $master -> family suffix]} {
+        error "late change: $master of $name has no drive strength in its name"
+      }
+      set db [ord::get_db]
+      set sizes {}
+      foreach lib [$db getLibs] {
+        foreach other [$lib getMasters] {
+          set other_name [$other getName]
+          if {$other_name ne $master && [string match $family*$suffix $other_name]} { lappend sizes $other_name }
+        }
+      }
+      foreach other_name [lsort -dictionary $sizes] {
+        if {[$inst swapMaster [$db findMaster $other_name]]} {
+          puts "late change: resized $name from $master to $other_name"
+          return
+        }
+      }
+      error "late change: $name takes no other size of $master"
+    }
+    removed {
+      odb::dbInst_destroy $inst
+      puts "late change: removed $name ($master)"
+    }
+    added {
+      set copy [odb::dbInst_create $block [$inst getMaster] ${name}_added]
+      lassign [$inst getLocation] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      puts "late change: added ${name}_added ($master) at ($x $y)"
+    }
+  }
+}
+
+if {[info exists ::env(LATE_CHANGE)]} {
+  late_change $::env(LATE_CHANGE)
+  return
+}
+
+# ---------------------------------------------------------------- bad start
 set bad_case $::env(BAD_START_CASE)
 read_db $::env(BAD_START_INPUT)
 set block [ord::get_db_block]

@@ -400,6 +400,12 @@ check_placement -verbose -report_file_name $reports_dir/spares_placement.rpt
 detailed_route -output_drc $reports_dir/spares_drc.rpt -or_seed 1 -verbose 1
 
 # ---------------------------------------------------------------- start cells
+# A test run changes one start cell here, named by LATE_CHANGE, so that
+# the check below is seen to fail.
+if {[info exists ::env(LATE_CHANGE)]} {
+  source [file join [file dirname [info script]] bad_start.tcl]
+}
+
 set changes [changed_cells]
 set added 0
 foreach inst [$block getInsts] {
