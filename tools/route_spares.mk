@@ -102,3 +102,45 @@ spare-stop-bad: $(ECO_PNR)/eco.odb $(SPARE_START_CELLS) flow/bad_start.tcl flow/
 		fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Stop after routing, seen to fail
+# ----------------------------------------------------------------------
+# The stage starts from release 1.2's routed database as it is, and
+# LATE_CHANGE changes the first INVx1 of the start table after routing:
+# moved by a site, resized, removed, or copied as a cell that is neither
+# a start cell nor a spare. A case passes only if the end check stops the
+# stage, naming that cell, and no layout is written.
+SPARE_STOP_END       := $(SPARE_DIR)/stop-end-bad
+SPARE_STOP_END_CASES := moved resized removed added
+
+.PHONY: spare-stop-end-bad
+spare-stop-end-bad: $(ECO_PNR)/eco.odb $(SPARE_START_CELLS) flow/bad_start.tcl flow/spares.tcl
+	@cell=$$(awk '$$2 ~ /^INVx1_/ {print $$1; exit}' $(SPARE_START_CELLS)); \
+	test -n "$$cell" || { echo "spare-stop-end-bad: no INVx1 in $(SPARE_START_CELLS)"; exit 1; }; \
+	status=0; \
+	for case in $(SPARE_STOP_END_CASES); do \
+		dir=$(SPARE_STOP_END)/$$case; \
+		rm -rf $$dir && mkdir -p $$dir/logs; \
+		cp $(ECO_PNR)/eco.odb $$dir/start.odb; \
+		case $$case in \
+			moved)   stop="start cells changed: start cells moved 1 ($$cell), resized 0 (), removed 0 ()";; \
+			resized) stop="start cells changed: start cells moved 0 (), resized 1 ($$cell), removed 0 ()";; \
+			removed) stop="start cells changed: start cells moved 0 (), resized 0 (), removed 1 ($$cell)";; \
+			added)   stop="spares: $${cell}_added is neither a start cell nor a spare";; \
+		esac; \
+		if LATE_CHANGE="$$case $$cell" $(subst RESULTS_DIR=$(SPARE_PNR),RESULTS_DIR=$$dir,$(SPARE_ENV)) \
+			$(SPARE_RUN) > $$dir/logs/spares.log 2>&1; then \
+			echo "spare-stop-end-bad: $$case: the stage passed on $$cell"; status=1; \
+		elif ! grep -q -F -- "$$stop" $$dir/logs/spares.log; then \
+			tail -n 5 $$dir/logs/spares.log; \
+			echo "spare-stop-end-bad: $$case: the stage failed without its end stop on $$cell"; status=1; \
+		elif [ -e $$dir/spares.odb ] || [ -e $$dir/final.def ] || [ -e $$dir/final.v ]; then \
+			echo "spare-stop-end-bad: $$case: the stage stopped but wrote a layout"; status=1; \
+		else \
+			grep -E '^late change:' $$dir/logs/spares.log; \
+			grep -F -- "$$stop" $$dir/logs/spares.log | head -n 1; \
+			echo "spare-stop-end-bad: $$case: the stage stopped after routing on $$cell, as it must"; \
+		fi; \
+	done; \
+	exit $$status
