@@ -469,53 +469,83 @@ def nearest_island(point, targets, boxes):
     return best, nearest
 
 
+# Cells measured, by LEF class: logic is every cell of the netlist that
+# is not fill, decap, tap, tie or spare. Fill and decap (CORE SPACER),
+# the spares and the macros are left out.
+MEASURED = {"CORE": "logic", "CORE WELLTAP": "tap", "CORE TIEHIGH": "tie", "CORE TIELOW": "tie"}
+MEASURED_CLASSES = {"logic": "CORE", "tap": "CORE WELLTAP", "tie": "CORE TIEHIGH, TIELOW"}
+
+
 def check_distance(layout, islands, limit):
     targets = {island: [layout.centre(name) for kind, name in cells.items() if kind not in TIES]
                for island, cells in islands.items()}
     boxes = {island: (min(point[0] for point in points), min(point[1] for point in points),
                       max(point[0] for point in points), max(point[1] for point in points))
              for island, points in targets.items()}
-    measured = 0
-    left_out = 0
+    edges = (10.0, 20.0, limit)
+    classes = {label: {"lef": lef, "bins": [0, 0, 0, 0], "largest": (-1.0, None, None)}
+               for label, lef in MEASURED_CLASSES.items()}
+    left_out = defaultdict(int)
     unplaced = []
-    largest = (-1.0, None, None)
-    beyond = 0
-    bins = [0, 0, 0, 0]
     for name, (master, place) in layout.components.items():
         lef_class = layout.macros[master]["class"]
-        if name.startswith(PREFIX) or not lef_class.startswith("CORE"):
+        if name.startswith(PREFIX):
+            left_out["spare cells"] += 1
+            continue
+        if lef_class.startswith("BLOCK"):
+            left_out["macros (CLASS BLOCK)"] += 1
+            continue
+        if not lef_class.startswith("CORE"):
+            left_out[f"cells of CLASS {lef_class or 'none'}"] += 1
             continue
         if lef_class == "CORE SPACER":
-            left_out += 1
+            left_out["fill and decap cells (CLASS CORE SPACER)"] += 1
             continue
         if place is None:
             unplaced.append(name)
             continue
 
+        # Any other CORE subclass is measured under its own name, so a new
+        # kind of cell is seen in the table instead of passing as logic.
+        label = MEASURED.get(lef_class, lef_class)
+        if label not in classes:
+            classes[label] = {"lef": lef_class, "bins": [0, 0, 0, 0], "largest": (-1.0, None, None)}
         best, nearest = nearest_island(layout.centre(name), targets, boxes)
-        measured += 1
-        bins[sum(best > edge for edge in (10.0, 20.0, limit))] += 1
-        beyond += best > limit
-        if best > largest[0]:
-            largest = (best, name, nearest)
+        entry = classes[label]
+        entry["bins"][sum(best > edge for edge in edges)] += 1
+        if best > entry["largest"][0]:
+            entry["largest"] = (best, name, nearest)
 
+    total = {"lef": "", "bins": [sum(entry["bins"][index] for entry in classes.values()) for index in range(4)],
+             "largest": max(entry["largest"] for entry in classes.values())}
     print()
     print("distance to the nearest island: along x plus along y, from a cell's centre to the nearest spare centre")
-    print(f"of an island (ties not counted); {measured} placed standard cells measured, {left_out} fill and decap")
-    print("cells (CLASS CORE SPACER) and the macros left out")
-    print(f"  cells up to 10 um {bins[0]}, to 20 um {bins[1]}, to {limit:g} um {bins[2]}, farther {bins[3]}")
+    print("of an island (ties not counted), for every placed cell of the classes below")
+    print(f"  {'class':<8} {'LEF class':<21} {'cells':>6} {'to 10 um':>9} {'to 20 um':>9} {f'to {limit:g} um':>9} "
+          f"{'farther':>8} {'largest um':>11}  cell (master), nearest island")
+    for label, entry in list(classes.items()) + [("total", total)]:
+        largest, name, nearest = entry["largest"]
+        farthest = f"{largest:11.2f}  {name} ({layout.components[name][0]}), {nearest}" if name else f"{'-':>11}"
+        counts = " ".join(f"{count:>{width}}" for count, width in zip(entry["bins"], (9, 9, 9, 8)))
+        print(f"  {label:<8} {entry['lef']:<21} {sum(entry['bins']):>6} {counts} {farthest}")
+    print(f"  left out: {', '.join(f'{count} {what}' for what, count in sorted(left_out.items()))}")
+
     errors = [f"{name} is not placed" for name in unplaced]
-    if largest[1] is None:
-        errors.append("no cell was measured")
+    largest, name, nearest = classes["logic"]["largest"]
+    if name is None:
+        errors.append("no logic cell was measured")
     else:
-        x, y = layout.centre(largest[1])
-        print(f"  largest {largest[0]:.2f} um: {largest[1]} ({layout.components[largest[1]][0]}) "
-              f"at ({x:.2f}, {y:.2f}), nearest island {largest[2]}")
-        if beyond:
-            errors.append(f"{beyond} cells are more than {limit:g} um from every island, "
-                          f"the farthest {largest[1]} at {largest[0]:.2f} um")
-    return result("distance", errors, f"every placed standard cell within {limit:g} um of an island, "
-                                      f"largest {largest[0]:.2f} um")
+        x, y = layout.centre(name)
+        print(f"  largest for logic cells {largest:.2f} um: {name} ({layout.components[name][0]}) "
+              f"at ({x:.2f}, {y:.2f}), nearest island {nearest}")
+    beyond = total["bins"][3]
+    if beyond:
+        errors.append(f"{beyond} cells are more than {limit:g} um from every island, "
+                      f"the farthest {total['largest'][1]} at {total['largest'][0]:.2f} um")
+    counted = [label for label, entry in classes.items() if sum(entry["bins"])]
+    counted = " and ".join([", ".join(counted[:-1]), counted[-1]] if len(counted) > 1 else counted)
+    return result("distance", errors, f"every placed {counted} cell within {limit:g} um of an island, "
+                                      f"largest {total['largest'][0]:.2f} um, for logic cells {largest:.2f} um")
 
 
 # ----------------------------------------------------------------------

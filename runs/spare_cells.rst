@@ -124,12 +124,42 @@ cells added             at most       972
 nets rerouted           none set      179
 ======================  ============  =====================================
 
-Sign-off counts 972 cells added, 54 fewer than the stage created. That is
-the number of ``TIEHIx1`` cells, whose only pin is open, but the check lists
-no names, so which cells it leaves out was not confirmed. It counts 179
-nets rerouted against the stage's 108: detailed routing also moved the
-wiring of 71 neighbouring nets, which the stage did not select. Those moves
-are metal and via changes and leave every cell in place.
+Sign-off counts 972 cells added, 54 fewer than the stage created. The 54
+are the ``TIEHIx1`` cells (``spare_*_tiehi``). The frozen check prints no
+names, but the netlist that it writes of the spare layout (``frozen/final.v``
+in the spare sign-off folder) holds each tie-high cell with an empty pin
+list, as it holds fill and decap cells, and of the cells that are not in its
+start netlist exactly 972 have a connection: the 918 spares and the 54
+``TIELOx1``. The final DEFs agree. Release 1.3 holds 604 components more
+than release 1.2, which are the 1,026 spare cells less 422 fill and decap
+cells, and no other master changed its count. The cells added are listed
+below by master, with those that have a connection in sign-off's netlist.
+
+==================  ===================  ===================
+Master              Release 1.3 minus    Connected in
+                    release 1.2 (DEF)    sign-off's netlist
+==================  ===================  ===================
+``SDFHx1``          108                  108
+``ICGx1``           54                   54
+``NAND2xp5``        108                  108
+``NOR2xp33``        108                  108
+``AOI22xp5``        108                  108
+``OAI21xp5``        54                   54
+``AO21x1``          54                   54
+``XNOR2xp5``        108                  108
+``INVx1``           108                  108
+``BUFx2``           54                   54
+``HB1xp67``         54                   54
+``TIELOx1``         54                   54
+``TIEHIx1``         54                   0
+total               1,026                972
+fill and decap      -422                 none
+==================  ===================  ===================
+
+Sign-off counts 179 nets rerouted against the stage's 108: detailed routing
+also moved the wiring of 71 neighbouring nets, which the stage did not
+select. Those moves are metal and via changes and leave every cell in
+place.
 
 4 Timing, clock and power
 =========================
@@ -206,6 +236,29 @@ Target                     Result
 ``spare-reach``            the setup slack limit of a fix, 178.9 ps, with 198 ``func``
                            endpoints below it (integration notes 14.4)
 =========================  ==========================================================
+
+The census measured 64,741 cells where sign-off places 56,239, because it
+selects cells by LEF class. It measures every placed cell of class
+``CORE`` other than fill and decap (``CORE SPACER``) and the spares, and
+that includes the 9,528 tap cells and the 1,285 tie cells of the netlist.
+Sign-off's 56,239 equal the 53,928 logic cells, those 1,285 ties and the
+1,026 spare cells, without the taps. The census now gives its distance
+figures by class, and ``make spare-census`` on the spare layout reports
+them as below (distances along x plus along y, in um).
+
+========  ======  ==========  ==========  ==========  ===========================
+Class     Cells   To 10 um    To 20 um    To 30 um    Largest
+========  ======  ==========  ==========  ==========  ===========================
+logic     53,928  20,475      27,525      5,928       27.05 (``_62956_``, ``c16``)
+tap       9,528   3,433       4,314       1,781       25.62 (``itl_bank0_n``)
+tie       1,285   482         577         226         24.54 (``itl_bank0_n``)
+total     64,741  24,390      32,416      7,935       27.05
+========  ======  ==========  ==========  ==========  ===========================
+
+The figures quoted above are those of the total row and stay as they were.
+The largest distance, 27.05 um, is that of a logic cell, so it is also the
+figure for logic cells alone. The 30 um limit is still applied to all three
+classes.
 
 The must-fail targets were run in the project's checkout on the same
 layout. ``make spare-census-bad`` refuses a copy with an open spare input
