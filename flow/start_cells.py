@@ -10,6 +10,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--expect-sha256", help="refuse a DEF with another hash")
+parser.add_argument("--with-fill", action="store_true", help="keep fill and decap cells in the table")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -102,7 +103,7 @@ for line, tokens in statements:
     if name in names:
         refuse(f"line {line}: component {name} is given twice")
     names.add(name)
-    if master.startswith(FILL):
+    if master.startswith(FILL) and not args.with_fill:
         continue
     rows.append(f"{name} {master} {x} {y} {orient}")
 if not rows:
@@ -110,7 +111,9 @@ if not rows:
 
 temporary = args.out + ".part"
 with open(temporary, "w") as table:
-    table.write(f"# {args.def_file} sha256 {digest}: {len(rows)} cells without fill\n")
+    kind = "with" if args.with_fill else "without"
+    table.write(f"# {args.def_file} sha256 {digest}: {len(rows)} cells {kind} fill\n")
     table.write("\n".join(rows) + "\n")
 os.replace(temporary, args.out)
-print(f"start cells: {len(rows)} of {declared} components of {args.def_file}, fill left out")
+print(f"start cells: {len(rows)} of {declared} components of {args.def_file}, "
+      f"fill {'kept' if args.with_fill else 'left out'}")
