@@ -290,6 +290,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--register-islands", nargs="+", default=["regfile", "c35"])
     parser.add_argument("--queue-islands", nargs="+", default=["outlier"])
+    parser.add_argument("--avoid", help="file of spares not to use, each line NAME REASON")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
@@ -321,6 +322,14 @@ def main():
     # spare cells: the register file part from its islands, the queue part
     # from the queue's
     stock = free_spares(layout, islands, args.register_islands + args.queue_islands)
+    avoided = {}
+    if args.avoid:
+        for line in open(args.avoid):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                avoided[words[0]] = words[1].strip() if len(words) > 1 else ""
+    for island in stock:
+        stock[island] = [(kind, name) for kind, name in stock[island] if name not in avoided]
     pins_of = {name: signals.nets[name] for name in signals.nets}
 
     def anchor_of(points):
@@ -395,6 +404,10 @@ def main():
         out.write("# signal NAME NET   an existing net and the function shown for it\n")
         out.write("# cell   SPARE FUNCTION LABEL\n")
         out.write("# edit   INSTANCE PIN OLD NEW   the pin leaves OLD for NEW ('-': was open)\n\n")
+        for name, reason in sorted(avoided.items()):
+            out.write(f"# not used: {name}, {reason}\n")
+        if avoided:
+            out.write("\n")
         for name in signals.nets:
             out.write(f"signal  {name:<14} {signals.nets[name]:<34} # {signals.proofs[name]}\n")
         out.write("\n")
