@@ -318,7 +318,7 @@ def check_count(layout, islands, expected):
 # ----------------------------------------------------------------------
 # Ties and open outputs
 # ----------------------------------------------------------------------
-def check_ties(layout, islands):
+def check_ties(layout, islands, used=()):
     tie_errors = []
     open_errors = []
     tied = 0
@@ -337,6 +337,8 @@ def check_ties(layout, islands):
                     tie_errors.append(f"tie-low net {tie_net} of island {island} also connects {pin_name(pin)}")
 
         for kind, name in cells.items():
+            if name in used:
+                continue
             for label, pin in layout.signal_pins(name):
                 key = (name, label)
                 on = layout.net_of.get(key, [])
@@ -356,23 +358,168 @@ def check_ties(layout, islands):
                         if others:
                             open_errors.append(f"output {pin_name(key)} is connected: net {net} also has "
                                                f"{len(others)} pins, such as {pin_name(others[0])}")
-    status = result("ties", tie_errors, f"{tied} spare inputs, every one other than CLK on its own island's "
+    spare = "inputs of unused spares" if used else "spare inputs"
+    status = result("ties", tie_errors, f"{tied} {spare}, every one other than CLK on its own island's "
                                         f"tie-low net, and nothing else on those nets")
-    status |= result("outputs", open_errors, f"{outputs} spare outputs (QN, GCLK, Y and the tie-high H) open")
+    spare = "outputs of unused spares" if used else "spare outputs"
+    status |= result("outputs", open_errors, f"{outputs} {spare} (QN, GCLK, Y and the tie-high H) open")
     return status
+
+
+# ----------------------------------------------------------------------
+# Spares used by a fix
+# ----------------------------------------------------------------------
+# The fix list writes names with plain brackets, which the layout escapes.
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def read_fix(path):
+    cells = {}
+    edits = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            if words[0] == "signal" and len(words) == 3:
+                continue
+            if words[0] == "cell" and len(words) >= 4:
+                if words[1] in cells:
+                    raise LayoutError(f"{where}: spare {words[1]} is listed twice")
+                cells[words[1]] = (words[2], " ".join(words[3:]))
+            elif words[0] == "edit" and len(words) == 5:
+                key = (escaped(words[1]), words[2])
+                if key in edits:
+                    raise LayoutError(f"{where}: pin {pin_name(key)} is edited twice")
+                edits[key] = escaped(words[4])
+            else:
+                raise LayoutError(f"{where}: unparsed line: {line.strip()[:120]}")
+    if not cells:
+        raise LayoutError(f"{path}: no cell line")
+    return cells, edits
+
+
+def tie_net_of(layout, cells):
+    on = layout.net_of.get((cells.get("tielo", ""), "L"), [])
+    return on[0] if len(on) == 1 else None
+
+
+# Pins of a spare that break the rule for unused spares (CLK is left to
+# the clock check)
+def departures(layout, name, tie_net):
+    found = []
+    for label, pin in layout.signal_pins(name):
+        key = (name, label)
+        on = layout.net_of.get(key, [])
+        if pin["direction"] == "INPUT" and label != "CLK" and (tie_net is None or on != [tie_net]):
+            found.append(f"input {label} on {' '.join(on) or 'no net'}")
+        elif pin["direction"] == "OUTPUT" and any(len(layout.nets[net]) > 1 for net in on):
+            found.append(f"output {label} on {' '.join(on)}")
+    return found
+
+
+# Pins of a listed spare that the list does not edit keep the rule of
+# unused spares: inputs on the tie-low net, outputs open.
+def check_fix(layout, islands, fix_path, fix_cells, edits):
+    spares = {name: (island, kind) for island, cells in islands.items() for kind, name in cells.items()}
+    tie_nets = {island: tie_net_of(layout, cells) for island, cells in islands.items()}
+
+    # spares in use against the list
+    use_errors = []
+    for name, (function, label) in fix_cells.items():
+        if name not in spares:
+            use_errors.append(f"listed spare {name} ({label}) is no spare cell of the layout")
+        elif spares[name][1] in TIES:
+            use_errors.append(f"listed spare {name} ({label}) is a tie cell")
+    for name, (island, kind) in sorted(spares.items()):
+        if kind in TIES:
+            continue
+        found = departures(layout, name, tie_nets[island])
+        if found and name not in fix_cells:
+            use_errors.append(f"spare {name} is used but not in the list: {', '.join(found[:3])}")
+        elif not found and name in fix_cells:
+            use_errors.append(f"listed spare {name} ({fix_cells[name][1]}) is still unused: "
+                              f"its inputs on the tie-low net, its outputs open")
+    for instance, label in edits:
+        if instance in spares and instance not in fix_cells:
+            use_errors.append(f"the list edits {pin_name((instance, label))} of spare {instance}, "
+                              f"which it does not use")
+
+    # pins against the list
+    pin_errors = []
+    rows = []
+    spare_pins = 0
+    for name, (function, label) in fix_cells.items():
+        if name not in spares or spares[name][1] in TIES:
+            continue
+        island = spares[name][0]
+        for pin_label, pin in layout.signal_pins(name):
+            key = (name, pin_label)
+            on = layout.net_of.get(key, [])
+            now = " ".join(on) or "-"
+            if key in edits:
+                wanted = edits[key]
+                good = on == [wanted]
+            elif pin_label == "CLK":
+                wanted, good = "clock leaf", True
+            elif pin["direction"] == "INPUT":
+                wanted = tie_nets[island] or "tie-low net"
+                good = on == [tie_nets[island]]
+            else:
+                wanted = "open"
+                good = all(len(layout.nets[net]) == 1 for net in on)
+            spare_pins += 1
+            rows.append((island, name, function, label, pin_label, now, "" if good else wanted))
+            if not good:
+                pin_errors.append(f"pin {pin_name(key)} is on {'net ' + now if on else 'no net'}, "
+                                  f"the list gives {wanted}")
+    design_pins = 0
+    for key, wanted in edits.items():
+        if key[0] in spares:
+            continue
+        design_pins += 1
+        on = layout.net_of.get(key, [])
+        if key[0] not in layout.components:
+            pin_errors.append(f"the list edits {pin_name(key)}, which is no component of the layout")
+        elif on != [wanted]:
+            pin_errors.append(f"pin {pin_name(key)} is on {'net ' + ' '.join(on) if on else 'no net'}, "
+                              f"the list gives {wanted}")
+
+    by_island = defaultdict(int)
+    for name in fix_cells:
+        if name in spares:
+            by_island[spares[name][0]] += 1
+    print()
+    print(f"spares used by {fix_path}: {len(fix_cells)}, "
+          f"{', '.join(f'{island} {count}' for island, count in sorted(by_island.items()))}")
+    print(f"  {'island':<10} {'spare':<24} {'function':<8} {'label':<26} {'pin':<4} {'net now':<28} list gives, if other")
+    last = None
+    for island, name, function, label, pin_label, now, differs in sorted(rows, key=lambda row: (row[0], row[1])):
+        if name == last:
+            function = label = ""
+        last = name
+        print(f"  {island:<10} {name:<24} {function:<8} {label:<26} {pin_label:<4} {now:<28} {differs}".rstrip())
+
+    status = result("use", use_errors, f"{len(fix_cells)} spares used, exactly the ones the list names")
+    status |= result("fix pins", pin_errors, f"{spare_pins} pins of the used spares and {design_pins} pins "
+                                             f"of the design on the nets the list gives")
+    clocks = {(name, "CLK"): edits[(name, "CLK")] for name in fix_cells if (name, "CLK") in edits}
+    return status, clocks
 
 
 # ----------------------------------------------------------------------
 # Clock leaves
 # ----------------------------------------------------------------------
 # Every net reached from the port through buffers, inverters and clock
-# gates, with the pin that drives it and whether a clock gate is above it
+# gates, with the pin that drives it and the nearest clock gate above it
 def trace_tree(layout, port):
     roots = [net for net, pins in layout.nets.items() if ("PIN", port) in pins]
     if len(roots) != 1:
         raise LayoutError(f"{len(roots)} nets connect the port {port}, not one")
     driver = {roots[0]: ("PIN", port)}
-    gated = {roots[0]: False}
+    gate = {roots[0]: None}
     queue = [roots[0]]
     while queue:
         net = queue.pop()
@@ -391,9 +538,9 @@ def trace_tree(layout, port):
                 for following in layout.net_of.get(output, []):
                     if following not in driver:
                         driver[following] = output
-                        gated[following] = gated[net] or master.startswith("ICG")
+                        gate[following] = pin[0] if master.startswith("ICG") else gate[net]
                         queue.append(following)
-    return driver, gated
+    return driver, gate
 
 
 def design_clock_pins(layout, net):
@@ -407,11 +554,26 @@ def design_clock_pins(layout, net):
     return count
 
 
-def check_clocks(layout, islands, clock, other_clock):
-    driver, gated = trace_tree(layout, clock)
+def check_clocks(layout, islands, clock, other_clock, fixed=None):
+    driver, gate = trace_tree(layout, clock)
     other, _ = trace_tree(layout, other_clock)
+
+    def leaf_error(key, net):
+        if net is None:
+            return f"clock pin {pin_name(key)} is on no net"
+        if net in other:
+            return f"clock pin {pin_name(key)} is on net {net} of the {other_clock} tree"
+        if net not in driver:
+            return f"clock pin {pin_name(key)} is on net {net}, which is not on the {clock} tree"
+        if driver[net][0] == "PIN":
+            return f"clock pin {pin_name(key)} is on the root net {net} of the {clock} tree"
+        if design_clock_pins(layout, net) == 0:
+            return f"clock pin {pin_name(key)} is on net {net}, which clocks no register of the design"
+        return None
+
     errors = []
     leaves = defaultdict(list)
+    used = []
     for island, cells in sorted(islands.items()):
         for kind in CLOCKED:
             if kind not in cells:
@@ -419,23 +581,24 @@ def check_clocks(layout, islands, clock, other_clock):
             key = (cells[kind], "CLK")
             on = layout.net_of.get(key, [])
             net = on[0] if on else None
-            if net is None:
-                errors.append(f"clock pin {pin_name(key)} is on no net")
-            elif net in other:
-                errors.append(f"clock pin {pin_name(key)} is on net {net} of the {other_clock} tree")
-            elif net not in driver:
-                errors.append(f"clock pin {pin_name(key)} is on net {net}, which is not on the {clock} tree")
-            elif driver[net][0] == "PIN":
-                errors.append(f"clock pin {pin_name(key)} is on the root net {net} of the {clock} tree")
-            elif design_clock_pins(layout, net) == 0:
-                errors.append(f"clock pin {pin_name(key)} is on net {net}, which clocks no register of the design")
-            else:
+            error = leaf_error(key, net)
+            if error:
+                errors.append(error)
+            elif key not in (fixed or {}):
                 leaves[net].append(key)
+            elif net != fixed[key]:
+                errors.append(f"clock pin {pin_name(key)} of a used spare is on net {net}, "
+                              f"the list gives {fixed[key]}")
+            elif gate[net] is None:
+                errors.append(f"clock pin {pin_name(key)} of a used spare is on net {net}, "
+                              f"which is below no clock gate of the design")
+            else:
+                used.append((key, net))
 
     clocked = sum(len(pins) for pins in leaves.values())
     if leaves:
         busiest = max(leaves, key=lambda net: len(leaves[net]))
-        below_gate = sum(len(pins) for net, pins in leaves.items() if gated[net])
+        below_gate = sum(len(pins) for net, pins in leaves.items() if gate[net] is not None)
         farthest = max((distance(layout.centre(pin[0]), layout.centre(driver[net][0])), pin)
                        for net, pins in leaves.items() for pin in pins)
         print()
@@ -447,8 +610,20 @@ def check_clocks(layout, islands, clock, other_clock):
         print(f"{len(leaves)} leaves took {clocked} spare clock pins, at most {len(leaves[busiest])} on one "
               f"({busiest}), {below_gate} of the pins below a clock gate of the design")
         print(f"farthest spare from its leaf driver: {pin_name(farthest[1])}, {farthest[0]:.2f} um along x plus along y")
-    return result("clocks", errors, f"{clocked} spare clock pins, each on a leaf of the {clock} tree "
-                                    f"that clocks registers of the design")
+    if fixed is None:
+        return result("clocks", errors, f"{clocked} spare clock pins, each on a leaf of the {clock} tree "
+                                        f"that clocks registers of the design")
+
+    if used:
+        print()
+        print("clock pins of the used spares, on the leaf the list gives:")
+        print(f"  {'spare pin':<30} {'leaf net':<34} {'driver':<36} {'design clock pins':>17}  clock gate above")
+        for key, net in used:
+            print(f"  {pin_name(key):<30} {net:<34} {pin_name(driver[net]):<36} "
+                  f"{design_clock_pins(layout, net):>17}  {gate[net]}")
+    return result("clocks", errors, f"{clocked} clock pins of unused spares, each on a leaf of the {clock} tree "
+                                    f"that clocks registers of the design, and {len(used)} of used spares "
+                                    f"on the gated leaf the list gives")
 
 
 # ----------------------------------------------------------------------
@@ -559,9 +734,11 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest distance to an island, um")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--other-clock", default="reg_clk")
+    parser.add_argument("--fix", help="fix list of a fixed layout, which names the used spares and their pins")
     options = parser.parse_args()
 
     try:
+        fix_cells, edits = read_fix(options.fix) if options.fix else ({}, {})
         layout = Layout(options.layout, options.lef)
     except (LayoutError, OSError) as error:
         print(f"spare_census: {error}", file=sys.stderr)
@@ -569,7 +746,7 @@ def main():
 
     # A spare of unknown kind or master stops the census, because the
     # checks below look up pins by kind.
-    print(f"spare islands of {options.layout}")
+    print(f"spare islands of {options.layout}" + (f", fixed by {options.fix}" if options.fix else ""))
     islands, errors = find_islands(layout)
     if errors:
         result("kinds", errors, "")
@@ -578,12 +755,17 @@ def main():
 
     status = check_count(layout, islands, options.islands)
     if not islands:
-        for check in ("ties", "outputs", "clocks", "distance"):
+        checks = ("use", "fix pins") if options.fix else ()
+        for check in checks + ("ties", "outputs", "clocks", "distance"):
             print(f"FAIL  {check}  no spare cell to check")
         return 1
-    status |= check_ties(layout, islands)
+    clocks = None
+    if options.fix:
+        fix_status, clocks = check_fix(layout, islands, options.fix, fix_cells, edits)
+        status |= fix_status
+    status |= check_ties(layout, islands, set(fix_cells))
     try:
-        status |= check_clocks(layout, islands, options.clock, options.other_clock)
+        status |= check_clocks(layout, islands, options.clock, options.other_clock, clocks)
     except LayoutError as error:
         print(f"FAIL  clocks  {error}")
         status = 1

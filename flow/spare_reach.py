@@ -55,8 +55,8 @@ def spare_points(layout, islands):
             for island, cells in islands.items()}
 
 
-# Every placed standard cell but fill, measured to the nearest spare
-# centre of an island, ties left out, as the spare census measures it
+# Every placed logic cell, measured to the nearest spare centre of an
+# island as the spare census measures it
 def farthest_cells(layout, islands):
     targets = spare_points(layout, islands)
     boxes = {island: (min(x for x, _ in points), min(y for _, y in points),
@@ -64,14 +64,14 @@ def farthest_cells(layout, islands):
     measured = []
     for name, (master, place) in layout.components.items():
         lef_class = layout.macros[master]["class"]
-        if name.startswith(census.PREFIX) or not lef_class.startswith("CORE") or lef_class == "CORE SPACER":
+        if name.startswith(census.PREFIX) or census.MEASURED.get(lef_class) != "logic":
             continue
         if place is None:
             raise ReachError(f"{name} is not placed")
         best, nearest = census.nearest_island(layout.centre(name), targets, boxes)
         measured.append((best, name, nearest))
     if not measured:
-        raise ReachError("no placed standard cell to measure")
+        raise ReachError("no placed logic cell to measure")
     measured.sort(reverse=True)
     return measured
 
@@ -555,7 +555,7 @@ def report_step(options):
     lines.append(f"wire per um     {capacitance:.3f} fF and {resistance:.1f} ohm, medians of {places['wire'][2]} "
                  f"two-pin nets of {places['wire'][3]} um or more")
     lines.append(f"                between cell centres (along x plus along y) in the extraction")
-    lines.append(f"islands         {places['islands'][0]}, {places['measured'][0]} placed standard cells measured")
+    lines.append(f"islands         {places['islands'][0]}, {places['measured'][0]} placed logic cells measured")
     lines.append(f"largest         {largest:.2f} um from {places['largest'][1]} to island {places['largest'][2]}, "
                  f"measured as the spare census measures it")
     lines.append("")
