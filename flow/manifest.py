@@ -115,6 +115,17 @@ def describe_stage(kind, source, def_path, errors, where):
         if cells == 0:
             errors.append(f"{where}: {def_path} holds no cell named {source}*")
         return f"{islands} spare islands ({source}*), {cells:,} cells"
+    if kind == "fix":
+        if not source or not os.path.isfile(source):
+            errors.append(f"{where}: no fix list {source or '(none given)'}")
+            return ""
+        with open(source) as lines:
+            records = [line.split()[0] for line in lines if line.strip() and not line.startswith("#")]
+        cells = records.count("cell")
+        edits = records.count("edit")
+        if cells == 0 or edits == 0:
+            errors.append(f"{where}: {source} lists no spare cell or no pin edit")
+        return f"metal-only fix of {source}, {cells} spare cells used, {edits:,} pin edits, no cell added"
     errors.append(f"{where}: unknown stage kind {kind}")
     return ""
 
