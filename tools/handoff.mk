@@ -260,9 +260,10 @@ $(HANDOFF_DIR)/ir/%: $(HANDOFF_IR)/%
 # make gate-scan and gate-bist run on the final netlist in a folder of
 # their own. Their logs are copied whole, one for each run that gate.mk
 # names. The spare flops are tied off and stand in no chain, so the scan
-# run leaves them out of its flop count by name.
+# run leaves them out of its flop count by name, unless a fix has stitched
+# them into a chain (HANDOFF_SCAN_SKIP is then set with the layout).
 HANDOFF_GATE      := $(HANDOFF_WORK)/gate
-HANDOFF_SCAN_SKIP := _ASAP7_75t_[A-Z]+ +\\?spare_
+HANDOFF_SCAN_SKIP ?= _ASAP7_75t_[A-Z]+ +\\?spare_
 
 $(HANDOFF_GATE)/summary.txt: $(HANDOFF_VERDICT) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_INPUTS) $(wildcard tests/gate/*) \
                              tb/models/fakeram_256x128.sv tools/gate.mk
