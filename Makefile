@@ -27,18 +27,36 @@ SPARE_PNR     := $(SPARE_DIR)/pnr
 SPARE_CONFIG  := signoff/$(TOP)_spares.toml
 SPARE_DEF     := $(SPARE_PNR)/final.def
 
-# Release 1.3 is handed over from the spare layout. The hand-off rules
+# Release 1.4: outlier direction enables as a metal-only fix on the
+# spare layout
+FIX_DIR       := $(BUILD)/fix
+FIX_SRC       := $(FIX_DIR)/src
+FIX_RELEASE   := $(FIX_DIR)/release
+FIX_PNR       := $(FIX_DIR)/pnr
+FIX_CONFIG    := signoff/$(TOP)_fix.toml
+FIX_DEF       := $(FIX_PNR)/final.def
+FIX_LIST      := fix/outlier_enable.fix
+
+# Release 1.4 is handed over from the fixed layout. The hand-off rules
 # read these in their prerequisites, so they are set before the includes.
 # Each stage is RELEASE:KIND:DEF[:SOURCE], in the order they were made.
-HANDOFF_LAYOUT   ?= $(SPARE_PNR)
-HANDOFF_DATABASE ?= $(SPARE_PNR)/spares.odb
-HANDOFF_STAGE    ?= spares
-HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)_spares
-HANDOFF_CONFIG   ?= $(SPARE_CONFIG)
-HANDOFF_STAGES   ?= 1.1:layout:$(BUILD)/pnr/final.def \
-                    1.2:eco:$(ECO_PNR)/final.def:eco/first_response.eco \
-                    1.3:spares:$(SPARE_DEF):spare_
-HANDOFF_HASHES   ?= eco/release_1_1.sha256 spares/release_1_2.sha256
+# The two spare flops that the fix stitched into a chain are counted by
+# the scan run, and every other spare flop is left out by name.
+HANDOFF_LAYOUT    ?= $(FIX_PNR)
+HANDOFF_DATABASE  ?= $(FIX_PNR)/fix.odb
+HANDOFF_STAGE     ?= fix
+HANDOFF_SIGNOFF   ?= $(BUILD)/signoff/$(TOP)_fix
+HANDOFF_CONFIG    ?= $(FIX_CONFIG)
+HANDOFF_STAGES    ?= 1.1:layout:$(BUILD)/pnr/final.def \
+                     1.2:eco:$(ECO_PNR)/final.def:eco/first_response.eco \
+                     1.3:spares:$(SPARE_DEF):spare_ \
+                     1.4:fix:$(FIX_DEF):$(FIX_LIST)
+HANDOFF_HASHES    ?= eco/release_1_1.sha256 spares/release_1_2.sha256 fix/release_1_3.sha256
+handoff_space     := $(subst ,, )
+HANDOFF_UNUSED     = $(shell grep -o -E '^ *SDFHx1_ASAP7_75t_R +spare_[a-z0-9_]+_sdf[01] ' $(HANDOFF_LAYOUT)/final.v \
+                     | awk '{print $$2}' | grep -v -x -F $(addprefix -e ,$(shell awk '$$1 == "cell" && $$3 == "SDF" \
+                     { print $$2 }' $(FIX_LIST))) | sort -u)
+HANDOFF_SCAN_SKIP ?= _ASAP7_75t_[A-Z]+ +\\?($(subst $(handoff_space),|,$(strip $(HANDOFF_UNUSED))))[[:space:]]
 
 # The netlist that every later stage reads
 SYNTH_DIR     ?= $(BUILD)/synth
@@ -100,7 +118,7 @@ SIGNOFF_ARGS ?= -j 8
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	for step in $(SIGNOFF_OWN) eco-base-check eco-signoff spare-base-check spare-signoff; do \
+	for step in $(SIGNOFF_OWN) eco-base-check eco-signoff spare-base-check spare-signoff fix-base-check fix-signoff; do \
 		echo "---- $$step"; \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
 	done; \
@@ -419,7 +437,8 @@ spare-census: $(SPARE_DEF)
 		cat $(SPARE_CENSUS)/spare_census.rpt; exit $$status
 
 # Each damaged copy of the spare layout must be refused with its own
-# message, and a script that changes nothing is an error.
+# message, and a script that changes nothing is an error. The layout
+# itself must fail the distance check at 20 um, and on nothing else.
 spare-census-bad: $(SPARE_DEF)
 	@rm -rf $(SPARE_CENSUS)/bad && mkdir -p $(SPARE_CENSUS)/bad || exit 1; \
 	status=0; \
@@ -439,6 +458,15 @@ spare-census-bad: $(SPARE_DEF)
 		fi; \
 		rm -f $$copy; \
 	done; \
+	output=$(SPARE_CENSUS)/bad/limit_20.txt; message="cells are more than 20 um from every island"; \
+	if $(spare_census) $(SPARE_DEF) --limit 20 > $$output 2>&1; then \
+		echo "spare-census-bad: a 20 um limit was met"; status=1; \
+	elif grep -q "$$message" $$output && [ "$$(grep -c '^FAIL' $$output)" = 1 ]; then \
+		echo "spare-census-bad: limit_20 refused: $$(grep -m 1 "$$message" $$output | sed 's/^ *//')"; \
+	else \
+		echo "spare-census-bad: limit_20 refused for another cause:"; \
+		grep -E '^FAIL|^      |^spare_census:' $$output; status=1; \
+	fi; \
 	exit $$status
 
 # Island map: every island over the layout, and the centre enlarged below
@@ -450,11 +478,224 @@ $(SPARE_MAP): $(SPARE_DEF) flow/spare_map.py
 spare-map: $(SPARE_MAP)
 
 # ----------------------------------------------------------------------
+# Release 1.4: outlier direction enables
+# ----------------------------------------------------------------------
+# The change of release 1.4 is fix/rtl.patch, applied after release 1.2's
+# to copies of rtl/ and tb/. The fix bench copy also takes the ECO bench
+# patch and fix/bench.patch; the release copy takes release 1.2's 0x005
+# expectation and fix/bench_release.patch.
+FIX_RTL           := $(addprefix $(FIX_SRC)/,$(RTL))
+FIX_BENCH         := $(addprefix $(FIX_SRC)/,$(SIM_BENCH))
+FIX_RELEASE_RTL   := $(addprefix $(FIX_RELEASE)/,$(RTL))
+FIX_RELEASE_BENCH := $(addprefix $(FIX_RELEASE)/,$(SIM_BENCH))
+FIX_SYNTH_DIR     := $(FIX_DIR)/synth
+FIX_SIGNOFF       := $(BUILD)/signoff/$(TOP)_fix
+
+.PHONY: fix-patch fix-synth fix-list-check fix-base-check fix-layout fix-signoff fix-ci fix-ir-maps \
+        fix-hold-map fix-paths fix-ir-windows fix-picture
+
+$(FIX_DIR)/src.sha: $(ECO_SOURCES) eco/rtl.patch eco/bench.patch fix/rtl.patch $(wildcard fix/bench.patch) FORCE
+	$(content_stamp)
+
+$(FIX_SRC)/patched: $(FIX_DIR)/src.sha
+	@rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)
+	@cp -r rtl tb $(FIX_SRC)/
+	@cd $(FIX_SRC) && patch -s -p1 --no-backup-if-mismatch < $(abspath eco/rtl.patch) \
+		&& patch -s -p1 --no-backup-if-mismatch < $(abspath eco/bench.patch) \
+		&& patch -s -p1 --no-backup-if-mismatch < $(abspath fix/rtl.patch) \
+		&& { test ! -f $(abspath fix/bench.patch) || patch -s -p1 --no-backup-if-mismatch < $(abspath fix/bench.patch); }
+	@touch $@
+
+$(FIX_DIR)/release.sha: $(ECO_SOURCES) eco/rtl.patch eco/bench_0x005.patch fix/rtl.patch \
+                        $(wildcard fix/bench_release.patch) FORCE
+	$(content_stamp)
+
+$(FIX_RELEASE)/patched: $(FIX_DIR)/release.sha
+	@rm -rf $(FIX_RELEASE) && mkdir -p $(FIX_RELEASE)
+	@cp -r rtl tb $(FIX_RELEASE)/
+	@cd $(FIX_RELEASE) && patch -s -p1 --no-backup-if-mismatch < $(abspath eco/rtl.patch) \
+		&& patch -s -p1 --no-backup-if-mismatch < $(abspath eco/bench_0x005.patch) \
+		&& patch -s -p1 --no-backup-if-mismatch < $(abspath fix/rtl.patch) \
+		&& { test ! -f $(abspath fix/bench_release.patch) || patch -s -p1 --no-backup-if-mismatch < $(abspath fix/bench_release.patch); }
+	@touch $@
+
+fix-patch: $(FIX_SRC)/patched $(FIX_RELEASE)/patched
+
+# Synthesis of the release 1.4 copy with release 1.1's settings, the
+# reference for equivalence of the fixed layout
+fix-synth: $(FIX_SRC)/patched
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(FIX_SYNTH_DIR) RTL="$(FIX_RTL)"
+
+# The fix list is generated from release 1.3's netlist and layout and
+# committed; it must match its generator.
+FIX_LIST_INPUTS := --verilog $(SPARE_PNR)/final.v --def $(SPARE_DEF) --lef $(SPARE_LEF) --avoid ../fix/avoid.txt \
+                   --liberty $(PLATFORM_DIR)/lib/NLDM
+
+fix-list-check: $(SPARE_PNR)/final.v $(SPARE_DEF) fix/avoid.txt
+	@mkdir -p $(FIX_DIR)/list
+	@cd flow && $(PYTHON_EXE) fix_list.py $(patsubst $(BUILD)/%,../$(BUILD)/%,$(FIX_LIST_INPUTS)) \
+		--out ../$(FIX_DIR)/list/outlier_enable.fix
+	@diff -q $(FIX_DIR)/list/outlier_enable.fix fix/outlier_enable.fix > /dev/null \
+		|| { echo "fix/outlier_enable.fix differs from the output of flow/fix_list.py"; exit 1; }
+
+# The fix's three starts must be releases 1.1, 1.2 and 1.3, byte for byte.
+fix-base-check: $(FINAL_DEF) $(ECO_PNR)/final.def $(SPARE_DEF)
+	@for hash in eco/release_1_1.sha256 spares/release_1_2.sha256 fix/release_1_3.sha256; do \
+		sha256sum -c --quiet $$hash || exit 1; \
+		echo "$$(cut -d ' ' -f 3 $$hash): $$(cut -d ' ' -f 1 $$hash)"; \
+	done
+
+fix-layout: $(FIX_PNR)/final.gds
+
+# The fix sign-off: its configuration, then the project's own checks on
+# the fixed layout and netlist
+FIX_OWN := fix-list-check fix-census fix-masks fix-gate fix-bench-gate fix-bench-gate-base fix-xcheck \
+           fix-ir-maps fix-clock-census fix-hold-map
+
+fix-signoff: fix-layout fix-synth
+	@status=0; \
+	signoff run $(FIX_CONFIG) $(SIGNOFF_ARGS) --out $(FIX_SIGNOFF) || status=1; \
+	for step in $(FIX_OWN); do \
+		echo "---- $$step"; \
+		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
+	done; \
+	exit $$status
+
+fix-ci: $(FIX_SRC)/patched
+	signoff run $(FIX_CONFIG) --only lock,design --out $(BUILD)/signoff-ci-fix
+
+# Drop maps at the stated load and the hold buffer picture of the fixed
+# layout, as for release 1.3's
+fix-ir-maps: $(FIX_DEF)
+	@$(MAKE) --no-print-directory ir-maps IR_DIR=$(FIX_DIR)/ir IR_LAYOUT=$(FIX_DEF) \
+		IR_POWER=$(FIX_SIGNOFF)/power/instances.tsv
+
+fix-hold-map: $(FIX_DEF)
+	@$(MAKE) --no-print-directory hold-map FINAL_DEF=$(FIX_DEF) HOLD_MAP=$(FIX_PNR)/hold_map.png
+
+fix-paths: $(FIX_DEF)
+	@$(MAKE) --no-print-directory paths PATHS_DIR=$(FIX_DIR)/paths PATHS_LAYOUT=$(FIX_DEF) \
+		PATHS_ROUTER_SPEF=$(FIX_PNR)/final.spef PATHS_SIGNOFF=$(FIX_SIGNOFF)
+
+fix-ir-windows: $(FIX_DEF) $(FIX_RELEASE)/patched
+	@$(MAKE) --no-print-directory ir-windows WINDOW_LAYOUT_DIR=$(FIX_PNR) WINDOW_DIR=$(FIX_DIR)/windows \
+		WINDOW_SIGNOFF=$(FIX_SIGNOFF) SIM_BENCH="$(FIX_RELEASE_BENCH)"
+
+# Layout picture of the fixed layout, drawn as release 1.3's
+$(FIX_PNR)/final.png: $(FIX_DEF) flow/picture.tcl flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FIX_PNR) PICTURE_STAGE=final \
+		timeout 600 openroad -no_init -threads 4 -exit flow/picture.tcl > $(FIX_PNR)/logs/picture_final.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(FIX_PNR)/final_full.png \
+		-rd target=$@ -rd width=1200 -r flow/shrink_picture.py
+
+fix-picture: $(FIX_PNR)/final.png
+
+# ----------------------------------------------------------------------
+# Fix census
+# ----------------------------------------------------------------------
+# The spare census of the fixed layout: the spares of the fix list must be
+# used exactly as the list gives, and every other spare must keep the
+# release's rules.
+FIX_CENSUS := $(FIX_DIR)/census
+
+.PHONY: fix-census fix-census-bad
+
+fix-census: $(FIX_DEF) $(FIX_LIST)
+	@mkdir -p $(FIX_CENSUS)
+	@$(spare_census) $(FIX_DEF) --fix $(FIX_LIST) > $(FIX_CENSUS)/spare_census.rpt 2>&1; status=$$?; \
+		cat $(FIX_CENSUS)/spare_census.rpt; exit $$status
+
+# Each damaged copy of the fixed layout must be refused with its own
+# message: the release's two cases, a used spare input put back on its
+# tie-low net, and a spare in use that the list does not name.
+fix-census-bad: $(FIX_DEF) $(FIX_LIST)
+	@rm -rf $(FIX_CENSUS)/bad && mkdir -p $(FIX_CENSUS)/bad || exit 1; \
+	status=0; \
+	for damage in "spare_open_input|open input spare_c23_nand0/B" \
+	              "spare_output_connected|output spare_c23_inv0/Y is connected" \
+	              "fix_spare_pin_tied|pin spare_regfile_nor0/A is on net spare_regfile_lo, the list gives net4154" \
+	              "fix_spare_unlisted|spare spare_regfile_nand1 is used but not in the list"; do \
+		name=$${damage%%|*}; copy=$(FIX_CENSUS)/bad/$$name.def; output=$(FIX_CENSUS)/bad/$$name.txt; \
+		sed -f tests/cases/$$name.sed $(FIX_DEF) > $$copy || exit 1; \
+		if cmp -s $(FIX_DEF) $$copy; then \
+			echo "fix-census-bad: $$name.sed changes nothing"; status=1; \
+		elif $(spare_census) $$copy --fix $(FIX_LIST) > $$output 2>&1; then \
+			echo "fix-census-bad: $$name was accepted"; status=1; \
+		elif grep -q "$${damage#*|}" $$output; then \
+			echo "fix-census-bad: $$name refused: $$(grep -m 1 "$${damage#*|}" $$output | sed 's/^ *//')"; \
+		else \
+			echo "fix-census-bad: $$name refused for another cause:"; \
+			grep -E '^FAIL|^      |^spare_census:' $$output; status=1; \
+		fi; \
+		rm -f $$copy; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# Changed masks
+# ----------------------------------------------------------------------
+# Layer-by-layer comparison of two GDS files of the top, flattened, with
+# the kit's layer names. With MASK_ALLOWED set, every other layer must be
+# unchanged; with MASK_ALLOWED empty, only the base layers (below M1) must.
+MASK_DIR      := $(BUILD)/masks
+MASK_KLAYOUT  := $(FLOW_HOME)/platforms/asap7/KLayout
+MASK_A       ?= $(SPARE_PNR)/final.gds
+MASK_B       ?= $(FIX_PNR)/final.gds
+MASK_ALLOWED ?= V1 V2 V3 M2 M3 M4
+MASK_OUT     ?= $(FIX_DIR)/masks/mask_diff.rpt
+mask_diff     = timeout 1200 $(PYTHON_EXE) flow/mask_diff.py --layer-properties $(MASK_KLAYOUT)/asap7.lyp \
+                --technology $(MASK_KLAYOUT)/asap7.lyt --jobs 4
+
+.PHONY: mask-diff mask-diff-bad fix-masks
+
+mask-diff: $(MASK_A) $(MASK_B)
+	@mkdir -p $(dir $(MASK_OUT))
+	@$(mask_diff) --a $(MASK_A) --b $(MASK_B) $(if $(strip $(MASK_ALLOWED)),--allowed $(MASK_ALLOWED)) \
+		--out $(MASK_OUT) > $(MASK_OUT:.rpt=.log) 2>&1; status=$$?; cat $(MASK_OUT:.rpt=.log); exit $$status
+
+# Release 1.2 against release 1.3 must fail on the base layers, since the
+# spares are new cells. A copy of release 1.3 with one box on M5 or on M1
+# must fail against the fix's layer set, and the same box on M3 must pass
+# it, so the refusal is seen to come from the layer. The M1 box adds
+# metal, so it also shows the merged comparison refusing a real M1 change.
+mask-diff-bad: $(ECO_PNR)/final.gds $(SPARE_PNR)/final.gds
+	@rm -rf $(MASK_DIR)/bad && mkdir -p $(MASK_DIR)/bad || exit 1; \
+	status=0; \
+	output=$(MASK_DIR)/bad/spares_added; \
+	if $(mask_diff) --a $(ECO_PNR)/final.gds --b $(SPARE_PNR)/final.gds --out $$output.rpt > $$output.log 2>&1; then \
+		echo "mask-diff-bad: release 1.2 against 1.3 was accepted"; status=1; \
+	elif grep -q "^not allowed: .*, a base layer" $$output.rpt; then \
+		echo "mask-diff-bad: release 1.2 against 1.3 refused: $$(grep -c '^not allowed: .*, a base layer' $$output.rpt) base layers changed"; \
+	else \
+		echo "mask-diff-bad: release 1.2 against 1.3 refused for another cause:"; tail -n 5 $$output.log; status=1; \
+	fi; \
+	for case in "50/0|fail|not allowed: 50/0 M5" "19/0|fail|not allowed: 19/0 M1" "30/0|pass|"; do \
+		layer=$${case%%|*}; expect=$$(echo $$case | cut -d '|' -f 2); message=$${case##*|}; \
+		copy=$(MASK_DIR)/bad/added_$${layer%/*}.gds; output=$(MASK_DIR)/bad/added_$${layer%/*}; \
+		timeout 600 $(PYTHON_EXE) tests/cases/mask_shape_added.py --gds $(SPARE_PNR)/final.gds --layer $$layer \
+			--out $$copy > /dev/null || exit 1; \
+		if $(mask_diff) --a $(SPARE_PNR)/final.gds --b $$copy --allowed V1 V2 V3 M2 M3 M4 \
+			--out $$output.rpt > $$output.log 2>&1; then result=pass; else result=fail; fi; \
+		if [ $$result != $$expect ]; then \
+			echo "mask-diff-bad: a box on $$layer gave $$result, $$expect expected"; tail -n 5 $$output.log; status=1; \
+		elif [ $$result = fail ] && ! grep -q "^$$message" $$output.rpt; then \
+			echo "mask-diff-bad: a box on $$layer refused for another cause:"; tail -n 5 $$output.log; status=1; \
+		else \
+			echo "mask-diff-bad: a box on $$layer: $$result$${message:+ ($$message)}"; \
+		fi; \
+		rm -f $$copy; \
+	done; \
+	exit $$status
+
+# The changed-mask list of the fix, which the hand-off carries
+fix-masks: mask-diff
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 # Each step runs even when an earlier one failed, and the last line
 # counts them. A step that cannot run counts as failed.
-CI_STEPS := ci-signoff eco-ci spare-ci unit ci-flow eq-placed ci-early ci-layout-check gate
+CI_STEPS := ci-signoff eco-ci spare-ci fix-ci unit ci-flow eq-placed ci-early ci-layout-check gate
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
