@@ -349,3 +349,44 @@ R23  The first spare plan's module added to  low       The figures are recompute
      the count stated, and its leakage                 leakage target.
      target could not fail.
 ===  ======================================  ========  ======================================  =============================
+
+9 Metal-Only Fix Findings
+=========================
+
+The cases below were found in the plan of release 1.4, the outlier
+direction enables made from spare cells of release 1.3's layout by changing
+wiring only. Each was fixed before the fix stage was built.
+
+===  ======================================  ========  ======================================  =============================
+ID   Failing case                            Severity  Fix                                     Test or run
+===  ======================================  ========  ======================================  =============================
+R24  The release 1.2 ECO testbench writes    high      The register holds enables that reset   ``make fix-sim`` (outlier
+     ones to 0x006 as an unlisted address              to 1, so a stray write of ones drops    run with the first-response
+     and expects 0. On the release 1.4                 nothing, and the release 1.4 bench      and enable cases), ``make
+     design it reads 0x3, and with the                 patch moves 0x006 from the unlisted     fix-bench-gate`` (fixed
+     first plan's drop bits (reset 0) that             list into the new read-back case.       netlist), sign-off ``bench``
+     write also set both, so the                                                               of the fix configuration
+     full-queue step after it delivered no
+     record and OUTLIER_DROPS read short.
+R25  New bench runs exceed sign-off's        medium    The enable cases run behind the         ``signoff run --only
+     twelve. The ECO configuration                     existing outlier run, each after a      design,bench`` on the fix
+     already lists twelve runs, so a                   core reset (``+test=outliers            configuration, ``make
+     thirteenth for the enables fails the              +first_response +outlier_enable``),     fix-sim`` (own targets of the
+     design check.                                     with make targets of their own.         three enable runs)
+R26  The nets that the fix touches already   medium    Touched nets are edited in place: the   sign-off ``frozen`` (layers
+     use M5 to M7. Deleting and rerouting              kept wiring stays, only the V1 to V3    M1, M5 to M9, V4 to V8) of
+     a whole net that gains or loses a pin,            stack and M2 stub of a pin that         the fix configuration, ``make
+     as the ECO and spare stages did,                  leaves are cut, and each branch is      fix-masks`` (GDS layer
+     rewrites M5 to M7 and V4 to V6 of                 routed on M2 to M4 from the nearest     comparison), ``make
+     clock leaves and long nets, or removes            point of its own net, with every        fix-clock-census``, FF hold of
+     their upper wiring, and fails the                 other wire held as special wiring.      the fix configuration
+     frozen layers check.                              Clock branches are timed at SS and FF.
+R27  The first cell estimate left the        low       The fix list is derived from the        ``make fix-list-check``,
+     register file's islands without                   netlist before any edit, with a         ``make fix-census`` (used
+     margin: the netlist holds write data,             further centre island named for what    spares against the list and
+     address and ``access_write`` only as              ``regfile`` and ``c35`` cannot hold,    the census of their islands)
+     flop complements and, as the plan                 tied AOI22, OAI21 or XNOR2 cells as
+     assumed, no net for                               stand-ins, and enables that reset to 1
+     ``access_addr[11:3] == 0``.                       so that their next state comes from
+                                                       existing complement nets.
+===  ======================================  ========  ======================================  =============================

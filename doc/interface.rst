@@ -240,6 +240,17 @@ first-response delay ``frd`` never exceeds 2^29 - 1, so with
 ``FIRST_RESPONSE_THRESHOLD`` at its reset value bit 48 stays 0 and the
 stream in functional mode is exactly that of release 1.1.
 
+From release 1.4, ``OUTLIER_ENABLE`` selects the directions that produce
+records. A response whose direction has its enable bit at 0 produces no
+record, whichever of the two comparisons it meets. It still updates its flow
+record, and it counts in no counter, since ``OUTLIER_DROPS`` counts only
+records dropped on a full queue. With both bits at 1, their reset value, the
+stream is exactly that of release 1.3. A write to ``OUTLIER_ENABLE`` applies
+to every response whose record would be formed after the edge at which the
+core performs the write, which is the edge that raises the acknowledge. Every
+response that completes after the host has seen its write acknowledged is
+therefore filtered with the new value.
+
 Records leave in commit order. The queue holds eight records. When it is
 full, a new record is dropped and ``OUTLIER_DROPS`` is incremented. The
 pipeline never stalls for the outlier stream.
@@ -288,6 +299,10 @@ Addr     Name                      Access  Reset           Description
 0x005    FIRST_RESPONSE_THRESHOLD  RW      0x1FFF_FFFF     [28:0] first-response delay threshold in ns.
                                                            Bits 31:29 read 0 and ignore writes. From
                                                            release 1.2. Release 1.1 reads 0 here.
+0x006    OUTLIER_ENABLE            RW      0x0000_0003     [0] read outliers, [1] write outliers: a response
+                                                           of a direction whose bit is 0 produces no outlier
+                                                           record (5). Bits 31:2 read 0 and ignore writes.
+                                                           From release 1.4. Earlier releases read 0 here.
 0x008    INDIRECT_CONTROL          RW      0               [9:0] index, [13:12] table (0 exchange, 1 ITL,
                                                            2 flow, 3 none), [16] clear. A write starts the
                                                            access and is acknowledged after the data is in

@@ -1573,3 +1573,181 @@ than the limit of the integration notes (14.4) cannot take one. The added
 cells and clock loads change the parasitics and clock arrivals around them,
 so the spare configuration measures timing, clock, power and drop again,
 and ``runs/spare_cells.rst`` gives them beside release 1.2's.
+
+15 Release 1.4: Outlier Direction Enables
+=========================================
+
+Release 1.4 adds the register ``OUTLIER_ENABLE`` (0x006, reset 0x3), whose
+bit 0 enables read outliers and bit 1 write outliers (interface 5 and 6.2).
+A host that studies one direction can then keep the eight-record queue for
+it during bursts. The change is made in the metal and via layers of release
+1.3's layout alone, as a fix after masks would be made: every cell, spare or
+not, keeps its name, place and size, the fill stays, and only wiring
+changes. It is the first use of the spare stock and of the steps of
+integration notes 14.7.
+
+15.1 Function and RTL
+---------------------
+
+The reset value enables both directions, and 0x006 read 0 and ignored
+writes up to release 1.3, so host software written for release 1.3 sees no
+change, and a stray write of ones drops nothing. A bit of ``CONTROL`` would
+not serve, because every ``CONTROL`` write of release 1.3 software would
+clear an enable held there.
+
+The RTL change is ``fix/rtl.patch``, applied after ``eco/rtl.patch`` to a
+copy of ``rtl/``. Its synthesis is the reference that the fixed netlist is
+proved equal to.
+
+==================  ==========================================================
+Unit                Change
+==================  ==========================================================
+``reg_file``        two flops on the configuration gate (``config_clk``),
+                    reset 1, loaded from ``access_wdata[1:0]`` by a write to
+                    0x006 and read back there
+``outlier_queue``   ``stage_valid`` takes ``record_push & (record[53] ?
+                    enable[1] : enable[0])``; ``stage_record`` and its gate
+                    are unchanged
+top                 the two enable bits from ``reg_file`` to ``outlier_queue``
+==================  ==========================================================
+
+No other register changes its name or next state, and ``xrdata[1:0]`` gains
+only the 0x006 term. A record held in ``stage_record`` with ``stage_valid``
+low is never moved, so a disabled response leaves the queue, its drop count
+and ``OUTLIER_DROPS`` as if it had not been over a threshold.
+
+15.2 Fix list
+-------------
+
+``flow/fix_list.py`` derives the fix list (``fix/outlier_enable.fix``) from
+release 1.3's netlist and layout before any edit. Every existing net that
+it takes is shown to carry its function by evaluating its cone exhaustively
+over the flops and ports that it depends on. Synthesis left a net for
+``access_addr[11:4] != 0`` and one for ``access_addr[3:0] != 6``, so the
+decode of 0x006 is one ``NOR2``. The write data, ``access_write`` and the
+direction are taken as flop complements, and ``rst`` from the nearest
+buffer of the reset tree. Each flop stores its enable in true polarity, so
+reset to 1 costs nothing: its D is an ``AOI22`` of the write select with the
+write data's complement and of the hold select with its own ``QN``, both
+selects low in reset. The cells come from the islands ``regfile`` and
+``c35`` for the register, and ``outlier`` for the queue's gate.
+
+=======================  ==========  =============================================
+Function                 Cells       Spares
+=======================  ==========  =============================================
+decode of 0x006          NOR2, INV   ``regfile`` ``nor0``, ``c35`` ``inv0``
+write and hold selects   2 NOR2      ``c35`` ``nor0``, ``nor1``
+next state               2 AOI22     ``regfile`` ``aoi0``, ``c35`` ``aoi0``
+enables                  2 SDFHx1    ``regfile`` ``sdf0``, ``c35`` ``sdf1``
+read select and terms    NAND2,      ``regfile`` ``nand0``, ``nor1`` and ``aoi1``
+                         2 NOR2      (an AOI22 with its input pairs joined)
+read data OR             2 AO21      ``c35`` ``ao``, ``regfile`` ``ao``
+direction select         AOI22       ``outlier`` ``aoi0``
+stage_valid AND          AO21        ``outlier`` ``ao`` (B left on the tie)
+=======================  ==========  =============================================
+
+The list leaves out two spares for the router's sake (``fix/avoid.txt``).
+``c35`` ``aoi1`` as a NOR2 needs two pins of each joined pair on the one free
+M2 track between other nets' wires, and ``c35`` ``sdf0`` brings its D and
+SI branches within the end-of-line keep-out on M2 beside the tie net's kept
+M3. Two routing passes left markers at each, and the next spare of the same
+kind routed clean.
+
+That makes 15 cells and 62 pin edits on 34 nets, 19 of them existing. Sign-off's
+``equiv`` and ``rtl`` checks prove the edited netlist against the release 1.4
+synthesis and RTL.
+
+15.3 Scan
+---------
+
+The two flops hang on the configuration gate's leaf ``clknet_leaf_2__17809_``
+and are stitched one after the other into the chain link between
+``first_response_threshold[28]`` and ``outlier_threshold[23]``, both on that
+leaf, with ``SE`` on that link's ``scan_en`` net. Chain 4 then grows by two
+to 2,035 flops and keeps its polarity, so no link between leaves is added.
+
+15.4 Method
+-----------
+
+The fix is a stage in three steps on release 1.3's routed database, which
+make builds after the base, the ECO and the spares. All three final DEFs
+must keep their release checksums (``eco/release_1_1.sha256``,
+``spares/release_1_2.sha256``, ``fix/release_1_3.sha256``), and the stage's
+start table holds every cell of release 1.3, fill included.
+
+1. ``flow/fix.tcl`` checks the database against the start table, makes the
+   pin edits of the list by name, checks again and writes the edited DEF and
+   netlist. The wiring is still release 1.3's.
+2. ``flow/fix_route.py`` cuts, on every net that a pin leaves, only the V1
+   to V3 stack and the M2 stub that served that pin. A scratch DEF then holds
+   every other wire as special wiring, each touched net's kept wiring under
+   its own name, with a pin on that wiring at the point nearest the new pins.
+   The router (``flow/fix_route.tcl``) routes the branches on M2 to M4 alone,
+   and the new wiring is spliced into the touched nets. The splice stops on
+   any change outside the touched nets or outside M2 to M4 and V1 to V3, and
+   on a touched net left open. The router's check of the changed areas
+   (``flow/fix_drc.tcl``) on the fixed layout and on release 1.3 follows, and
+   a routed net with a marker that the release lacks is routed again alone,
+   once.
+3. ``flow/fix_final.tcl`` reads the fixed DEF, checks that every net keeps
+   the pins that the edits gave it and that no cell was added, removed,
+   moved or resized, extracts, and writes the database, the netlists, the
+   timing of every touched net before and after, and the clock paths of the
+   two flops at SS and FF.
+
+The fixed layout has its own sign-off configuration
+(``signoff/exchange_analytics_fix.toml``) with the locked limits and bumps,
+the release 1.4 copy as its design and its synthesis as ``files.synth``. Its
+``[frozen]`` table starts from release 1.3's final DEF, keeps the base
+layers, pins, pin order and outline, and holds the layers M1, M5 to M9 and V4
+to V8. Its goals allow no cell added, removed, moved or resized, and at most
+34 nets rerouted, the nets that the fix list touches. The project's targets
+for the fix are listed below.
+
+=========================  ================================================================
+Target                     Content
+=========================  ================================================================
+``fix-layout``             the fix stage and the GDS merge
+``fix-base-check``         release 1.1's, 1.2's and 1.3's final DEFs must keep their
+                           checksums
+``fix-signoff``            sign-off of the fix configuration and the targets below, from
+                           ``fix-list-check`` to ``fix-hold-map``
+``fix-list-check``         the committed fix list equals its generator's output
+``fix-census``             used spares by island with their nets against the list, every
+                           other spare tied with open outputs (``fix-census-bad``: four
+                           damaged layouts, each of which must fail)
+``fix-masks``              layer-by-layer comparison of release 1.3's and the fixed GDS,
+                           merged geometry deciding a mask (``mask-diff-bad``: release 1.2
+                           against 1.3, and a box on M5 or M1, each of which must fail)
+``fix-gate``               scan shift against release 1.3's chains with the renewed chain
+                           table, BIST with a stuck cell in each macro, macro clock pulses
+                           and the SLVT share on the fixed netlist (``fix-gate-bad``: an
+                           enable flop left out of its chain, which must fail)
+``fix-bench-gate``         the release testbench's ``latency`` and ``exchanges`` runs, the
+                           ECO testbench's ``first_*`` runs and the enable runs on the
+                           fixed netlist (``fix-bench-gate-base``: the enable runs on
+                           release 1.3's netlist, which must fail)
+``fix-xcheck``             the four-state reset run and the enable flops' reset value on the
+                           fixed netlist (``fix-xcheck-bad``: an enable flop that never
+                           resets, which must fail)
+``fix-ir-maps``            drop maps at the stated load
+``fix-clock-census``       clock census of the fixed layout
+``fix-hold-map``           picture of the hold buffers
+``fix-stop-bad``           a cell changed ahead of each of the stage's two checks, before and
+                           after routing, each of which must stop it
+``fix-sim``                the fix testbench on the release 1.4 RTL, with ``fix-sim-release``,
+                           ``fix-bench-base`` (the enable runs on release 1.2's RTL, which
+                           must fail) and ``fix-sim-bad`` (five broken copies)
+``fix-ir-windows``         power and drop of the clear and BIST windows
+``fix-ci``                 the fix configuration's lock and design checks
+=========================  ================================================================
+
+15.5 Limits
+-----------
+
+Two flop clock pins now hang on a leaf of the configuration gate through
+branches on M2 to M4, below the clock rule's layers, so their clock paths
+are timed at SS and FF and the clock census is made again. The fix leaves
+the register file's islands with the spares listed in integration notes 15.
+The enable cases accept records formed around a write either way, so an
+enable that takes effect a few cycles late would pass the mid-traffic case.
