@@ -549,7 +549,7 @@ fix-layout: $(FIX_PNR)/final.gds
 
 # The fix sign-off: its configuration, then the project's own checks on
 # the fixed layout and netlist
-FIX_OWN := fix-list-check fix-census fix-masks fix-gate fix-bench-gate fix-bench-gate-base fix-xcheck \
+FIX_OWN := fix-list-check fix-census fix-masks fix-timing fix-gate fix-bench-gate fix-bench-gate-base fix-xcheck \
            fix-ir-maps fix-clock-census fix-hold-map
 
 fix-signoff: fix-layout fix-synth
@@ -628,6 +628,66 @@ fix-census-bad: $(FIX_DEF) $(FIX_LIST)
 			grep -E '^FAIL|^      |^spare_census:' $$output; status=1; \
 		fi; \
 		rm -f $$copy; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# Fix map and timing of the touched nets
+# ----------------------------------------------------------------------
+# The new wiring of the fix over the layout, drawn against release 1.3's,
+# with the used spares labelled. The map refuses a pair of layouts with no
+# changed wire, and the timing table refuses a doctored after report.
+FIX_MAP        ?= $(FIX_PNR)/fix_map.png
+FIX_TIMING_RPT ?= $(FIX_PNR)/reports/fix_timing.rpt
+FIX_BAD_DIR    ?= $(FIX_DIR)/bad
+fix_timing      = $(PYTHON) flow/fix_timing.py --touched $(FIX_PNR)/touched.txt \
+                  --before $(FIX_PNR)/reports/fix_timing_before.rpt
+
+.PHONY: fix-map fix-map-bad fix-timing fix-timing-bad
+
+$(FIX_MAP): $(FIX_DEF) $(SPARE_DEF) $(FIX_LIST) flow/fix_map.py
+	$(PYTHON) flow/fix_map.py --start $(SPARE_DEF) --fix $(FIX_DEF) --list $(FIX_LIST) --lef $(SPARE_LEF) --out $@
+
+fix-map: $(FIX_MAP)
+
+fix-map-bad: $(SPARE_DEF) $(FIX_LIST)
+	@mkdir -p $(FIX_BAD_DIR)
+	@output=$(FIX_BAD_DIR)/map_same.txt; \
+	if $(PYTHON) flow/fix_map.py --start $(SPARE_DEF) --fix $(SPARE_DEF) --list $(FIX_LIST) --lef $(SPARE_LEF) \
+		--out $(FIX_BAD_DIR)/map_same.png > $$output 2>&1; then \
+		echo "fix-map-bad: release 1.3 against itself was accepted"; exit 1; \
+	elif grep -q "no wire changed" $$output; then \
+		echo "fix-map-bad: release 1.3 against itself refused: $$(cat $$output)"; \
+	else \
+		echo "fix-map-bad: release 1.3 against itself refused for another cause:"; cat $$output; exit 1; \
+	fi
+
+fix-timing: $(FIX_PNR)/reports/fix_timing_before.rpt $(FIX_PNR)/reports/fix_timing_after.rpt
+	@mkdir -p $(dir $(FIX_TIMING_RPT))
+	@$(fix_timing) --after $(FIX_PNR)/reports/fix_timing_after.rpt --out $(FIX_TIMING_RPT)
+
+# One setup slack made negative must fail with exit 1, and one line
+# garbled must stop the script with exit 2.
+fix-timing-bad: $(FIX_PNR)/reports/fix_timing_after.rpt
+	@mkdir -p $(FIX_BAD_DIR)
+	@status=0; \
+	for damage in "negative|1|s/^(fix_enable_d_0 +max +)[0-9.]+/\1-12.6/|FAIL fix_enable_d_0: setup slack -12.6 ps" \
+	              "garbled|2|s/^(fix_match +min +)[0-9.]+/\1x/|unparsed line"; do \
+		name=$$(printf "%s\n" "$$damage" | cut -d '|' -f 1); expect=$$(printf "%s\n" "$$damage" | cut -d '|' -f 2); \
+		edit=$$(printf "%s\n" "$$damage" | cut -d '|' -f 3); message=$$(printf "%s\n" "$$damage" | cut -d '|' -f 4); \
+		copy=$(FIX_BAD_DIR)/timing_$$name.rpt; output=$(FIX_BAD_DIR)/timing_$$name.txt; \
+		sed -E "$$edit" $(FIX_PNR)/reports/fix_timing_after.rpt > $$copy || exit 1; \
+		if cmp -s $(FIX_PNR)/reports/fix_timing_after.rpt $$copy; then \
+			echo "fix-timing-bad: $$name changes nothing"; status=1; continue; \
+		fi; \
+		$(fix_timing) --after $$copy --out $(FIX_BAD_DIR)/timing_$$name.table > $$output 2>&1; result=$$?; \
+		if [ $$result -ne $$expect ]; then \
+			echo "fix-timing-bad: $$name gave exit $$result, $$expect expected"; tail -n 3 $$output; status=1; \
+		elif grep -q "$$message" $$output; then \
+			echo "fix-timing-bad: $$name refused with exit $$result: $$(grep -m 1 "$$message" $$output)"; \
+		else \
+			echo "fix-timing-bad: $$name refused for another cause:"; tail -n 3 $$output; status=1; \
+		fi; \
 	done; \
 	exit $$status
 
