@@ -17,9 +17,9 @@ module enable_state;
   // Bit 0 read outliers, bit 1 write outliers
   wire       clk      = reset_state_tb.clk;
   wire       rst_n    = reset_state_tb.rst_n;
-  wire [1:0] enable_n = {reset_state_tb.dut.spare_c35_sdf0.QN, reset_state_tb.dut.spare_regfile_sdf0.QN};
+  wire [1:0] enable_n = {reset_state_tb.dut.spare_c35_sdf1.QN, reset_state_tb.dut.spare_regfile_sdf0.QN};
 
-  string     names [2] = '{"spare_regfile_sdf0", "spare_c35_sdf0"};
+  string     names [2] = '{"spare_regfile_sdf0", "spare_c35_sdf1"};
   int        errors    = 0;
   int        edges     = 0;
   int        checked   = 0;
