@@ -28,9 +28,9 @@ FIX_SCAN_FLOPS    = +scan_flops=$$(( $$(grep -c -E '$(SCAN_FLOP_LINE)' netlist.v
 FIX_SKIPPED          := fix_gate_enable_skipped
 FIX_SKIPPED_LINES    := 1
 FIX_TIED             := fix_xcheck_enable_tied
-FIX_TIED_ERROR       := ^ERROR enable_state .*spare_c35_sdf0\.QN is 1
+FIX_TIED_ERROR       := ^ERROR enable_state .*spare_c35_sdf1\.QN is 1
 FIX_LOOP             := fix_xcheck_enable_loop
-FIX_LOOP_ERROR       := ^ERROR enable_state .*spare_c35_sdf0\.QN is x
+FIX_LOOP_ERROR       := ^ERROR enable_state .*spare_c35_sdf1\.QN is x
 
 # Enable runs are the +test= cases that fix/bench.patch adds.
 FIX_BENCH_PATCH       := fix/bench.patch
