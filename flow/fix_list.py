@@ -24,9 +24,10 @@ KINDS = {
     "AOI22": [("aoi", {})],
     "AO21": [("ao", {})],
     "SDF": [("sdf", {})],
+    "BUF": [("buf", {})],
 }
 PINS = {"NOR2": ("A", "B"), "NAND2": ("A", "B"), "INV": ("A",), "AOI22": ("A1", "A2", "B1", "B2"),
-        "AO21": ("A1", "A2", "B"), "SDF": ("D", "SE", "SI", "CLK")}
+        "AO21": ("A1", "A2", "B"), "SDF": ("D", "SE", "SI", "CLK"), "BUF": ("A",)}
 
 # ----------------------------------------------------------------------
 # Logic of the fix
@@ -34,7 +35,9 @@ PINS = {"NOR2": ("A", "B"), "NAND2": ("A", "B"), "INV": ("A",), "AOI22": ("A1", 
 # Signals in lower case are existing nets found below; names with a
 # fix_ prefix become new nets. The flops store the enables in true
 # polarity (QN is the complement), reset to 1, and the reset and hold
-# terms are folded into D, since the spare flop has no reset.
+# terms are folded into D, since the spare flop has no reset. The
+# enables reach the outlier queue, about 50 um away, through a buffer
+# each, so that the flops' own nets stay short and within the slew limit.
 REGISTER_FILE = [
     ("match",        "NOR2",  {"A": "addr_high_n", "B": "addr_low_n"}, "fix_match"),
     ("match_n",      "INV",   {"A": "fix_match"}, "fix_match_n"),
@@ -51,11 +54,13 @@ REGISTER_FILE = [
     ("read_term_1",  "NOR2",  {"A": "fix_read_select_n", "B": "fix_enable_n_1"}, "fix_read_term_1"),
     ("read_d_0",     "AO21",  {"A1": "fix_read_term_0", "A2": "fix_read_term_0", "B": "read_d_0"}, "fix_read_d_0"),
     ("read_d_1",     "AO21",  {"A1": "fix_read_term_1", "A2": "fix_read_term_1", "B": "read_d_1"}, "fix_read_d_1"),
+    ("enable_far_0", "BUF",   {"A": "fix_enable_n_0"}, "fix_enable_far_0"),
+    ("enable_far_1", "BUF",   {"A": "fix_enable_n_1"}, "fix_enable_far_1"),
 ]
 OUTLIER_QUEUE = [
     ("direction_n",  "INV",   {"A": "direction"}, "fix_direction_n"),
-    ("enable_select", "AOI22", {"A1": "direction", "A2": "fix_enable_n_1", "B1": "fix_direction_n",
-                                "B2": "fix_enable_n_0"}, "fix_enable_select"),
+    ("enable_select", "AOI22", {"A1": "direction", "A2": "fix_enable_far_1", "B1": "fix_direction_n",
+                                "B2": "fix_enable_far_0"}, "fix_enable_select"),
     ("stage_valid_d", "AO21", {"A1": "stage_valid_d", "A2": "fix_enable_select", "B": TIE_LOW}, "fix_stage_valid_d"),
 ]
 
@@ -147,7 +152,8 @@ def find_signals(netlist, layout, target, queue_point):
                         target, "access_addr[3:0] != 6")
     for bit in (0, 1):
         flop = register(netlist, f"u_reg_file.access_wdata[{bit}]")
-        signals.take(f"wdata_n_{bit}", netlist.net(flop, "QN"), f"QN of {flop}: ~access_wdata[{bit}]")
+        signals.by_function(f"wdata_n_{bit}", [f"{flop}/QN"], lambda v, name=f"{flop}/QN": v[name], target,
+                            f"~access_wdata[{bit}] (QN of {flop})")
     flop = register(netlist, "u_reg_file.access_write")
     signals.take("write_n", netlist.net(flop, "QN"), f"QN of {flop}: ~access_write")
 
@@ -261,12 +267,15 @@ def free_spares(layout, islands, names):
     return stock
 
 
-def allocate(layout, stock, islands, order, gates, anchor):
-    """A spare for each gate, from the island nearest its anchor among the given ones."""
+def allocate(layout, stock, islands, order, gates, anchor, further=()):
+    """A spare for each gate, from the island nearest its anchor among the given ones, or
+    from the further islands where none of those has a spare of the kind or a stand-in."""
     chosen = []
     for label, function, pins, output in gates:
         options = []
-        for island in order:
+        for island in order if any(
+                name for island in order for kind, name in stock.get(island, [])
+                if kind.rstrip("01") in [prefix for prefix, _ in KINDS[function]]) else further:
             for rank, (prefix, mapping) in enumerate(KINDS[function]):
                 free = [name for kind, name in stock.get(island, []) if kind.rstrip("01") == prefix]
                 if free:
@@ -290,6 +299,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--register-islands", nargs="+", default=["regfile", "c35"])
     parser.add_argument("--queue-islands", nargs="+", default=["outlier"])
+    parser.add_argument("--further-islands", nargs="+", default=["c25"],
+                        help="islands for a cell that the register file's islands cannot give")
     parser.add_argument("--avoid", help="file of spares not to use, each line NAME REASON")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -321,7 +332,7 @@ def main():
 
     # spare cells: the register file part from its islands, the queue part
     # from the queue's
-    stock = free_spares(layout, islands, args.register_islands + args.queue_islands)
+    stock = free_spares(layout, islands, args.register_islands + args.queue_islands + args.further_islands)
     avoided = {}
     if args.avoid:
         for line in open(args.avoid):
@@ -340,7 +351,8 @@ def main():
             return points
         return anchor
 
-    used = allocate(layout, stock, islands, args.register_islands, REGISTER_FILE, anchor_of(register_point))
+    used = allocate(layout, stock, islands, args.register_islands, REGISTER_FILE, anchor_of(register_point),
+                    args.further_islands)
     queue_gates = OUTLIER_QUEUE
     if "direction_n" in signals.nets:
         queue_gates = [gate for gate in OUTLIER_QUEUE if gate[0] != "direction_n"]

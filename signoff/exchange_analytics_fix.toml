@@ -25,27 +25,28 @@ gds   = "build/fix/pnr/final.gds"
 # wiring changes: every cell and the fill stay, and the held layers are
 # those of the front end, M1 and M5 to M9 with their vias. The check
 # counts a VIA12 as a change of M1, since its bottom pad is drawn there,
-# and a spare's pins are on M1, so the 31 nets whose VIA12s changed are
+# and a spare's pins are on M1, so the 35 nets whose VIA12s changed are
 # excepted by name. A name that matches no change fails the check, and so
 # does an M1 change on any other net.
 [frozen]
 start  = "build/spares/pnr/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-except = ["_01361_", "_01362_", "_15965_", "_27743_", "_41515_", "_43826_",
+except = ["_01361_", "_15965_", "_27743_", "_41515_", "_43826_", "clknet_0__17801__centre_11",
           "clknet_0__17803__centre_11", "clknet_leaf_2__17809_", "eco_fr_net_read_d_0",
-          "eco_fr_net_read_d_1", "fix_enable_d_0", "fix_enable_d_1", "fix_enable_n_0",
-          "fix_enable_n_1", "fix_enable_select", "fix_hold_select", "fix_match", "fix_match_n",
-          "fix_read_d_0", "fix_read_d_1", "fix_read_select_n", "fix_read_term_0",
-          "fix_read_term_1", "fix_stage_valid_d", "fix_write_select", "net335", "net4154",
-          "net6722", "spare_c35_lo", "spare_outlier_lo", "spare_regfile_lo"]
+          "eco_fr_net_read_d_1", "fix_enable_d_0", "fix_enable_d_1", "fix_enable_far_0",
+          "fix_enable_far_1", "fix_enable_n_0", "fix_enable_n_1", "fix_enable_select",
+          "fix_hold_select", "fix_match", "fix_match_n", "fix_read_d_0", "fix_read_d_1",
+          "fix_read_select_n", "fix_read_term_0", "fix_read_term_1", "fix_stage_valid_d",
+          "fix_write_select", "net2785", "net335", "net4154", "net6722", "spare_c25_lo",
+          "spare_c35_lo", "spare_outlier_lo", "spare_regfile_lo"]
 reason = "these nets of the fix list gain or lose a VIA12 at a pin, whose M1 pad lies inside the cell's M1 pin; the merged M1 of both GDS files is equal (make fix-masks), and every other net keeps M1"
 
 # ----------------------------------------------------------------------
 # Fix targets
 # ----------------------------------------------------------------------
 # No cell added, removed, moved or resized, and no net rerouted beyond
-# the 34 that the fix list touches
+# the 37 that the fix list touches
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -64,7 +65,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 34
+max    = 37
 
 # ----------------------------------------------------------------------
 # Modes
