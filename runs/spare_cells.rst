@@ -298,8 +298,8 @@ lower view enlarges the centre.
   ``--record`` on that layout in the project's checkout, its rows were
   committed, and the release run was made again.
 * Sign-off counts 972 cells added and 179 nets rerouted, where the stage
-  created 1,026 cells and routed 108 nets (section 3). Which 54 cells the
-  count leaves out was not confirmed.
+  created 1,026 cells and routed 108 nets (section 3). The 54 left out are
+  the ``TIEHIx1`` cells, found after the release (section 3).
 * The south islands of the bank channels and both east-end islands took
   leaves 12 to 46 um away, because no register leaf passes near them. Their
   clock stubs are the longest in the layout (about 57 um from
@@ -316,8 +316,9 @@ lower view enlarges the centre.
   on a ``clk`` leaf, not that the leaf is the nearest usable one. The scan
   count leaves the spare flops out by name, so a fix that stitches one in
   must change that match.
-* The spares are never driven in simulation, and no trial metal-only fix
-  was made on a copy, so the first real fix is the first use of the stock.
+* The spares were never driven in simulation at release 1.3, and no trial
+  metal-only fix was made on a copy. Release 1.4 is the first use of the
+  stock, with 17 spares driven in its netlist runs (``runs/metal_fix.rst``).
   The slack limit of ``make spare-reach`` rests on a model fitted to the 20
   worst paths' drivers and one insertion probe, which the model
   overestimates by 9% (integration notes 14.4).
@@ -325,10 +326,13 @@ lower view enlarges the centre.
   ``sed`` scripts that name nets of this layout, and stop with an error if
   they no longer change the lines they were written for.
 * ``make spare-stop-bad`` reaches the start check only, before any change.
-  The stage's second check, after routing, has never been seen to fail,
-  since no bad start gets past the first.
+  After the release, ``make spare-stop-end-bad`` changes a start cell after
+  routing (moved, resized, removed or added) and sees the stage's second
+  check stop it each time, naming the cell, with no layout written.
 * ``make handoff`` wrote the hand-off of the first release run from the
   layout whose sign-off had failed on ``record``, and put that verdict in
-  the manifest's first line. It does not stop on a failed verdict.
+  the manifest's first line. After the release, the hand-off's verdict step
+  stops it, before any file is written, on any verdict but SIGNOFF PASS
+  (``make handoff-stop-bad``).
 * Timing, power and drop rest on the SRAM's typical-only views and are
   estimates, as for release 1.2.

@@ -205,17 +205,21 @@ layout is byte-identical to release 1.1's, applies the patches of `eco/`,
 synthesizes the patched copy, makes the ECO and signs it off with
 `signoff/exchange_analytics_eco.toml`, checks that the ECO layout is
 byte-identical to release 1.2's, adds the spare islands and signs the spare
-layout off with `signoff/exchange_analytics_spares.toml`, each with the
-project's checks on its layout. `make handoff` collects the hand-off views
-of release 1.3 from the spare layout (GDS, LEF, Liberty, netlists, SPEF,
-SDC, IR maps and the netlist simulation logs). The stages are `make synth`,
-`make outline` (run once, at RTL freeze), `make place`, the later layout
-stages named in `tools/README.rst`, and the targets of the ECO and the
-spare stage (specification sections 13.3 and 14.2). `make model` runs the
-protocol models, `make gate`, `make eco-gate` and `make spare-gate` the
-netlist scan, BIST and macro clock pulse simulations, and `make ir-windows`,
-`make eco-ir-windows` and `make spare-ir-windows` the power and drop of the
-table clear and BIST windows.
+layout off with `signoff/exchange_analytics_spares.toml`, checks that the
+spare layout is byte-identical to release 1.3's, makes the metal-only fix of
+release 1.4 and signs the fixed layout off with
+`signoff/exchange_analytics_fix.toml`, each with the project's checks on its
+layout. `make handoff` collects the hand-off views of release 1.4 from the
+fixed layout (GDS, LEF, Liberty, netlists, SPEF, SDC, IR maps and the
+netlist simulation logs) and stops unless that layout's sign-off ended in
+SIGNOFF PASS. The stages are `make synth`, `make outline` (run once, at RTL
+freeze), `make place`, the later layout stages named in `tools/README.rst`,
+and the targets of the ECO, the spare stage and the fix (specification
+sections 13.3, 14.2 and 15.4). `make model` runs the protocol models, `make
+gate`, `make eco-gate`, `make spare-gate` and `make fix-gate` the netlist
+scan, BIST and macro clock pulse simulations, and `make ir-windows`, `make
+eco-ir-windows`, `make spare-ir-windows` and `make fix-ir-windows` the power
+and drop of the table clear and BIST windows.
 
 The test command, which continuous integration runs, is:
 
@@ -223,12 +227,21 @@ The test command, which continuous integration runs, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the ECO configuration's lock, design and bench checks on the
-patched copy, the spare configuration's lock and design checks, the unit
+patched copy, the spare and fix configurations' lock and design checks, the unit
 testbenches, the flow through global placement with its constraint and
 supply checks, the equivalence proof of the placed netlist, the early
 sign-off run, the floorplan and scan target check and the netlist scan,
 BIST and macro clock pulse benches, and prints a count of passed and failed
 steps. The hand-off of an earlier layout is built by naming it, for release
+1.3 with `make handoff HANDOFF_LAYOUT=build/spares/pnr
+HANDOFF_DATABASE=build/spares/pnr/spares.odb HANDOFF_STAGE=spares
+HANDOFF_SIGNOFF=build/signoff/exchange_analytics_spares
+HANDOFF_CONFIG=signoff/exchange_analytics_spares.toml
+"HANDOFF_STAGES=1.1:layout:build/pnr/final.def
+1.2:eco:build/eco/pnr/final.def:eco/first_response.eco
+1.3:spares:build/spares/pnr/final.def:spare_"
+"HANDOFF_HASHES=eco/release_1_1.sha256 spares/release_1_2.sha256"
+"HANDOFF_SCAN_SKIP=_ASAP7_75t_[A-Z]+ +\\\\?spare_"`, and for release
 1.2 with `make handoff HANDOFF_LAYOUT=build/eco/pnr
 HANDOFF_DATABASE=build/eco/pnr/eco.odb HANDOFF_STAGE=eco
 HANDOFF_SIGNOFF=build/signoff/exchange_analytics_eco
@@ -241,8 +254,9 @@ HANDOFF_HASHES=eco/release_1_1.sha256`.
 
 Sign-off is the installed `signoff` command (`signoff run
 signoff/exchange_analytics.toml`, with `signoff/exchange_analytics_eco.toml`
-for the ECO and `signoff/exchange_analytics_spares.toml` for the spare
-layout), which this project needs and does not contain. Only SIGNOFF PASS
+for the ECO, `signoff/exchange_analytics_spares.toml` for the spare layout
+and `signoff/exchange_analytics_fix.toml` for the fixed layout), which this
+project needs and does not contain. Only SIGNOFF PASS
 counts as signed off. The synthesis tool, the router, the simulator and the
 equivalence checker, their versions and the step each runs are given in
 `tools/README.rst`. Verilator, OpenROAD and KLayout come with the machine,
@@ -257,12 +271,13 @@ The folders of the repository are listed below.
 | `rtl/` | SystemVerilog of the block as release 1.1 froze it, one module per file |
 | `eco/` | release 1.2: RTL, model and testbench patches, the ECO logic list and its generator |
 | `spares/` | release 1.3: the checksum of release 1.2's final DEF, on which the spare stage starts |
+| `fix/` | release 1.4: RTL and bench patches, the fix list, its generator's exclusions and the checksum of release 1.3's final DEF |
 | `tb/` | top-level testbench, reference model, cell and macro models for simulation |
 | `tests/` | unit benches, netlist scan, BIST, macro clock pulse and power window benches, test inputs in `tests/cases/` |
 | `model/` | protocol models of the exchange messages, the pipeline and the register crossing |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and spare scripts |
-| `signoff/` | sign-off configurations of the block, the ECO and the spare layout, locked limits and the pending list |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, spare and fix scripts |
+| `signoff/` | sign-off configurations of the block, the ECO, the spare and the fixed layout, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, models |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the four tools |
