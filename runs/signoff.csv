@@ -91,6 +91,52 @@ exchange_analytics_eco,setup_slack_ns,0.098638
 exchange_analytics_eco,synth_cells,42681
 exchange_analytics_eco,timed_endpoints,67450
 exchange_analytics_eco,wire_length_um,1.00609e+06
+exchange_analytics_fix,bench_burst_floor_permille,828
+exchange_analytics_fix,bench_burst_rate_end_ns,83777
+exchange_analytics_fix,bench_burst_rate_permille,896
+exchange_analytics_fix,bench_burst_rate_start_ns,76901
+exchange_analytics_fix,bench_commit_latency_cycles,13
+exchange_analytics_fix,bench_event_rate_end_ns,24371
+exchange_analytics_fix,bench_event_rate_permille,875
+exchange_analytics_fix,bench_event_rate_start_ns,1451
+exchange_analytics_fix,bench_one_bank_rate_end_ns,4359
+exchange_analytics_fix,bench_one_bank_rate_permille,500
+exchange_analytics_fix,bench_one_bank_rate_start_ns,921
+exchange_analytics_fix,bench_ready_after_reset_cycles,262
+exchange_analytics_fix,bench_virus_accesses_exchange_bank0,8744
+exchange_analytics_fix,bench_virus_accesses_exchange_bank1,8752
+exchange_analytics_fix,bench_virus_accesses_exchange_bank2,8752
+exchange_analytics_fix,bench_virus_accesses_exchange_bank3,8752
+exchange_analytics_fix,bench_virus_accesses_flow_bank0,3012
+exchange_analytics_fix,bench_virus_accesses_flow_bank1,2968
+exchange_analytics_fix,bench_virus_accesses_flow_bank2,2832
+exchange_analytics_fix,bench_virus_accesses_flow_bank3,2852
+exchange_analytics_fix,bench_virus_accesses_itl_bank0,2860
+exchange_analytics_fix,bench_virus_accesses_itl_bank1,3010
+exchange_analytics_fix,bench_virus_accesses_itl_bank2,2966
+exchange_analytics_fix,bench_virus_accesses_itl_bank3,2836
+exchange_analytics_fix,bench_virus_toggle_cycle_mean_permille,108
+exchange_analytics_fix,bench_virus_toggle_cycle_min_permille,101
+exchange_analytics_fix,bench_virus_toggle_word_max_permille,666
+exchange_analytics_fix,bench_virus_toggle_word_mean_permille,498
+exchange_analytics_fix,bench_virus_toggle_word_min_permille,462
+exchange_analytics_fix,bench_virus_valid_duty_port0_permille,1000
+exchange_analytics_fix,bench_virus_valid_duty_port1_permille,1000
+exchange_analytics_fix,bench_virus_valid_duty_port2_permille,1000
+exchange_analytics_fix,bench_virus_valid_duty_port3_permille,1000
+exchange_analytics_fix,cell_area_um2,10404
+exchange_analytics_fix,core_area_um2,47051.2
+exchange_analytics_fix,die_area_um2,50018.2
+exchange_analytics_fix,excepted_endpoints,170
+exchange_analytics_fix,exceptions,22
+exchange_analytics_fix,hold_slack_ns,0.00734
+exchange_analytics_fix,max_delays_ns,1.145
+exchange_analytics_fix,period_ns,1.145
+exchange_analytics_fix,power_mw,38.8621
+exchange_analytics_fix,setup_slack_ns,0.098629
+exchange_analytics_fix,synth_cells,42552
+exchange_analytics_fix,timed_endpoints,67458
+exchange_analytics_fix,wire_length_um,1.00758e+06
 exchange_analytics_spares,bench_burst_floor_permille,828
 exchange_analytics_spares,bench_burst_rate_end_ns,83777
 exchange_analytics_spares,bench_burst_rate_permille,896
