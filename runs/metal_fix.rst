@@ -1,0 +1,198 @@
+.. ======================================================================
+.. metal_fix.rst : metal-only fix of release 1.4
+.. ======================================================================
+
+=====================================
+Outlier Enables as a Metal-Only Fix
+=====================================
+
+Release 1.4 adds ``OUTLIER_ENABLE`` (0x006) to release 1.3's layout (final
+DEF sha256 ``ba09b726463a208b``) by changing wiring only: 17 spare cells
+take the function, and every cell, spare or not, keeps its name, place and
+size, with the fill in place. This record gives the fix list, the stage and
+its log lines, the frozen figures, the changed masks, the timing of the
+touched nets before and after, the chain change, and what failed on the
+way or went unchecked. Sign-off figures are those of fix sign-off 2, which
+wrote the fix configuration's rows of ``runs/signoff.csv`` (``--record``).
+
+1 Fix list
+==========
+
+``flow/fix_list.py`` reads release 1.3's netlist and layout and writes
+``fix/outlier_enable.fix``. Each existing net that it takes is shown to
+carry its function by evaluating its cone exhaustively over the flops and
+ports it depends on. Synthesis had left ``access_addr[11:4] != 0``
+(``net4154``, two nets carry it) and ``access_addr[3:0] != 6``
+(``_27743_``), so the decode of 0x006 is one ``NOR2``. The list takes the
+nearest net of each function: ``rst`` from one of 40 buffered copies
+(``net6722``), ``~access_wdata[1]`` from a buffered copy 10.7 um from the
+islands (``net2785``), and ``~record[53]`` from ``_16152_``. The 17 spares
+are listed below.
+
+=============  ==============================================================
+Island         Spares used (function)
+=============  ==============================================================
+``regfile``    ``sdf0`` (enable 0), ``aoi0`` and ``aoi1`` (next state of both
+               enables), ``nor0`` (0x006 decode), ``nand0`` (read select),
+               ``nor1`` (read term 0), ``ao`` (read data bit 1), ``buf``
+               (enable 0 to the queue)
+``c35``        ``sdf1`` (enable 1), ``inv0`` (decode complement), ``nor0`` and
+               ``nor1`` (write and hold selects), ``aoi0`` (read term 1, a
+               NOR2 with its input pairs joined), ``ao`` (read data bit 0)
+``c25``        ``buf`` (enable 1 to the queue)
+``outlier``    ``aoi0`` (enable of the record's direction), ``ao``
+               (``stage_valid`` next state)
+=============  ==============================================================
+
+That is 66 pin edits on 37 nets, 20 of them existing and 17 new. The chain
+link is ``first_response_threshold[28]`` to ``outlier_threshold[23]`` on
+the configuration gate's leaf ``clknet_leaf_2__17809_``, 15.4 um from the
+register file's islands. Three spares are left out by ``fix/avoid.txt``,
+each for a fault seen in a routing run (section 6).
+
+2 Stage
+=======
+
+The stage ran in the project's checkout on release 1.3's database, rebuilt
+byte for byte. Its log lines were::
+
+    fix: start: 170405 cells from build/fix/pnr/start_cells.txt, fill included, all in place
+    fix: 66 pin edits on 37 nets: 20 existing, 17 new
+    fix: after the edits: cells added 0 (), removed 0 (), moved 0 (), resized 0 ()
+    check: 37 nets in the fix, 0 faults
+    markers: 37 areas, 76 markers in the release, 0 new
+    fix: connections: 57537 nets as the edits left them
+    fix: after routing: cells added 0 (), removed 0 (), moved 0 (), resized 0 ()
+
+The cut removed only the V1 to V3 stacks and M2 stubs of the pins that left
+their nets, the branches were routed in one pass, and the router's check of
+the 37 changed areas found no marker that release 1.3 lacks there. A second
+build from the same inputs gave the same final DEF (sha256
+``f61b244a6ccfed59``). The stage's two checks were each seen to stop it
+(``make fix-stop-bad``), on a start cell resized or added after the edits
+and moved or removed after routing::
+
+    fix-stop-bad: edit resized: the step stopped on _43938_, as it must
+    fix-stop-bad: edit added: the step stopped on _43938_, as it must
+    fix-stop-bad: final moved: the step stopped on _43938_, as it must
+    fix-stop-bad: final removed: the step stopped on _43938_, as it must
+
+The picture below marks the used spares and the new wiring
+(``runs/images/fix_map.png``, drawn by ``make fix-map`` with
+``flow/fix_map.py``).
+
+.. image:: images/fix_map.png
+
+4 Changed masks
+===============
+
+``make fix-masks`` compared release 1.3's GDS with the fixed layout's layer
+by layer. M1 gained 18 shapes, the ``VIA12`` pads at new pins, but its
+merged geometry is equal, so its mask is unchanged::
+
+    layer    name                   class      shapes A   shapes B   only A   only B  mask
+     19/0    M1 drawing             metal       1312401    1312419       34       52  equal
+     20/0    M2 drawing             metal        911648     911880       89      319  changed
+     21/0    V1 drawing             metal       3385112    3385130       34       52  changed
+     25/0    V2 drawing             metal        344531     344667       18      154  changed
+     30/0    M3 drawing             metal        718464     718955       17      508  changed
+     35/0    V3 drawing             metal        164545     164723        0      178  changed
+     40/0    M4 drawing             metal        395355     395631        0      276  changed
+    masks changed: 6, M2 V1 V2 M3 V3 M4
+    PASS  only allowed layers changed
+
+The comparison refuses release 1.2 against release 1.3 on 16 base layers,
+and a copy of release 1.3 with one box on M5 or on M1, while the same box
+on M3 passes (``make mask-diff-bad``).
+
+5 Timing of the touched nets
+============================
+
+``make fix-timing`` tables the worst setup path at SS and hold path at FF
+through each touched net on the router's extraction, before the edits and
+after routing. Every timed net keeps positive setup slack, the largest loss
+is 122.5 ps against the 178.9 ps cost of one spare gate from the farthest
+island (integration notes 14.4), and hold keeps at least 32.8 ps. The rows
+of the existing nets that lost most are below (ps).
+
+==========================  ======  ======  ======  ======  =========================
+Net                         Setup   Setup   Hold    Hold    Setup endpoint
+                            before  after   before  after
+==========================  ======  ======  ======  ======  =========================
+``eco_fr_net_read_d_1``     249.1   126.6   72.0    114.2   ``xrdata[1]/D``
+``_27743_`` (decode)        347.5   228.1   146.6   147.6   ``xrdata[0]/D``
+``eco_fr_net_read_d_0``     245.6   135.0   68.7    115.6   ``xrdata[0]/D``
+``_43826_`` (push)          694.5   597.4   49.5    88.8    ``stage_valid/D``
+``net4154`` (decode)        159.7   126.6   149.8   151.5   ``xrdata[1]/D``
+==========================  ======  ======  ======  ======  =========================
+
+``net4154`` was the only touched net under 178.9 ps before the fix. It took
+a ``NOR2`` 2.8 um away and kept 126.6 ps. The new nets' worst setup slack is
+126.6 ps (``fix_read_d_1``) and their worst hold 32.8 ps
+(``fix_enable_n_0`` at ``spare_c35_sdf1/SI``).
+
+6 Scan
+======
+
+``make fix-gate`` shifts the eight chains of the fixed netlist and compares
+them with release 1.3's. Chain 4 is two flops longer and keeps its polarity,
+and the 16,292 scan flops counted include the two used spare flops, with the
+106 unused ones left out::
+
+    chain  release 1.3          release 1.4          result
+    4      2033 inverting       2035 inverting       two longer
+    scan chains: 7 of 8 the same as release 1.3, 1 two flops longer, 0 differ otherwise
+
+A copy with the second enable flop left out of its chain fails the shift
+run on its flop count and the comparison on chain 4 (``make fix-gate-bad``).
+
+7 What failed or went unchecked
+===============================
+
+* The first fix list used ``c35`` ``aoi1`` as a NOR2 with its input pairs
+  joined. Its four pins needed the one free M2 track between other nets'
+  wires, and two routing passes left an end-of-line marker on M2 there. The
+  list then took ``regfile`` ``aoi1``. Its next build put enable 1 on
+  ``c35`` ``sdf0``, whose D and SI branches met within the end-of-line
+  keep-out on M2 beside the tie net's kept M3, and two passes left four
+  markers. Three builds side by side tried cutting the tie net's dangling
+  M3 as well, ``c35`` ``sdf1`` and ``regfile`` ``sdf1``, and each routed
+  clean. The list took ``c35`` ``sdf1``, which keeps the rule of cutting
+  only the V1 to V3 stack and M2 stub.
+* Sign-off's ``--only`` tries on that first fixed layout passed equiv, rtl
+  and slack, and rejected three things. The frozen check failed
+  ``layer/M1`` on 31 nets, each for a ``VIA12`` added or removed at a pin:
+  it counts a ``VIA12`` as a change of M1, since its bottom pad is drawn
+  there, while the merged M1 of both GDS files is equal. The configuration
+  now excepts those nets by name, and its ``listed`` item fails on a name
+  that matches no change. The parasitics check found ``_01362_`` (the QN
+  net of ``access_wdata[1]``) only partly extracted: its new branch started
+  70.8 um away, at the end of an existing M2 segment, and the extractor did
+  not join the two, even after the splice wrote each branch piece from a
+  point the net already held. The list now takes ``net2785``, a buffered
+  copy of the same function 10.7 um away. The electrical check found 6 pins
+  over the 0.32 ns slew limit at SS (worst 0.386 ns at
+  ``spare_outlier_aoi0/A2``) on enable 1's QN net, which ran about 50 um to
+  the outlier queue. Each enable now reaches the queue through a spare
+  ``BUFx2`` near its flop.
+* ``c35``'s ``BUFx2`` had no access point for its input once the tie net's
+  kept wiring and its neighbours were held (``DRT-0073``), so enable 1's
+  buffer is ``c25``'s, the nearest further centre island.
+* The first whole sign-off of the fix configuration was stopped when those
+  failures showed, and fix sign-off 2 ran on the final list.
+* The timing table compares the worst path through each net, so its change
+  column may compare different endpoints, and a path that is not the worst
+  could lose more. Chains of new spares are judged on positive slack alone,
+  since their nets have no figure before the fix. Clock, ``scan_en`` and
+  tie nets are unconstrained in it.
+* ``tests/gate/enable_state.sv`` and its broken copies name the two enable
+  flops, and the scan count takes the used spare flops from the fix list by
+  name. The frozen exception lists the 35 nets by name, so a new fix list
+  needs a new list there, which the check itself demands.
+* The enable cases accept records formed around a write either way, so an
+  enable that takes effect 10 to 20 cycles late would pass the mid-traffic
+  case.
+* The spare census checks the used flops' clock leaf against the list, but
+  not that it is the nearest usable leaf of the configuration gate.
+* Timing, power and drop rest on the SRAM's typical-only views and are
+  estimates.
