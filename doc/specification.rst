@@ -1637,23 +1637,29 @@ Function                 Cells       Spares
 =======================  ==========  =============================================
 decode of 0x006          NOR2, INV   ``regfile`` ``nor0``, ``c35`` ``inv0``
 write and hold selects   2 NOR2      ``c35`` ``nor0``, ``nor1``
-next state               2 AOI22     ``regfile`` ``aoi0``, ``c35`` ``aoi0``
+next state               2 AOI22     ``regfile`` ``aoi0``, ``aoi1``
 enables                  2 SDFHx1    ``regfile`` ``sdf0``, ``c35`` ``sdf1``
-read select and terms    NAND2,      ``regfile`` ``nand0``, ``nor1`` and ``aoi1``
-                         2 NOR2      (an AOI22 with its input pairs joined)
+read select and terms    NAND2,      ``regfile`` ``nand0``, ``nor1``, ``c35``
+                         2 NOR2      ``aoi0`` (an AOI22 with its input pairs
+                                     joined)
 read data OR             2 AO21      ``c35`` ``ao``, ``regfile`` ``ao``
+enables to the queue     2 BUFx2     ``regfile`` ``buf``, ``c25`` ``buf``
 direction select         AOI22       ``outlier`` ``aoi0``
 stage_valid AND          AO21        ``outlier`` ``ao`` (B left on the tie)
 =======================  ==========  =============================================
 
-The list leaves out two spares for the router's sake (``fix/avoid.txt``).
-``c35`` ``aoi1`` as a NOR2 needs two pins of each joined pair on the one free
-M2 track between other nets' wires, and ``c35`` ``sdf0`` brings its D and
-SI branches within the end-of-line keep-out on M2 beside the tie net's kept
-M3. Two routing passes left markers at each, and the next spare of the same
-kind routed clean.
+The enables reach the outlier queue, about 50 um from their flops, through
+a buffer each, since the flops' own outputs broke the 0.32 ns slew limit
+on that run. ``access_wdata[1]``'s complement comes from a buffered copy
+10.7 um from the islands, since the branch to the flop's own output net
+started 70.8 um away and sign-off's extraction did not join it. The list
+leaves out three spares, each for a fault that the router showed
+(``fix/avoid.txt``): ``c35`` ``aoi1`` as a NOR2, whose joined pairs needed
+the one free M2 track between other nets' wires, ``c35`` ``sdf0``, whose D
+and SI branches met within the end-of-line keep-out on M2 beside the tie
+net's kept M3, and ``c35`` ``buf``, whose input had no access point.
 
-That makes 15 cells and 62 pin edits on 34 nets, 19 of them existing. Sign-off's
+That makes 17 cells and 66 pin edits on 37 nets, 20 of them existing. Sign-off's
 ``equiv`` and ``rtl`` checks prove the edited netlist against the release 1.4
 synthesis and RTL.
 
@@ -1701,7 +1707,11 @@ the release 1.4 copy as its design and its synthesis as ``files.synth``. Its
 ``[frozen]`` table starts from release 1.3's final DEF, keeps the base
 layers, pins, pin order and outline, and holds the layers M1, M5 to M9 and V4
 to V8. Its goals allow no cell added, removed, moved or resized, and at most
-34 nets rerouted, the nets that the fix list touches. The project's targets
+37 nets rerouted, the nets that the fix list touches. The check counts a
+``VIA12`` as a change of M1, since its bottom pad is drawn there, so the 35
+nets whose ``VIA12`` pads changed are excepted by name, and M1 is held for
+every other net. ``make fix-masks`` shows the merged M1 of both GDS files
+equal. The project's targets
 for the fix are listed below.
 
 =========================  ================================================================

@@ -83,6 +83,45 @@ The picture below marks the used spares and the new wiring
 
 .. image:: images/fix_map.png
 
+3 Sign-off and frozen figures
+============================
+
+Fix sign-off 2 ran ``signoff run signoff/exchange_analytics_fix.toml -j 12
+--record`` on the fixed layout in the project's checkout (20:36 to 20:53
+UTC) and ended::
+
+    SIGNOFF PASS exchange_analytics_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen check passed all 16 items: base layers, pins, pin order and
+outline unchanged, each held layer unchanged, M1 with the 35 listed nets
+excepted, and every listed name matching a change. Its figures are below,
+beside release 1.3's.
+
+======================  ============  ============  =============================
+Figure                  Limit         Release 1.4   Release 1.3 (spare layout)
+======================  ============  ============  =============================
+cells added             0             0             972 (spares and tie-low cells)
+cells removed           0             0             0
+cells moved             0             0             0
+cells resized           0             0             0
+nets rerouted           at most 37    37            179
+setup WNS, SS ``func``  +57 ps        +98.6 ps      +98.6 ps
+hold WNS at FF          5 ps margin   +7.3 ps       +8.3 ps
+port skew               57.25 ps      36.9 ps       36.9 ps
+clock slew at TT        none set      32.7 ps       32.7 ps
+power, workload         48.0 mW       38.8621 mW    38.8617 mW
+IR drop at 1.0 x        2.4%          0.61%         0.61%
+placed cells            none set      56,239        56,239
+======================  ============  ============  =============================
+
+The 37 nets rerouted are exactly the nets of the fix list, so the router
+moved no neighbour. The worst hold path at FF is release 1.3's, from
+``event3_data[28]`` to ``u_ingress3.head_operation[48]``, far from the fix,
+and it lost 1.0 ps. No touched net lies on it (the worst hold path through
+a touched net keeps 32.8 ps, section 5), so the loss comes from the clock
+or the extraction around it, which was not traced. Power rose by 0.4 uW,
+since the 17 spares switch only on register writes and outlier records.
+
 4 Changed masks
 ===============
 
