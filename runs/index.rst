@@ -52,6 +52,12 @@ spare sign-off 1, first         sign-off     +98.6     0         +8.3       0   
 release run                                                                                                release_1_3.rst
 spare sign-off 2, recorded      sign-off     +98.6     0         +8.3       0           0      10,404      spare_cells.rst
 release 1.3, fresh clone        sign-off     +98.6     0         +8.3       0           0      10,404      release_1_3.rst
+fix stage, first list           fix route    +85.9     0         +0.6       n/a         4 new  n/a         metal_fix.rst
+fix stage, first layout,        sign-off     +98.6     0         n/a        n/a         n/a    n/a         metal_fix.rst
+--only tries
+fix sign-off 1, stopped         sign-off     +98.6     0         n/a        0           n/a    10,404      metal_fix.rst
+fix stage, three routings       fix route    n/a       n/a       n/a        n/a         0 new  n/a         metal_fix.rst
+fix sign-off 2, recorded        sign-off     +98.6     0         +7.3       0           0      10,404      metal_fix.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at
@@ -76,4 +82,12 @@ timing, clocks, logic, equiv and frozen checks, each with its own folder,
 on the first spare layout, and rejected nothing. Spare sign-off 1, in the
 first release run of version 1.3, passed every check but record, since the
 spare configuration had no row yet. Spare sign-off 2 ran every check on
-the same layout with ``--record`` and passed.
+the same layout with ``--record`` and passed. The fix stage's first list
+left four design rule markers in the router's check of the changed areas
+("4 new" against release 1.3 there), and three routings side by side each
+found a clean list. The ``--only`` tries on the first fixed layout passed
+equiv, rtl and slack, and rejected M1 in the frozen check (a ``VIA12`` pad
+counts as M1), one partly extracted net and six pins over the slew limit.
+Fix sign-off 1 was stopped on the same parasitics and slew failures, and
+fix sign-off 2 passed on the final list with ``--record``. The fix stage
+rows give the router's own slack on its extraction.
