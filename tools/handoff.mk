@@ -38,6 +38,10 @@ HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pg.v \
                  ir/VDD_drop.png ir/VSS_drop.png ir/VDD.voltage.csv ir/VSS.voltage.csv ir/ir_summary.txt \
                  simulation/summary.txt simulation/scan_shift.log simulation/bist.log \
                  reports/port_budgets.txt reports/port_slacks.txt reports/views.txt
+# The changed-mask list of a metal-only fix goes with its layout.
+HANDOFF_MASKS ?=
+HANDOFF_FILES += $(if $(HANDOFF_MASKS),reports/changed_masks.txt)
+
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check/slacks_$(mode).txt) \
                   $(HANDOFF_WORK)/check/corners.txt $(HANDOFF_WORK)/check/lef.txt
 
@@ -231,6 +235,12 @@ $(HANDOFF_DIR)/reports/port_slacks.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOF
 # ----------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------
+$(HANDOFF_DIR)/reports/changed_masks.txt: $(HANDOFF_VERDICT) $(HANDOFF_MASKS)
+	@test -n "$(HANDOFF_MASKS)" && test -f "$(HANDOFF_MASKS)" \
+		|| { echo "hand-off: no changed-mask list $(HANDOFF_MASKS); make fix-masks writes it"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(HANDOFF_MASKS) $@
+
 $(HANDOFF_DIR)/reports/port_budgets.txt: $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_WORK)/sdc/arrivals_func_slow.tsv \
                                          $(HANDOFF_WORK)/check/handoff_slacks_func.tsv $(FUNC_SDC) flow/port_budgets.py flow/liberty.py
 	@mkdir -p $(@D)
