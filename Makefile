@@ -52,6 +52,7 @@ HANDOFF_STAGES    ?= 1.1:layout:$(BUILD)/pnr/final.def \
                      1.3:spares:$(SPARE_DEF):spare_ \
                      1.4:fix:$(FIX_DEF):$(FIX_LIST)
 HANDOFF_HASHES    ?= eco/release_1_1.sha256 spares/release_1_2.sha256 fix/release_1_3.sha256
+HANDOFF_MASKS     ?= $(FIX_DIR)/masks/mask_diff.rpt
 handoff_space     := $(subst ,, )
 HANDOFF_UNUSED     = $(shell grep -o -E '^ *SDFHx1_ASAP7_75t_R +spare_[a-z0-9_]+_sdf[01] ' $(HANDOFF_LAYOUT)/final.v \
                      | awk '{print $$2}' | grep -v -x -F $(addprefix -e ,$(shell awk '$$1 == "cell" && $$3 == "SDF" \

@@ -35,23 +35,28 @@ layout of the flow at commit ``f576ed9``, and from the project's checks and
 release 1.1 rebuilt that layout byte for byte (``runs/release_1_1.rst``).
 Release 1.2 adds logic to that layout by a functional ECO (section 13), and
 release 1.3 adds spare cells to the ECO layout for later metal-only fixes
-(section 14). The figures of sections 2 to 12 are those of release 1.1,
-except where section 13 or 14 gives one of a later layout.
+(section 14), and release 1.4 uses 17 of them for a register, changing
+wiring only (section 15). The figures of sections 2 to 12 are those of
+release 1.1, except where section 13, 14 or 15 gives one of a later layout.
 
 2 Hand-off Views
 ================
 
 The hand-off views are built from a clean checkout by ``make handoff`` in
 ``build/handoff/`` and are never committed. They are taken from the final
-layout and from the sign-off run that judged that layout. From release 1.3
-the final layout is the spare layout (``build/spares/pnr``) and its run is
-that of ``signoff/exchange_analytics_spares.toml``. ``manifest.tsv`` lists
-every file with its corner, the stage it comes from, its SHA-256 checksum
-and, where a figure is an estimate, the reason. Its first lines give the
-source commit, the sign-off run and its verdict, and the three stages of
-the layout, each with the checksum of its final DEF: release 1.1's layout,
-release 1.2's ECO of ``eco/first_response.eco``, and release 1.3's spare
-islands. The files are listed below.
+layout and from the sign-off run that judged that layout, and ``make
+handoff`` stops before it writes any file unless that run ended in SIGNOFF
+PASS for the layout as it is. From release 1.4 the final layout is the
+fixed layout (``build/fix/pnr``) and its run is that of
+``signoff/exchange_analytics_fix.toml``. ``manifest.tsv`` lists every file
+with its corner, the stage it comes from, its SHA-256 checksum and, where a
+figure is an estimate, the reason. Its first lines give the source commit,
+the sign-off run and its verdict, and the four stages of the layout, each
+with the checksum of its final DEF: release 1.1's layout, release 1.2's ECO
+of ``eco/first_response.eco``, release 1.3's spare islands and release
+1.4's metal-only fix of ``fix/outlier_enable.fix``. The changed-mask list of
+the fix (``make fix-masks``, ``build/fix/masks/mask_diff.rpt``) goes with
+the hand-off. The files are listed below.
 
 ===============================================  ======  ===================================================
 File in build/handoff                            Corner  Content
