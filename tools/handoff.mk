@@ -49,7 +49,7 @@ HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check/slacks_$
 
 handoff: $(HANDOFF_VERDICT) $(HANDOFF_DIR)/manifest.tsv
 	@cat $(HANDOFF_DIR)/reports/views.txt $(HANDOFF_DIR)/reports/port_slacks.txt $(HANDOFF_DIR)/reports/port_budgets.txt
-	@echo "hand-off: $(HANDOFF_DIR), $$(($$(grep -c -v '^#' $<) - 1)) files listed in manifest.tsv"
+	@echo "hand-off: $(HANDOFF_DIR), $$(($$(grep -c -v '^#' $(HANDOFF_DIR)/manifest.tsv) - 1)) files listed in manifest.tsv"
 
 # ----------------------------------------------------------------------
 # Verdict of the sign-off run
