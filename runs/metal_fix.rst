@@ -170,8 +170,8 @@ a ``NOR2`` 2.8 um away and kept 126.6 ps. The new nets' worst setup slack is
 126.6 ps (``fix_read_d_1``) and their worst hold 32.8 ps
 (``fix_enable_n_0`` at ``spare_c35_sdf1/SI``).
 
-6 Scan
-======
+6 Scan and clock branches
+=========================
 
 ``make fix-gate`` shifts the eight chains of the fixed netlist and compares
 them with release 1.3's. Chain 4 is two flops longer and keeps its polarity,
@@ -185,7 +185,52 @@ and the 16,292 scan flops counted include the two used spare flops, with the
 A copy with the second enable flop left out of its chain fails the shift
 run on its flop count and the comparison on chain 4 (``make fix-gate-bad``).
 
-7 What failed or went unchecked
+The enable flops' clock branches run on M2 to M4 below the clock rule's
+layers. On the router's extraction their clock pins see the leaf 2.3 to
+2.5 ps after ``outlier_threshold[23]`` on the same leaf, with a slew of
+25.4 to 25.6 ps against 23.1 ps at SS, and 2.2 to 2.3 ps later with 17.8
+to 18.1 ps against 14.2 ps at FF (``build/fix/pnr/reports/
+fix_clock_branches.rpt``). The clock census of the fixed layout gives the
+``clk`` spread at registers and SRAMs as 109.2 ps at SS, as in release 1.3,
+and the same 1,218 hold buffers.
+
+7 Other checks
+==============
+
+The checks below ran in the project's checkout on the fixed layout, or on
+the release 1.4 RTL, and all passed.
+
+=========================  ==========================================================
+Target                     Result
+=========================  ==========================================================
+``fix-sim``                0 of 18 runs failed on the release 1.4 RTL (12 release runs,
+                           3 ``first_*``, 3 enable runs); ``fix-sim-release`` 0 of 12
+``fix-bench-base``         the 3 enable runs fail on release 1.2's RTL (89, 2,601 and 41
+                           errors)
+``fix-sim-bad``            5 broken copies each caught with its error: direction swapped,
+                           read enable inverted, read-back cut, reset 0, a disabled
+                           record still dropped and counted on a full queue
+``fix-bench-gate``         ``first_*``, the 3 enable runs, ``latency`` and ``exchanges``
+                           pass on the fixed netlist; ``fix-bench-gate-base``: the enable
+                           runs fail on release 1.3's netlist (89, 2,658 and 41 errors)
+``fix-xcheck``             no unknown control output after reset, and both enable flops
+                           known and reset to 1 from core edge 20 on; ``fix-xcheck-bad``:
+                           an enable flop tied low or looped is caught
+``fix-census``             15 checks of the used spares against the list pass, 2,010
+                           inputs of unused spares tied, 957 outputs open, 160 clock pins
+                           of unused spares on ``clk`` leaves and 2 on the configuration
+                           gate's leaf; ``fix-census-bad`` refuses four damaged layouts
+``fix-ir-maps``            0.77% VDD, 0.85% VSS at the stated load
+``fix-ir-windows``         clear 57.56 mW (1.24% VDD, 1.08% VSS), BIST 69.29 mW (1.88%,
+                           1.64%), as release 1.3
+``fix-stop-bad``           section 2
+``handoff-stop-bad``       a failed, a missing, an absent and a foreign verdict each stop
+                           the hand-off before any file; an unchanged copy passes
+``spare-stop-end-bad``     the spare stage's end check stops it on a start cell moved,
+                           resized, removed or added after routing
+=========================  ==========================================================
+
+8 What failed or went unchecked
 ===============================
 
 * The first fix list used ``c35`` ``aoi1`` as a NOR2 with its input pairs
