@@ -86,8 +86,8 @@ the same layout with ``--record`` and passed. The fix stage's first list
 left four design rule markers in the router's check of the changed areas
 ("4 new" against release 1.3 there), and three routings side by side each
 found a clean list. The ``--only`` tries on the first fixed layout passed
-equiv, rtl and slack, and rejected M1 in the frozen check (a ``VIA12`` pad
-counts as M1), one partly extracted net and six pins over the slew limit.
-Fix sign-off 1 was stopped on the same parasitics and slew failures, and
+equiv, rtl, slack and clocks, and rejected M1 in the frozen check (a
+``VIA12`` pad counts as M1) and one partly extracted net. Fix sign-off 1
+failed the same net and six pins over the slew limit and was stopped, and
 fix sign-off 2 passed on the final list with ``--record``. The fix stage
 rows give the router's own slack on its extraction.

@@ -243,8 +243,10 @@ Target                     Result
   M3 as well, ``c35`` ``sdf1`` and ``regfile`` ``sdf1``, and each routed
   clean. The list took ``c35`` ``sdf1``, which keeps the rule of cutting
   only the V1 to V3 stack and M2 stub.
-* Sign-off's ``--only`` tries on that first fixed layout passed equiv, rtl
-  and slack, and rejected three things. The frozen check failed
+* Sign-off's ``--only`` tries on that first fixed layout (frozen, equiv,
+  rtl, and parasitics with slack and clocks, each with its own folder)
+  passed equiv, rtl, slack and clocks. They and fix sign-off 1, the first
+  whole run, rejected three things. The frozen check failed
   ``layer/M1`` on 31 nets, each for a ``VIA12`` added or removed at a pin:
   it counts a ``VIA12`` as a change of M1, since its bottom pad is drawn
   there, while the merged M1 of both GDS files is equal. The configuration
@@ -254,7 +256,7 @@ Target                     Result
   70.8 um away, at the end of an existing M2 segment, and the extractor did
   not join the two, even after the splice wrote each branch piece from a
   point the net already held. The list now takes ``net2785``, a buffered
-  copy of the same function 10.7 um away. The electrical check found 6 pins
+  copy of the same function 10.7 um away. Fix sign-off 1's electrical check found 6 pins
   over the 0.32 ns slew limit at SS (worst 0.386 ns at
   ``spare_outlier_aoi0/A2``) on enable 1's QN net, which ran about 50 um to
   the outlier queue. Each enable now reaches the queue through a spare
