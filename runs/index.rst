@@ -58,6 +58,7 @@ fix stage, first layout,        sign-off     +98.6     0         n/a        n/a 
 fix sign-off 1, stopped         sign-off     +98.6     0         n/a        0           n/a    10,404      metal_fix.rst
 fix stage, three routings       fix route    n/a       n/a       n/a        n/a         0 new  n/a         metal_fix.rst
 fix sign-off 2, recorded        sign-off     +98.6     0         +7.3       0           0      10,404      metal_fix.rst
+release 1.4, fresh clone        sign-off     +98.6     0         +7.3       0           0      10,404      release_1_4.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at

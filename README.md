@@ -16,138 +16,160 @@ indirect record reads, read-and-clear, the timeout sweep and memory BIST of
 all twelve macros. The block is built in ASAP7 for 873 MHz at SS, 0.63 V,
 100 C, with twelve 256x128 SRAM macros, placed flat on a 6:1 strip. The
 switch carries twelve copies. Release 1.3 adds islands of spare cells for
-fixes after masks.
+fixes after masks, and release 1.4 uses 17 of them, by changing wiring
+only, for the register `OUTLIER_ENABLE`, which enables outlier records by
+direction.
 
 ![Final layout](doc/images/layout.png)
 
-The final layout of release 1.3 is drawn by `make spare-picture`, which runs
-`flow/picture.tcl` and `flow/shrink_picture.py` on the spare layout's DEF.
+The final layout of release 1.4 is drawn by `make fix-picture`, which runs
+`flow/picture.tcl` and `flow/shrink_picture.py` on the fixed layout's DEF.
 The twelve macros stand upright in one row, with the flow, exchange and ITL
 banks placed outward from the centre on each side and the pipeline in the
 centre. The core is 539.51 x 90.18 um. The spare islands are marked in
-`runs/images/spare_cells.png`.
+`runs/images/spare_cells.png`, and the spares and wiring of the fix in
+`runs/images/fix_map.png`.
 
 ## 1 Targets
 
 Each target of the specification is listed below against its measured
-figure in release 1.3, the spare layout: release 1.2's layout with 54
-islands of spare cells (section 3). "Release run" is the run of `make
-signoff` from a fresh clone of commit `a4433fd`, which signs off release
-1.1's layout, the ECO layout of release 1.2 and the spare layout, each with
-its own configuration (`runs/release_1_3.rst`). The make targets in the last
-column ran on the spare layout within `make signoff` (`make spare-census`,
-`make spare-gate`, `make spare-bench-gate`, `make spare-xcheck`, `make
-spare-ir-maps`, `make spare-clock-census`, `make spare-reach`) or in the
-project's checkout on the byte-identical layout (`make spare-ir-windows`),
-and `make sim-depth` on the RTL of release 1.1. What stays open is listed
-in section 2 and in `signoff/pending`.
+figure in release 1.4, the fixed layout: release 1.3's spare layout with
+the outlier enables wired from 17 of its spares (section 3). "Release run"
+is the run of `make signoff` from a fresh clone of commit `db6991d`,
+which signs off release 1.1's layout, the ECO layout of release 1.2, the
+spare layout of release 1.3 and the fixed layout, each with its own
+configuration (`runs/release_1_4.rst`). The make targets in the last column
+ran on the fixed layout within `make signoff` (`make fix-census`, `make
+fix-masks`, `make fix-timing`, `make fix-gate`, `make fix-bench-gate`,
+`make fix-xcheck`, `make fix-ir-maps`, `make fix-clock-census`) or in the
+project's checkout on the byte-identical layout (`make fix-ir-windows`,
+`make fix-stop-bad`), and `make sim-depth` on the RTL of release 1.1. What
+stays open is listed in section 2 and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS | 1.145 ns, both modes; at least +57 ps in `func` | +98.6 ps (`func`), +1,060.0 ps (`shift`) | release run `slack` |
-| Hold at FF | both modes, 5 ps repair margin | +8.3 ps | release run `slack` |
+| Hold at FF | both modes, 5 ps repair margin | +7.3 ps | release run `slack` |
 | Port skew at port registers | 5% of the period (57.25 ps) | 36.9 ps | release run `clocks` |
-| Power on the power-virus workload | at most 48.0 mW, with 2.0 mW a macro stated | 38.86 mW, of which the spares add 0.029 mW | release run `power` |
-| `clk` spread at registers and SRAMs | under 150 ps at SS | 109.2 ps | `make spare-clock-census` |
-| Hold cells | at most 1,421 (release 1.0) | 1,303: 1,218 hold buffers and 85 port input buffers made delay cells, with 54 unused spare `HB1xp67` besides | `make spare-clock-census` |
-| Spare cells | about 54 islands of 17 spares and 2 ties, every placed cell within about 30 um of an island | 54 islands, 918 spares, 108 ties, largest distance 27.05 um, inputs tied, outputs open, 162 clock pins on `clk` leaves | `make spare-census` |
-| Spare stage: start cells | none moved, removed or resized; cells added at most the spare and tie count | 0 moved, 0 removed, 0 resized, 972 added as sign-off counts them (1,026 created) | release run `frozen`, `goals` |
-| Setup slack a fix needs for a spare | given from the layout | 178.9 ps for a `NAND2xp5` from the farthest island; 198 of 33,725 `func` endpoints lie below it | `make spare-reach` |
-| First-response outliers | `FIRST_RESPONSE_THRESHOLD` at 0x005, record bit 48 (interface 5, 6.2) | the ECO testbench passes on the patched RTL and its `first_*` runs on the spare netlist | release run `bench`, `make spare-bench-gate` |
+| Power on the power-virus workload | at most 48.0 mW, with 2.0 mW a macro stated | 38.86 mW, 0.4 uW over release 1.3 | release run `power` |
+| `clk` spread at registers and SRAMs | under 150 ps at SS | 109.2 ps | `make fix-clock-census` |
+| Hold cells | at most 1,421 (release 1.0) | 1,303: 1,218 hold buffers and 85 port input buffers made delay cells, with 54 unused spare `HB1xp67` besides | `make fix-clock-census` |
+| Outlier enables | `OUTLIER_ENABLE` at 0x006, reset 0x3, by direction (interface 5, 6.2) | the fix testbench passes on the release 1.4 RTL and its enable, `first_*`, `latency` and `exchanges` runs on the fixed netlist; the enable runs fail on release 1.2's RTL and release 1.3's netlist | release run `bench`, `make fix-bench-gate` |
+| Fix: cells | 0 added, removed, moved or resized; nets rerouted at most those the fix list touches | 0, 0, 0, 0; 37 nets rerouted, the 37 of the list | release run `frozen`, `goals` |
+| Fix: masks | V1 to V3 and M2 to M4 at most | V1, V2, V3, M2, M3, M4 changed; M1 gains 18 via pads inside pins, its mask equal; M5 to M9, V4 to V8 and the base layers unchanged | `make fix-masks`, release run `frozen` |
+| Fix: touched nets | setup slack kept, within the slack limit of a spare gate (178.9 ps); hold with the 5 ps margin | setup at least 126.6 ps, largest loss 122.5 ps; hold at least 32.8 ps | `make fix-timing` |
+| Spare cells | every unused spare tied with open outputs | 17 used as the fix list gives, 901 unused with 2,008 inputs tied and 955 outputs open | `make fix-census` |
 | Sustained event rate | at least 750 per 1,000 cycles | 875 | bench `+test=workload` in the release run |
 | Rate under bank conflicts follows the depth | rises with `WRITE_BUFFER_DEPTH` (2 to 6) | 730, 822, 896 per 1,000 cycles on rotating bank bursts at depths 2, 4, 6, against a floor of 828 at depth 6 | `make sim-depth`, bench `+test=one_bank` |
 | Commit latency without bank conflict | at most 13 cycles | 13 (9 for a lone response) | bench `+test=latency` in the release run |
 | Power virus | four streams valid every cycle, every bank, payload toggling at half rate | valid 1000 per 1000 cycles on each port, 2,832 to 8,752 accesses per bank, 498 of 1000 words toggle each data bit on average | bench `+test=workload` FIGURE lines in the release run |
-| SLVT share | at most 35% of cells | 2.78% (1,564 of 56,239) | `make spare-gate` |
+| SLVT share | at most 35% of cells | 2.78% (1,564 of 56,239) | `make fix-gate` |
 | Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.53% VDD (3.71 mV), 0.61% VSS (4.28 mV) at 38.9 mW | release run `power`, `ir` |
-| Static IR drop, stated load (1.25 x cells, 2.5 mW a macro) | 3% of 0.7 V | 0.77% VDD, 0.85% VSS | `make spare-ir-maps` |
-| Static IR drop, table clear and BIST | 2.4% of 0.7 V at their own power | clear 1.24% VDD, 1.08% VSS at 57.6 mW; BIST 1.88% VDD, 1.64% VSS at 69.3 mW | `make spare-ir-windows` |
-| Scan | 8 chains within 10% of the mean | the 8 chains of release 1.2 (2,032 to 2,060 flops, 1.2% over the mean, chains 4 and 6 invert), all shift; spare flops in no chain | `make spare-gate` |
-| Memory BIST | all 12 macros | pass, and a stuck cell in each macro sets only its own bit | `make spare-gate` |
-| Macro clock gates | each macro clocked only with `chip_enable` high | pulses equal to `ce_in` cycles in every bank, 22.9% clock duty on the workload | `make spare-gate` |
-| Outline | outline, pins and pin order of release 1.2 | unchanged: 539.51 x 90.18 um core, die of 50,018 um2 (at most 50,020) | release run `frozen`, `placement` |
+| Static IR drop, stated load (1.25 x cells, 2.5 mW a macro) | 3% of 0.7 V | 0.77% VDD, 0.85% VSS | `make fix-ir-maps` |
+| Static IR drop, table clear and BIST | 2.4% of 0.7 V at their own power | clear 1.24% VDD, 1.08% VSS at 57.6 mW; BIST 1.88% VDD, 1.64% VSS at 69.3 mW | `make fix-ir-windows` |
+| Scan | 8 chains within 10% of the mean | chain 4 two flops longer (2,035, polarity kept), the other 7 as release 1.3 (2,032 to 2,060 flops, 1.2% over the mean, chains 4 and 6 invert), all shift; the two enable flops in chain 4, unused spare flops in no chain | `make fix-gate` |
+| Memory BIST | all 12 macros | pass, and a stuck cell in each macro sets only its own bit | `make fix-gate` |
+| Macro clock gates | each macro clocked only with `chip_enable` high | pulses equal to `ce_in` cycles in every bank | `make fix-gate` |
+| Outline | outline, pins and pin order of release 1.3 | unchanged: 539.51 x 90.18 um core, die of 50,018 um2 (at most 50,020) | release run `frozen`, `placement` |
 | Routing layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, no signal on M8 or M9 | release run `routing` |
-| Instances | about 47,000 | 42,681 synthesized cells of the patched copy and 12 macros, 56,239 placed | `make eco-synth`, release run `placement` |
-| Equivalence | spare netlist equal to the patched RTL and its synthesis | proved (`scan_en` at 0) | release run `equiv` and `rtl` |
+| Instances | about 47,000 | 42,552 synthesized cells of the release 1.4 copy and 12 macros, 56,239 placed | `make fix-synth`, release run `placement` |
+| Equivalence | fixed netlist equal to the release 1.4 RTL and its synthesis | proved (`scan_en` at 0) | release run `equiv` and `rtl` |
 | DRC and LVS | no marker beyond a stock block's | pass | release run `drc` and `lvs` |
 | Setup uncertainty, hold uncertainty | 35 ps, 8 ps | in both SDC modes | release run `sdc` |
 
 The hand-off IR maps at the stated load are `doc/images/ir_vdd.png` and
 `doc/images/ir_vss.png`, drawn by `make spare-ir-maps` (`flow/ir_maps.tcl`)
-on the spare layout. `make handoff` collects the hand-off views of release
-1.3 in `build/handoff/` with a manifest (`doc/integration.rst`, section 2).
+on the spare layout; `make fix-ir-maps` gives the same drops on the fixed
+layout. `make handoff` collects the hand-off views of release 1.4 in
+`build/handoff/` with a manifest (`doc/integration.rst`, section 2).
 
 ## 2 Status
 
-The release run of version 1.3, from a fresh clone of commit `a4433fd` into
+The release run of version 1.4, from a fresh clone of commit `db6991d` into
 an empty build folder, beside the locked files, ended **SIGNOFF PASS** for
-all three configurations: release 1.1's layout, rebuilt byte for byte, with
-29 checks passed, the ECO layout of release 1.2, rebuilt byte for byte, with
-30, and the spare layout with 30, among them lock, frozen, equiv, rtl,
-goals and record. Every project check of `make signoff` passed on the
-three layouts, and `make handoff` built the hand-off of release 1.3 from
-the spare layout (`runs/release_1_3.rst`). The spare configuration's
-figures are those of spare sign-off 2, which `runs/signoff.csv` holds. A
-first release run had failed only the spare configuration's record check,
-which then had no row (`runs/release_1_3.rst`, section 5). Continuous
-integration (`.ci/run`) passed its 9 steps, the spare configuration's lock
-and design checks among them, in 606 s from a fresh clone of the release
-commit `a4433fd`, with an empty HOME. The commits after `a4433fd` change
-documents and run records, and move a layout reader and the nearest-island
-search that several scripts repeated into shared code (`ed4de9a`). The
-census, reach, drop map and path reports of the spare layout, made again
-with the shared code, are identical to the release run's.
+all four configurations: release 1.1's layout, rebuilt byte for byte, with
+29 checks passed, the ECO layout of release 1.2 and the spare layout of
+release 1.3, each rebuilt byte for byte, with 30, and the fixed layout with
+30, among them lock, frozen, equiv, rtl, goals and record. Every project
+check of `make signoff` passed on the four layouts (5,957 s, peak
+10.2 GB), and `make handoff` built the hand-off of release 1.4 from the
+fixed layout, 40 files with the changed-mask list, its manifest naming the
+source commit and the four stages (`runs/release_1_4.rst`). The fix
+configuration's figures are those of fix sign-off 2, which
+`runs/signoff.csv` holds. Continuous integration (`.ci/run`) passed its 10
+steps, the fix configuration's lock and design checks among them, in 446 s
+from a fresh clone of the release commit `db6991d`, with an empty HOME. The
+commits after `db6991d` change run records and this file.
 
 Open items, none of which fails the sign-off, are listed in
 `signoff/pending`: weaknesses of the testbench with their figures, mutant 20
-(21 in the draws of release 1.1 and of the ECO and spare configurations),
-which neither a test nor the equivalence checker settles, and the rise of
-the sustained rate with `WRITE_BUFFER_DEPTH`, which `make sim-depth` alone
+(21 in the draws of release 1.1 and of the later configurations), which
+neither a test nor the equivalence checker settles, and the rise of the
+sustained rate with `WRITE_BUFFER_DEPTH`, which `make sim-depth` alone
 checks, since the bench may not override parameters. The weaknesses that
-the ECO and the spare stage left are listed in `runs/eco_first_response.rst`
-and `runs/spare_cells.rst`, section 7 of each. The spares are never driven
-in simulation and no trial metal-only fix was made, so the first real fix
-is the first use of the stock. The slack limit of a fix rests on a model
-of the 20 worst paths and one insertion probe. The project's own
-equivalence checker gave no answer on the ECO netlist, so the ECO stage
-stops on sign-off's equivalence check. Slack, power and drop rest on the
-typical-only SRAM views and are estimates. The macro view charges clock
-energy on every edge that reaches a macro, while a compiled macro draws
-little with CE low, so on silicon the saving of the SRAM clock gates is
-smaller than the power figures show. The block is one flat level, so flat
-timing across a hierarchy does not apply.
+the ECO, the spare stage and the fix left are listed in
+`runs/eco_first_response.rst`, `runs/spare_cells.rst` and
+`runs/metal_fix.rst`, the last section of each. Sign-off's frozen check
+counts a `VIA12` pad as a change of M1, so the fix configuration excepts
+the 35 nets whose pads changed, by name; the merged M1 of both GDS files is
+equal (`make fix-masks`). The enable cases accept records formed around a
+write either way, so an enable that takes effect a few cycles late would
+pass them. The slack limit of a fix rests on a model of the 20 worst paths
+and one insertion probe. The project's own equivalence checker gave no
+answer on the ECO netlist, so the ECO stage stops on sign-off's equivalence
+check. Slack, power and drop rest on the typical-only SRAM views and are
+estimates. The macro view charges clock energy on every edge that reaches a
+macro, while a compiled macro draws little with CE low, so on silicon the
+saving of the SRAM clock gates is smaller than the power figures show. The
+block is one flat level, so flat timing across a hierarchy does not apply.
 
-## 3 Release 1.3
+## 3 Release 1.4
 
-Release 1.3 places 54 islands of spare cells in the free sites of release
-1.2's layout, so that a later fix can be made in the metal and via layers
-alone (specification section 14, integration notes section 14). Each island
-holds 17 RVT spares (two scan flops, a clock gate, NAND, NOR, AOI22, OAI21,
-AO21, XNOR2, inverters, a buffer and a hold cell) with a tie-low and a
-tie-high cell of its own. The centre holds four rows of six islands and one
-beside each of P6, P9, the outlier queue and the register file, and each
-bank channel and the east end hold two. Inputs are tied low from the
-island's own tie, outputs are open, and each island's flops and clock gate
-hang on the nearest usable leaf of the `clk` tree. `flow/spares.tcl` adds
-them to release 1.2's routed database with every start cell locked and
-stops if a start cell moved, changed size or went away. make rebuilds
-release 1.2's layout byte for byte first (final DEF sha256 in
-`spares/release_1_2.sha256`). The stage's sign-off configuration is
-`signoff/exchange_analytics_spares.toml`, with a `[frozen]` table on
-release 1.2's final DEF. The figures before and after are listed below
-(`runs/spare_cells.rst`).
+Release 1.4 adds `OUTLIER_ENABLE` at word address 0x006 (RW, reset 0x3):
+bit 0 enables read outliers and bit 1 write outliers, and a response whose
+direction is disabled produces no outlier record and counts in no counter
+(specification section 15, interface sections 5 and 6.2). It is made as a
+fix after masks would be: the RTL change is `fix/rtl.patch`, and on release
+1.3's layout, rebuilt byte for byte (`fix/release_1_3.sha256`), 17 spare
+cells take the function by changing wiring only. `flow/fix_list.py` derives
+the fix list `fix/outlier_enable.fix` (66 pin edits on 37 nets) from the
+netlist, `flow/fix.tcl` makes the edits by name, `flow/fix_route.py` and
+`flow/fix_route.tcl` cut only the stubs of the pins that left their nets
+and route the new branches on M2 to M4 with every other wire held, and
+`flow/fix_final.tcl` checks that no cell was added, removed, moved or
+resized. Only the masks of V1 to V3 and M2 to M4 changed. The two enable
+flops join chain 4, which grows from 2,033 to 2,035 flops and keeps its
+polarity. The fix is signed off with `signoff/exchange_analytics_fix.toml`
+(`runs/metal_fix.rst`, `runs/release_1_4.rst`, integration notes section
+15).
 
-| Figure | Release 1.2 | Release 1.3 |
+The figures before and after the fix are listed below
+(`runs/metal_fix.rst`).
+
+| Figure | Release 1.3 | Release 1.4 |
 |---|---|---|
-| setup WNS at SS, `func` | +98.64 ps | +98.63 ps |
-| hold WNS at FF | +7.2 ps | +8.3 ps |
-| port skew | 37.0 ps | 36.9 ps |
-| clock slew at TT | 27.6 ps | 32.7 ps |
-| power at the power-virus workload | 38.833 mW | 38.862 mW |
-| placed cells, cell area | 55,213, 10,289 um2 | 56,239, 10,404 um2 |
-| scan chains | 2,032 to 2,060 flops, chains 4 and 6 invert | unchanged |
+| setup WNS at SS, `func` | +98.6 ps | +98.6 ps |
+| hold WNS at FF | +8.3 ps | +7.3 ps |
+| port skew | 36.9 ps | 36.9 ps |
+| power at the power-virus workload | 38.8617 mW | 38.8621 mW |
+| cells added, removed, moved, resized | 972, 0, 0, 0 (spares) | 0, 0, 0, 0 |
+| nets rerouted | 179 | 37, the nets of the fix list |
+| masks changed | base layers and M1 to M7 | V1, V2, V3, M2, M3, M4 |
+| scan chains | 2,032 to 2,060 flops, chains 4 and 6 invert | chain 4 two flops longer (2,035), polarity kept |
 
-## 4 Release 1.2
+## 4 Release 1.3
+
+Release 1.3 (release commit `a4433fd`) places 54 islands of 17 RVT spares
+and two ties each in the free sites of release 1.2's layout, so that a
+later fix can be made in the metal and via layers alone (specification
+section 14, integration notes section 14, `runs/spare_cells.rst`,
+`runs/release_1_3.rst`). Inputs are tied low from the island's own tie,
+outputs are open, and each island's flops and clock gate hang on the
+nearest usable leaf of the `clk` tree. It kept every target of release 1.2
+at setup +98.6 ps, hold +8.3 ps and 38.86 mW, with 918 spares and 108 ties
+and every logic cell within 27.05 um of an island.
+
+## 5 Release 1.2
 
 Release 1.2 (release commit `7b0265e`) adds the register
 `FIRST_RESPONSE_THRESHOLD` at word address 0x005 and outlier records for a
@@ -164,7 +186,7 @@ off with `signoff/exchange_analytics_eco.toml` (`runs/eco_first_response.rst`,
 polarity of chain 4, so a test program of release 1.1 must be regenerated,
 and it placed new cells, so it changed base layers.
 
-## 5 Release 1.1
+## 6 Release 1.1
 
 Release 1.1 (commit `4c3ef45`) gates the SRAM clocks inside `sram_256x128`
 with `chip_enable` and puts the register file's rarely written registers
@@ -175,7 +197,7 @@ The table clear and BIST now draw more than the workload (57.6 and 69.3 mW)
 and stay within 2.4% of drop at their own power (`runs/power_recovery.rst`,
 `runs/release_1_1.rst`, integration notes section 9.3).
 
-## 6 Release 1.0
+## 7 Release 1.0
 
 Release 1.0 is commit `329ad9c`, which still builds release 1.0. Its release
 run, from a fresh clone with no locked files beside it, passed sign-off with
@@ -195,7 +217,7 @@ that release are listed below.
 | `bench-bank-accesses` | accesses per bank counted from the reference model, not at the macro pins |
 | `bench-outlier-order` | the burst phase assumes acceptance order for outliers where the interface leaves it free |
 
-## 7 Building
+## 8 Building
 
 The design builds from this checkout and the installed tools. `make
 signoff` rebuilds every result from synthesis to release 1.1's final layout,
@@ -241,16 +263,16 @@ HANDOFF_CONFIG=signoff/exchange_analytics_spares.toml
 1.2:eco:build/eco/pnr/final.def:eco/first_response.eco
 1.3:spares:build/spares/pnr/final.def:spare_"
 "HANDOFF_HASHES=eco/release_1_1.sha256 spares/release_1_2.sha256"
-"HANDOFF_SCAN_SKIP=_ASAP7_75t_[A-Z]+ +\\\\?spare_"`, and for release
+"HANDOFF_SCAN_SKIP=_ASAP7_75t_[A-Z]+ +\\\\?spare_" HANDOFF_MASKS=`, and for release
 1.2 with `make handoff HANDOFF_LAYOUT=build/eco/pnr
 HANDOFF_DATABASE=build/eco/pnr/eco.odb HANDOFF_STAGE=eco
 HANDOFF_SIGNOFF=build/signoff/exchange_analytics_eco
 HANDOFF_CONFIG=signoff/exchange_analytics_eco.toml
 "HANDOFF_STAGES=1.1:layout:build/pnr/final.def
 1.2:eco:build/eco/pnr/final.def:eco/first_response.eco"
-HANDOFF_HASHES=eco/release_1_1.sha256`.
+HANDOFF_HASHES=eco/release_1_1.sha256 HANDOFF_MASKS=`.
 
-## 8 Tools
+## 9 Tools
 
 Sign-off is the installed `signoff` command (`signoff run
 signoff/exchange_analytics.toml`, with `signoff/exchange_analytics_eco.toml`
@@ -262,7 +284,7 @@ equivalence checker, their versions and the step each runs are given in
 `tools/README.rst`. Verilator, OpenROAD and KLayout come with the machine,
 and `make model` needs the Debian package rumur.
 
-## 9 Contents
+## 10 Contents
 
 The folders of the repository are listed below.
 
