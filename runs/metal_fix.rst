@@ -216,10 +216,11 @@ Target                     Result
 ``fix-xcheck``             no unknown control output after reset, and both enable flops
                            known and reset to 1 from core edge 20 on; ``fix-xcheck-bad``:
                            an enable flop tied low or looped is caught
-``fix-census``             15 checks of the used spares against the list pass, 2,010
-                           inputs of unused spares tied, 957 outputs open, 160 clock pins
-                           of unused spares on ``clk`` leaves and 2 on the configuration
-                           gate's leaf; ``fix-census-bad`` refuses four damaged layouts
+``fix-census``             17 spares used exactly as the list gives (63 of their pins and
+                           4 design pins on the listed nets), 2,008 inputs of unused spares
+                           tied, 955 outputs open, 160 clock pins of unused spares on
+                           ``clk`` leaves and 2 on the configuration gate's leaf;
+                           ``fix-census-bad`` refuses four damaged layouts
 ``fix-ir-maps``            0.77% VDD, 0.85% VSS at the stated load
 ``fix-ir-windows``         clear 57.56 mW (1.24% VDD, 1.08% VSS), BIST 69.29 mW (1.88%,
                            1.64%), as release 1.3
