@@ -851,7 +851,10 @@ Release 1.4 is the first metal-only fix of the block. It adds the register
 ``OUTLIER_ENABLE`` from spare cells of release 1.3's layout, and changes
 only wiring: every cell, spare or not, keeps its name, place and size, and
 the fill stays. Outline, pins, pin order and the base layers are those of
-release 1.3.
+release 1.3. The figures of this section are those of the release run of
+version 1.4, from commit ``db6991d`` (``runs/release_1_4.rst``), whose
+fixed layout is byte-identical to that of fix sign-off 2
+(``runs/metal_fix.rst``).
 
 15.1 Register
 -------------

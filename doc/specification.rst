@@ -1752,7 +1752,34 @@ Target                     Content
 ``fix-ci``                 the fix configuration's lock and design checks
 =========================  ================================================================
 
-15.5 Limits
+15.5 Verification
+-----------------
+
+``fix/bench.patch`` adds the enable to the reference model and three cases
+to the testbench, each with a ``+test=`` name of its own. Sign-off holds a
+bench to twelve runs, so the fix configuration runs them behind the outlier
+run, each after a core reset (``+test=outliers +first_response
++outlier_enable``).
+
+==========================  ====================================================
+Run                         Content
+==========================  ====================================================
+``outlier_enable``          reset value, each bit cleared alone and both, writes
+                            of ones and patterns read back as bits 1:0, 0x006
+                            out of the unlisted addresses, drops on a full queue
+                            with one direction disabled
+``outlier_enable_traffic``  nine enable writes in mid-traffic on four ports, every
+                            response after the acknowledge filtered with the new
+                            value
+``outlier_enable_reset``    core resets with the enables cleared and in each of
+                            11 phases of an enable write, and register-port
+                            resets that keep the value
+==========================  ====================================================
+
+The three runs fail on release 1.2's RTL and on release 1.3's netlist, and
+pass on the release 1.4 RTL and the fixed netlist.
+
+15.6 Limits
 -----------
 
 Two flop clock pins now hang on a leaf of the configuration gate through
