@@ -267,6 +267,11 @@ Target                     Result
   buffer is ``c25``'s, the nearest further centre island.
 * The first whole sign-off of the fix configuration was stopped when those
   failures showed, and fix sign-off 2 ran on the final list.
+* The frozen exception names the 35 nets whose ``VIA12`` pads changed, and
+  it may hide their changes on M5 to M9 and V4 to V8 as well as on M1.
+  ``make fix-masks``, which compares the whole GDS (M5 to M9 and V4 to V8
+  unchanged), and the splice check of the fix stage hold those layers for
+  every net instead (``signoff/pending``, ``fix-frozen-m1-except``).
 * The timing table compares the worst path through each net, so its change
   column may compare different endpoints, and a path that is not the worst
   could lose more. Chains of new spares are judged on positive slack alone,
@@ -278,7 +283,7 @@ Target                     Result
   needs a new list there, which the check itself demands.
 * The enable cases accept records formed around a write either way, so an
   enable that takes effect 10 to 20 cycles late would pass the mid-traffic
-  case.
+  case (``signoff/pending``, ``bench-enable-window``).
 * The spare census checks the used flops' clock leaf against the list, but
   not that it is the nearest usable leaf of the configuration gate.
 * Timing, power and drop rest on the SRAM's typical-only views and are

@@ -106,15 +106,18 @@ Open items, none of which fails the sign-off, are listed in
 (21 in the draws of release 1.1 and of the later configurations), which
 neither a test nor the equivalence checker settles, and the rise of the
 sustained rate with `WRITE_BUFFER_DEPTH`, which `make sim-depth` alone
-checks, since the bench may not override parameters. The weaknesses that
+checks, since the bench may not override parameters. Release 1.4 adds two
+rows: `bench-enable-window`, since the mid-traffic enable case would pass an
+enable that takes effect 10 to 20 core cycles late, and
+`fix-frozen-m1-except`, since the frozen exception of the fix's 35 nets may
+hide their changes on the upper layers as well, which `make fix-masks` and
+the fix stage's splice check hold instead. The weaknesses that
 the ECO, the spare stage and the fix left are listed in
 `runs/eco_first_response.rst`, `runs/spare_cells.rst` and
 `runs/metal_fix.rst`, the last section of each. Sign-off's frozen check
 counts a `VIA12` pad as a change of M1, so the fix configuration excepts
 the 35 nets whose pads changed, by name; the merged M1 of both GDS files is
-equal (`make fix-masks`). The enable cases accept records formed around a
-write either way, so an enable that takes effect a few cycles late would
-pass them. The slack limit of a fix rests on a model of the 20 worst paths
+equal (`make fix-masks`). The slack limit of a fix rests on a model of the 20 worst paths
 and one insertion probe. The project's own equivalence checker gave no
 answer on the ECO netlist, so the ECO stage stops on sign-off's equivalence
 check. Slack, power and drop rest on the typical-only SRAM views and are
