@@ -99,7 +99,7 @@ configuration's figures are those of fix sign-off 2, which
 `runs/signoff.csv` holds. Continuous integration (`.ci/run`) passed its 10
 steps, the fix configuration's lock and design checks among them, in 446 s
 from a fresh clone of the release commit `db6991d`, with an empty HOME. The
-commits after `db6991d` change documents, run records and this file.
+commits after `db6991d` change documents, run records, the pending list and this file.
 
 Open items, none of which fails the sign-off, are listed in
 `signoff/pending`: weaknesses of the testbench with their figures, mutant 20
