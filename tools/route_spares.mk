@@ -9,26 +9,32 @@
 # again (STA-3192).
 SPARE_THREADS     ?= 8
 SPARE_START_CELLS := $(SPARE_PNR)/start_cells.txt
+
+# The start: release 1.2's routed database, taken only at its hash. The
+# 1 GHz grade starts from its own routed database and names no hash.
+SPARE_START_DB    ?= $(ECO_PNR)/eco.odb
+SPARE_START_DEF   ?= $(ECO_PNR)/final.def
+SPARE_START_HASH  ?= spares/release_1_2.sha256
 SPARE_ENV          = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(SPARE_PNR) SDC_FILE=$(FUNC_SDC) \
                      SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOK=tools/spare_checks.tcl START_CELLS=$(SPARE_START_CELLS)
 SPARE_RUN          = /usr/bin/time -v $(LAYPNR) --allow STA-3192 -threads $(SPARE_THREADS) flow/spares.tcl
 
 $(SPARE_PNR)/start_cells.sha: STAMP_NOTE =
-$(SPARE_PNR)/start_cells.sha: $(ECO_PNR)/final.def spares/release_1_2.sha256 flow/start_cells.py FORCE
+$(SPARE_PNR)/start_cells.sha: $(SPARE_START_DEF) $(SPARE_START_HASH) flow/start_cells.py FORCE
 	$(content_stamp)
 
 $(SPARE_START_CELLS): $(SPARE_PNR)/start_cells.sha
-	$(PYTHON) flow/start_cells.py --def $(ECO_PNR)/final.def \
-		--expect-sha256 $$(cut -d ' ' -f 1 spares/release_1_2.sha256) --out $@
+	$(PYTHON) flow/start_cells.py --def $(SPARE_START_DEF) \
+		$(if $(SPARE_START_HASH),--expect-sha256 $$(cut -d ' ' -f 1 $(SPARE_START_HASH))) --out $@
 
 $(SPARE_PNR)/start.sha: STAMP_NOTE = $(shell laypnr --version) $(SPARE_THREADS)
-$(SPARE_PNR)/start.sha: $(ECO_PNR)/eco.odb $(SPARE_START_CELLS) flow/spares.tcl flow/settings.tcl \
+$(SPARE_PNR)/start.sha: $(SPARE_START_DB) $(SPARE_START_CELLS) flow/spares.tcl flow/settings.tcl \
                         flow/open_scenes.tcl tools/spare_checks.tcl FORCE
 	$(content_stamp)
 
 $(SPARE_PNR)/spares.odb: $(SPARE_PNR)/start.sha
 	@mkdir -p $(SPARE_PNR)/logs
-	@cp $(ECO_PNR)/eco.odb $(SPARE_PNR)/start.odb
+	@cp $(SPARE_START_DB) $(SPARE_PNR)/start.odb
 	$(SPARE_ENV) $(SPARE_RUN) > $(SPARE_PNR)/logs/spares.log 2>&1 \
 		|| { tail -n 20 $(SPARE_PNR)/logs/spares.log; exit 1; }
 	@grep -E '^spares: (start|[0-9])' $(SPARE_PNR)/logs/spares.log
