@@ -93,6 +93,7 @@ FORCE:
 # models in model/.
 include $(wildcard tools/*.mk)
 -include model/model.mk
+include g1/grade.mk
 
 # ----------------------------------------------------------------------
 # Sign-off
