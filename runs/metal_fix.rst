@@ -11,9 +11,10 @@ DEF sha256 ``ba09b726463a208b``) by changing wiring only: 17 spare cells
 take the function, and every cell, spare or not, keeps its name, place and
 size, with the fill in place. This record gives the fix list, the stage and
 its log lines, the frozen figures, the changed masks, the timing of the
-touched nets before and after, the chain change, and what failed on the
-way or went unchecked. Sign-off figures are those of fix sign-off 2, which
-wrote the fix configuration's rows of ``runs/signoff.csv`` (``--record``).
+touched nets before and after, the chain change, the trace of the worst
+hold path, and what failed on the way or went unchecked. Sign-off figures
+are those of fix sign-off 2, which wrote the fix configuration's rows of
+``runs/signoff.csv`` (``--record``).
 
 1 Fix list
 ==========
@@ -84,7 +85,7 @@ The picture below marks the used spares and the new wiring
 .. image:: images/fix_map.png
 
 3 Sign-off and frozen figures
-============================
+=============================
 
 Fix sign-off 2 ran ``signoff run signoff/exchange_analytics_fix.toml -j 12
 --record`` on the fixed layout in the project's checkout (20:36 to 20:53
@@ -118,8 +119,8 @@ The 37 nets rerouted are exactly the nets of the fix list, so the router
 moved no neighbour. The worst hold path at FF is release 1.3's, from
 ``event3_data[28]`` to ``u_ingress3.head_operation[48]``, far from the fix,
 and it lost 1.0 ps. No touched net lies on it (the worst hold path through
-a touched net keeps 32.8 ps, section 5), so the loss comes from the clock
-or the extraction around it, which was not traced. Power rose by 0.4 uW,
+a touched net keeps 32.8 ps, section 5). The loss is that of the port's
+launch reference, as section 8 shows. Power rose by 0.4 uW,
 since the 17 spares switch only on register writes and outlier records.
 
 4 Changed masks
@@ -231,7 +232,112 @@ Target                     Result
                            resized, removed or added after routing
 =========================  ==========================================================
 
-8 What failed or went unchecked
+8 Worst hold path at FF
+=======================
+
+The worst hold path at FF, from ``event3_data[28]`` through ``input9442``
+to ``u_ingress3.head_operation[48]``, is the same on the ECO, spare and
+fixed layouts, and none of its cells or wires changed. Its slack moves with
+the launch time alone. ``constraints/func.sdc`` sets the port's minimum
+input delay to 0 from the clock pin of one register, the one whose latency
+(midway between early and late) is nearest the mean latency of all ``clk``
+registers, and a hold check launches at that register's early latency.
+Each layout moved the mean by femtoseconds, each time another register came
+nearest, and the early latencies of those registers differ by up to 1.1 ps.
+
+The figures below come from the sign-off runs of the ECO, spare and fix
+configurations (``build/signoff/exchange_analytics_eco``, ``_spares`` and
+``_fix``, ``timing/func/FF``) and from their re-time in
+``build/hold-trace``. The reference register that each run chose is listed
+first, with its latencies in ps.
+
+=======  ========================================  =======  =======  =======  =========
+Layout   Reference register                        Early    Middle   Late     From mean
+=======  ========================================  =======  =======  =======  =========
+ECO      ``u_xch_bank1.g_entry[1].data_q[61]``     164.791  179.181  193.572  2.0 fs
+Spare    ``u_itl_bank1.g_entry[3].data_q[10]``     165.899  179.219  192.538  2.3 fs
+Fix      ``u_xch_bank1.g_entry[5].data_q[71]``     164.898  179.219  193.541  1.5 fs
+=======  ========================================  =======  =======  =======  =========
+
+The spare and fix references have the same middle latency to within 1 fs,
+but the west branch of ``u_itl_bank1`` spreads early and late by 26.6 ps
+against 28.6 ps on the centre branch. In the spare run the fix's register
+came second at 2.8 fs from the mean, and in the fix run the spare's register
+came second at 2.0 fs. The 34 to 41 registers within 50 fs of the mean have
+early latencies from 164.2 ps (164.6 ps in the ECO run) to 166.0 ps.
+
+The elements of the path that changed between the layouts are listed below.
+The data path is the same in all three. ``event3_data[28]`` adds 0.889 ps
+at 0.58 fF, ``input9442`` 18.749 ps at 7.31 fF with a 23.6 ps slew, and its
+wire 2.827 ps, and the library hold time is 2.140 ps.
+
+=============================================================  ========  ========  ========
+Element (FF, ``func``)                                         ECO       Spare     Fix
+=============================================================  ========  ========  ========
+mean ``clk`` register latency (ps)                             179.179   179.216   179.221
+launch, reference early latency (ps)                           164.791   165.899   164.898
+data arrival at ``head_operation[48]`` D (ps)                  187.256   188.364   187.363
+``clk_root9728`` extracted capacitance (fF)                    27.547    27.531    27.531
+``clk_arm_centre9723`` extracted capacitance (fF)              29.969    29.968    29.968
+``clknet_0_clk_tap_centre_109716`` extracted capacitance (fF)  8.103     8.103     8.106
+capture latency at ``head_operation[48]`` CLK (ps)             174.166   174.161   174.163
+hold slack (ps)                                                7.231     8.343     7.340
+hold slack with the ECO's reference register (ps)              7.231     7.234     7.232
+=============================================================  ========  ========  ========
+
+The launch lines of the three hold reports (``timing/func/FF/hold.rpt``,
+in ns) show the reference changing, while the capture line is the same in
+all three::
+
+    ECO sign-off
+                        0.0058    0.0002    0.1648 ^ u_xch_bank1.g_entry[1].data_q[61]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                  0.0000    0.1648 v input external delay
+    spare sign-off
+                        0.0072    0.0005    0.1659 ^ u_itl_bank1.g_entry[3].data_q[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                  0.0000    0.1659 v input external delay
+    fix sign-off
+                        0.0099    0.0009    0.1649 ^ u_xch_bank1.g_entry[5].data_q[71]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                  0.0000    0.1649 v input external delay
+    all three
+                        0.0059    0.0003    0.1742 ^ u_ingress3.head_operation[48]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+Each layout was timed again with OpenROAD at 4 threads, on the run's own FF
+extraction (``parasitics/FF.spef``) and its constraints as read
+(``timing/func/FF/effective.sdc``). The re-time gave the sign-off slacks to
+the femtosecond and chose the same reference registers. With the reference
+of ``event3_data[28]`` set to the ECO's register in every layout, the slack
+is 7.231, 7.234 and 7.232 ps, and the ECO layout with the spare's register
+gives 8.339 ps. The shift mode at FF has the same worst path, the same
+references and the same slacks.
+
+The mean moved for two reasons. The spare stage added 108 spare flops at a
+mean latency of 177.30 ps and loaded the island leaves, which delayed their
+registers by up to 3.4 ps, so the mean rose by 37.0 fs. The fix moved the
+two used spare flops to the configuration gate's leaf (14.9 and 15.3 ps
+later) and slowed that leaf's registers by up to 2.2 ps, a rise of 4.4 fs.
+Of the eleven nets on the data and capture paths, eight have the same entry
+in the three extractions, and the resistance of all eleven is unchanged. In
+the spare layout, island ``c25`` joined ``clknet_leaf_1__17828__centre_12``,
+whose new routing puts an M5 segment (x 326.604 um, y 44.12 to 46.03 um)
+under the M6 wire of ``clk_root9728``. That turned 28.5 aF of the root's
+ground capacitance into 12.7 aF of coupling to the leaf, a loss of 15.8 aF.
+Island ``c12`` did the same to ``clk_arm_centre9723`` through
+``clknet_leaf_0__17914__centre_4`` (24.2 aF of new coupling, 0.5 aF lost in
+all). In the fixed layout, the new M4 wire of ``fix_enable_far_1`` crosses
+under an M5 segment of ``clknet_0_clk_tap_centre_109716`` at x 299.868 um,
+which added 4.2 aF to ground and took 0.6 aF of coupling from ``_00472_``.
+These changes moved the capture latency by -5 fs and +2 fs.
+
+The SS and TT corners were not traced. Their runs also chose a different
+reference in each layout, and the hold WNS at SS reads 8.02, 8.99 and
+9.00 ps. Every port timed against ``clk`` counts from the same reference,
+so its figures move with that register's early or late latency, but they
+were not listed one by one.
+The extraction was not run again. The wires near the changed clock nets
+were found in the final DEFs by plan distance, and the split of their
+capacitance was taken from the extractor.
+
+9 What failed or went unchecked
 ===============================
 
 * The first fix list used ``c35`` ``aoi1`` as a NOR2 with its input pairs
@@ -286,5 +392,10 @@ Target                     Result
   case (``signoff/pending``, ``bench-enable-window``).
 * The spare census checks the used flops' clock leaf against the list, but
   not that it is the nearest usable leaf of the configuration gate.
+* The port figures of ``clk`` count from the one register nearest the mean
+  latency, which a layout change of a few femtoseconds can swap for
+  another. At FF the registers within 50 fs of the mean differ by up to
+  1.7 ps in early latency, so a port's hold figure can move by about 1 ps
+  between layouts that leave its path alone (section 8).
 * Timing, power and drop rest on the SRAM's typical-only views and are
   estimates.

@@ -198,7 +198,8 @@ power. Nearly all of it is clock power: the 162 spare clock pins load their
 leaves and toggle with them, while the tied logic does not switch, and
 leakage rises by 0.1 uW. The worst hold path at FF is the same as in
 release 1.2 (``event3_data[28]`` to ``u_ingress3.head_operation[48]``), and
-its slack rose by 1.1 ps. The cause of that rise was not traced. The worst
+its slack rose by 1.1 ps. That rise comes from the port's launch reference,
+as ``metal_fix.rst`` section 8 traces it. The worst
 setup path (``near_match`` to ``update_record``) lost 0.01 ps. The slowest clock
 transition is now at the end of the longest spare clock stub, 32.7 ps
 against the 60 ps limit.
