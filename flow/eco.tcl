@@ -93,8 +93,12 @@ global_route -start_incremental
 # Sign-off holds the registers on port paths to within 5% of the period
 # of their mean clock arrival.  Registers that arrive early by over half
 # of that get one more buffer ahead of their clock pins, a pass at a
-# time, grouped by leaf net.
-set delay_buffer BUFx2_ASAP7_75t_L
+# time, grouped by leaf net. A group of more than eight registers gets a
+# stronger buffer, since a BUFx2 on 25 clock pins gave 72 ps of clock slew
+# at the typical corner, over the 60 ps that sign-off allows.
+set delay_buffer       BUFx2_ASAP7_75t_L
+set group_buffer       BUFx4_ASAP7_75t_L
+set delay_buffer_pins  8
 set early_limit  [expr {0.05 * [get_property [get_clocks clk] period] / 2}]
 set data_inputs  {}
 foreach port [all_inputs -no_clocks] {
@@ -128,7 +132,8 @@ foreach clock {clk reg_clk} {
     }
     puts [format "eco: %s port registers %d, mean %.1f ps, %d leaf nets early" $clock [llength $clock_pins] $mean [dict size $early]]
     dict for {net pins} $early {
-      insert_buffer -buffer_cell $delay_buffer -load_pins $pins -buffer_name clk_port_delay -net_name clk_port_delay
+      set buffer [expr {[llength $pins] > $delay_buffer_pins ? $group_buffer : $delay_buffer}]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clk_port_delay -net_name clk_port_delay
     }
     if {[dict size $early] == 0} { break }
   }
