@@ -109,10 +109,10 @@ gate-scan-bad: gate-netlist $(GATE_CELLS)
 # A fault-free run, then one run for each macro's stuck cell. The runs
 # take seconds each, so they go one at a time.
 gate-bist-none: gate-netlist $(GATE_CELLS)
-	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist,)
+	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist,+period_ns=$(SIM_PERIOD))
 
 $(addprefix gate-bist-,$(BIST_MACROS)): gate-bist-%: gate-netlist $(GATE_CELLS)
-	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist_$*,$(call bist_plusargs,$*))
+	$(call gate_sim,bist_tb,$(GATE_RUN)/netlist.v,bist_$*,$(call bist_plusargs,$*) +period_ns=$(SIM_PERIOD))
 
 .NOTPARALLEL: gate-bist
 
@@ -129,7 +129,7 @@ gate-bist: gate-bist-none $(addprefix gate-bist-,$(BIST_MACROS))
 
 gate-bist-bad: gate-netlist $(GATE_CELLS)
 	$(call gate_bad_copy,bist_fail_bit_cut)
-	$(call gate_sim,bist_tb,$(GATE_RUN)/bist_fail_bit_cut.v,bist_fail_bit_cut,$(call bist_plusargs,flow_bank1),BIST_FAIL reads)
+	$(call gate_sim,bist_tb,$(GATE_RUN)/bist_fail_bit_cut.v,bist_fail_bit_cut,$(call bist_plusargs,flow_bank1) +period_ns=$(SIM_PERIOD),BIST_FAIL reads)
 
 # ----------------------------------------------------------------------
 # Macro clock pulses
@@ -203,9 +203,11 @@ gate-bad: gate-scan-bad gate-bist-bad gate-pulses-bad slvt-share-bad
 # top, dumps one window of the layout's netlist: the table clear after
 # the core reset, or 2,000 cycles of BIST from its first read. The
 # bench's 1 ps precision would round the 1.145 ns period to 1.146 ns, so
-# the run takes 100 fs.
+# the run takes 100 fs. The window bench expects WINDOW_PERIOD, and fails
+# on a clock of any other period.
 WINDOW_LAYOUT_DIR ?= $(PNR_DIR)
 WINDOW_DIR        ?= $(BUILD)/windows
+WINDOW_PERIOD     ?= $(SIM_PERIOD)
 WINDOWS           := clear bist
 WINDOW_SIM         = $(GATE_SIM) --timescale-override 1ns/100fs
 WINDOW_SCOPE       = $(SIM_TOP)/dut
@@ -229,7 +231,8 @@ $(addprefix gate-window-,$(WINDOWS)): gate-window-%: window-netlist $(GATE_CELLS
 	@cd $(WINDOW_DIR)/$* && rm -f window.vcd window.txt && start=$$(date +%s); \
 	$(WINDOW_SIM) $(abspath $(SIM_BENCH) tests/gate/power_window.sv) $(abspath $(WINDOW_DIR)/netlist.v) \
 		$(abspath $(GATE_CELLS)) $(abspath $(GATE_MEMORY)) --top $(SIM_TOP) --top power_window \
-		+test=bist +period_ns=$(SIM_PERIOD) +window=$* +vcd=window.vcd > sim.log 2> sim.warnings; \
+		+test=bist +period_ns=$(SIM_PERIOD) +expected_period_ns=$(WINDOW_PERIOD) +window=$* +vcd=window.vcd \
+		> sim.log 2> sim.warnings; \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	grep -E '^(NOTE|FIGURE|ERROR)' sim.log | head -30; \
 	grep -E '^FIGURE window_' sim.log > window.txt; \

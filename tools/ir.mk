@@ -41,7 +41,7 @@ ir-maps: $(IR_SOURCES) flow/ir_maps.tcl flow/read_layout.tcl flow/settings.tcl
 # The table clear and BIST enable all twelve macros in every cycle. Each
 # window's power comes from its netlist run (gate.mk) and the layout's
 # typical parasitics, and its drop is held to the workload's limit at
-# that power, with sign-off's stated 2.0 mW a macro added. The
+# that power, with sign-off's stated macro power added (2.0 mW). The
 # parasitics are sign-off's when that run read the same DEF, else the
 # router's own extraction of the final layout. Sign-off's workload power
 # of the same DEF goes through the same analysis, for reference.
@@ -49,7 +49,7 @@ WINDOW_SIGNOFF      ?= $(BUILD)/signoff/$(TOP)
 WINDOW_SPEF         ?=
 WINDOW_THREADS      ?= 4
 WINDOW_CELL_SCALE   := 1.0
-WINDOW_MACRO_MW     := 2.0
+WINDOW_MACRO_MW     ?= 2.0
 WINDOW_LIMIT_PCT    := 2.4
 WINDOW_BAD_SCALE    := 4.0
 WINDOW_BAD_DIR       = $(WINDOW_DIR)/bad
