@@ -10,7 +10,6 @@ module bist_tb;
   localparam bit [11:0] STATUS       = 12'h001;
   localparam bit [11:0] BIST_FAIL    = 12'h002;
 
-  localparam real       CORE_PERIOD  = 1.145;
   localparam real       REG_PERIOD   = 4.0;
   localparam int        ACK_LIMIT    = 4000;
   localparam int        POLL_LIMIT   = 400;
@@ -70,7 +69,18 @@ module bist_tb;
     .scan_out      (scan_out)
   );
 
-  always #(CORE_PERIOD / 2.0) clk = ~clk;
+  // Core clock at the make run's +period_ns
+  real          core_period = 1.145;  // 873 MHz grade
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("NOTE core clock period %0.4f ns", core_period);
+    forever begin
+      #(core_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
   always #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
 
   // ------------------------------------------------------------------------

@@ -12,7 +12,6 @@ module power_window;
   localparam int  WORDS         = 256;
   localparam int  BIST_CYCLES   = 2000;
   localparam int  START_LIMIT   = 200000;
-  localparam real PERIOD_NS     = 1.145;
   localparam real PERIOD_SLACK  = 0.001;
 
   // ------------------------------------------------------------------------
@@ -74,6 +73,7 @@ module power_window;
   bit      bist_armed  = 1'b0;
   realtime last_rise   = 0.0;
   realtime period      = 0.0;
+  real     expected    = 1.145;  // 873 MHz grade, unless +expected_period_ns is given
 
   function automatic void error(string message);
     errors++;
@@ -177,6 +177,7 @@ module power_window;
       finish_window();
     end
     $dumpfile(vcd_file);
+    void'($value$plusargs("expected_period_ns=%f", expected));
     enabled_cycles = 0;
     write_cycles   = 0;
     read_cycles    = 0;
@@ -219,8 +220,8 @@ module power_window;
     end
 
     end_ns = $realtime;
-    if (period < PERIOD_NS - PERIOD_SLACK || period > PERIOD_NS + PERIOD_SLACK)
-      error($sformatf("core clock period %0.4f ns, expected %0.3f ns", period, PERIOD_NS));
+    if (period < expected - PERIOD_SLACK || period > expected + PERIOD_SLACK)
+      error($sformatf("core clock period %0.4f ns, expected %0.3f ns", period, expected));
     $display("FIGURE window_%s_start_ns %0.3f", window, start_ns);
     $display("FIGURE window_%s_end_ns %0.3f", window, end_ns);
     $display("FIGURE window_%s_cycles %0d", window, cycles);
