@@ -7,7 +7,8 @@ PNR_LOG_DIR    := $(PNR_DIR)/logs
 PNR_OUTLINE    ?= flow/$(TOP).outline.tcl
 PNR_PINS       ?= flow/$(TOP).pins.tcl
 POWER_SOURCES  ?= signoff/$(TOP).bumps.toml
-PNR_SCRIPTS    := flow/settings.tcl flow/open.tcl tools/pnr_checks.tcl
+GRADE_SETTINGS ?=
+PNR_SCRIPTS    := flow/settings.tcl flow/open.tcl tools/pnr_checks.tcl $(GRADE_SETTINGS)
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 SYNTH_NETLIST  ?= $(BUILD)/synth/$(TOP).synth.v
 
@@ -20,7 +21,7 @@ PLACE_THREADS  ?= 8
 LAYPNR         := laypnr --no-guess -exit
 PNR_ENV         = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) \
                   SDC_FILE=$(FUNC_SDC) OUTLINE_FILE=$(PNR_OUTLINE) PINS_FILE=$(PNR_PINS) \
-                  POWER_SOURCES=$(POWER_SOURCES) PNR_HOOK=tools/pnr_checks.tcl
+                  POWER_SOURCES=$(POWER_SOURCES) PNR_HOOK=tools/pnr_checks.tcl GRADE_SETTINGS=$(GRADE_SETTINGS)
 
 # CI stops after global placement, whose layout and netlist then stand
 # for the placed ones.

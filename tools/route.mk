@@ -2,9 +2,9 @@
 # route.mk : clock tree, routing, ECO and hand-off views with laypnr
 # ======================================================================
 
-ROUTE_SCRIPTS   := flow/settings.tcl flow/open_scenes.tcl tools/route_checks.tcl
+ROUTE_SCRIPTS   := flow/settings.tcl flow/open_scenes.tcl tools/route_checks.tcl $(GRADE_SETTINGS)
 ROUTE_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) SDC_FILE=$(FUNC_SDC) \
-                   SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOK=tools/route_checks.tcl
+                   SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOK=tools/route_checks.tcl GRADE_SETTINGS=$(GRADE_SETTINGS)
 
 # Thread counts are pinned so that runs repeat exactly.
 ROUTE_THREADS   ?= 4

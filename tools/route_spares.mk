@@ -16,7 +16,8 @@ SPARE_START_DB    ?= $(ECO_PNR)/eco.odb
 SPARE_START_DEF   ?= $(ECO_PNR)/final.def
 SPARE_START_HASH  ?= spares/release_1_2.sha256
 SPARE_ENV          = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(SPARE_PNR) SDC_FILE=$(FUNC_SDC) \
-                     SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOK=tools/spare_checks.tcl START_CELLS=$(SPARE_START_CELLS)
+                     SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOK=tools/spare_checks.tcl START_CELLS=$(SPARE_START_CELLS) \
+                     GRADE_SETTINGS=$(GRADE_SETTINGS)
 SPARE_RUN          = /usr/bin/time -v $(LAYPNR) --allow STA-3192 -threads $(SPARE_THREADS) flow/spares.tcl
 
 $(SPARE_PNR)/start_cells.sha: STAMP_NOTE =
@@ -28,7 +29,7 @@ $(SPARE_START_CELLS): $(SPARE_PNR)/start_cells.sha
 		$(if $(SPARE_START_HASH),--expect-sha256 $$(cut -d ' ' -f 1 $(SPARE_START_HASH))) --out $@
 
 $(SPARE_PNR)/start.sha: STAMP_NOTE = $(shell laypnr --version) $(SPARE_THREADS)
-$(SPARE_PNR)/start.sha: $(SPARE_START_DB) $(SPARE_START_CELLS) flow/spares.tcl flow/settings.tcl \
+$(SPARE_PNR)/start.sha: $(SPARE_START_DB) $(SPARE_START_CELLS) flow/spares.tcl flow/settings.tcl $(GRADE_SETTINGS) \
                         flow/open_scenes.tcl tools/spare_checks.tcl FORCE
 	$(content_stamp)
 
