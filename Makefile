@@ -120,7 +120,8 @@ SIGNOFF_ARGS ?= -j 8
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	for step in $(SIGNOFF_OWN) eco-base-check eco-signoff spare-base-check spare-signoff fix-base-check fix-signoff; do \
+	for step in $(SIGNOFF_OWN) eco-base-check eco-signoff spare-base-check spare-signoff fix-base-check fix-signoff \
+	            g1-base-check g1-signoff; do \
 		echo "---- $$step"; \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
 	done; \
@@ -757,7 +758,8 @@ fix-masks: mask-diff
 # ----------------------------------------------------------------------
 # Each step runs even when an earlier one failed, and the last line
 # counts them. A step that cannot run counts as failed.
-CI_STEPS := ci-signoff eco-ci spare-ci fix-ci unit ci-flow eq-placed ci-early ci-layout-check gate
+CI_STEPS := ci-signoff eco-ci spare-ci fix-ci unit ci-flow eq-placed ci-early ci-layout-check gate \
+            g1-ci g1-ci-flow g1-eq-placed g1-ci-early
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci

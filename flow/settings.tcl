@@ -71,3 +71,9 @@ set max_wire_length  200
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7*}
 set hold_cells       {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set route_adjustment 0.25
+
+# ---------------------------------------------------------------- grade
+# A grade of the block names a file of its own settings, read last.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
