@@ -7,7 +7,9 @@
 FIX_ENABLE_RUNS   := outlier_enable outlier_enable_traffic outlier_enable_reset
 FIX_RUNS           = $(ECO_RUNS) $(FIX_ENABLE_RUNS)
 FIX_SIM_BAD_CASES := fix_enable_direction_swapped fix_enable_read_inverted fix_enable_readback_cut \
-                     fix_enable_reset_zero fix_enable_after_drop
+                     fix_enable_reset_zero fix_enable_after_drop fix_enable_late
+FIX_SIM_DIR       ?= $(FIX_DIR)/sim
+FIX_SIM_BAD_DIR   ?= $(FIX_DIR)/sim-bad
 
 .PHONY: fix-sim fix-sim-release fix-bench-base fix-sim-bad
 
@@ -15,7 +17,7 @@ FIX_SIM_BAD_CASES := fix_enable_direction_swapped fix_enable_read_inverted fix_e
 # Runs on the release 1.4 RTL
 # ----------------------------------------------------------------------
 fix-sim: $(FIX_SRC)/patched
-	@$(MAKE) --no-print-directory sim SIM_DIR=$(FIX_DIR)/sim SIM_RTL="$(FIX_RTL)" SIM_BENCH="$(FIX_BENCH)" \
+	@$(MAKE) --no-print-directory sim SIM_DIR=$(FIX_SIM_DIR) SIM_RTL="$(FIX_RTL)" SIM_BENCH="$(FIX_BENCH)" \
 		SIM_RUNS="$(FIX_RUNS)"
 
 fix-sim-release: $(FIX_RELEASE)/patched
@@ -50,12 +52,13 @@ $(eval $(call sim_bad,fix_enable_read_inverted,$(FIX_SRC)/rtl/outlier_queue.sv,o
 $(eval $(call sim_bad,fix_enable_readback_cut,$(FIX_SRC)/rtl/reg_file.sv,outlier_enable,,bits 31:2. write of 00000003: register 006 reads 00000000. expected 00000003))
 $(eval $(call sim_bad,fix_enable_reset_zero,$(FIX_SRC)/rtl/reg_file.sv,outlier_enable,,reset value. write. completion late: 0 outlier records. expected 1))
 $(eval $(call sim_bad,fix_enable_after_drop,$(FIX_SRC)/rtl/outlier_queue.sv,outlier_enable,,full queue with write records disabled: register 01b reads))
+$(eval $(call sim_bad,fix_enable_late,$(FIX_SRC)/rtl/outlier_queue.sv,outlier_enable_traffic,,in mid-traffic: [a-z]+ record of port [0-3] sampled at the latest perform edge))
 endif
 
-FIX_SIM_BAD_ARGS = FIX_SIM_BAD=1 SIM_DIR=$(FIX_DIR)/sim SIM_RTL="$(FIX_RTL)" SIM_BENCH="$(FIX_BENCH)" \
+FIX_SIM_BAD_ARGS = FIX_SIM_BAD=1 SIM_DIR=$(FIX_SIM_BAD_DIR) SIM_RTL="$(FIX_RTL)" SIM_BENCH="$(FIX_BENCH)" \
                    SIM_BAD_CASES="$(FIX_SIM_BAD_CASES)"
 
 fix-sim-bad: $(FIX_SRC)/patched
 	@$(MAKE) --no-print-directory $(FIX_SIM_BAD_ARGS) \
-		$(foreach case,$(FIX_SIM_BAD_CASES),$(FIX_DIR)/sim/bad/$(case)/V$(SIM_TOP))
+		$(foreach case,$(FIX_SIM_BAD_CASES),$(FIX_SIM_BAD_DIR)/bad/$(case)/V$(SIM_TOP))
 	@$(MAKE) --no-print-directory sim-bad $(FIX_SIM_BAD_ARGS)
