@@ -36,7 +36,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +reg_period_ns=4.0",
       "+test=forwarding",
       "+test=one_bank",
       "+test=exchanges",

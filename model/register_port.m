@@ -10,7 +10,7 @@ const
   REQUESTS      : 3;     -- request names, reused in turn
   HOLDOFF       : 4;     -- reg_clk cycles after a register-port reset
   CORE_MIN      : 2;     -- clk ticks between two reg_clk ticks
-  CORE_MAX      : 4;
+  CORE_MAX      : 5;     -- 1 GHz against a drifting 250 MHz gives 4 or 5
   RESETS        : 2;     -- resets of either kind in one run
   CLEAR_TICKS   : 12;    -- stands for the 256-cycle table clear
   ACCESS_TICKS  : 16;    -- longest core access, beyond the holdoff
