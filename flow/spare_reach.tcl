@@ -96,6 +96,9 @@ proc driver_input {points index} {
   if {$index > 0} {
     return [[lindex $points [expr {$index - 1}]] pin]
   }
+  # A path from an input port has no launch register, and asking the top
+  # for its pins crashed the timer.
+  if {[[[lindex $points 0] pin] is_top_level_port]} { return "" }
   set clocks {}
   foreach pin [get_pins -quiet -of_objects [[[lindex $points 0] pin] instance] -filter "direction == input"] {
     if {[get_property $pin is_clock]} { lappend clocks $pin }
