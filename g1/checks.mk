@@ -433,15 +433,19 @@ g1-ir-windows-bad: g1-bench-files
 # half period of 0.5725 ns. A figure is a number that stands alone, so
 # net873 or _00873_ is none, and 1.144999981 counts as 1.145. A hit is
 # allowed only on a line that itself says "873 MHz grade". In the run
-# folders only logs, commands, reports and constraints are read, and
-# files and folders whose name holds "bad", which belong to the
-# must-fail runs, are left out.
+# folders only logs, commands, reports and constraints are read, of the
+# JSON files only sign-off's report (the others are netlists, whose
+# numbers are bit indices). Sign-off's path and limit reports under
+# timing/ are left out, since their delays, loads and slews are measured
+# and match a figure by chance (a path arriving at 1.1450 ns); the
+# constraints as read beside them are searched. Files and folders whose
+# name holds "bad", which belong to the must-fail runs, are left out.
 define G1_SEARCH_PROGRAM
 import os, re, sys
 
 figures = [float(text) for text in os.environ["G1_SEARCH_FIGURES"].split()]
 phrase = os.environ["G1_SEARCH_PHRASE"]
-kinds = (".log", ".cmd", ".txt", ".rpt", ".warnings", ".f", ".tcl", ".sdc", ".json", ".toml")
+kinds = (".log", ".cmd", ".txt", ".rpt", ".warnings", ".f", ".tcl", ".sdc", ".toml", "report.json")
 number = re.compile(r"(?<![\w.$$\\])(\d{1,3}(?:,\d{3})+|\d+)(\.\d+)?(?![\d_])")
 files, missing, hits, named = [], [], [], []
 runs = False
@@ -455,7 +459,8 @@ for root in sys.argv[1:]:
         for folder, subfolders, names in os.walk(root):
             subfolders[:] = sorted(name for name in subfolders if not (runs and "bad" in name))
             files += [os.path.join(folder, name) for name in sorted(names)
-                      if not runs or (name.endswith(kinds) and "bad" not in name)]
+                      if not runs or (name.endswith(kinds) and "bad" not in name
+                                      and not (name.endswith(".rpt") and "/timing/" in folder + "/"))]
     else:
         missing.append(root)
 

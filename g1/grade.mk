@@ -49,7 +49,8 @@ g1-make: $(G1_SRC)/patched
 # Sources
 # ----------------------------------------------------------------------
 # Release 1.2's and release 1.4's patches, then the grade's time step and
-# its bench.
+# its bench. The reset-state bench is left out of the copy, since the
+# grade's reset run takes a copy made from the grade setting (g1-xcheck).
 $(G1_DIR)/src.sha: $(ECO_SOURCES) eco/rtl.patch eco/bench.patch fix/rtl.patch fix/bench.patch \
                    g1/rtl.patch $(wildcard g1/bench.patch) FORCE
 	$(content_stamp)
@@ -63,6 +64,7 @@ $(G1_SRC)/patched: $(G1_DIR)/src.sha
 		&& patch -s -p1 --no-backup-if-mismatch < $(abspath fix/bench.patch) \
 		&& patch -s -p1 --no-backup-if-mismatch < $(abspath g1/rtl.patch) \
 		&& { test ! -f $(abspath g1/bench.patch) || patch -s -p1 --no-backup-if-mismatch < $(abspath g1/bench.patch); }
+	@rm -f $(G1_SRC)/tb/reset_state_tb.sv
 	@touch $@
 
 g1-patch: $(G1_SRC)/patched
