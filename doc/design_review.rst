@@ -16,7 +16,8 @@ A second review took four further cases after the interface was written, and
 further cases were found while the specification was derived. Each row names
 the test or run that checks the fix. Stage names are those of the
 specification (P0 accept, P1 issue, P5 decide, P9 update). The changes of
-releases 1.1, 1.2 and 1.3 were reviewed in the same way (sections 6 to 8).
+releases 1.1 to 1.4 and the 1 GHz grade of release 1.5 were reviewed in the
+same way (sections 6 to 10).
 
 2 Plan Review
 =============
@@ -389,4 +390,54 @@ R27  The first cell estimate left the        low       The fix list is derived f
      assumed, no net for                               stand-ins, and enables that reset to 1
      ``access_addr[11:3] == 0``.                       so that their next state comes from
                                                        existing complement nets.
+===  ======================================  ========  ======================================  =============================
+
+10 1 GHz Grade Findings
+=======================
+
+The cases below were found in the plan of release 1.5, a new layout of
+release 1.4's function timed at 1 GHz on the 873 MHz grade's footprint.
+Each was fixed in the grade's own files.
+
+===  ======================================  ========  ======================================  =============================
+ID   Failing case                            Severity  Fix                                     Test or run
+===  ======================================  ========  ======================================  =============================
+R28  The core period is also set outside     high      One grade setting in ``g1/grade.mk``    ``make g1-setting`` and
+     the RTL and the constraints. Sign-off             (1.0 ns, 4.0 ns, 2.3 and 2.9 mW) gives  ``g1-setting-bad``, ``make
+     drives the bench with ``+period_ns``              the simulator period, the netlist       g1-period-search`` and
+     from the design file's first clock,               benches' expected period, the reset-    ``g1-period-search-bad``,
+     1.145 ns in a copy of release 1.4's,              state bench copy's clocks and the       sign-off ``bench`` and
+     and every make run passes 1.145 ns to             macro power of the drop runs. The       ``power`` of the grade, ``make
+     the simulator. The BIST window's                  grade has its own design file, and      g1-ir-windows`` and ``make
+     power step stops at 1.145 ns against              ``make g1-setting`` holds it, the SDC   g1-ir-maps`` with the period
+     the 1.0 ns constraints, the window                and the limits to the setting. A        that each ran at in its log
+     bench set to 1.0 ns rejects it, and               search of the grade's files and runs
+     the drop runs add 2.0 and 2.5 mW a                finds the 873 MHz figures only on
+     macro, 3.6 mW short on the BIST                   lines that name that grade.
+     window.
+R29  At 1.0 and 4.0 ns every ``reg_clk``     medium    The grade's bench runs ``reg_clk`` at   ``make g1-sim`` (phases
+     edge lands 0.130 ns before a core                 4.004 ns by default, so its edges       reached by the reset and
+     edge, so each reset-alone, cut-access             cross the core period in 250 of its     first-access cases, 16.5 of
+     and first-access case meets one                   cycles, and prints the phases that      the specification), ``make
+     alignment. The register-port model                each case reached. The model admits     model``
+     admits 2 to 4 core ticks per                      5 core ticks.
+     ``reg_clk`` tick, while drifting
+     free-running sources give 5.
+R30  A spare gate costs 43 to 80 ps from     medium    The grade's slack-limit table is        ``make g1-spare-reach``,
+     10 um. Every ``clk`` path loses 145 ps            measured on its own layout, and its     integration notes 16.4
+     at 1 GHz, so release 1.4's decode net             integration notes list the endpoint
+     would keep about 15 ps, and the                   groups whose slack is below a spare
+     ``near_match`` and                                gate's cost at 10 um, where a fix
+     ``exchange_write_valid`` cones 34 ps              needs new cells.
+     or less. The 873 MHz slack limits do
+     not hold.
+R31  The timing plan gave 880 ps for logic   low       The first placed timing is read         ``make g1-budget`` (first
+     after the launch and a time step                  against 847 ps by endpoint group, and   placed timing against 847 ps,
+     14.6% fast. With the worst path's                 the figures are corrected. No adder     16.4 of the specification)
+                                                       change was needed, since the layout
+                                                       met 1.0 ns.
+     14.4 ps setup and early capture clock
+     its required time at 1.0 ns is
+     1,232.1 ps, which leaves 847 ps, and
+     the step is 14.45% fast.
 ===  ======================================  ========  ======================================  =============================

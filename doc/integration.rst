@@ -36,8 +36,10 @@ release 1.1 rebuilt that layout byte for byte (``runs/release_1_1.rst``).
 Release 1.2 adds logic to that layout by a functional ECO (section 13), and
 release 1.3 adds spare cells to the ECO layout for later metal-only fixes
 (section 14), and release 1.4 uses 17 of them for a register, changing
-wiring only (section 15). The figures of sections 2 to 12 are those of
-release 1.1, except where section 13, 14 or 15 gives one of a later layout.
+wiring only (section 15). Release 1.5 adds a grade timed at 1 GHz, a new
+layout on the same footprint (section 16). The figures of sections 2 to 12
+are those of release 1.1, except where section 13, 14 or 15 gives one of a
+later layout, and section 16 gives those of the 1 GHz grade.
 
 2 Hand-off Views
 ================
@@ -939,3 +941,204 @@ Island         Spares left
 ``c25``        all but ``buf`` (16)
 ``outlier``    all but ``aoi0`` and ``ao`` (15)
 =============  ==============================================================
+
+16 Release 1.5: The 1 GHz Grade
+===============================
+
+Release 1.5 adds a second grade of the block, timed with ``clk`` at 1 GHz.
+It has the function, registers and ports of release 1.4, and the die,
+outline, pins, pin order, macro places, power grid and bump pattern of the
+873 MHz grade, so either grade fits the same place in the port-group stripe
+and the same chip wiring. Inside, it is a new synthesis and layout, with
+its own netlist, clock trees, scan chains and spare islands. The figures of
+this section come from the grade's first sign-off run (grade sign-off 1)
+and from the project's checks on the same final layout, unless another run
+is named.
+
+16.1 Hand-off views
+-------------------
+
+``make handoff`` writes the grade's views into ``1g/`` of the hand-off
+folder, beside those of release 1.4, with the file names of section 2, and
+one ``manifest.tsv`` lists the files of both grades. The grade's views are
+taken from its final layout (``build/g1/spares/pnr``) and from the grade's
+sign-off run. Make writes no file of either grade unless the sign-off runs
+of both ended in SIGNOFF PASS for their layouts as they are. The views are
+the following:
+
+* GDS, LEF abstract and the netlist without and with supply pins
+* Liberty models at the slow, typical and fast corners, each written in a
+  session of its own corner
+* sign-off's extraction under the three corner names
+* stand-alone SDC for ``func`` and ``shift`` at each corner, made from
+  ``constraints/func_1g.sdc`` and ``constraints/shift_1g.sdc`` with the
+  grade's own clock arrivals written in (16.3)
+* drop maps at the stated load, with 2.9 mW a macro
+* scan shift and BIST runs on the grade's netlist at 1.0 ns, and the port
+  budget, port slack and view reports
+
+The pins of the LEF abstract equal those of release 1.4, and the views of
+the two grades must not be mixed. The hand-off SDC of either grade holds
+the clock arrivals of its own layout.
+
+16.2 Port budgets
+-----------------
+
+The chip-level path into or out of each port must fit within the outside
+delay of the grade that is placed. Each budget keeps its share of the core
+period, and the drivers and loads are those of 3.2. The budgets of both
+grades are listed below in ps.
+
+=================================  ===========  ==========  =========  ========
+Ports                              873 MHz out  873 MHz in  1 GHz out  1 GHz in
+=================================  ===========  ==========  =========  ========
+event inputs, ``eventN_ready``     460          650         400        565
+outlier stream, ``outlier_ready``  575          535         500        465
+register port                      2,000        1,965       2,000      1,965
+``scan_out[7]`` on ``reg_clk``     460          3,505       400        3,565
+all ports in ``shift``             3,000        6,965       3,000      6,965
+=================================  ===========  ==========  =========  ========
+
+``rst_n`` and ``reg_rst_n`` carry no budget, and each is bounded inside the
+block to one core period, 1.0 ns in this grade.
+
+16.3 Clocks and insertion delay
+-------------------------------
+
+``clk`` must be the 1 GHz port word clock, or its phase at the boundary,
+and ``reg_clk`` the 250 MHz clock of the register host. In scan shift both
+ports carry one 100 MHz tester clock, as in 8.2. The reference from which
+the port budgets count is the mean arrival over all registers of the clock,
+midway between early and late. The reference of grade sign-off 1 and the
+port skew that its ``clocks`` check measured against it are listed below in
+ps. Both modes give the same figures.
+
+======  ==============  ====================  ==================  ========================
+Corner  ``clk`` ref.    ``clk`` port skew     ``reg_clk`` ref.    ``reg_clk`` port skew
+======  ==============  ====================  ==================  ========================
+SS      306.6           42.4 (limit 50)       189.7               7.8
+TT      224.2           36.8                  145.8               6.9
+FF      179.0           32.2                  120.6               6.2
+======  ==============  ====================  ==================  ========================
+
+The ``clk`` reference at SS is within 0.3 ps of release 1.1's (306.4 ps,
+2.1), and the ``reg_clk`` reference is 39 ps later than there. The
+arrivals at the register clock pins, late with the 5% derate and counted
+from the block's clock pins, are listed below in ps, from ``make
+g1-clock-census`` on the extraction of grade sign-off 1.
+
+======  =============================  =====  =====  =====  ======
+Corner  Sinks                          Min    Mean   Max    Spread
+======  =============================  =====  =====  =====  ======
+SS      16,306 ``clk`` registers and   262.4  332.5  376.8  114.4
+        12 SRAM clock pins
+SS      87 ``reg_clk`` registers       194.6  203.1  207.3  12.7
+FF      16,306 ``clk`` registers and   150.9  193.1  227.5  76.6
+        12 SRAM clock pins
+FF      87 ``reg_clk`` registers       122.0  128.6  132.2  10.2
+======  =============================  =====  =====  =====  ======
+
+16.4 Setup slack limit of a fix
+-------------------------------
+
+The grade carries release 1.3's spare module in 54 islands, placed by the
+same rules near the same units, and every placed logic cell lies within
+27.05 um of an island. No fix has been made on it, so every spare is still
+tied. Every ``clk`` path has 145 ps less than at 873 MHz, so the limits of
+14.4 do not hold here. The cost of one spare gate on the grade's layout,
+from ``make g1-spare-reach`` and measured as in 14.4, is listed below in ps.
+Wire R and C are the medians of the extraction's two-pin nets (0.183 fF and
+28.0 ohm a um), and the range is over the 134 stages of the 20 worst setup
+paths.
+
+==========================  =============  =============  =============
+Distance (x plus y)         ``NAND2xp5``   ``AOI22xp5``   ``XNOR2xp5``
+==========================  =============  =============  =============
+5 um                        27 to 67       36 to 85       46 to 103
+10 um                       41 to 120      53 to 133      61 to 160
+15 um                       56 to 171      70 to 189      75 to 217
+20 um                       70 to 225      87 to 245      92 to 273
+25 um                       85 to 278      105 to 299     110 to 331
+27.05 um (largest)          91 to 300      112 to 321     118 to 355
+==========================  =============  =============  =============
+
+The highest costs are behind full-adder carry outputs (``FAx1``, ``CI`` to
+``SN``), the weakest drivers on those paths. A path with less than 300 ps of setup slack at SS therefore cannot take a
+``NAND2xp5`` from the farthest island, and one with less than 120 ps cannot
+take one from 10 um. In ``func`` at SS, 3,906 of 33,718 endpoints lie below
+300 ps, and 464 below 120 ps. A fix on one of those 464 needs new cells,
+placed and legalized, rather than metal alone. Their start points are
+listed below with the number of such endpoints and the worst slack of each
+group in ps.
+
+===========================================  ========  ==================  ===========
+Start point                                  Kind      Endpoints           Worst slack
+===========================================  ========  ==================  ===========
+``u_decide.flow_read_enable``                register  79                  75.5
+``eventN_data``                              port      53                  65.3
+``u_control.maint_enable``                   register  43                  74.5
+``u_update.u_flow_window.near_match``        register  41                  72.8
+``u_reg_file.g_counter[N].count``            register  40, in 11 counters  70.4
+``u_decide.u_exchange_window.near_match``    register  38                  78.7
+``u_decide.exchange_write_word``             register  35                  70.4
+``u_decide.itl_write_index``                 register  34                  81.8
+``outlier_ready``                            port      27                  68.4
+``u_decide.exchange_write_index``            register  23                  93.7
+``u_update.update_record``                   register  23                  69.7
+``u_update.flow_write_enable``               register  22                  74.7
+``u_decide.exchange_write_enable``           register  2                   80.5
+``u_maint.time_q``                           register  2                   86.1
+``u_decide.p6_request``                      register  1                   78.7
+``u_rst_sync.stage2_n``                      register  1                   94.2
+===========================================  ========  ==================  ===========
+
+A fix elsewhere can take a spare from within 10 um of its net and must
+keep the island's cost below its path's slack. The model was checked by
+one insertion in the timer. ``spare_c15_nand0`` cut into a net 29.9 um
+away cost 143.7 ps, where the model gives 156.0 ps. The register file's
+registers (median place 301.1, 53.9 um) have ``regfile`` at 0.2 um, then
+``c35`` and ``c34`` at 18.7 and 19.8 um, and the 8th and 16th nearest
+islands at 42.7 um (``c44``) and 75.4 um (``c46``). The steps of a
+metal-only fix are those of 14.7, with the grade's final DEF as the
+``[frozen]`` start.
+
+16.5 Differences between the grades
+-----------------------------------
+
+For an integrator the grades differ only in the items listed below. Pins,
+layers, bump pattern, straps, register map and visible behaviour are the
+same.
+
+==============================  ==============================  ==============================
+Item                            873 MHz grade (release 1.4)     1 GHz grade (release 1.5)
+==============================  ==============================  ==============================
+``clk``                         873 MHz (1.145 ns)              1 GHz (1.000 ns)
+engine time step                1,172/1,024 ns a cycle          1,024/1,024 ns a cycle
+outside delay, core ports       460 ps, outlier stream 575 ps   400 ps, outlier stream 500 ps
+crossing and reset bounds       1.145 ns                        1.000 ns
+``OUTLIER_ENABLE``              from 17 spares, by metal only   synthesized, no spare used
+scan chains                     2,032 to 2,060 flops, as        2,035 (chains 0, 1, 3, 5,
+                                13.2 and 15.4                   inverting) and 2,036 (chains
+                                                                2, 4, 6, 7)
+stated macro power              2.0 mW, 2.5 mW at the stated    2.3 mW, 2.9 mW at the stated
+                                load                            load
+Liberty, SDC, SPEF, netlist     section 2                       ``1g/`` of the hand-off
+==============================  ==============================  ==============================
+
+The scan test program and the timing models are therefore made for each
+grade. The grade's power and drop on its layout are listed below.
+
+==============================================  =========  ================  ================  ======================
+Load                                            Power      VDD drop          VSS drop          Run
+==============================================  =========  ================  ================  ======================
+power-virus workload, 2.3 mW a macro (TT)       44.03 mW   0.61%             0.81%             grade sign-off 1
+stated load (cells x 1.25, 2.9 mW a macro)      55.34 mW   6.34 mV (0.91%)   7.25 mV (1.03%)   ``make g1-ir-maps``
+table clear after reset                         65.67 mW   9.92 mV (1.42%)   8.68 mV (1.24%)   ``make g1-ir-windows``
+BIST, elements 1 to 4                           79.06 mW   13.71 mV (1.96%)  11.29 mV (1.61%)  ``make g1-ir-windows``
+==============================================  =========  ================  ================  ======================
+
+The limits are 48.0 mW at the workload, 3% at the stated load and 2.4% in
+the clear and BIST windows. At the stated load the block leaves 14.66 mV on
+VDD and 13.75 mV on VSS of the 21 mV for the levels above it. The clear in
+all twelve copies after a chip reset draws about 0.79 W for 256 cycles
+(0.26 us), and BIST on all copies together about 0.95 W.

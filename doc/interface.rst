@@ -30,7 +30,7 @@ synchronized core reset after their flip-flops (section 7).
 ======================  ====  =====  ==========  =====  ==========================================
 Port                    Dir   Width  Clock       Edge   Description
 ======================  ====  =====  ==========  =====  ==========================================
-``clk``                 in    1      (source)    north  Core clock, 873 MHz
+``clk``                 in    1      (source)    north  Core clock, 873 MHz or 1 GHz by grade (8)
 ``rst_n``               in    1      async       north  Core reset, active low
 ``event0_valid`` .. 3   in    1      clk         north  Event word valid, one per F_Port
 ``event0_data`` .. 3    in    128    clk         north  Event word (section 3)
@@ -381,10 +381,23 @@ in turn. An entry that is not free and whose age is greater than
 signed 32-bit difference ``now - command_ts``. A negative age counts as live.
 
 The engine time ``now`` is loaded with the timestamp of every event that
-issues, and between events advances by 1,172/1,024 ns each cycle, which is
-within 0.1% of the 873 MHz period. Time therefore moves on while the ports are
-quiet, and a timestamp jump of more than 2^31 ns restarts time at the new
-event rather than being rejected.
+issues, and between events advances by a fixed step each cycle. Time
+therefore moves on while the ports are quiet, and a timestamp jump of more
+than 2^31 ns restarts time at the new event rather than being rejected. The
+step is set for the core clock of each grade, as listed below.
+
+=====================  ========  ==============  ============================
+Grade                  ``clk``   Step per cycle  Against the clock
+=====================  ========  ==============  ============================
+873 MHz (release 1.4)  1.145 ns  1,172/1,024 ns  within 0.1%
+1 GHz (release 1.5)    1.000 ns  1,024/1,024 ns  exact
+=====================  ========  ==============  ============================
+
+An engine clocked faster or slower than its grade moves time faster or
+slower by the same ratio, so its entries time out earlier or later than
+``SWEEP_TIMEOUT``. Both grades behave alike in every other respect visible
+here, and their counts of cycles, such as the commit latency and the sweep
+rate, are the same.
 
 The sweep uses at most one issue slot in eight while events are waiting, and
 every slot while the ports are idle. An entry that is stamped or untracked

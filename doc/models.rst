@@ -31,8 +31,8 @@ exchange_messages.m   2 exchanges on one exchange word, 2 ports,   772,550    5 
 pipeline.m            P1 to P13, 3 tables of 2 banks x 3 words,    655,206    29 s
                       write buffers of depth 2, 3 event types
 pipeline.m, orphan    as above, orphan in place of the command     1,681,873  91 s
-register_port.m       host, both sides of the crossing, both       607,988    1 s
-                      resets, 2 to 4 clk ticks per reg_clk tick
+register_port.m       host, both sides of the crossing, both       788,741    1 s
+                      resets, 2 to 5 clk ticks per reg_clk tick
 ====================  ===========================================  =========  ======
 
 2 Exchange Messages

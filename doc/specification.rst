@@ -18,7 +18,9 @@ completion and first-response latency, and the worst completion. Completions
 slower than a programmed threshold are also sent to the telemetry block as
 outlier records, and from release 1.2 so are completions whose first response
 came later than a second threshold (section 13). The switch ASIC carries
-twelve copies of the engine, one per port group.
+twelve copies of the engine, one per port group. From release 1.5 the
+engine also comes in a grade timed at 1 GHz on the same footprint
+(section 16).
 
 Everything visible at the ports and registers is defined in the interface
 specification (``interface.rst``) and is not repeated here. This document
@@ -1747,7 +1749,7 @@ Target                     Content
                            after routing, each of which must stop it
 ``fix-sim``                the fix testbench on the release 1.4 RTL, with ``fix-sim-release``,
                            ``fix-bench-base`` (the enable runs on release 1.2's RTL, which
-                           must fail) and ``fix-sim-bad`` (five broken copies)
+                           must fail) and ``fix-sim-bad`` (six broken copies)
 ``fix-ir-windows``         power and drop of the clear and BIST windows
 ``fix-ci``                 the fix configuration's lock and design checks
 =========================  ================================================================
@@ -1768,9 +1770,10 @@ Run                         Content
                             of ones and patterns read back as bits 1:0, 0x006
                             out of the unlisted addresses, drops on a full queue
                             with one direction disabled
-``outlier_enable_traffic``  nine enable writes in mid-traffic on four ports, every
-                            response after the acknowledge filtered with the new
-                            value
+``outlier_enable_traffic``  nine enable writes in mid-traffic on four ports, each
+                            record of a changed direction judged at the edge at
+                            which the queue sampled its enable, every response
+                            after the acknowledge filtered with the new value
 ``outlier_enable_reset``    core resets with the enables cleared and in each of
                             11 phases of an enable write, and register-port
                             resets that keep the value
@@ -1779,6 +1782,25 @@ Run                         Content
 The three runs fail on release 1.2's RTL and on release 1.3's netlist, and
 pass on the release 1.4 RTL and the fixed netlist.
 
+Around each enable write of the mid-traffic case two ports send a run of 64
+responses, so that a record forms in almost every cycle. The register side
+is idle, so it launches the write at the first ``reg_clk`` edge after
+``reg_req`` rises. The core performs the write 3 core edges after the first
+core edge at or after that launch, or 4 when the first synchronizer stage
+resolves late, and the ports cannot tell the two apart. The queue samples a
+record's enable 10 edges after its response was accepted, or later by a
+stall at issue. A record sampled before the earlier perform edge must
+follow the old value, and one sampled after the later edge the new value.
+A record sampled between them may follow either. The run fails unless at
+least 20 records of a changed direction are sampled within 10 edges after
+a perform edge and at least one at the first edge after it.
+
+``make fix-sim-bad`` runs six broken copies of the release 1.4 RTL, each
+of which must fail with its own error. They swap the directions, invert the
+read enable, cut the read-back, reset the enables to 0, count disabled
+records as drops, and delay the enables by 10 core cycles
+(``fix_enable_late``).
+
 15.6 Limits
 -----------
 
@@ -1786,5 +1808,307 @@ Two flop clock pins now hang on a leaf of the configuration gate through
 branches on M2 to M4, below the clock rule's layers, so their clock paths
 are timed at SS and FF and the clock census is made again. The fix leaves
 the register file's islands with the spares listed in integration notes 15.
-The enable cases accept records formed around a write either way, so an
-enable that takes effect a few cycles late would pass the mid-traffic case.
+
+A record sampled between the two perform edges may follow either value, so
+an enable that reaches the queue one core cycle after the acknowledge edge
+still passes the mid-traffic case (``bench-enable-window`` in
+``signoff/pending``). An enable two cycles late is caught only through the
+records sampled at the first edge after the later perform edge, of which
+the run requires one. One 10 cycles late fails (``fix_enable_late``).
+
+16 Release 1.5: The 1 GHz Grade
+===============================
+
+Release 1.5 adds a second grade of the block, timed with ``clk`` at 1 GHz,
+for a switch whose port-group logic runs on a 1 GHz core clock. Its
+function is that of release 1.4, and it keeps the outline, pins, pin order,
+macro places, power grid and bumps of the 873 MHz grade, so the same place
+in the port-group stripe takes either grade. The 873 MHz layout does not
+meet a 1.0 ns period, so the grade is a new synthesis and layout of the
+RTL. It is the level ``exchange_analytics_1g``, with its own design file
+(``g1/design.json``), constraints (``constraints/func_1g.sdc``,
+``constraints/shift_1g.sdc``), sign-off configuration
+(``signoff/exchange_analytics_1g.toml``) and locked limits
+(``signoff/exchange_analytics_1g.limits.toml``). Make builds it in
+``build/g1`` by the rules of ``g1/grade.mk``. The releases of the 873 MHz
+grade are unchanged and rebuild as before.
+
+16.1 Clocks and port budgets
+----------------------------
+
+The clocks of both grades are listed below. Setup and hold uncertainty
+(35 and 8 ps), the 5% on-chip variation and the 10% derate on the SRAM's
+typical-only view are those of 10.1 in both grades.
+
+============================================  ==============  ==============
+Clock or bound                                873 MHz grade   1 GHz grade
+============================================  ==============  ==============
+``clk`` in ``func``                           1.145 ns        1.000 ns
+``reg_clk`` in ``func``                       4.0 ns          4.0 ns
+both clocks in ``shift``                      10 ns           10 ns
+crossings and asynchronous inputs, at most    1.145 ns        1.000 ns
+============================================  ==============  ==============
+
+Each port budget keeps its share of the core period: 40% for the event
+streams and the other core ports, 50% for the outlier stream, which crosses
+a channel to the telemetry block, and 2.0 ns of the 4.0 ns register period.
+The budgets of both grades are listed below in ps, with the inside budget
+worked out as in 10.2. Drivers and loads are unchanged (a ``BUFx2`` driver,
+4 fF, and 10 fF on the outlier stream).
+
+=================================  =====  ===========  ==========  =========  ========
+Ports                              Share  873 MHz out  873 MHz in  1 GHz out  1 GHz in
+=================================  =====  ===========  ==========  =========  ========
+event inputs, ``eventN_ready``,    40%    460          650         400        565
+``scan_in``, ``scan_out[6:0]``
+outlier stream, ``outlier_ready``  50%    575          535         500        465
+register port                      50%    2,000        1,965       2,000      1,965
+``scan_out[7]`` on ``reg_clk``     40%    460          3,505       400        3,565
+all ports in ``shift``             30%    3,000        6,965       3,000      6,965
+=================================  =====  ===========  ==========  =========  ========
+
+The share of ``scan_out[7]`` is that of the core period, and the share in
+``shift`` that of the 10 ns shift period. The crossings and the reset pins
+are bounded by one core period with ``-ignore_clock_latency`` and no hold
+check, as in 6.3, so each held word still has a full core period of
+margin.
+
+16.2 Engine time
+----------------
+
+The engine time advances by ``TIME_STEP``/1,024 ns in each cycle without a
+load (4.2). The grade's RTL patch ``g1/rtl.patch``, applied after those of
+releases 1.2 and 1.4 to a copy of ``rtl/``, sets ``TIME_STEP`` to 1,024 and
+changes nothing else. The steps are listed below.
+
+=================================  =========  ==============  ================
+Grade                              Period     Step per cycle  Engine time
+=================================  =========  ==============  ================
+873 MHz                            1.145 ns   1,172/1,024 ns  0.08% slow (4.2)
+1 GHz                              1.000 ns   1,024/1,024 ns  exact
+1 GHz with release 1.4's step      1.000 ns   1,172/1,024 ns  14.45% fast
+=================================  =========  ==============  ================
+
+With release 1.4's step the sweep would close an exchange after 87% of
+``SWEEP_TIMEOUT``. A sweep pass takes 8,192 cycles (8.2 us) under full load
+and 1,024 cycles (1.0 us) with idle ports. The pipeline is unchanged, so
+the commit latency stays at most 13 cycles, which is 13 ns at 1 GHz, and
+the event rate per 1,000 cycles is that of release 1.4.
+
+16.3 Grade setting
+------------------
+
+The core period of the 873 MHz grade is also set outside the RTL and the
+constraints, in the simulator's period, the netlist benches, the reset-state
+bench and the macro power of the drop runs. Every such figure of the grade
+comes from four values of ``g1/grade.mk``, listed below.
+
+======================  ======  ==================================================
+Setting                 Value   Used by
+======================  ======  ==================================================
+``G1_PERIOD_NS``        1.0 ns  the simulator period of the grade's make runs, the
+                                expected period of the netlist BIST and window
+                                benches (``+period_ns``, ``+expected_period_ns``),
+                                the core clock of the grade's copy of the
+                                reset-state bench
+``G1_REG_PERIOD_NS``    4.0 ns  the ``reg_clk`` of that copy
+``G1_MACRO_MW``         2.3 mW  macro power added in the clear and BIST window drop
+                                runs, one access per cycle at 1 GHz (estimate)
+``G1_STATED_MACRO_MW``  2.9 mW  macro power added in the stated-load drop maps
+======================  ======  ==================================================
+
+Sign-off drives the bench with ``+period_ns`` from the first clock of the
+design file, and its power check wants the workload at the period of the
+functional SDC. The design file, the SDC and the limits therefore carry the
+same figures, and ``make g1-setting`` compares each of them with the
+setting: the clocks of ``g1/design.json``, the clocks and every
+``set_max_delay`` of both SDCs, and the clocks, the crossing bound and the
+macro power of the locked limits. A figure that differs or a line that it
+cannot parse fails the check. ``make g1-setting-bad`` gives it copies with
+one 873 MHz figure each, and the files themselves against an 873 MHz
+setting, and each must be refused.
+
+``make g1-period-search`` searches the grade's sources, benches,
+constraints, design file and limits, and the logs, commands, reports and
+constraints of its checks and of its sign-off run, for the figures of the
+873 MHz period: 1.145 (ns), 1145 (ps), 1172 (the time step), 873 (MHz) and
+0.5725 (the reset-state bench's half period). A hit is allowed only on a
+line that names the 873 MHz grade. ``make g1-period-search-bad`` plants
+1.145 in a copy of the design file, which must be the only hit, beside a
+copy of the constraints with a line that names the 873 MHz grade, which
+must be allowed.
+
+16.4 Layout
+-----------
+
+The release 1.4 copy with the grade's step is synthesized at 1.0 ns by the
+same script and cell choice as the 873 MHz grade, which offers LVT and SLVT
+cells. The netlist holds 42,609 instances (42,597 standard cells
+and the 12 macros), among them 16,284 registers. ``OUTLIER_ENABLE`` is
+synthesized with the rest of the register file here, so the grade uses no
+spare.
+
+The layout stages of the 873 MHz grade run on that netlist with the grade's
+constraints, and keep release 1.1's floorplan, macro places, keep-outs,
+pin placement and power grid. Sign-off's ``[frozen]`` check holds ports,
+pins, pin order and outline to release 1.4's fixed DEF. Release 1.3's spare
+stage then places the same 54 islands by the same rules near the same
+units, 918 spares and 108 ties, and its output is the grade's final layout.
+Two settings of the layout differ from the 873 MHz grade, as listed below.
+
+==========================  ==========================================================
+Setting                     Change and reason
+==========================  ==========================================================
+hold repair                 ``HB1xp67`` is left out of the hold cells
+(``g1/settings.tcl``)       (``GRADE_SETTINGS``). With it, repair placed 1,390 hold
+                            cells, 1,111 of them ``HB1xp67`` and mostly two in a row
+                            on input port paths, and with the 111 port input buffers
+                            sized to delay cells 1,501 in all, over the 1,421
+                            allowed. Without it, 1,174 and 112, 1,286 in all.
+port register clocks        A group of more than eight early port-register clock
+(``flow/eco.tcl``)          pins gets a ``BUFx4`` ahead of it, not a ``BUFx2``. At
+                            1 GHz the early limit is 25 ps, and a ``BUFx2`` on about
+                            25 pins gave 72 ps of clock slew at TT against 60 ps.
+                            The layouts of releases 1.1 to 1.4 hold no such group
+                            and rebuild unchanged.
+==========================  ==========================================================
+
+Each capture register of the 873 MHz grade's worst paths is clocked 51 to
+80 ps early behind its clock gate. At 1.0 ns, with that skew, 35 ps of
+uncertainty and 14.4 ps of setup, a path has 847 ps after its launch for
+logic, buffers and wire. ``make g1-budget`` reports the worst path of each
+endpoint group at placement, with ideal clocks, against that budget. Its
+report on the grade's placement (``build/g1/pnr/reports/budget_5_placed.rpt``)
+is given below, times in ps.
+
+======================  =========  =======  =====  ==========================================
+Group                   Endpoints  Arrival  Slack  Worst endpoint
+======================  =========  =======  =====  ==========================================
+flow record update      888        888.2    35.0   ``u_update.p7_stage[0]``
+exchange decide         1,372      847.0    78.7   ``u_decide.inc_timeouts``
+event ingress           520        795.9    129.2  ``u_ingress0.head_operation[10]``
+SRAM clock gates        12         677.9    229.8  ``u_xch_bank0`` gate enable
+all registers           50,509     884.0    20.9   scan input of an ITL bank 2 entry
+======================  =========  =======  =====  ==========================================
+
+The worst path of the flow record group starts at
+``u_decide.p6_request[32]`` and passes a 16-stage ``OA332`` comparator
+chain. It arrives 41 ps after the budget, so it closes only with a capture
+clock that is not early. The SRAM clock gates' enables keep 229.8 ps,
+where their 183 ps at 873 MHz (8) less the 145 ps shorter period would
+leave about 39 ps. On the final layout the worst setup paths at
+SS run from the event data inputs, with their 400 ps outside budget,
+through two full adders into ``u_ingress*.head_operation``.
+
+16.5 Testbench
+--------------
+
+``g1/bench.patch`` adapts the testbench copy of release 1.4 to the grade.
+The bench counts 1,024/1,024 ns of engine time a cycle, its core period is
+1.0 ns unless ``+period_ns`` sets it, and ``reg_clk`` runs at 4.004 ns
+unless ``+reg_period_ns`` sets it. The latency run, whose figure is a
+sign-off goal, keeps 4.0 ns (``+reg_period_ns=4.0`` in the design file).
+
+``reg_clk`` starts 1.37 ns after the core clock. At 1.145 and 4.0 ns its
+edges move 0.565 ns a cycle across the core period. At 1.0 and 4.0 ns every
+``reg_clk`` edge lands 0.130 ns before a core edge, so each reset and
+register access would meet one alignment. At 4.004 ns the offset moves 4 ps
+a cycle and crosses the core period in 250 ``reg_clk`` cycles (1.0 us).
+The reset runs print the offsets that their cases reached, from the last
+``reg_clk`` edge to the next core edge. Those of ``make g1-sim`` are listed
+below.
+
+==========================================  ==========  =====  =======  =============
+Case                                        Run         Cases  Tenths   Offsets (ns)
+==========================================  ==========  =====  =======  =============
+core reset alone                            core_reset  39     10       0.008 to 0.992
+first access after a core reset             core_reset  39     10       0.036 to 0.988
+register-port reset alone                   reg_reset   49     10       0.004 to 0.960
+first access after a register-port reset    reg_reset   49     10       0.000 to 0.984
+==========================================  ==========  =====  =======  =============
+
+The bist run counts the BIST run's length from two ``reg_clk`` periods
+before the host sees the acknowledge, because the core raised its
+acknowledge and started BIST at least that long before. The register-port
+model admits 2 to 5 core ticks per ``reg_clk`` tick, as free-running 1 GHz
+and 250 MHz sources give when they drift. ``make model`` passes on it
+with 788,741 states.
+
+16.6 Targets
+------------
+
+The grade is signed off by its own configuration, and ``make g1-signoff``
+follows the sign-off run with the grade's own checks. ``make signoff``
+runs it after the four 873 MHz configurations. The targets of the grade and
+their checks are listed below. The measured figures are kept with the
+grade's sign-off runs.
+
+====================================  ==============  ==================================
+Target                                Limit           Check
+====================================  ==============  ==================================
+sustained event rate                  >= 750 / 1,000  sign-off ``bench`` and ``goals``
+commit latency without bank conflict  <= 13 cycles    sign-off ``bench`` and ``goals``
+setup slack, both modes at SS         >= 0            sign-off ``slack``
+hold slack, both modes at FF          >= 0            sign-off ``slack``
+port skew at port registers           <= 50 ps        sign-off ``clocks``
+``clk`` spread, registers and SRAMs   < 150 ps at SS  ``make g1-clock-census``, read
+hold cells                            <= 1,421        clock census and netlist, read
+power at the power-virus workload     <= 48.0 mW      sign-off ``power`` and ``goals``
+static IR drop per rail at 1.0 x      <= 2.4%         sign-off ``ir``
+static IR drop at the stated load     <= 3%           ``make g1-ir-maps``
+static IR drop, clear and BIST        <= 2.4%         ``make g1-ir-windows``
+SLVT share of cells                   <= 35%          ``make g1-gate``
+scan chain deviation from the mean    <= 10%          ``make g1-layout-check``
+die area                              <= 50,020 um2   sign-off ``goals``
+ports, pins, pin order, outline       release 1.4's   sign-off ``frozen``
+every cell within 30 um of an island  30 um           ``make g1-spare-census``
+sign-off verdict                      SIGNOFF PASS    grade sign-off with a record
+====================================  ==============  ==================================
+
+The project's targets for the grade are listed below.
+
+=========================  ================================================================
+Target                     Content
+=========================  ================================================================
+``g1-layout``              synthesis and the layout stages on the grade's files
+``g1-spares``              the spare stage on the grade's layout and the GDS merge
+``g1-base-check``          the four 873 MHz final DEFs must keep their checksums
+``g1-signoff``             sign-off of the grade and the targets below, from
+                           ``g1-setting`` to ``g1-period-search``
+``g1-setting``             the design file, SDC and limits against the grade setting
+                           (``g1-setting-bad``: copies with one 873 MHz figure)
+``g1-layout-check``        floorplan and scan checks of the placed grade
+``g1-gate``                scan shift against the chains before the spares, BIST with a
+                           stuck cell in each macro, macro clock pulses and the SLVT
+                           share on the final netlist at 1.0 ns (``g1-gate-bad``)
+``g1-xcheck``              the four-state reset run on the final netlist with the
+                           grade's copy of the reset-state bench (``g1-xcheck-bad``)
+``g1-spare-census``        spares by island and kind, ties, open outputs, clock leaves
+                           and the 30 um reach (``g1-spare-census-bad``)
+``g1-clock-census``        clock arrivals and hold cells at SS and FF, with the grade's
+                           own extraction (``g1-clock-census-bad``: release 1.4's)
+``g1-hold-map``            picture of the hold buffers
+``g1-ir-maps``             drop maps at the stated load, refused unless sign-off ran the
+                           workload at 1.0 ns (``g1-ir-maps-bad``: release 1.4's power)
+``g1-ir-windows``          power and drop of the clear and BIST windows, with the period
+                           that each ran at in the log (``g1-ir-windows-bad``, with a
+                           window that expects 1.145 ns)
+``g1-spare-reach``         the slack limit of a spare fix on the grade's layout
+``g1-bench-base``          the sweep run on a copy with release 1.4's step, which must
+                           fail
+``g1-period-search``       figures of the 873 MHz period in the grade's files and runs
+                           (``g1-period-search-bad``)
+``g1-sim``                 release 1.4's runs on the grade's RTL at 1.0 ns
+``g1-budget``              worst path by endpoint group at placement against 847 ps
+``g1-ci``                  the grade's lock, design and bench checks
+=========================  ================================================================
+
+16.7 Limits
+-----------
+
+The SRAM views are typical only, so every slack, power and drop figure of
+the grade through a macro is an estimate, as in the 873 MHz grade. The
+``clk`` spread and the hold cell count are read from the clock census, and
+no check fails on them. The latency run keeps ``reg_clk`` at 4.0 ns and
+so meets one clock alignment only. The spares of the grade are unused, and the slack limit of a fix on the
+grade is that of integration notes 16.4, not 14.4.

@@ -208,9 +208,10 @@ Target                     Result
                            3 ``first_*``, 3 enable runs); ``fix-sim-release`` 0 of 12
 ``fix-bench-base``         the 3 enable runs fail on release 1.2's RTL (89, 2,601 and 41
                            errors)
-``fix-sim-bad``            5 broken copies each caught with its error: direction swapped,
+``fix-sim-bad``            6 broken copies each caught with its error: direction swapped,
                            read enable inverted, read-back cut, reset 0, a disabled
-                           record still dropped and counted on a full queue
+                           record still dropped and counted on a full queue, enables
+                           10 core cycles late
 ``fix-bench-gate``         ``first_*``, the 3 enable runs, ``latency`` and ``exchanges``
                            pass on the fixed netlist; ``fix-bench-gate-base``: the enable
                            runs fail on release 1.3's netlist (89, 2,658 and 41 errors)
@@ -387,9 +388,22 @@ capacitance was taken from the extractor.
   flops, and the scan count takes the used spare flops from the fix list by
   name. The frozen exception lists the 35 nets by name, so a new fix list
   needs a new list there, which the check itself demands.
-* The enable cases accept records formed around a write either way, so an
-  enable that takes effect 10 to 20 cycles late would pass the mid-traffic
-  case (``signoff/pending``, ``bench-enable-window``).
+* The mid-traffic enable case first took a record formed from 64 core
+  edges before the write's request until its acknowledge with either
+  value, so an enable that took effect 10 to 20 core cycles late passed it.
+  The case now judges each record of a changed direction by the edge at
+  which the outlier queue sampled its enable, 10 edges after the accept,
+  against the two edges at which the core may perform the write, three and
+  four core edges after the first one at or after the register side's
+  launch. Around each write two ports send only responses, so no event
+  waits at issue. The copy ``fix_enable_late``, whose enables reach the
+  queue 10 core cycles late, fails with 37 errors, the first ``enable 3 to
+  1 in mid-traffic: write record of port 2 sampled at the latest perform
+  edge + 1 was sent``. A trial copy one cycle late passed and one two
+  cycles late failed. The ports cannot tell a late queue from a request
+  synchronizer that resolves late, so the one-cycle case stays in
+  ``signoff/pending`` (``bench-enable-window``). Four-port contention
+  around the write is no longer in the judged window.
 * The spare census checks the used flops' clock leaf against the list, but
   not that it is the nearest usable leaf of the configuration gate.
 * The port figures of ``clk`` count from the one register nearest the mean
