@@ -59,6 +59,18 @@ fix sign-off 1, stopped         sign-off     +98.6     0         n/a        0   
 fix stage, three routings       fix route    n/a       n/a       n/a        n/a         0 new  n/a         metal_fix.rst
 fix sign-off 2, recorded        sign-off     +98.6     0         +7.3       0           0      10,404      metal_fix.rst
 release 1.4, fresh clone        sign-off     +98.6     0         +7.3       0           0      10,404      release_1_4.rst
+grade synthesis, 1.0 ns         synthesis    -66.7     n/a       n/a        n/a         n/a    24,260      grade_1g.rst
+                                             est.
+grade placement                 placement    +20.9     0         n/a        n/a         n/a    26,679      grade_1g.rst
+grade first layout, routed      route        +7.6      0         +6.7       0           0      27,456      grade_1g.rst
+grade first layout, ECO         ECO          +59.6     0         +10.5      0           0      n/a         grade_1g.rst
+grade first layout,             sign-off     +64.8     0         +10.1      n/a         n/a    n/a         grade_1g.rst
+--only timing
+grade trial sign-off, spares    sign-off     +64.8     0         +10.1      0           0      10,456      grade_1g.rst
+grade hold trial, HB2 to HB4    ECO          +57.9     0         +10.7      0           0      n/a         grade_1g.rst
+grade hold trial, HB3 and HB4   ECO          +57.5     0         +9.8       0           0      n/a         grade_1g.rst
+grade sign-off 1                sign-off     +65.3     0         +10.3      0           0      10,454      grade_1g.rst
+grade sign-off 2, recorded      sign-off     +65.3     0         +10.3      0           0      10,454      grade_1g.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at
@@ -91,4 +103,11 @@ equiv, rtl, slack and clocks, and rejected M1 in the frozen check (a
 ``VIA12`` pad counts as M1) and one partly extracted net. Fix sign-off 1
 failed the same net and six pins over the slew limit and was stopped, and
 fix sign-off 2 passed on the final list with ``--record``. The fix stage
-rows give the router's own slack on its extraction.
+rows give the router's own slack on its extraction. The grade's first
+layout, before its spare islands, ran sign-off's timing checks alone and
+failed ``clocks`` on the slew of one port register group. The grade's
+trial sign-off on its spare layout failed ``bench`` on the 873 MHz bench
+copy, ``clocks`` on the same slew and ``record``. The two hold trials ran
+the grade's stages from global routing to the ECO stage on copies of the
+same clock tree. Grade sign-off 1 failed only ``record``, and grade
+sign-off 2 passed with ``--record`` on the same layout.

@@ -45,6 +45,52 @@ exchange_analytics,setup_slack_ns,0.098924
 exchange_analytics,synth_cells,42373
 exchange_analytics,timed_endpoints,67316
 exchange_analytics,wire_length_um,1.00152e+06
+exchange_analytics_1g,bench_burst_floor_permille,832
+exchange_analytics_1g,bench_burst_rate_end_ns,77491
+exchange_analytics_1g,bench_burst_rate_permille,898
+exchange_analytics_1g,bench_burst_rate_start_ns,71491
+exchange_analytics_1g,bench_commit_latency_cycles,13
+exchange_analytics_1g,bench_event_rate_end_ns,21271
+exchange_analytics_1g,bench_event_rate_permille,875
+exchange_analytics_1g,bench_event_rate_start_ns,1271
+exchange_analytics_1g,bench_one_bank_rate_end_ns,3805
+exchange_analytics_1g,bench_one_bank_rate_permille,500
+exchange_analytics_1g,bench_one_bank_rate_start_ns,805
+exchange_analytics_1g,bench_ready_after_reset_cycles,262
+exchange_analytics_1g,bench_virus_accesses_exchange_bank0,8744
+exchange_analytics_1g,bench_virus_accesses_exchange_bank1,8752
+exchange_analytics_1g,bench_virus_accesses_exchange_bank2,8752
+exchange_analytics_1g,bench_virus_accesses_exchange_bank3,8752
+exchange_analytics_1g,bench_virus_accesses_flow_bank0,2866
+exchange_analytics_1g,bench_virus_accesses_flow_bank1,2924
+exchange_analytics_1g,bench_virus_accesses_flow_bank2,2962
+exchange_analytics_1g,bench_virus_accesses_flow_bank3,2912
+exchange_analytics_1g,bench_virus_accesses_itl_bank0,2914
+exchange_analytics_1g,bench_virus_accesses_itl_bank1,2866
+exchange_analytics_1g,bench_virus_accesses_itl_bank2,2930
+exchange_analytics_1g,bench_virus_accesses_itl_bank3,2962
+exchange_analytics_1g,bench_virus_toggle_cycle_mean_permille,108
+exchange_analytics_1g,bench_virus_toggle_cycle_min_permille,98
+exchange_analytics_1g,bench_virus_toggle_word_max_permille,666
+exchange_analytics_1g,bench_virus_toggle_word_mean_permille,498
+exchange_analytics_1g,bench_virus_toggle_word_min_permille,451
+exchange_analytics_1g,bench_virus_valid_duty_port0_permille,1000
+exchange_analytics_1g,bench_virus_valid_duty_port1_permille,1000
+exchange_analytics_1g,bench_virus_valid_duty_port2_permille,1000
+exchange_analytics_1g,bench_virus_valid_duty_port3_permille,1000
+exchange_analytics_1g,cell_area_um2,10453.7
+exchange_analytics_1g,core_area_um2,47051.2
+exchange_analytics_1g,die_area_um2,50018.2
+exchange_analytics_1g,excepted_endpoints,170
+exchange_analytics_1g,exceptions,22
+exchange_analytics_1g,hold_slack_ns,0.010262
+exchange_analytics_1g,max_delays_ns,1
+exchange_analytics_1g,period_ns,1
+exchange_analytics_1g,power_mw,44.0285
+exchange_analytics_1g,setup_slack_ns,0.065274
+exchange_analytics_1g,synth_cells,42597
+exchange_analytics_1g,timed_endpoints,67436
+exchange_analytics_1g,wire_length_um,998204
 exchange_analytics_eco,bench_burst_floor_permille,828
 exchange_analytics_eco,bench_burst_rate_end_ns,83777
 exchange_analytics_eco,bench_burst_rate_permille,896
