@@ -18,7 +18,8 @@ all twelve macros. The block is built in ASAP7 for 873 MHz at SS, 0.63 V,
 switch carries twelve copies. Release 1.3 adds islands of spare cells for
 fixes after masks, and release 1.4 uses 17 of them, by changing wiring
 only, for the register `OUTLIER_ENABLE`, which enables outlier records by
-direction.
+direction. Release 1.5 adds a second grade, the same function timed at
+1 GHz, as a new layout on the same outline, pins and macro row (section 4).
 
 ![Final layout](doc/images/layout.png)
 
@@ -30,11 +31,40 @@ centre. The core is 539.51 x 90.18 um. The spare islands are marked in
 `runs/images/spare_cells.png`, and the spares and wiring of the fix in
 `runs/images/fix_map.png`.
 
-## 1 Targets
+## 1 Targets of the 1 GHz grade
+
+Each target of the 1 GHz grade (specification section 16) is listed below
+against its figure on the grade's final layout. "Grade sign-off 2" is the
+run of `signoff run signoff/exchange_analytics_1g.toml --record` in the
+project's checkout at commit `d3a0f70`, which ended **SIGNOFF PASS**, and
+the make targets ran on the same layout (`runs/grade_1g.rst`).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS | 1.0 ns, both modes, 35 ps uncertainty, 5% OCV | +65.3 ps (`func`), +921.2 ps (`shift`) | grade sign-off 2 `slack` |
+| Hold at FF | both modes, 5 ps repair margin | +10.3 ps | grade sign-off 2 `slack` |
+| Port skew at port registers | 5% of the period (50 ps) | 42.4 ps | grade sign-off 2 `clocks` |
+| `clk` spread at registers and SRAMs | under 150 ps at SS | 114.4 ps | `make g1-clock-census` |
+| Hold cells | at most 1,421 | 1,286: 1,174 hold buffers and 112 port input buffers made delay cells | `make g1-clock-census` |
+| Power on the power-virus workload | at most 48.0 mW, with 2.3 mW a macro stated | 44.03 mW | grade sign-off 2 `power` |
+| Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.81% | grade sign-off 2 `ir` |
+| Static IR drop, stated load (1.25 x cells, 2.9 mW a macro) | 3% of 0.7 V | 0.91% VDD, 1.03% VSS | `make g1-ir-maps` |
+| Static IR drop, table clear and BIST at 1.0 ns | 2.4% of 0.7 V at their own power, 2.3 mW a macro | clear 1.42% VDD, 1.24% VSS at 65.7 mW; BIST 1.98% VDD, 1.63% VSS at 79.1 mW | `make g1-ir-windows` |
+| SLVT share | at most 35% of cells | 1.82% (1,012 of 55,688) | `make g1-gate` |
+| Scan | 8 chains within 10% of the mean | 2,035 to 2,036 flops, all shift | `make g1-gate` |
+| Memory BIST, macro clock gates | all 12 macros, stuck cell in each; pulses only with `chip_enable` | pass | `make g1-gate` |
+| Outline, pins, pin order | those of the 873 MHz grade | equal to release 1.4's | grade sign-off 2 `frozen` |
+| Sustained event rate | at least 750 per 1,000 cycles | 875 | grade sign-off 2 `goals` |
+| Commit latency | at most 13 cycles | 13 | grade sign-off 2 `goals` |
+| Engine time step | exact at 1.0 ns | 1,024/1,024 ns a cycle; the 873 MHz step fails the sweep run | grade sign-off 2 `bench`, `make g1-bench-base` |
+| One grade setting | every period figure from `g1/grade.mk` | design file, SDC and limits equal to it; no 873 MHz figure in the grade's build outside lines naming that grade | `make g1-setting`, `make g1-period-search` |
+| Equivalence, DRC, LVS | proved; clean | pass | grade sign-off 2 `equiv`, `rtl`, `drc`, `lvs` |
+
+## 2 Targets of the 873 MHz grade
 
 Each target of the specification is listed below against its measured
 figure in release 1.4, the fixed layout: release 1.3's spare layout with
-the outlier enables wired from 17 of its spares (section 3). "Release run"
+the outlier enables wired from 17 of its spares (section 5). "Release run"
 is the run of `make signoff` from a fresh clone of commit `db6991d`,
 which signs off release 1.1's layout, the ECO layout of release 1.2, the
 spare layout of release 1.3 and the fixed layout, each with its own
@@ -83,7 +113,17 @@ on the spare layout; `make fix-ir-maps` gives the same drops on the fixed
 layout. `make handoff` collects the hand-off views of release 1.4 in
 `build/handoff/` with a manifest (`doc/integration.rst`, section 2).
 
-## 2 Status
+## 3 Status
+
+The 1 GHz grade of release 1.5 is signed off in the project's checkout:
+grade sign-off 2 ended **SIGNOFF PASS** with 29 checks passed, among them
+lock, frozen, equiv, rtl and goals, and every target of section 1 holds on
+its layout. Its release run, `make signoff` over all five configurations
+and `make handoff` for both grades from a fresh clone, has not been run
+yet. The 873 MHz grade's four layouts rebuild byte for byte in the
+checkout after this release's changes to the layout scripts (the grade
+settings hook and the port register delay buffer), and the figures of
+section 2 are those of release 1.4's release run.
 
 The release run of version 1.4, from a fresh clone of commit `db6991d` into
 an empty build folder, beside the locked files, ended **SIGNOFF PASS** for
@@ -107,8 +147,9 @@ Open items, none of which fails the sign-off, are listed in
 neither a test nor the equivalence checker settles, and the rise of the
 sustained rate with `WRITE_BUFFER_DEPTH`, which `make sim-depth` alone
 checks, since the bench may not override parameters. Release 1.4 adds two
-rows: `bench-enable-window`, since the mid-traffic enable case would pass an
-enable that takes effect 10 to 20 core cycles late, and
+rows: `bench-enable-window`, since the mid-traffic enable case passes an
+enable that takes effect one core cycle late (the crossing's own
+uncertainty; release 1.5 narrowed it from 10 to 20 cycles), and
 `fix-frozen-m1-except`, since the frozen exception of the fix's 35 nets may
 hide their changes on the upper layers as well, which `make fix-masks` and
 the fix stage's splice check hold instead. The weaknesses that
@@ -126,7 +167,26 @@ macro, while a compiled macro draws little with CE low, so on silicon the
 saving of the SRAM clock gates is smaller than the power figures show. The
 block is one flat level, so flat timing across a hierarchy does not apply.
 
-## 3 Release 1.4
+## 4 Release 1.5
+
+Release 1.5 adds the 1 GHz grade, the level `exchange_analytics_1g`, for a
+switch whose port-group logic runs on a 1 GHz core clock (specification
+section 16, integration notes section 16). Its function is release 1.4's,
+with the engine time step set to 1,024/1,024 ns a cycle by `g1/rtl.patch`,
+and it keeps the outline, pins, pin order, macro row, power grid and bump
+points of the 873 MHz grade, which sign-off's frozen check compares with
+release 1.4's layout. It is a new synthesis and layout of the RTL by the
+873 MHz grade's stages in `build/g1`, with its own design file
+(`g1/design.json`), constraints (`constraints/func_1g.sdc`,
+`constraints/shift_1g.sdc`), settings file (`g1/settings.tcl`, hold repair
+without `HB1xp67`) and bench patch (`g1/bench.patch`, `reg_clk` at 4.004 ns
+so that its edges walk across the core period). Release 1.3's spare islands
+are placed in it by the same stage. Every period figure of the grade comes
+from one setting in `g1/grade.mk`. The layout met 1.0 ns without the plan's
+adder, select, SLVT and clock arrival steps, and the worst paths are the
+event inputs into the ingress head registers (`runs/grade_1g.rst`).
+
+## 5 Release 1.4
 
 Release 1.4 adds `OUTLIER_ENABLE` at word address 0x006 (RW, reset 0x3):
 bit 0 enables read outliers and bit 1 write outliers, and a response whose
@@ -160,7 +220,7 @@ The figures before and after the fix are listed below
 | masks changed | base layers and M1 to M7 | V1, V2, V3, M2, M3, M4 |
 | scan chains | 2,032 to 2,060 flops, chains 4 and 6 invert | chain 4 two flops longer (2,035), polarity kept |
 
-## 4 Release 1.3
+## 6 Release 1.3
 
 Release 1.3 (release commit `a4433fd`) places 54 islands of 17 RVT spares
 and two ties each in the free sites of release 1.2's layout, so that a
@@ -172,7 +232,7 @@ nearest usable leaf of the `clk` tree. It kept every target of release 1.2
 at setup +98.6 ps, hold +8.3 ps and 38.86 mW, with 918 spares and 108 ties
 and every logic cell within 27.05 um of an island.
 
-## 5 Release 1.2
+## 7 Release 1.2
 
 Release 1.2 (release commit `7b0265e`) adds the register
 `FIRST_RESPONSE_THRESHOLD` at word address 0x005 and outlier records for a
@@ -189,7 +249,7 @@ off with `signoff/exchange_analytics_eco.toml` (`runs/eco_first_response.rst`,
 polarity of chain 4, so a test program of release 1.1 must be regenerated,
 and it placed new cells, so it changed base layers.
 
-## 6 Release 1.1
+## 8 Release 1.1
 
 Release 1.1 (commit `4c3ef45`) gates the SRAM clocks inside `sram_256x128`
 with `chip_enable` and puts the register file's rarely written registers
@@ -200,7 +260,7 @@ The table clear and BIST now draw more than the workload (57.6 and 69.3 mW)
 and stay within 2.4% of drop at their own power (`runs/power_recovery.rst`,
 `runs/release_1_1.rst`, integration notes section 9.3).
 
-## 7 Release 1.0
+## 9 Release 1.0
 
 Release 1.0 is commit `329ad9c`, which still builds release 1.0. Its release
 run, from a fresh clone with no locked files beside it, passed sign-off with
@@ -220,7 +280,7 @@ that release are listed below.
 | `bench-bank-accesses` | accesses per bank counted from the reference model, not at the macro pins |
 | `bench-outlier-order` | the burst phase assumes acceptance order for outliers where the interface leaves it free |
 
-## 8 Building
+## 10 Building
 
 The design builds from this checkout and the installed tools. `make
 signoff` rebuilds every result from synthesis to release 1.1's final layout,
@@ -233,11 +293,14 @@ byte-identical to release 1.2's, adds the spare islands and signs the spare
 layout off with `signoff/exchange_analytics_spares.toml`, checks that the
 spare layout is byte-identical to release 1.3's, makes the metal-only fix of
 release 1.4 and signs the fixed layout off with
-`signoff/exchange_analytics_fix.toml`, each with the project's checks on its
+`signoff/exchange_analytics_fix.toml`, checks that the fixed layout is
+byte-identical to release 1.4's, and then synthesizes and lays out the
+1 GHz grade in `build/g1` and signs it off with
+`signoff/exchange_analytics_1g.toml`, each with the project's checks on its
 layout. `make handoff` collects the hand-off views of release 1.4 from the
 fixed layout (GDS, LEF, Liberty, netlists, SPEF, SDC, IR maps and the
-netlist simulation logs) and stops unless that layout's sign-off ended in
-SIGNOFF PASS. The stages are `make synth`, `make outline` (run once, at RTL
+netlist simulation logs) and those of the 1 GHz grade, and stops unless
+both layouts' sign-offs ended in SIGNOFF PASS. The stages are `make synth`, `make outline` (run once, at RTL
 freeze), `make place`, the later layout stages named in `tools/README.rst`,
 and the targets of the ECO, the spare stage and the fix (specification
 sections 13.3, 14.2 and 15.4). `make model` runs the protocol models, `make
@@ -256,7 +319,9 @@ patched copy, the spare and fix configurations' lock and design checks, the unit
 testbenches, the flow through global placement with its constraint and
 supply checks, the equivalence proof of the placed netlist, the early
 sign-off run, the floorplan and scan target check and the netlist scan,
-BIST and macro clock pulse benches, and prints a count of passed and failed
+BIST and macro clock pulse benches, then the 1 GHz grade's lock, design and
+bench checks and its flow through global placement with the equivalence
+proof and the early sign-off run, and prints a count of passed and failed
 steps. The hand-off of an earlier layout is built by naming it, for release
 1.3 with `make handoff HANDOFF_LAYOUT=build/spares/pnr
 HANDOFF_DATABASE=build/spares/pnr/spares.odb HANDOFF_STAGE=spares
@@ -275,19 +340,20 @@ HANDOFF_CONFIG=signoff/exchange_analytics_eco.toml
 1.2:eco:build/eco/pnr/final.def:eco/first_response.eco"
 HANDOFF_HASHES=eco/release_1_1.sha256 HANDOFF_MASKS=`.
 
-## 9 Tools
+## 11 Tools
 
 Sign-off is the installed `signoff` command (`signoff run
 signoff/exchange_analytics.toml`, with `signoff/exchange_analytics_eco.toml`
-for the ECO, `signoff/exchange_analytics_spares.toml` for the spare layout
-and `signoff/exchange_analytics_fix.toml` for the fixed layout), which this
+for the ECO, `signoff/exchange_analytics_spares.toml` for the spare layout,
+`signoff/exchange_analytics_fix.toml` for the fixed layout and
+`signoff/exchange_analytics_1g.toml` for the 1 GHz grade), which this
 project needs and does not contain. Only SIGNOFF PASS
 counts as signed off. The synthesis tool, the router, the simulator and the
 equivalence checker, their versions and the step each runs are given in
 `tools/README.rst`. Verilator, OpenROAD and KLayout come with the machine,
 and `make model` needs the Debian package rumur.
 
-## 10 Contents
+## 12 Contents
 
 The folders of the repository are listed below.
 
@@ -297,12 +363,13 @@ The folders of the repository are listed below.
 | `eco/` | release 1.2: RTL, model and testbench patches, the ECO logic list and its generator |
 | `spares/` | release 1.3: the checksum of release 1.2's final DEF, on which the spare stage starts |
 | `fix/` | release 1.4: RTL and bench patches, the fix list, its generator's exclusions and the checksum of release 1.3's final DEF |
+| `g1/` | release 1.5, the 1 GHz grade: RTL and bench patches, design file, grade setting and make rules, layout settings, and the checksum of release 1.4's final DEF |
 | `tb/` | top-level testbench, reference model, cell and macro models for simulation |
 | `tests/` | unit benches, netlist scan, BIST, macro clock pulse and power window benches, test inputs in `tests/cases/` |
 | `model/` | protocol models of the exchange messages, the pipeline and the register crossing |
-| `constraints/` | SDC of the functional and shift modes |
+| `constraints/` | SDC of the functional and shift modes, for each grade |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, spare and fix scripts |
-| `signoff/` | sign-off configurations of the block, the ECO, the spare and the fixed layout, locked limits and the pending list |
+| `signoff/` | sign-off configurations of the block, the ECO, the spare and the fixed layout and the 1 GHz grade, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, models |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the four tools |
