@@ -2,9 +2,13 @@
 # handoff.mk : hand-off folder for chip integration
 # ======================================================================
 
-HANDOFF_DIR      := $(BUILD)/handoff
+# A grade made by another make has its views in a folder inside
+# HANDOFF_ROOT, and one manifest covers them all.
+HANDOFF_ROOT     := $(BUILD)/handoff
+HANDOFF_DIR      := $(HANDOFF_ROOT)
 HANDOFF_WORK     := $(BUILD)/handoff_work
 HANDOFF_VERDICT  := $(HANDOFF_WORK)/check/verdict.txt
+HANDOFF_GRADE    := $(HANDOFF_WORK)/check/grade.args
 
 # Layout, its sign-off run, and the configuration for sign-off's own
 # extraction when the layout's files are newer than that run
@@ -32,7 +36,7 @@ HANDOFF_SLACK_TOLERANCE ?= 2.0
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 mode_sdc   = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 
-HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pg.v \
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).def $(TOP).v $(TOP)_pg.v \
                  $(foreach corner,$(HANDOFF_CORNERS),liberty/$(TOP)_$(corner).lib spef/$(TOP)_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$(TOP)_$(mode)_$(corner).sdc)) \
                  ir/VDD_drop.png ir/VSS_drop.png ir/VDD.voltage.csv ir/VSS.voltage.csv ir/ir_summary.txt \
@@ -45,11 +49,15 @@ HANDOFF_FILES += $(if $(HANDOFF_MASKS),reports/changed_masks.txt)
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check/slacks_$(mode).txt) \
                   $(HANDOFF_WORK)/check/corners.txt $(HANDOFF_WORK)/check/lef.txt
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-grade handoff-bad
 
-handoff: $(HANDOFF_VERDICT) $(HANDOFF_DIR)/manifest.tsv
+handoff: $(HANDOFF_VERDICT) $(HANDOFF_ROOT)/manifest.tsv
 	@cat $(HANDOFF_DIR)/reports/views.txt $(HANDOFF_DIR)/reports/port_slacks.txt $(HANDOFF_DIR)/reports/port_budgets.txt
-	@echo "hand-off: $(HANDOFF_DIR), $$(($$(grep -c -v '^#' $(HANDOFF_DIR)/manifest.tsv) - 1)) files listed in manifest.tsv"
+	@echo "hand-off: $(HANDOFF_ROOT), $$(($$(grep -c -v '^#' $(HANDOFF_ROOT)/manifest.tsv) - 1)) files listed in manifest.tsv"
+
+# The views of one grade without the manifest, for a make of another grade
+handoff-grade: $(HANDOFF_VERDICT) $(HANDOFF_GRADE)
+	@cat $(HANDOFF_DIR)/reports/views.txt $(HANDOFF_DIR)/reports/port_slacks.txt $(HANDOFF_DIR)/reports/port_budgets.txt
 
 # ----------------------------------------------------------------------
 # Verdict of the sign-off run
@@ -114,6 +122,10 @@ $(HANDOFF_WORK)/check/layout.txt: $(HANDOFF_VERDICT) $(HANDOFF_LAYOUT)/final.def
 # Layout, netlists and parasitics
 # ----------------------------------------------------------------------
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_WORK)/check/layout.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).def: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_WORK)/check/layout.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -293,26 +305,36 @@ $(HANDOFF_DIR)/simulation/scan_shift.log $(HANDOFF_DIR)/simulation/bist.log: $(H
 # ----------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------
-# The header lists each stage with what it added and the hash of its
-# final DEF. The stage DEFs are read, never made, from here: a stamp
-# holds their hashes so that the manifest is written again when one
-# changes.
+# The header lists each grade with its sign-off run, and each stage with
+# what it added and the hash of its final DEF. The stage DEFs are read,
+# never made, from here: a stamp holds their hashes so that the manifest
+# is written again when one changes. Each grade's rules write that
+# grade's arguments of the manifest, one a line, and the includes of
+# other grades add their files to HANDOFF_OTHER_GRADES. The files are
+# written again whenever a view changes, so the manifest follows.
+HANDOFF_OTHER_GRADES ?=
 HANDOFF_STAGE_SUMS  := $(HANDOFF_WORK)/check/stages.txt
 HANDOFF_STAGE_FILES  = $(foreach stage,$(HANDOFF_STAGES),$(word 3,$(subst :, ,$(stage))) \
                        $(wildcard $(word 4,$(subst :, ,$(stage)))))
-handoff_manifest     = $(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) --report $(handoff_from)/report.json --signoff $(HANDOFF_REPORT) \
+handoff_grade_args   = --folder $(HANDOFF_DIR) --report $(handoff_from)/report.json --signoff $(HANDOFF_REPORT) \
                        --netlist $(HANDOFF_GATE)/final/netlist.txt --simulated $(HANDOFF_GATE)/final/netlist.v \
                        --handed $(TOP).v --layout $(HANDOFF_LAYOUT)/final.def \
+                       --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --macro-mw $(IR_MACRO_MW) \
                        $(foreach stage,$(1),--stage $(subst :, ,$(stage))) --release-hashes $(2) --require $(HANDOFF_FILES)
+handoff_manifest     = $(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) $(1)
 
 $(HANDOFF_STAGE_SUMS): FORCE
 	@mkdir -p $(@D)
 	@{ printf '%s\n' $(HANDOFF_STAGES) $(HANDOFF_HASHES); sha256sum $(HANDOFF_STAGE_FILES) $(HANDOFF_HASHES) < /dev/null 2>&1 || true; } > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-$(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) $(HANDOFF_INPUTS) $(HANDOFF_STAGE_SUMS) \
-                             flow/manifest.py
-	$(call handoff_manifest,$(HANDOFF_STAGES),$(HANDOFF_HASHES)) > $@.next
+$(HANDOFF_GRADE): $(HANDOFF_VERDICT) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS) $(HANDOFF_INPUTS) \
+                  $(HANDOFF_STAGE_SUMS)
+	@printf '%s\n' $(call handoff_grade_args,$(HANDOFF_STAGES),$(HANDOFF_HASHES)) > $@.next
+	@mv $@.next $@
+
+$(HANDOFF_ROOT)/manifest.tsv: $(HANDOFF_GRADE) flow/manifest.py
+	$(call handoff_manifest,$(HANDOFF_GRADE) $(HANDOFF_OTHER_GRADES)) > $@.next
 	@sed -n '1,/^# written/p' $@.next
 	@mv $@.next $@
 
@@ -324,9 +346,14 @@ $(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HAN
 # view that holds the slow delays, an abstract with M9 blocked, and a
 # sign-off report of another layout. That case names release 1.1's DEF,
 # so its copy is aimed at the DEF of the layout handed over. The
-# manifest must then refuse a release hash file that gives another hash
-# for its DEF, and a stage whose DEF is missing.
-HANDOFF_BAD := $(HANDOFF_WORK)/bad
+# manifest must then refuse, for the grade: a release hash file that
+# gives another hash for its DEF, that report of another layout as the
+# extraction's, a stage whose DEF is missing, a sign-off report that
+# ends in SIGNOFF FAIL, and a functional SDC that the sign-off run did
+# not read. The cases of other grades follow (HANDOFF_OTHER_BAD).
+HANDOFF_BAD       := $(HANDOFF_WORK)/bad
+HANDOFF_OTHER_SDC ?= tests/cases/func_unmatched.sdc
+HANDOFF_OTHER_BAD ?=
 
 # Arguments: command, case name, check name, and the message where it is
 # not the check's FAIL line
@@ -343,8 +370,19 @@ HANDOFF_BAD_HASHES    = $(filter-out $(lastword $(HANDOFF_HASHES)),$(HANDOFF_HAS
                         $(HANDOFF_BAD)/$(notdir $(lastword $(HANDOFF_HASHES)))
 HANDOFF_BAD_STAGES    = 1.0:layout:$(HANDOFF_BAD)/missing.def $(HANDOFF_STAGES)
 HANDOFF_OTHER_LAYOUT  = ^      the run judged $(HANDOFF_LAYOUT)/final.def $(HANDOFF_EMPTY_HASH),
-HANDOFF_OTHER_RELEASE = ^manifest: stage [0-9.]*: .* gives $(HANDOFF_EMPTY_HASH)
-HANDOFF_MISSING_STAGE = ^manifest: stage 1.0: its final DEF $(HANDOFF_BAD)/missing.def is missing
+HANDOFF_OTHER_RELEASE = ^manifest: $(HANDOFF_DIR): stage [0-9.]*: .* gives $(HANDOFF_EMPTY_HASH)
+HANDOFF_OTHER_JUDGED  = ^manifest: $(HANDOFF_DIR): stage [0-9.]*: the sign-off run read $(HANDOFF_LAYOUT)/final.def as $(HANDOFF_EMPTY_HASH)
+HANDOFF_MISSING_STAGE = ^manifest: $(HANDOFF_DIR): stage 1.0: its final DEF $(HANDOFF_BAD)/missing.def is missing
+HANDOFF_FAILED        = ^manifest: $(HANDOFF_DIR): $(HANDOFF_BAD)/failed.json ends in SIGNOFF FAIL, and only SIGNOFF PASS
+HANDOFF_UNREAD_SDC    = ^manifest: $(HANDOFF_DIR): $(HANDOFF_REPORT) did not read $(HANDOFF_OTHER_SDC)$$
+
+# Arguments: case name, stages, release hash files, and a sed script for
+# the argument lines. The grade's arguments are written to CASE.args and
+# the manifest reads them with those of the other grades.
+define handoff_bad_grade
+	@printf '%s\n' $(call handoff_grade_args,$(2),$(3)) | sed -e '$(4)' > $(HANDOFF_BAD)/$(1).args
+endef
+handoff_bad_manifest = $(call handoff_manifest,$(HANDOFF_BAD)/$(1).args $(HANDOFF_OTHER_GRADES))
 
 define handoff_bad_copy
 	@sed -f $(or $(4),tests/cases/$(1).sed) $(2) > $(3)
@@ -355,7 +393,7 @@ endef
 # oldest file, and an older leftover would fail the other_layout case
 # for its date rather than for the hash.
 handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spef/$(TOP)_slow.spef \
-             $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/manifest.tsv
+             $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_GRADE)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	$(call handoff_bad_copy,handoff_no_arrival,$(FUNC_SDC),$(HANDOFF_BAD)/no_arrival.sdc)
 	@$(call handoff_env,slow) SDC_FILE=$(HANDOFF_BAD)/no_arrival.sdc PORT_SLACKS=$(HANDOFF_BAD)/no_arrival.tsv \
@@ -372,11 +410,24 @@ handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spe
 	$(call handoff_bad_copy,handoff_other_layout,$(handoff_from)/report.json,$(HANDOFF_BAD)/other_layout.json,$(HANDOFF_BAD)/other_layout.sed)
 	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py layout --report $(HANDOFF_BAD)/other_layout.json \
 		--layout $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds,other_layout,layout,$(HANDOFF_OTHER_LAYOUT))
-	@test -n "$(HANDOFF_HASHES)" || { echo "other_release: no release hash file to change"; exit 1; }
+ifneq ($(HANDOFF_HASHES),)
 	@echo 's/^[0-9a-f]*/$(HANDOFF_EMPTY_HASH)/' > $(HANDOFF_BAD)/other_release.sed
 	$(call handoff_bad_copy,handoff_other_release,$(lastword $(HANDOFF_HASHES)),$(lastword $(HANDOFF_BAD_HASHES)),$(HANDOFF_BAD)/other_release.sed)
-	$(call handoff_must_fail,$(call handoff_manifest,$(HANDOFF_STAGES),$(HANDOFF_BAD_HASHES)),other_release,manifest,$(HANDOFF_OTHER_RELEASE))
-	$(call handoff_must_fail,$(call handoff_manifest,$(HANDOFF_BAD_STAGES),$(HANDOFF_HASHES)),missing_stage,manifest,$(HANDOFF_MISSING_STAGE))
+	$(call handoff_bad_grade,other_release,$(HANDOFF_STAGES),$(HANDOFF_BAD_HASHES))
+	$(call handoff_must_fail,$(call handoff_bad_manifest,other_release),other_release,manifest,$(HANDOFF_OTHER_RELEASE))
+else
+	@echo "other_release: not run, the stages of $(HANDOFF_DIR) have no release hash file"
+endif
+	$(call handoff_bad_grade,other_judged,$(HANDOFF_STAGES),$(HANDOFF_HASHES),/^--report$$/{n;s|.*|$(HANDOFF_BAD)/other_layout.json|;})
+	$(call handoff_must_fail,$(call handoff_bad_manifest,other_judged),other_judged,manifest,$(HANDOFF_OTHER_JUDGED))
+	$(call handoff_bad_grade,missing_stage,$(HANDOFF_BAD_STAGES),$(HANDOFF_HASHES))
+	$(call handoff_must_fail,$(call handoff_bad_manifest,missing_stage),missing_stage,manifest,$(HANDOFF_MISSING_STAGE))
+	$(call handoff_bad_copy,handoff_verdict_fail,$(HANDOFF_REPORT),$(HANDOFF_BAD)/failed.json)
+	$(call handoff_bad_grade,failed,$(HANDOFF_STAGES),$(HANDOFF_HASHES),/^--signoff$$/{n;s|.*|$(HANDOFF_BAD)/failed.json|;})
+	$(call handoff_must_fail,$(call handoff_bad_manifest,failed),failed,manifest,$(HANDOFF_FAILED))
+	$(call handoff_bad_grade,unread_sdc,$(HANDOFF_STAGES),$(HANDOFF_HASHES),/^--func-sdc$$/{n;s|.*|$(HANDOFF_OTHER_SDC)|;})
+	$(call handoff_must_fail,$(call handoff_bad_manifest,unread_sdc),unread_sdc,manifest,$(HANDOFF_UNREAD_SDC))
+	@for target in $(HANDOFF_OTHER_BAD); do $(MAKE) --no-print-directory $$target || exit 1; done
 
 # ----------------------------------------------------------------------
 # Stop on a verdict other than SIGNOFF PASS, seen to fail
@@ -390,9 +441,11 @@ handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spe
 # the layout check or the netlist simulations, and make's own rules must
 # show the verdict as the first prerequisite of those two and of handoff.
 # make handoff itself is not run here: a step out of order would start
-# the layout's stages in the shared build.
-HANDOFF_STOP_BAD   := $(HANDOFF_WORK)/stop-bad
-HANDOFF_STOP_CASES := passed failed missing absent other
+# the layout's stages in the shared build. The cases of other grades
+# follow (HANDOFF_OTHER_STOP_BAD).
+HANDOFF_STOP_BAD       := $(HANDOFF_WORK)/stop-bad
+HANDOFF_STOP_CASES     := passed failed missing absent other
+HANDOFF_OTHER_STOP_BAD ?=
 
 .PHONY: handoff-stop-bad
 handoff-stop-bad:
@@ -435,11 +488,12 @@ handoff-stop-bad:
 	done; \
 	rules=$$($(MAKE) --no-print-directory -pq FORCE 2>/dev/null); \
 	for rule in "handoff" "$(HANDOFF_WORK)/check/layout.txt" "$(HANDOFF_GATE)/summary.txt"; do \
-		if printf '%s\n' "$$rules" | grep -q -E "^$$rule: $(HANDOFF_VERDICT)( |$$$$)"; then \
+		if printf '%s\n' "$$rules" | grep -q -E "^$$rule: $(HANDOFF_VERDICT)( |$$)"; then \
 			echo "handoff-stop-bad: $$rule waits for the verdict"; \
 		else echo "handoff-stop-bad: $$rule does not take the verdict first"; status=1; fi; \
 	done; \
 	if [ -n "$$(find $(HANDOFF_DIR) -newer $(HANDOFF_STOP_BAD)/started 2>/dev/null | head -n 1)" ]; then \
 		echo "handoff-stop-bad: $(HANDOFF_DIR) changed during the cases"; status=1; \
 	fi; \
+	for target in $(HANDOFF_OTHER_STOP_BAD); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
