@@ -50,13 +50,16 @@ layout and from the sign-off run that judged that layout, and ``make
 handoff`` stops before it writes any file unless that run ended in SIGNOFF
 PASS for the layout as it is. From release 1.4 the final layout is the
 fixed layout (``build/fix/pnr``) and its run is that of
-``signoff/exchange_analytics_fix.toml``. ``manifest.tsv`` lists every file
+``signoff/exchange_analytics_fix.toml``. From release 1.5 the folder also holds the 1 GHz grade's
+views in ``1g/`` (16.1), and make writes no file of either grade unless
+both runs passed. ``manifest.tsv`` lists every file of both grades
 with its corner, the stage it comes from, its SHA-256 checksum and, where a
 figure is an estimate, the reason. Its first lines give the source commit,
-the sign-off run and its verdict, and the four stages of the layout, each
+the sign-off run of each grade, and the stages of both grades, each
 with the checksum of its final DEF: release 1.1's layout, release 1.2's ECO
-of ``eco/first_response.eco``, release 1.3's spare islands and release
-1.4's metal-only fix of ``fix/outlier_enable.fix``. The changed-mask list of
+of ``eco/first_response.eco``, release 1.3's spare islands, release
+1.4's metal-only fix of ``fix/outlier_enable.fix`` and the grade's own
+layout (16.1). The changed-mask list of
 the fix (``make fix-masks``, ``build/fix/masks/mask_diff.rpt``) goes with
 the hand-off. The files are listed below.
 
@@ -65,6 +68,7 @@ File in build/handoff                            Corner  Content
 ===============================================  ======  ===================================================
 ``exchange_analytics.gds``                       all     final layout, with the SRAM macros as empty cells
 ``exchange_analytics.lef``                       all     abstract, see 2.2
+``exchange_analytics.def``                       all     final layout, DEF
 ``exchange_analytics.v``, ``_pg.v``              all     final netlist, without and with supply pins
 ``liberty/exchange_analytics_slow.lib``          SS      timing model, see 2.3
 ``liberty/exchange_analytics_typical.lib``       TT      timing model
@@ -966,7 +970,7 @@ sign-off run. Make writes no file of either grade unless the sign-off runs
 of both ended in SIGNOFF PASS for their layouts as they are. The views are
 the following:
 
-* GDS, LEF abstract and the netlist without and with supply pins
+* GDS, LEF abstract, DEF and the netlist without and with supply pins
 * Liberty models at the slow, typical and fast corners, each written in a
   session of its own corner
 * sign-off's extraction under the three corner names
@@ -978,8 +982,20 @@ the following:
   budget, port slack and view reports
 
 The pins of the LEF abstract equal those of release 1.4, and the views of
-the two grades must not be mixed. The hand-off SDC of either grade holds
-the clock arrivals of its own layout.
+the two grades must not be mixed. Both grades use the same cell and
+library names, so their views cannot be loaded side by side in one
+session. The hand-off SDC of either grade holds the clock arrivals of its
+own layout.
+
+The first lines of ``manifest.tsv`` give the source commit, one line for
+each grade (its folder, ``clk`` period, final DEF, the netlist that the
+simulations ran on and its sign-off run), and five stages with the
+checksum of each final DEF: releases 1.1 to 1.4 as in section 2, and the
+grade's own layout (1.5), a new layout of the RTL at 1,000 ps with 54
+spare islands. The manifest refuses a grade whose sign-off run did not
+read the SDC that its hand-off SDC is made from. The grade's layout carries
+no fix, so it has no changed-mask list, and every spare flop is left out
+of the scan count.
 
 16.2 Port budgets
 -----------------
