@@ -16,7 +16,9 @@ the synthesis, the first placed timing against the plan's budget, each
 change that a report called for, the figures at the end, the worst paths
 and what failed or went unchecked. Sign-off figures are those of grade
 sign-off 2, which wrote the grade's rows of ``runs/signoff.csv``
-(``--record``), unless a row names another run.
+(``--record``), unless a row names another run. The release run of
+version 1.5 rebuilt the same final DEF byte for byte and gave the same
+figures (``runs/release_1_5.rst``).
 
 1 Synthesis
 ===========

@@ -71,6 +71,7 @@ grade hold trial, HB2 to HB4    ECO          +57.9     0         +10.7      0   
 grade hold trial, HB3 and HB4   ECO          +57.5     0         +9.8       0           0      n/a         grade_1g.rst
 grade sign-off 1                sign-off     +65.3     0         +10.3      0           0      10,454      grade_1g.rst
 grade sign-off 2, recorded      sign-off     +65.3     0         +10.3      0           0      10,454      grade_1g.rst
+release 1.5, fresh clone        sign-off     +65.3     0         +10.3      0           0      10,454      release_1_5.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at

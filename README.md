@@ -34,41 +34,46 @@ centre. The core is 539.51 x 90.18 um. The spare islands are marked in
 ## 1 Targets of the 1 GHz grade
 
 Each target of the 1 GHz grade (specification section 16) is listed below
-against its figure on the grade's final layout. "Grade sign-off 2" is the
-run of `signoff run signoff/exchange_analytics_1g.toml --record` in the
-project's checkout at commit `d3a0f70`, which ended **SIGNOFF PASS**, and
-the make targets ran on the same layout (`runs/grade_1g.rst`).
+against its figure on the grade's final layout. "Release run" is the run of
+`make signoff` from a fresh clone of commit `6bd8a08`, which signs off the
+four layouts of the 873 MHz grade and then the 1 GHz grade with
+`signoff/exchange_analytics_1g.toml` (`runs/release_1_5.rst`). The make
+targets in the last column ran on the grade's layout within that run.
+Grade sign-off 2 in the project's checkout gave the same figures on the
+byte-identical layout (`runs/grade_1g.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 ns, both modes, 35 ps uncertainty, 5% OCV | +65.3 ps (`func`), +921.2 ps (`shift`) | grade sign-off 2 `slack` |
-| Hold at FF | both modes, 5 ps repair margin | +10.3 ps | grade sign-off 2 `slack` |
-| Port skew at port registers | 5% of the period (50 ps) | 42.4 ps | grade sign-off 2 `clocks` |
+| Core clock, setup at SS | 1.0 ns, both modes, 35 ps uncertainty, 5% OCV | +65.3 ps (`func`), +921.2 ps (`shift`) | release run `slack` |
+| Hold at FF | both modes, 5 ps repair margin | +10.3 ps | release run `slack` |
+| Port skew at port registers | 5% of the period (50 ps) | 42.4 ps | release run `clocks` |
 | `clk` spread at registers and SRAMs | under 150 ps at SS | 114.4 ps | `make g1-clock-census` |
 | Hold cells | at most 1,421 | 1,286: 1,174 hold buffers and 112 port input buffers made delay cells | `make g1-clock-census` |
-| Power on the power-virus workload | at most 48.0 mW, with 2.3 mW a macro stated | 44.03 mW | grade sign-off 2 `power` |
-| Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.81% | grade sign-off 2 `ir` |
+| Power on the power-virus workload | at most 48.0 mW, with 2.3 mW a macro stated | 44.03 mW | release run `power` |
+| Static IR drop, 1.0 x power-virus power | 2.4% of 0.7 V | 0.81% | release run `ir` |
 | Static IR drop, stated load (1.25 x cells, 2.9 mW a macro) | 3% of 0.7 V | 0.91% VDD, 1.03% VSS | `make g1-ir-maps` |
 | Static IR drop, table clear and BIST at 1.0 ns | 2.4% of 0.7 V at their own power, 2.3 mW a macro | clear 1.42% VDD, 1.24% VSS at 65.7 mW; BIST 1.98% VDD, 1.63% VSS at 79.1 mW | `make g1-ir-windows` |
 | SLVT share | at most 35% of cells | 1.82% (1,012 of 55,688) | `make g1-gate` |
 | Scan | 8 chains within 10% of the mean | 2,035 to 2,036 flops, all shift | `make g1-gate` |
 | Memory BIST, macro clock gates | all 12 macros, stuck cell in each; pulses only with `chip_enable` | pass | `make g1-gate` |
-| Outline, pins, pin order | those of the 873 MHz grade | equal to release 1.4's | grade sign-off 2 `frozen` |
-| Sustained event rate | at least 750 per 1,000 cycles | 875 | grade sign-off 2 `goals` |
-| Commit latency | at most 13 cycles | 13 | grade sign-off 2 `goals` |
-| Engine time step | exact at 1.0 ns | 1,024/1,024 ns a cycle; the 873 MHz step fails the sweep run | grade sign-off 2 `bench`, `make g1-bench-base` |
+| Outline, pins, pin order | those of the 873 MHz grade | equal to release 1.4's | release run `frozen` |
+| Sustained event rate | at least 750 per 1,000 cycles | 875 | release run `goals` |
+| Commit latency | at most 13 cycles | 13 | release run `goals` |
+| Engine time step | exact at 1.0 ns | 1,024/1,024 ns a cycle; the 873 MHz step fails the sweep run | release run `bench`, `make g1-bench-base` |
 | One grade setting | every period figure from `g1/grade.mk` | design file, SDC and limits equal to it; no 873 MHz figure in the grade's build outside lines naming that grade | `make g1-setting`, `make g1-period-search` |
-| Equivalence, DRC, LVS | proved; clean | pass | grade sign-off 2 `equiv`, `rtl`, `drc`, `lvs` |
+| Equivalence, DRC, LVS | proved; clean | pass | release run `equiv`, `rtl`, `drc`, `lvs` |
 
 ## 2 Targets of the 873 MHz grade
 
 Each target of the specification is listed below against its measured
 figure in release 1.4, the fixed layout: release 1.3's spare layout with
 the outlier enables wired from 17 of its spares (section 5). "Release run"
-is the run of `make signoff` from a fresh clone of commit `db6991d`,
+is the run of `make signoff` from a fresh clone of commit `6bd8a08`,
 which signs off release 1.1's layout, the ECO layout of release 1.2, the
 spare layout of release 1.3 and the fixed layout, each with its own
-configuration (`runs/release_1_4.rst`). The make targets in the last column
+configuration and each byte-identical to its release
+(`runs/release_1_5.rst`); release 1.4's own release run from `db6991d`
+gave the same figures (`runs/release_1_4.rst`). The make targets in the last column
 ran on the fixed layout within `make signoff` (`make fix-census`, `make
 fix-masks`, `make fix-timing`, `make fix-gate`, `make fix-bench-gate`,
 `make fix-xcheck`, `make fix-ir-maps`, `make fix-clock-census`) or in the
@@ -115,31 +120,21 @@ layout. `make handoff` collects the hand-off views of release 1.4 in
 
 ## 3 Status
 
-The 1 GHz grade of release 1.5 is signed off in the project's checkout:
-grade sign-off 2 ended **SIGNOFF PASS** with 29 checks passed, among them
-lock, frozen, equiv, rtl and goals, and every target of section 1 holds on
-its layout. Its release run, `make signoff` over all five configurations
-and `make handoff` for both grades from a fresh clone, has not been run
-yet. The 873 MHz grade's four layouts rebuild byte for byte in the
-checkout after this release's changes to the layout scripts (the grade
-settings hook and the port register delay buffer), and the figures of
-section 2 are those of release 1.4's release run.
+The release run of version 1.5, from a fresh clone of commit `6bd8a08`
+into an empty build folder, beside the locked files, ended **SIGNOFF PASS**
+for all five configurations: release 1.1's layout with 29 checks passed,
+the ECO, spare and fixed layouts of releases 1.2 to 1.4 with 30 each, all
+four rebuilt byte for byte, and the 1 GHz grade with 30, among them lock,
+frozen, equiv, rtl, goals and record. Every project check of `make
+signoff` passed, 51 steps (8,166 s, peak 12.3 GB), and `make handoff` wrote
+the views of both grades, 81 files under one manifest that names the
+source commit and five stages (`runs/release_1_5.rst`). Continuous
+integration (`.ci/run`) passed its 14 steps, the grade's among them, in
+647 s from a fresh clone of `6bd8a08` with an empty HOME. The commits after
+`6bd8a08` change documents, run records and this file.
 
-The release run of version 1.4, from a fresh clone of commit `db6991d` into
-an empty build folder, beside the locked files, ended **SIGNOFF PASS** for
-all four configurations: release 1.1's layout, rebuilt byte for byte, with
-29 checks passed, the ECO layout of release 1.2 and the spare layout of
-release 1.3, each rebuilt byte for byte, with 30, and the fixed layout with
-30, among them lock, frozen, equiv, rtl, goals and record. Every project
-check of `make signoff` passed on the four layouts (5,957 s, peak
-10.2 GB), and `make handoff` built the hand-off of release 1.4 from the
-fixed layout, 40 files with the changed-mask list, its manifest naming the
-source commit and the four stages (`runs/release_1_4.rst`). The fix
-configuration's figures are those of fix sign-off 2, which
-`runs/signoff.csv` holds. Continuous integration (`.ci/run`) passed its 10
-steps, the fix configuration's lock and design checks among them, in 446 s
-from a fresh clone of the release commit `db6991d`, with an empty HOME. The
-commits after `db6991d` change documents, run records, the pending list and this file.
+Release 1.4's own release run, from commit `db6991d`, is recorded in
+`runs/release_1_4.rst`.
 
 Open items, none of which fails the sign-off, are listed in
 `signoff/pending`: weaknesses of the testbench with their figures, mutant 20
@@ -166,6 +161,12 @@ estimates. The macro view charges clock energy on every edge that reaches a
 macro, while a compiled macro draws little with CE low, so on silicon the
 saving of the SRAM clock gates is smaller than the power figures show. The
 block is one flat level, so flat timing across a hierarchy does not apply.
+For the 1 GHz grade, the hold cell count and the `clk` spread are held by
+the project's clock census, not by a sign-off check; the period search
+leaves out netlists and measured path reports, where numbers match a figure
+by chance; the plan's four timing steps were not tried, since the layout
+met 1.0 ns without them; and both grades' views use the same cell and
+library names (`runs/grade_1g.rst`, section 8).
 
 ## 4 Release 1.5
 
