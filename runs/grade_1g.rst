@@ -256,3 +256,13 @@ from the final DEF by ``make g1-picture``.
 * The plan's closure steps were not tried, so their gain at 1 GHz is not
   known.
 * The timing views of the SRAM are typical only, as for the 873 MHz grade.
+* The hold cell count and the ``clk`` spread are held by the project's
+  clock census alone, since sign-off has no check of either.
+* ``make g1-period-search`` leaves out netlists, DEF, SPEF, sign-off's
+  mutant netlist and its path and limit reports, whose numbers matched a
+  figure by chance (a path arriving at 1.1450 ns, a load of 0.5725 fF). A
+  measured number in a log it does read could still match by chance.
+* The netlist BIST bench keeps ``reg_clk`` at 4.0 ns, so at 1.0 ns its two
+  clocks meet at one phase only.
+* Both grades' hand-off views use the same cell and library names, so they
+  cannot be loaded side by side.
