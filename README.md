@@ -161,8 +161,11 @@ estimates. The macro view charges clock energy on every edge that reaches a
 macro, while a compiled macro draws little with CE low, so on silicon the
 saving of the SRAM clock gates is smaller than the power figures show. The
 block is one flat level, so flat timing across a hierarchy does not apply.
-For the 1 GHz grade, the hold cell count and the `clk` spread are held by
-the project's clock census, not by a sign-off check; the period search
+For the 1 GHz grade, release 1.5 adds two rows: `bench-g1-bist-start`,
+since the grade's bench counts BIST from before the acknowledge and would
+pass a BIST up to about four core cycles short, and `g1-census-targets`,
+since the hold cell count and the `clk` spread are held by the project's
+clock census, not by a sign-off check; the period search
 leaves out netlists and measured path reports, where numbers match a figure
 by chance; the plan's four timing steps were not tried, since the layout
 met 1.0 ns without them; and both grades' views use the same cell and
