@@ -131,7 +131,7 @@ the views of both grades, 81 files under one manifest that names the
 source commit and five stages (`runs/release_1_5.rst`). Continuous
 integration (`.ci/run`) passed its 14 steps, the grade's among them, in
 647 s from a fresh clone of `6bd8a08` with an empty HOME. The commits after
-`6bd8a08` change documents, run records and this file.
+`6bd8a08` change documents, run records, the pending list and this file.
 
 Release 1.4's own release run, from commit `db6991d`, is recorded in
 `runs/release_1_4.rst`.
