@@ -41,7 +41,8 @@ define pnr_run
 		|| { tail -n 20 $(PNR_LOG_DIR)/$(notdir $(basename $(2))).log; exit 1; }
 endef
 
-.PHONY: outline freeze-pins power-sources floorplan pdn scan-swap global-place place pictures ci-flow ci-layout-check
+.PHONY: outline freeze-pins power-sources floorplan pdn scan-swap global-place place pictures ci-flow ci-layout-check \
+        stage-def
 
 # ----------------------------------------------------------------------
 # Outline
@@ -146,3 +147,12 @@ ci-layout-check: $(PNR_DIR)/$(CHECK_STAGE).odb
 	@mkdir -p $(PNR_LOG_DIR)
 	@$(PNR_ENV) CHECK_DB=$< laypnr -exit flow/check_targets.tcl > $(PNR_LOG_DIR)/check_targets.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL) |passed,' $(PNR_LOG_DIR)/check_targets.log; exit $$status
+
+# ----------------------------------------------------------------------
+# DEF of a stage
+# ----------------------------------------------------------------------
+DEF_STAGE ?= 5_placed
+export DEF_STAGE
+
+stage-def: $(PNR_DIR)/$(DEF_STAGE).odb flow/stage_def.tcl
+	$(call pnr_run,1,flow/stage_def.tcl)
