@@ -74,11 +74,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 # A stamp holds the hash of its prerequisites' content and is rewritten
 # only when that hash changes, so a stage reruns after an edit and not
 # after a checkout or a touch. STAMP_NOTE adds text such as a tool
-# version to the hash.
+# version to the hash. Each make writes its own next stamp, so that makes
+# of other folders that share a stage can check it side by side.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(STAMP_NOTE)'; } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(STAMP_NOTE)'; } | sha256sum > $@.next.$$$$; \
+	if cmp -s $@.next.$$$$ $@; then rm -f $@.next.$$$$; else mv -f $@.next.$$$$ $@; fi
 endef
 
 FORCE:
@@ -94,6 +95,7 @@ FORCE:
 include $(wildcard tools/*.mk)
 -include model/model.mk
 include g1/grade.mk
+include compact/compact.mk
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -121,7 +123,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	for step in $(SIGNOFF_OWN) eco-base-check eco-signoff spare-base-check spare-signoff fix-base-check fix-signoff \
-	            g1-base-check g1-signoff; do \
+	            g1-base-check g1-signoff compact-base-check compact-signoff; do \
 		echo "---- $$step"; \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
 	done; \
@@ -759,7 +761,7 @@ fix-masks: mask-diff
 # Each step runs even when an earlier one failed, and the last line
 # counts them. A step that cannot run counts as failed.
 CI_STEPS := ci-signoff eco-ci spare-ci fix-ci unit ci-flow eq-placed ci-early ci-layout-check gate \
-            g1-ci g1-ci-flow g1-eq-placed g1-ci-early
+            g1-ci g1-ci-flow g1-eq-placed g1-ci-early compact-ci compact-ci-flow compact-eq-placed compact-ci-early
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci

@@ -9,7 +9,32 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------- placement
+# A grade may give the bank channels a lower density than the rest, by
+# partial blockages that hold only through global placement: the placer
+# then sends the excess to the centre rather than filling each channel to
+# the common target. Detailed placement refuses the taps under them.
+set channel_blockages {}
+if {[info exists channel_density]} {
+  set block [ord::get_db_block]
+  set core_ly [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+  set core_uy [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+  set share [expr {100.0 * $channel_density / $place_density}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} { continue }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set lx [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
+    } else {
+      set lx [expr {[ord::dbu_to_microns [$box xMin]] - $bank_channel}]
+    }
+    lappend channel_blockages [create_blockage -region [list $lx $core_ly \
+      [expr {$lx + $bank_channel - $macro_halo}] $core_uy] -max_density [format %.1f $share]]
+  }
+}
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # ---------------------------------------------------------------- scan
 source [file join [file dirname [info script]] scan_stitch.tcl]

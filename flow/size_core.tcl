@@ -28,9 +28,20 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- outline
 set macro [[ord::get_db] findMaster $macro_master]
 set macro_height [ord::dbu_to_microns [$macro getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $target_util}]
-set core_rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
-set core_sites [expr {int(ceil($core_area / ($core_rows * $row_height) / $site_width))}]
+set basis {}
+if {[info exists centre_shorten]} {
+  # A derivative of a frozen outline: the same rows, and the centre
+  # shortened by whole sites.
+  source $base_outline
+  set shorten_sites [expr {int(ceil($centre_shorten / $site_width - 1e-6))}]
+  set basis [format "%s less %.1f um of centre (%d of its %d sites)" \
+    [file tail $base_outline] $centre_shorten $shorten_sites $core_sites]
+  set core_sites [expr {$core_sites - $shorten_sites}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_util}]
+  set core_rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
+  set core_sites [expr {int(ceil($core_area / ($core_rows * $row_height) / $site_width))}]
+}
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$core_sites * $site_width}]
 if {$core_height < $macro_height + 2 * $macro_halo} {
@@ -44,6 +55,11 @@ puts $outline "# [string repeat = 70]"
 puts $outline ""
 puts $outline [format "# cells %.1f um2 with scan flops, macros %.1f um2, core %.1f x %.1f um" \
   $cell_area $macro_area $core_width $core_height]
+if {$basis ne ""} {
+  puts $outline "# $basis"
+  puts $outline [format "# starting utilization %.1f %%, cells and macros over the core" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 puts $outline [format "set core_rows  %d" $core_rows]
 puts $outline [format "set core_sites %d" $core_sites]
 close $outline

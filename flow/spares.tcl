@@ -152,9 +152,10 @@ set centre_x1 [expr {[lindex $macros [expr {$widest + 1}] 0] - $channel}]
 note [format "centre %.2f to %.2f um, channels %.2f um" \
   [expr {double($centre_x0) / $dbu}] [expr {double($centre_x1) / $dbu}] [expr {double($channel) / $dbu}]]
 
-# Centre grid: four rows and six columns
+# Centre grid: four rows and six columns, or the count of columns that a
+# grade's settings give for a centre of another length
 set points {}
-set columns 6
+set columns [expr {[info exists spare_centre_columns] ? $spare_centre_columns : 6}]
 set rows 4
 for {set row 1} {$row <= $rows} {incr row} {
   for {set column 1} {$column <= $columns} {incr column} {

@@ -51,7 +51,7 @@ g1-make: $(G1_SRC)/patched
 # Release 1.2's and release 1.4's patches, then the grade's time step and
 # its bench. The reset-state bench is left out of the copy, since the
 # grade's reset run takes a copy made from the grade setting (g1-xcheck).
-$(G1_DIR)/src.sha: $(ECO_SOURCES) eco/rtl.patch eco/bench.patch fix/rtl.patch fix/bench.patch \
+$(G1_DIR)/src.sha: $(RTL) $(sort $(wildcard tb/*.sv tb/*/*.sv)) eco/rtl.patch eco/bench.patch fix/rtl.patch fix/bench.patch \
                    g1/rtl.patch $(wildcard g1/bench.patch) FORCE
 	$(content_stamp)
 

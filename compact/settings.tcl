@@ -1,0 +1,32 @@
+# ======================================================================
+# settings.tcl : layout settings of the compact derivative
+# ======================================================================
+# Read after flow/settings.tcl, so that every other setting is the 873
+# MHz grade's.
+
+# ---------------------------------------------------------------- outline
+# The 873 MHz grade's core, 100 um shorter in its centre: both sides of
+# six macros and channels and the east end keep their width, at the same
+# height. The outline step counts the shortening in whole sites.
+set centre_shorten   100.0
+set base_outline     flow/exchange_analytics.outline.tcl
+
+# Starting utilization that the shorter core gives the derivative's
+# netlist, by the count of the outline step, which the floorplan check
+# holds it to
+set target_util      0.65
+
+# ---------------------------------------------------------------- placement
+# The shorter centre sends the bank schedulers into their channels, which
+# the placer then fills to its common target and repair fills beyond it.
+# The channels are placed at 54% instead, which leaves them under 60%
+# after repair, and the 3.1 um slivers above and below the macros are
+# opened as rows beside them.
+set sliver_limit     0.0
+set channel_density  0.54
+
+# ---------------------------------------------------------------- spares
+# Four columns at a quarter of the shorter centre, against six at a sixth
+# on the 873 MHz grade, so that no cell at the centre's ends lies farther
+# from an island than there.
+set spare_centre_columns 4
