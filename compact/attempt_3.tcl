@@ -1,12 +1,11 @@
 # ======================================================================
-# attempt_3.tcl : outline attempt, slivers open and channels held lower
+# attempt_3.tcl : outline attempt, bank channels placed at a lower density
 # ======================================================================
-# Attempt 1's open slivers, which kept the channels full but gained
-# timing, with the bank channels placed at 54% against 62% elsewhere:
-# repair adds about 6% there after placement. These are the settings
-# that the derivative keeps.
+# The placer fills the channels to its common 62% target and repair adds
+# about 6% there. The channels are placed at 54% instead, by partial
+# blockages that hold through global placement, and the excess goes to
+# the centre. These are the settings that the derivative keeps.
 
 source [file join [file dirname [info script]] attempt_0.tcl]
 
-set sliver_limit     0.0
 set channel_density  0.54

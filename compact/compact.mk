@@ -180,31 +180,31 @@ compact-reference: compact-synth
 # Attempts at the 100 um outline, each one change to the derivative's
 # settings in compact/attempt_N.tcl, placed and routed globally in a
 # folder of its own from the derivative's netlist.
-CP_ATTEMPT_VARS = $(CP_VARS) BUILD=$(CP_DIR)/attempt-$* SYNTH_DIR=$(CP_SYNTH_DIR) PNR_DIR=$(CP_DIR)/attempt-$*/pnr \
-                  GRADE_SETTINGS=compact/attempt_$*.tcl
+cp_attempt_vars = $(CP_VARS) BUILD=$(CP_DIR)/attempt-$(1) SYNTH_DIR=$(CP_SYNTH_DIR) PNR_DIR=$(CP_DIR)/attempt-$(1)/pnr \
+                  GRADE_SETTINGS=compact/attempt_$(1).tcl
 
 compact-attempt-%: compact-synth
 	@test -f compact/attempt_$*.tcl || { echo "compact: no compact/attempt_$*.tcl"; exit 1; }
-	@$(MAKE) --no-print-directory $(CP_ATTEMPT_VARS) global-route
-	@$(MAKE) --no-print-directory $(CP_ATTEMPT_VARS) stage-def DEF_STAGE=7_global_route
+	@$(MAKE) --no-print-directory $(call cp_attempt_vars,$*) global-route
+	@$(MAKE) --no-print-directory $(call cp_attempt_vars,$*) stage-def DEF_STAGE=7_global_route
 
 # ----------------------------------------------------------------------
 # Census of cell area by region
 # ----------------------------------------------------------------------
-# Release 1.4's fixed layout, the trial and each attempt after repair at
-# global route, and the trial's final layout
+# Release 1.4's fixed layout, the derivative's netlist placed on the 873
+# MHz outline, the trial and each attempt at placement and after repair
+# at global route, and the derivative's layout before the spares
 CP_CENSUS_DIR    := $(CP_DIR)/census
 CP_CENSUS_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                     $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                     $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-CP_CENSUS_LAYOUTS = fix_final:$(FIX_DEF) trial_placed:$(CP_PNR)/placed.def \
-                    trial_global_route:$(CP_PNR)/7_global_route.def trial_final:$(CP_PNR)/final.def \
-                    $(foreach file,$(sort $(wildcard $(CP_DIR)/attempt-*/pnr/7_global_route.def)), \
-                      $(word 3,$(subst /, ,$(file)))_global_route:$(file))
+CP_CENSUS_LAYOUTS = fix_final:$(FIX_DEF) reference_placed:$(CP_REFERENCE)/pnr/placed.def \
+                    $(foreach attempt,0 1 2 3,attempt-$(attempt)_placed:$(CP_DIR)/attempt-$(attempt)/pnr/placed.def \
+                      attempt-$(attempt)_global_route:$(CP_DIR)/attempt-$(attempt)/pnr/7_global_route.def) \
+                    derivative_final:$(CP_PNR)/final.def
 
 .PHONY: compact-census
 compact-census:
-	@$(CP_MAKE) stage-def DEF_STAGE=7_global_route
 	@mkdir -p $(CP_CENSUS_DIR)
 	@status=0; \
 	for entry in $(CP_CENSUS_LAYOUTS); do \
@@ -215,15 +215,18 @@ compact-census:
 	done; \
 	exit $$status
 
-# The clear and BIST windows on the trial's layout before the spares,
-# with the router's extraction, at 2.0 mW a macro. No sign-off power
-# exists for it, so the workload is not run. The placement's estimated
-# wires leave the clock nets out, which the power step refuses.
+# The clear and BIST windows on the trial's layout, carried through the
+# route and its repair, with the router's extraction, at 2.0 mW a macro.
+# No sign-off power exists for it, so the workload is not run. The
+# placement's estimated wires leave the clock nets out, which the power
+# step refuses, so the trial is routed for them.
+CP_TRIAL_PNR     = $(CP_DIR)/attempt-0/pnr
 CP_TRIAL_WINDOWS = $(CP_DIR)/trial-windows
 
 .PHONY: compact-trial-windows
-compact-trial-windows: $(CP_SRC)/patched
-	@$(CP_MAKE) ir-windows WINDOW_LAYOUT_DIR=$(CP_PNR) WINDOW_SPEF=$(CP_PNR)/final.spef \
+compact-trial-windows: compact-synth
+	@$(MAKE) --no-print-directory $(call cp_attempt_vars,0) $(CP_TRIAL_PNR)/9_eco.odb
+	@$(CP_MAKE) ir-windows WINDOW_LAYOUT_DIR=$(CP_TRIAL_PNR) WINDOW_SPEF=$(CP_TRIAL_PNR)/final.spef \
 		WINDOW_DIR=$(CP_TRIAL_WINDOWS) WINDOW_SIGNOFF=$(CP_DIR)/no-signoff GATE_DIR=$(CP_TRIAL_WINDOWS) \
 		SIM_BENCH="$(CP_BENCH)"
 

@@ -19,10 +19,8 @@ set target_util      0.65
 # ---------------------------------------------------------------- placement
 # The shorter centre sends the bank schedulers into their channels, which
 # the placer then fills to its common target and repair fills beyond it.
-# The channels are placed at 54% instead, which leaves them under 60%
-# after repair, and the 3.1 um slivers above and below the macros are
-# opened as rows beside them.
-set sliver_limit     0.0
+# The channels are placed at 54% instead, which leaves them near 60%
+# after repair.
 set channel_density  0.54
 
 # ---------------------------------------------------------------- spares

@@ -17,6 +17,7 @@ BANK_NAME = re.compile(r"(xch|itl|flow)_bank\d+")
 ROTATED = ("E", "W", "FE", "FW")
 MIRRORED_X = ("S", "FN")
 TOLERANCE = 0.1
+RULE_PCT = 60.0
 
 
 class LayoutError(Exception):
@@ -492,6 +493,8 @@ def report(result, def_path, csv_path):
         region["density"] = density
         for key in ("free", "logic", "spare", "tap", "cells"):
             totals[key] += region[key]
+        if region["name"].endswith((" above", " below")) and not region["free"] and not region["cells"]:
+            continue
         shown = f"{density:7.1f}%" if density is not None else f"{'-':>8}"
         print(f"{region['name']:<14} {um(region['box'][0]):8.2f} {um(region['box'][2]):8.2f} "
               f"{um2(region['free']):9.1f} {um2(region['logic']):9.1f} {um2(region['spare']):7.1f} "
@@ -512,6 +515,8 @@ def report(result, def_path, csv_path):
     print(header)
     print("-" * len(header))
     for region in regions:
+        if region["name"].endswith((" above", " below")) and not region["cells"]:
+            continue
         ranked = sorted(region["units"].items(), key=lambda item: (-item[1], item[0]))
         if len(ranked) > 7:
             rest = sum(area for _, area in ranked[6:])
@@ -543,6 +548,26 @@ def report(result, def_path, csv_path):
         median = statistics.median(abs(x / 2 - edge) for _, x, _ in members)
         print(f"{'u_' + bank['bank']:<14} {um2(total):9.1f} {len(members):6d} {100.0 * own / total:7.1f}% "
               f"{100.0 * centre / total:6.1f}% {100.0 * (total - own - centre) / total:8.1f}% {um(median):9.2f}")
+    print()
+
+    # summary against the outline rule
+    channels = defaultdict(lambda: [0, 0])
+    for region in regions:
+        if region["bank"]:
+            channels[region["bank"]][0] += region["free"]
+            channels[region["bank"]][1] += region["logic"] + region["spare"] + region["tap"]
+    whole_channels = sorted(((100.0 * used_area / free, bank) for bank, (free, used_area) in channels.items()
+                             if free), reverse=True)
+    halves = sorted(((region["density"], region["name"]) for region in regions
+                     if region["bank"] and region["density"] is not None), reverse=True)
+    centre = next(region for region in regions if region["name"] == "centre")
+    slivers = sum(region["logic"] + region["spare"] + region["tap"] for region in regions
+                  if region["name"].endswith((" above", " below")))
+    print(f"Against {RULE_PCT:.0f}%: centre {centre['density']:.1f}%, densest channel "
+          f"{whole_channels[0][1]} {whole_channels[0][0]:.1f}% ({sum(value > RULE_PCT for value, _ in whole_channels)} "
+          f"of {len(whole_channels)} over), densest half {halves[0][1]} {halves[0][0]:.1f}% "
+          f"({sum(value > RULE_PCT for value, _ in halves)} of {len(halves)} over), {um2(slivers):.1f} um2 "
+          f"above and below the macros")
     print()
 
     # totals
