@@ -8,6 +8,7 @@ GATE_RUN         = $(GATE_DIR)/$(basename $(notdir $(GATE_NETLIST)))
 GATE_KIT_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATE_CELLS      := $(GATE_DIR)/cells/asap7_cells.v
 GATE_MEMORY     := tb/models/fakeram_256x128.sv
+GATE_TESTS      ?= tests/gate
 GATE_THREADS    := 4
 GATE_SIM        := poppy sim -nospecify --threads $(GATE_THREADS) --build-threads $(GATE_THREADS)
 SCAN_FLOP_LINE  := ^ *SDF[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)[[:space:]]
@@ -72,7 +73,7 @@ endef
 # report that error, so that a crash is never taken for the failure.
 define gate_sim
 	@cd $(GATE_RUN) && start=$$(date +%s); \
-	$(GATE_SIM) $(abspath tests/gate/$(1).sv) $(abspath $(2)) $(abspath $(GATE_CELLS)) $(abspath $(GATE_MEMORY)) \
+	$(GATE_SIM) $(abspath $(GATE_TESTS)/$(1).sv) $(abspath $(2)) $(abspath $(GATE_CELLS)) $(abspath $(GATE_MEMORY)) \
 		--top $(1) $(4) > $(3).log 2> $(3).warnings; \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	grep -E '^(chain|FIGURE|NOTE|ERROR)|stuck at' $(3).log | head -30; \

@@ -33,12 +33,19 @@ HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # Largest difference in port slack between the two SDCs, in ps
 HANDOFF_SLACK_TOLERANCE ?= 2.0
 
+# Name that the views carry, the top module's unless a level is handed
+# over under a cell name of its own. Its views are then renamed as they
+# are copied into the folder.
+HANDOFF_CELL   ?= $(TOP)
+HANDOFF_RENAME := $(if $(filter-out $(TOP),$(HANDOFF_CELL)),flow/rename_cell.py)
+handoff_copy    = $(if $(HANDOFF_RENAME),$(PYTHON) flow/rename_cell.py $(1) --from $(TOP) --to $(HANDOFF_CELL) $(2) $(3),cp $(2) $(3))
+
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 mode_sdc   = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 
-HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).def $(TOP).v $(TOP)_pg.v \
-                 $(foreach corner,$(HANDOFF_CORNERS),liberty/$(TOP)_$(corner).lib spef/$(TOP)_$(corner).spef) \
-                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$(TOP)_$(mode)_$(corner).sdc)) \
+HANDOFF_FILES := $(HANDOFF_CELL).gds $(HANDOFF_CELL).lef $(HANDOFF_CELL).def $(HANDOFF_CELL).v $(HANDOFF_CELL)_pg.v \
+                 $(foreach corner,$(HANDOFF_CORNERS),liberty/$(HANDOFF_CELL)_$(corner).lib spef/$(HANDOFF_CELL)_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$(HANDOFF_CELL)_$(mode)_$(corner).sdc)) \
                  ir/VDD_drop.png ir/VSS_drop.png ir/VDD.voltage.csv ir/VSS.voltage.csv ir/ir_summary.txt \
                  simulation/summary.txt simulation/scan_shift.log simulation/bist.log \
                  reports/port_budgets.txt reports/port_slacks.txt reports/views.txt
@@ -46,8 +53,11 @@ HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).def $(TOP).v $(TOP)_pg.v \
 HANDOFF_MASKS ?=
 HANDOFF_FILES += $(if $(HANDOFF_MASKS),reports/changed_masks.txt)
 
+# Checks that a level adds to its report of the views
+HANDOFF_EXTRA_CHECKS ?=
+
 HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check/slacks_$(mode).txt) \
-                  $(HANDOFF_WORK)/check/corners.txt $(HANDOFF_WORK)/check/lef.txt
+                  $(HANDOFF_WORK)/check/corners.txt $(HANDOFF_WORK)/check/lef.txt $(HANDOFF_EXTRA_CHECKS)
 
 .PHONY: handoff handoff-grade handoff-bad
 
@@ -121,25 +131,25 @@ $(HANDOFF_WORK)/check/layout.txt: $(HANDOFF_VERDICT) $(HANDOFF_LAYOUT)/final.def
 # ----------------------------------------------------------------------
 # Layout, netlists and parasitics
 # ----------------------------------------------------------------------
-$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_WORK)/check/layout.txt
+$(HANDOFF_DIR)/$(HANDOFF_CELL).gds: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_RENAME)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_copy,gds,$<,$@)
 
-$(HANDOFF_DIR)/$(TOP).def: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_WORK)/check/layout.txt
+$(HANDOFF_DIR)/$(HANDOFF_CELL).def: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_RENAME)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_copy,def,$<,$@)
 
-$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_WORK)/check/layout.txt
+$(HANDOFF_DIR)/$(HANDOFF_CELL).v: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_RENAME)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_copy,verilog,$<,$@)
 
-$(HANDOFF_DIR)/$(TOP)_pg.v: $(HANDOFF_LAYOUT)/final_pg.v $(HANDOFF_WORK)/check/layout.txt
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_pg.v: $(HANDOFF_LAYOUT)/final_pg.v $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_RENAME)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_copy,verilog,$<,$@)
 
-$(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(HANDOFF_WORK)/check/layout.txt
+$(HANDOFF_DIR)/spef/$(HANDOFF_CELL)_%.spef: $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_RENAME)
 	@mkdir -p $(@D)
-	cp $(handoff_from)/parasitics/$(call corner_tag,$*).spef $@
+	$(call handoff_copy,spef,$(handoff_from)/parasitics/$(call corner_tag,$*).spef,$@)
 
 # ----------------------------------------------------------------------
 # Liberty and LEF
@@ -149,11 +159,11 @@ $(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(HANDOFF_WORK)/check/layout.txt
 # session.
 HANDOFF_VIEWS := $(HANDOFF_WORK)/views
 
-$(HANDOFF_VIEWS)/$(TOP)_%.lib: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/spef/$(TOP)_%.spef $(FUNC_SDC) \
+$(HANDOFF_VIEWS)/$(TOP)_%.lib: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/spef/$(HANDOFF_CELL)_%.spef $(FUNC_SDC) \
                                flow/views.tcl flow/settings.tcl tools/route_checks.tcl
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(HANDOFF_PLATFORM) RESULTS_DIR=$(HANDOFF_VIEWS) SDC_FILE=$(FUNC_SDC) PNR_HOOK=tools/route_checks.tcl \
-		VIEW_STAGE=$(HANDOFF_STAGE) VIEW_DATABASE=$(HANDOFF_DATABASE) VIEW_PARASITICS=$(HANDOFF_DIR)/spef/$(TOP)_$*.spef \
+		VIEW_STAGE=$(HANDOFF_STAGE) VIEW_DATABASE=$(HANDOFF_DATABASE) VIEW_PARASITICS=$(HANDOFF_DIR)/spef/$(HANDOFF_CELL)_$*.spef \
 		VIEW_CORNER=$* laypnr --no-guess -exit -threads $(HANDOFF_THREADS) flow/views.tcl > $(HANDOFF_VIEWS)/views_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_VIEWS)/views_$*.log; exit 1; }
 
@@ -161,13 +171,13 @@ $(HANDOFF_VIEWS)/$(TOP).lef: $(HANDOFF_VIEWS)/$(TOP)_typical.lib
 
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(TOP)_$(corner).lib)
 
-$(HANDOFF_DIR)/liberty/%.lib: $(HANDOFF_VIEWS)/%.lib
+$(HANDOFF_DIR)/liberty/$(HANDOFF_CELL)_%.lib: $(HANDOFF_VIEWS)/$(TOP)_%.lib $(HANDOFF_RENAME)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_copy,liberty,$<,$@)
 
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_VIEWS)/$(TOP).lef
+$(HANDOFF_DIR)/$(HANDOFF_CELL).lef: $(HANDOFF_VIEWS)/$(TOP).lef $(HANDOFF_RENAME)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_copy,lef,$<,$@)
 
 # ----------------------------------------------------------------------
 # Stand-alone SDC
@@ -181,10 +191,10 @@ HANDOFF_STA    := sta -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_TIMING := flow/handoff_timing.tcl flow/settings.tcl
 handoff_env     = PLATFORM_DIR=$(HANDOFF_PLATFORM) RESULTS_DIR=$(HANDOFF_WORK) \
                   HANDOFF_LIBERTY_DIR=$(HANDOFF_WORK)/liberty/$(1) HANDOFF_CORNER=$(1) \
-                  HANDOFF_NETLIST=$(HANDOFF_LAYOUT)/final.v HANDOFF_PARASITICS=$(HANDOFF_DIR)/spef/$(TOP)_$(1).spef
+                  HANDOFF_NETLIST=$(HANDOFF_LAYOUT)/final.v HANDOFF_PARASITICS=$(HANDOFF_DIR)/spef/$(HANDOFF_CELL)_$(1).spef
 
 define handoff_sdc_rule
-$(HANDOFF_WORK)/sdc/$(TOP)_$(1)_$(2).sdc: $(call mode_sdc,$(1)) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/spef/$(TOP)_$(2).spef \
+$(HANDOFF_WORK)/sdc/$(HANDOFF_CELL)_$(1)_$(2).sdc: $(call mode_sdc,$(1)) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/spef/$(HANDOFF_CELL)_$(2).spef \
                                           flow/handoff_sdc.tcl $(HANDOFF_TIMING)
 	@mkdir -p $$(@D)
 	$(call handoff_env,$(2)) HANDOFF_MODE=$(1) SDC_FILE=$(call mode_sdc,$(1)) HANDOFF_SDC=$$@.next \
@@ -196,7 +206,7 @@ $(HANDOFF_WORK)/sdc/$(TOP)_$(1)_$(2).sdc: $(call mode_sdc,$(1)) $(HANDOFF_LAYOUT
 	@mv $$@.next $$@
 
 $(HANDOFF_WORK)/sdc/arrivals_$(1)_$(2).tsv $(HANDOFF_WORK)/sdc/signoff_slacks_$(1)_$(2).tsv: \
-  $(HANDOFF_WORK)/sdc/$(TOP)_$(1)_$(2).sdc
+  $(HANDOFF_WORK)/sdc/$(HANDOFF_CELL)_$(1)_$(2).sdc
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
@@ -210,7 +220,7 @@ $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_WORK)/sdc/%.sdc
 # The port slacks at SS under the hand-off SDC must match those under
 # sign-off's own SDC.
 define handoff_slack_check
-$(HANDOFF_WORK)/check/handoff_slacks_$(1).tsv: $(HANDOFF_DIR)/sdc/$(TOP)_$(1)_slow.sdc flow/port_slacks.tcl $(HANDOFF_TIMING)
+$(HANDOFF_WORK)/check/handoff_slacks_$(1).tsv: $(HANDOFF_DIR)/sdc/$(HANDOFF_CELL)_$(1)_slow.sdc flow/port_slacks.tcl $(HANDOFF_TIMING)
 	@mkdir -p $$(@D)
 	$(call handoff_env,slow) SDC_FILE=$$< PORT_SLACKS=$$@.next \
 		$(HANDOFF_STA) flow/port_slacks.tcl > $(HANDOFF_WORK)/check/handoff_slacks_$(1).log 2>&1 \
@@ -225,18 +235,19 @@ $(HANDOFF_WORK)/check/slacks_$(1).txt: $(HANDOFF_WORK)/check/handoff_slacks_$(1)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_slack_check,$(mode))))
 
-$(HANDOFF_WORK)/check/corners.txt: $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_DIR)/liberty/$(TOP)_fast.lib \
+$(HANDOFF_WORK)/check/corners.txt: $(HANDOFF_DIR)/liberty/$(HANDOFF_CELL)_slow.lib $(HANDOFF_DIR)/liberty/$(HANDOFF_CELL)_fast.lib \
                                    flow/handoff_check.py flow/liberty.py
 	@mkdir -p $(@D)
 	@$(PYTHON) flow/handoff_check.py corners --slow $< --fast $(word 2,$^) > $@.next; \
 		status=$$?; cat $@.next; test $$status -eq 0 && mv $@.next $@
 
-$(HANDOFF_WORK)/check/lef.txt: $(HANDOFF_DIR)/$(TOP).lef flow/handoff_check.py
+$(HANDOFF_WORK)/check/lef.txt: $(HANDOFF_DIR)/$(HANDOFF_CELL).lef flow/handoff_check.py
 	@mkdir -p $(@D)
 	@$(PYTHON) flow/handoff_check.py lef --lef $< > $@.next; \
 		status=$$?; cat $@.next; test $$status -eq 0 && mv $@.next $@
 
-$(HANDOFF_DIR)/reports/views.txt: $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_WORK)/check/corners.txt $(HANDOFF_WORK)/check/lef.txt
+$(HANDOFF_DIR)/reports/views.txt: $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_WORK)/check/corners.txt $(HANDOFF_WORK)/check/lef.txt \
+                                  $(HANDOFF_EXTRA_CHECKS)
 	@mkdir -p $(@D)
 	cat $^ > $@
 
@@ -253,7 +264,7 @@ $(HANDOFF_DIR)/reports/changed_masks.txt: $(HANDOFF_VERDICT) $(HANDOFF_MASKS)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_MASKS) $@
 
-$(HANDOFF_DIR)/reports/port_budgets.txt: $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_WORK)/sdc/arrivals_func_slow.tsv \
+$(HANDOFF_DIR)/reports/port_budgets.txt: $(HANDOFF_DIR)/liberty/$(HANDOFF_CELL)_slow.lib $(HANDOFF_WORK)/sdc/arrivals_func_slow.tsv \
                                          $(HANDOFF_WORK)/check/handoff_slacks_func.tsv $(FUNC_SDC) flow/port_budgets.py flow/liberty.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/port_budgets.py --liberty $< --arrivals $(word 2,$^) --slacks $(word 3,$^) --sdc $(FUNC_SDC) > $@
@@ -265,7 +276,8 @@ $(HANDOFF_DIR)/reports/port_budgets.txt: $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib 
 # a folder of its own.
 HANDOFF_IR := $(HANDOFF_WORK)/ir
 
-$(HANDOFF_IR)/ir_summary.txt: $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_LAYOUT)/final.def signoff/$(TOP).bumps.toml flow/ir_maps.tcl flow/read_layout.tcl flow/settings.tcl
+$(HANDOFF_IR)/ir_summary.txt: $(HANDOFF_WORK)/check/layout.txt $(HANDOFF_LAYOUT)/final.def $(or $(IR_SOURCES),signoff/$(TOP).bumps.toml) \
+                              flow/ir_maps.tcl flow/read_layout.tcl flow/settings.tcl
 	$(MAKE) --no-print-directory ir-maps IR_DIR=$(HANDOFF_IR) IR_LAYOUT=$(HANDOFF_LAYOUT)/final.def \
 		IR_POWER=$(handoff_from)/power/instances.tsv
 
@@ -287,17 +299,22 @@ $(HANDOFF_DIR)/ir/%: $(HANDOFF_IR)/%
 HANDOFF_GATE      := $(HANDOFF_WORK)/gate
 HANDOFF_SCAN_SKIP ?= _ASAP7_75t_[A-Z]+ +\\?spare_
 
-$(HANDOFF_GATE)/summary.txt: $(HANDOFF_VERDICT) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_INPUTS) $(wildcard tests/gate/*) \
+# A renamed netlist is run as handed over, by benches that instantiate
+# it under that name (GATE_TESTS).
+HANDOFF_SIMULATED ?= $(HANDOFF_LAYOUT)/final.v
+HANDOFF_GATE_RUN  := $(HANDOFF_GATE)/$(basename $(notdir $(HANDOFF_SIMULATED)))
+
+$(HANDOFF_GATE)/summary.txt: $(HANDOFF_VERDICT) $(HANDOFF_SIMULATED) $(HANDOFF_INPUTS) $(wildcard $(GATE_TESTS)/*) \
                              tb/models/fakeram_256x128.sv tools/gate.mk
 	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory gate-scan gate-bist GATE_DIR=$(HANDOFF_GATE) GATE_NETLIST=$(HANDOFF_LAYOUT)/final.v \
+	$(MAKE) --no-print-directory gate-scan gate-bist GATE_DIR=$(HANDOFF_GATE) GATE_NETLIST=$(HANDOFF_SIMULATED) \
 		SCAN_FLOP_SKIP='$(HANDOFF_SCAN_SKIP)' > $@.next || { cat $@.next; exit 1; }
 	@mv $@.next $@
 
 $(HANDOFF_DIR)/simulation/summary.txt: $(HANDOFF_GATE)/summary.txt
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	cp $(HANDOFF_GATE)/final/scan_shift.log $(HANDOFF_GATE)/final/bist.log $(HANDOFF_GATE)/final/bist_*.log $(@D)/
+	cp $(HANDOFF_GATE_RUN)/scan_shift.log $(HANDOFF_GATE_RUN)/bist.log $(HANDOFF_GATE_RUN)/bist_*.log $(@D)/
 	grep -E '^(scan_shift|bist[a-z0-9_]*):|^BIST runs|^  ' $< > $@
 
 $(HANDOFF_DIR)/simulation/scan_shift.log $(HANDOFF_DIR)/simulation/bist.log: $(HANDOFF_DIR)/simulation/summary.txt
@@ -317,8 +334,8 @@ HANDOFF_STAGE_SUMS  := $(HANDOFF_WORK)/check/stages.txt
 HANDOFF_STAGE_FILES  = $(foreach stage,$(HANDOFF_STAGES),$(word 3,$(subst :, ,$(stage))) \
                        $(wildcard $(word 4,$(subst :, ,$(stage)))))
 handoff_grade_args   = --folder $(HANDOFF_DIR) --report $(handoff_from)/report.json --signoff $(HANDOFF_REPORT) \
-                       --netlist $(HANDOFF_GATE)/final/netlist.txt --simulated $(HANDOFF_GATE)/final/netlist.v \
-                       --handed $(TOP).v --layout $(HANDOFF_LAYOUT)/final.def \
+                       --netlist $(HANDOFF_GATE_RUN)/netlist.txt --simulated $(HANDOFF_GATE_RUN)/netlist.v \
+                       --handed $(HANDOFF_CELL).v --layout $(HANDOFF_LAYOUT)/final.def \
                        --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --macro-mw $(IR_MACRO_MW) \
                        $(foreach stage,$(1),--stage $(subst :, ,$(stage))) --release-hashes $(2) --require $(HANDOFF_FILES)
 handoff_manifest     = $(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) $(1)
@@ -392,8 +409,8 @@ endef
 # The folder is emptied first: the layout check dates a run by its
 # oldest file, and an older leftover would fail the other_layout case
 # for its date rather than for the hash.
-handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spef/$(TOP)_slow.spef \
-             $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_GRADE)
+handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spef/$(HANDOFF_CELL)_slow.spef \
+             $(HANDOFF_DIR)/liberty/$(HANDOFF_CELL)_slow.lib $(HANDOFF_DIR)/$(HANDOFF_CELL).lef $(HANDOFF_GRADE)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	$(call handoff_bad_copy,handoff_no_arrival,$(FUNC_SDC),$(HANDOFF_BAD)/no_arrival.sdc)
 	@$(call handoff_env,slow) SDC_FILE=$(HANDOFF_BAD)/no_arrival.sdc PORT_SLACKS=$(HANDOFF_BAD)/no_arrival.tsv \
@@ -401,10 +418,10 @@ handoff-bad: $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv $(HANDOFF_DIR)/spe
 		|| { grep -v '^Warning' $(HANDOFF_BAD)/no_arrival.log | tail -n 20; exit 1; }
 	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py slacks --tolerance $(HANDOFF_SLACK_TOLERANCE) \
 		--signoff $(HANDOFF_WORK)/sdc/signoff_slacks_func_slow.tsv --handoff $(HANDOFF_BAD)/no_arrival.tsv,no_arrival,slacks)
-	$(call handoff_bad_copy,handoff_fast_from_slow,$(HANDOFF_DIR)/liberty/$(TOP)_slow.lib,$(HANDOFF_BAD)/fast_from_slow.lib)
-	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py corners --slow $(HANDOFF_DIR)/liberty/$(TOP)_slow.lib \
+	$(call handoff_bad_copy,handoff_fast_from_slow,$(HANDOFF_DIR)/liberty/$(HANDOFF_CELL)_slow.lib,$(HANDOFF_BAD)/fast_from_slow.lib)
+	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py corners --slow $(HANDOFF_DIR)/liberty/$(HANDOFF_CELL)_slow.lib \
 		--fast $(HANDOFF_BAD)/fast_from_slow.lib,fast_from_slow,corners)
-	$(call handoff_bad_copy,handoff_lef_m9_blocked,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_BAD)/m9_blocked.lef)
+	$(call handoff_bad_copy,handoff_lef_m9_blocked,$(HANDOFF_DIR)/$(HANDOFF_CELL).lef,$(HANDOFF_BAD)/m9_blocked.lef)
 	$(call handoff_must_fail,$(PYTHON) flow/handoff_check.py lef --lef $(HANDOFF_BAD)/m9_blocked.lef,m9_blocked,lef)
 	@sed 's|build\\/pnr\\/|$(subst /,\\/,$(HANDOFF_LAYOUT))\\/|g' tests/cases/handoff_other_layout.sed > $(HANDOFF_BAD)/other_layout.sed
 	$(call handoff_bad_copy,handoff_other_layout,$(handoff_from)/report.json,$(HANDOFF_BAD)/other_layout.json,$(HANDOFF_BAD)/other_layout.sed)
