@@ -651,7 +651,7 @@ MEASURED = {"CORE": "logic", "CORE WELLTAP": "tap", "CORE TIEHIGH": "tie", "CORE
 MEASURED_CLASSES = {"logic": "CORE", "tap": "CORE WELLTAP", "tie": "CORE TIEHIGH, TIELOW"}
 
 
-def check_distance(layout, islands, limit):
+def check_distance(layout, islands, limit, logic_limit=None):
     targets = {island: [layout.centre(name) for kind, name in cells.items() if kind not in TIES]
                for island, cells in islands.items()}
     boxes = {island: (min(point[0] for point in points), min(point[1] for point in points),
@@ -717,10 +717,15 @@ def check_distance(layout, islands, limit):
     if beyond:
         errors.append(f"{beyond} cells are more than {limit:g} um from every island, "
                       f"the farthest {total['largest'][1]} at {total['largest'][0]:.2f} um")
+    if logic_limit is not None and name is not None and largest > logic_limit:
+        errors.append(f"logic cell {name} is {largest:.2f} um from every island, over the logic limit "
+                      f"of {logic_limit:g} um")
     counted = [label for label, entry in classes.items() if sum(entry["bins"])]
     counted = " and ".join([", ".join(counted[:-1]), counted[-1]] if len(counted) > 1 else counted)
+    within = f" (limit {logic_limit:g} um)" if logic_limit is not None else ""
     return result("distance", errors, f"every placed {counted} cell within {limit:g} um of an island, "
-                                      f"largest {total['largest'][0]:.2f} um, for logic cells {largest:.2f} um")
+                                      f"largest {total['largest'][0]:.2f} um, for logic cells {largest:.2f} um"
+                                      f"{within}")
 
 
 # ----------------------------------------------------------------------
@@ -732,6 +737,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--islands", type=int, required=True, help="expected number of islands")
     parser.add_argument("--limit", type=float, required=True, help="largest distance to an island, um")
+    parser.add_argument("--logic-limit", type=float, help="largest distance of a logic cell to an island, um")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--other-clock", default="reg_clk")
     parser.add_argument("--fix", help="fix list of a fixed layout, which names the used spares and their pins")
@@ -769,7 +775,7 @@ def main():
     except LayoutError as error:
         print(f"FAIL  clocks  {error}")
         status = 1
-    status |= check_distance(layout, islands, options.limit)
+    status |= check_distance(layout, islands, options.limit, options.logic_limit)
     return status
 
 
