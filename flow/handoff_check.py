@@ -252,6 +252,79 @@ def check_lef(options):
 
 
 # ----------------------------------------------------------------------
+# Cell name in every view
+# ----------------------------------------------------------------------
+# Two footprints under one name would connect cleanly at integration and
+# fail only at chip placement, so each view must carry the top module's
+# name: the abstract's macro, each timing model's cell and library (the
+# library named after its file), the netlists' module, the DEF's and
+# each parasitics file's design and the GDS top cell.
+def read_text(file_name):
+    with open(file_name) as source:
+        return source.read()
+
+
+def def_design(file_name):
+    with open(file_name) as source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["DESIGN"] and len(words) > 1:
+                return [words[1]]
+            if words[:1] in (["COMPONENTS"], ["PINS"], ["NETS"]):
+                break
+    return []
+
+
+def spef_design(file_name):
+    with open(file_name) as source:
+        for line in source:
+            if line.startswith("*DESIGN "):
+                return [line.split(None, 1)[1].strip().strip('"')]
+            if line.startswith("*NAME_MAP") or line.startswith("*D_NET"):
+                break
+    return []
+
+
+def gds_top_cells(file_name):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(file_name)
+    return [cell.name for cell in layout.top_cells()]
+
+
+def check_names(options):
+    views = [("LEF macro", options.lef, re.findall(r"^MACRO\s+(\S+)", read_text(options.lef), re.M)),
+             ("LEF foreign cell", options.lef, re.findall(r"^\s*FOREIGN\s+(\S+)", read_text(options.lef), re.M))]
+    for file_name in options.liberty:
+        text = read_text(file_name)
+        views.append(("Liberty library", file_name, re.findall(r"^\s*library\s*\(\s*\"?([^\s\")]+)", text, re.M)))
+        views.append(("Liberty cell", file_name, re.findall(r"^\s*cell\s*\(\s*\"?([^\s\")]+)", text, re.M)))
+    for file_name in options.netlist:
+        views.append(("netlist module", file_name, re.findall(r"^\s*module\s+([A-Za-z_][\w$]*)", read_text(file_name), re.M)))
+    views.append(("DEF design", options.def_file, def_design(options.def_file)))
+    for file_name in options.spef:
+        views.append(("SPEF design", file_name, spef_design(file_name)))
+    views.append(("GDS top cell", options.gds, gds_top_cells(options.gds)))
+
+    errors = []
+    print(f"cell names, {options.top} expected:")
+    for view, file_name, names in views:
+        expected = options.top
+        if view == "Liberty library":
+            expected = os.path.basename(file_name)[:-len(".lib")]
+            if not expected.startswith(options.top + "_"):
+                errors.append(f"      {file_name} is not named after {options.top}")
+        print(f"  {view:<17} {' '.join(names) or '(none)':<40} {file_name}")
+        if names != [expected]:
+            errors.append(f"      {view} of {file_name} is {' '.join(names) or 'missing'}, not {expected}")
+    if errors:
+        return fail([f"FAIL  names  not every view is named {options.top}"] + errors[:10])
+    print(f"PASS  names  {options.top} in the LEF macro, the Liberty cells and libraries, the netlist module, "
+          f"the DEF and SPEF design and the GDS top cell")
+    return 0
+
+
+# ----------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------
 def main():
@@ -287,8 +360,18 @@ def main():
     lef.add_argument("--strap-layers", nargs="+", default=["M8", "M9"])
     lef.add_argument("--obstruction-layers", nargs="+", default=[f"M{level}" for level in range(1, 8)])
 
+    names = commands.add_parser("names")
+    names.add_argument("--top", required=True, help="the top module, which every view must be named after")
+    names.add_argument("--lef", required=True)
+    names.add_argument("--liberty", nargs="+", required=True)
+    names.add_argument("--netlist", nargs="+", required=True)
+    names.add_argument("--def", dest="def_file", required=True)
+    names.add_argument("--spef", nargs="+", required=True)
+    names.add_argument("--gds", required=True)
+
     options = parser.parse_args()
-    check = {"verdict": check_verdict, "layout": check_layout, "slacks": check_slacks, "corners": check_corners, "lef": check_lef}[options.command]
+    check = {"verdict": check_verdict, "layout": check_layout, "slacks": check_slacks, "corners": check_corners,
+             "lef": check_lef, "names": check_names}[options.command]
     return check(options)
 
 

@@ -100,6 +100,61 @@ def count_cells(def_path, prefix):
     return cells, len(islands)
 
 
+def microns(value, units):
+    return f"{value / units:.6f}".rstrip("0").rstrip(".")
+
+
+def read_die(def_path):
+    """Design name, units and die of a DEF, from its header."""
+    design, units = None, None
+    with open(def_path) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DESIGN" and len(words) > 1:
+                design = words[1]
+            elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                points = [int(value) for value in re.findall(r"-?\d+", line)]
+                width = max(points[0::2]) - min(points[0::2])
+                height = max(points[1::2]) - min(points[1::2])
+                return design, units, width, height
+            elif words[0] in ("ROW", "TRACKS", "COMPONENTS", "PINS", "NETS"):
+                break
+    return design, units, None, None
+
+
+def check_abstract(grade, files, errors):
+    """Cell and size of the grade's abstract, the size held to the die of its final DEF."""
+    abstracts = [path for path in files if fnmatch.fnmatch(path, "*.lef") and "/" not in path]
+    if len(abstracts) != 1:
+        errors.append(f"{len(abstracts)} abstracts, one expected")
+        return None
+    try:
+        _, units, width, height = read_die(grade.layout)
+    except OSError as error:
+        errors.append(f"the die of {grade.layout} cannot be read: {error.strerror}")
+        return None
+    if not units or width is None:
+        errors.append(f"{grade.layout} gives no DIEAREA in microns")
+        return None
+    die = f"{microns(width, units)} x {microns(height, units)} um"
+    with open(os.path.join(grade.folder, abstracts[0])) as source:
+        text = source.read()
+    size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", text, re.M)
+    macros = re.findall(r"^MACRO\s+(\S+)", text, re.M)
+    if not size or len(macros) != 1:
+        errors.append(f"{abstracts[0]} gives {len(macros)} macros and {'a' if size else 'no'} SIZE, one of each expected")
+        return None
+    if (round(float(size.group(1)) * units), round(float(size.group(2)) * units)) != (width, height):
+        errors.append(f"{abstracts[0]} is {size.group(1)} x {size.group(2)} um, "
+                      f"and the die of {grade.layout} is {die}")
+        return None
+    return macros[0], die
+
+
 def clock_period(sdc, errors):
     """Period of clk in the grade's functional SDC, in ps."""
     try:
@@ -128,7 +183,7 @@ def describe_stage(kind, source, def_path, errors, where, period):
         if cells == 0:
             errors.append(f"{where}: {source} lists no cell")
         return f"ECO of {source}, {cells:,} cells"
-    if kind in ("spares", "grade"):
+    if kind in ("spares", "grade", "derivative"):
         if not source:
             errors.append(f"{where}: no name prefix of the spare cells given")
             return ""
@@ -139,7 +194,14 @@ def describe_stage(kind, source, def_path, errors, where, period):
         if kind == "spares":
             return spares
         clock = f"clk {period:g} ps" if period else "its own clock"
-        return f"new layout of the RTL at {clock}, synthesis to routing, {spares}"
+        if kind == "grade":
+            return f"new layout of the RTL at {clock}, synthesis to routing, {spares}"
+        _, units, width, height = read_die(def_path)
+        if not units or width is None:
+            errors.append(f"{where}: {def_path} gives no DIEAREA in microns")
+            return ""
+        return (f"new layout of the RTL on a die of {microns(width, units)} x {microns(height, units)} um "
+                f"at {clock}, synthesis to routing, {spares}")
     if kind == "fix":
         if not source or not os.path.isfile(source):
             errors.append(f"{where}: no fix list {source or '(none given)'}")
@@ -213,8 +275,8 @@ GRADE.add_argument("--shift-sdc", required=True, help="the grade's shift SDC, wh
 GRADE.add_argument("--macro-mw", type=float, required=True, help="stated power of a macro in the drop maps")
 GRADE.add_argument("--stage", nargs="+", action="append", default=[], metavar="WORD",
                    help="RELEASE KIND DEF [SOURCE] of each stage, in order; KIND is layout, eco "
-                        "(SOURCE the ECO cell list), spares or grade (SOURCE the spare name prefix) or fix "
-                        "(SOURCE the fix list)")
+                        "(SOURCE the ECO cell list), spares, grade or derivative (SOURCE the spare name prefix) "
+                        "or fix (SOURCE the fix list)")
 GRADE.add_argument("--release-hashes", nargs="*", default=[],
                    help="committed sha256sum files of release DEFs, each held to the stage that ends in it")
 
@@ -262,13 +324,15 @@ def check_grade(grade, files):
     judged.update({os.path.normpath(name): value for name, value in (report.get("inputs") or {}).items()})
     period = clock_period(grade.func_sdc, errors)
     stages = read_stages(grade, judged, errors, period)
+    abstract = check_abstract(grade, files, errors)
     if errors:
         return rows, stages, None, errors
 
     with open(grade.netlist) as source:
         simulated = source.read().strip()
     extraction = "" if os.path.samefile(grade.report, grade.signoff) else f", extraction of {os.path.dirname(grade.report)}"
-    summary = {"top": signoff.get("top"), "clock": f"clk {period:g} ps", "layout": grade.layout, "simulated": simulated,
+    summary = {"top": signoff.get("top"), "clock": f"clk {period:g} ps", "cell": abstract[0], "die": abstract[1],
+               "layout": grade.layout, "simulated": simulated,
                "signoff": f"PASS, every check in {os.path.dirname(grade.signoff)}{extraction}"}
     return rows, stages, summary, errors
 
@@ -322,6 +386,16 @@ def main():
         if summary:
             summaries.append((place, summary))
 
+    # One cell name, one footprint: abstracts of one name but two sizes
+    # would connect at integration and fail only at chip placement.
+    footprints = {}
+    for place, summary in summaries:
+        footprints.setdefault(summary["cell"], {}).setdefault(summary["die"], []).append(place)
+    for cell, sizes in sorted(footprints.items()):
+        if len(sizes) > 1:
+            errors.append(f"cell {cell} has {len(sizes)} footprints: " +
+                          ", ".join(f"{size} in {' '.join(places)}" for size, places in sorted(sizes.items())))
+
     if errors:
         for line in errors:
             print(f"manifest: {line}", file=sys.stderr)
@@ -331,9 +405,9 @@ def main():
     designs = ", ".join(sorted({str(summary["top"]) for _, summary in summaries}))
     count = f"{len(summaries)} grades, each" if len(summaries) > 1 else "1 grade,"
     print(f"# design {designs}, source {commit or 'unknown'}, {count} signed off by SIGNOFF PASS")
-    print("\n".join(table(("folder", "clock", "final DEF", "simulations ran on", "sign-off"),
-                          [(place, summary["clock"], summary["layout"], summary["simulated"], summary["signoff"])
-                           for place, summary in summaries])))
+    print("\n".join(table(("folder", "clock", "cell", "abstract and die", "final DEF", "simulations ran on", "sign-off"),
+                          [(place, summary["clock"], summary["cell"], summary["die"], summary["layout"],
+                            summary["simulated"], summary["signoff"]) for place, summary in summaries])))
     print("\n".join(table(("release", "stage", "added", "final DEF", "sha256", "checked against"), stages)))
     print("# written by flow/manifest.py")
     print("file\tcorner\tstage\tsha256\tbasis")

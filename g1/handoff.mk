@@ -16,7 +16,7 @@ G1_HANDOFF_GRADE   := $(G1_HANDOFF_WORK)/check/grade.args
 # with release 1.3's islands and no fix, so every spare flop stays out of
 # the scan count. The drop maps take the grade's stated macro power, and
 # the netlist runs its period and bench.
-G1_HANDOFF_VARS     = G1_HANDOFF=no HANDOFF_DIR=$(G1_HANDOFF_DIR) HANDOFF_WORK=$(G1_HANDOFF_WORK) \
+G1_HANDOFF_VARS     = G1_HANDOFF=no CP_HANDOFF=no HANDOFF_DIR=$(G1_HANDOFF_DIR) HANDOFF_WORK=$(G1_HANDOFF_WORK) \
                       HANDOFF_LAYOUT=$(G1_SPARE_PNR) HANDOFF_DATABASE=$(G1_SPARE_PNR)/spares.odb HANDOFF_STAGE=spares \
                       HANDOFF_SIGNOFF=$(G1_SIGNOFF) HANDOFF_CONFIG=$(G1_CONFIG) \
                       HANDOFF_STAGES=1.5:grade:$(G1_DEF):spare_ HANDOFF_HASHES= HANDOFF_MASKS= \

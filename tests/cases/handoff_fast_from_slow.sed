@@ -3,7 +3,7 @@
 # ======================================================================
 # The slow view renamed to the fast corner, as a session with both
 # corners loaded writes it.
-s/^library (exchange_analytics_slow)/library (exchange_analytics_fast)/
+s/^library (\([A-Za-z0-9_]*\)_slow)/library (\1_fast)/
 s/^\( *nom_temperature : \)100\.0;/\10.0;/
 s/^\( *nom_voltage : \)0\.63;/\10.77;/
 s/^\( *voltage_map("VDD", \)0\.63);/\10.77);/
