@@ -124,6 +124,11 @@ compact-spares: compact-layout
 
 compact-final: compact-spares
 
+# Picture of the final layout
+.PHONY: compact-picture
+compact-picture: compact-spares
+	@$(MAKE) --no-print-directory $(CP_SPARE_VARS) spare-picture
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------

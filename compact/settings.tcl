@@ -28,3 +28,11 @@ set channel_density  0.54
 # on the 873 MHz grade, so that no cell at the centre's ends lies farther
 # from an island than there.
 set spare_centre_columns 4
+
+# ---------------------------------------------------------------- hold repair
+# With HB1xp67 the repair took 1,217 hold buffers, 1,002 of them HB1xp67,
+# and with 208 port buffers sized to delay cells 1,425 hold cells, over
+# the 1,421 allowed. Without it, as on the 1 GHz grade, it took 958 and
+# 193, at the same hold slack and 2.5 ps more setup slack.
+set hold_cells       {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                      HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
