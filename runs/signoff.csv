@@ -91,6 +91,52 @@ exchange_analytics_1g,setup_slack_ns,0.065274
 exchange_analytics_1g,synth_cells,42597
 exchange_analytics_1g,timed_endpoints,67436
 exchange_analytics_1g,wire_length_um,998204
+exchange_analytics_compact,bench_burst_floor_permille,828
+exchange_analytics_compact,bench_burst_rate_end_ns,83777
+exchange_analytics_compact,bench_burst_rate_permille,896
+exchange_analytics_compact,bench_burst_rate_start_ns,76901
+exchange_analytics_compact,bench_commit_latency_cycles,13
+exchange_analytics_compact,bench_event_rate_end_ns,24371
+exchange_analytics_compact,bench_event_rate_permille,875
+exchange_analytics_compact,bench_event_rate_start_ns,1451
+exchange_analytics_compact,bench_one_bank_rate_end_ns,4359
+exchange_analytics_compact,bench_one_bank_rate_permille,500
+exchange_analytics_compact,bench_one_bank_rate_start_ns,921
+exchange_analytics_compact,bench_ready_after_reset_cycles,262
+exchange_analytics_compact,bench_virus_accesses_exchange_bank0,8744
+exchange_analytics_compact,bench_virus_accesses_exchange_bank1,8752
+exchange_analytics_compact,bench_virus_accesses_exchange_bank2,8752
+exchange_analytics_compact,bench_virus_accesses_exchange_bank3,8752
+exchange_analytics_compact,bench_virus_accesses_flow_bank0,3012
+exchange_analytics_compact,bench_virus_accesses_flow_bank1,2968
+exchange_analytics_compact,bench_virus_accesses_flow_bank2,2832
+exchange_analytics_compact,bench_virus_accesses_flow_bank3,2852
+exchange_analytics_compact,bench_virus_accesses_itl_bank0,2860
+exchange_analytics_compact,bench_virus_accesses_itl_bank1,3010
+exchange_analytics_compact,bench_virus_accesses_itl_bank2,2966
+exchange_analytics_compact,bench_virus_accesses_itl_bank3,2836
+exchange_analytics_compact,bench_virus_toggle_cycle_mean_permille,108
+exchange_analytics_compact,bench_virus_toggle_cycle_min_permille,101
+exchange_analytics_compact,bench_virus_toggle_word_max_permille,666
+exchange_analytics_compact,bench_virus_toggle_word_mean_permille,498
+exchange_analytics_compact,bench_virus_toggle_word_min_permille,462
+exchange_analytics_compact,bench_virus_valid_duty_port0_permille,1000
+exchange_analytics_compact,bench_virus_valid_duty_port1_permille,1000
+exchange_analytics_compact,bench_virus_valid_duty_port2_permille,1000
+exchange_analytics_compact,bench_virus_valid_duty_port3_permille,1000
+exchange_analytics_compact,cell_area_um2,10367.1
+exchange_analytics_compact,core_area_um2,38032.5
+exchange_analytics_compact,die_area_um2,40783.4
+exchange_analytics_compact,excepted_endpoints,170
+exchange_analytics_compact,exceptions,22
+exchange_analytics_compact,hold_slack_ns,0.007826
+exchange_analytics_compact,max_delays_ns,1.145
+exchange_analytics_compact,period_ns,1.145
+exchange_analytics_compact,power_mw,38.4811
+exchange_analytics_compact,setup_slack_ns,0.098021
+exchange_analytics_compact,synth_cells,42552
+exchange_analytics_compact,timed_endpoints,67264
+exchange_analytics_compact,wire_length_um,910783
 exchange_analytics_eco,bench_burst_floor_permille,828
 exchange_analytics_eco,bench_burst_rate_end_ns,83777
 exchange_analytics_eco,bench_burst_rate_permille,896
