@@ -163,7 +163,7 @@ $(HANDOFF_VIEWS)/$(TOP)_%.lib: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/spef/$(HANDOFF
                                flow/views.tcl flow/settings.tcl tools/route_checks.tcl
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(HANDOFF_PLATFORM) RESULTS_DIR=$(HANDOFF_VIEWS) SDC_FILE=$(FUNC_SDC) PNR_HOOK=tools/route_checks.tcl \
-		VIEW_STAGE=$(HANDOFF_STAGE) VIEW_DATABASE=$(HANDOFF_DATABASE) VIEW_PARASITICS=$(HANDOFF_DIR)/spef/$(HANDOFF_CELL)_$*.spef \
+		VIEW_STAGE=$(HANDOFF_STAGE) VIEW_DATABASE=$(HANDOFF_DATABASE) VIEW_PARASITICS=$(handoff_from)/parasitics/$(call corner_tag,$*).spef \
 		VIEW_CORNER=$* laypnr --no-guess -exit -threads $(HANDOFF_THREADS) flow/views.tcl > $(HANDOFF_VIEWS)/views_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_VIEWS)/views_$*.log; exit 1; }
 
@@ -191,7 +191,7 @@ HANDOFF_STA    := sta -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_TIMING := flow/handoff_timing.tcl flow/settings.tcl
 handoff_env     = PLATFORM_DIR=$(HANDOFF_PLATFORM) RESULTS_DIR=$(HANDOFF_WORK) \
                   HANDOFF_LIBERTY_DIR=$(HANDOFF_WORK)/liberty/$(1) HANDOFF_CORNER=$(1) \
-                  HANDOFF_NETLIST=$(HANDOFF_LAYOUT)/final.v HANDOFF_PARASITICS=$(HANDOFF_DIR)/spef/$(HANDOFF_CELL)_$(1).spef
+                  HANDOFF_NETLIST=$(HANDOFF_LAYOUT)/final.v HANDOFF_PARASITICS=$(handoff_from)/parasitics/$(call corner_tag,$(1)).spef
 
 define handoff_sdc_rule
 $(HANDOFF_WORK)/sdc/$(HANDOFF_CELL)_$(1)_$(2).sdc: $(call mode_sdc,$(1)) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/spef/$(HANDOFF_CELL)_$(2).spef \
