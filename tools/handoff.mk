@@ -197,7 +197,7 @@ define handoff_sdc_rule
 $(HANDOFF_WORK)/sdc/$(HANDOFF_CELL)_$(1)_$(2).sdc: $(call mode_sdc,$(1)) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/spef/$(HANDOFF_CELL)_$(2).spef \
                                           flow/handoff_sdc.tcl $(HANDOFF_TIMING)
 	@mkdir -p $$(@D)
-	$(call handoff_env,$(2)) HANDOFF_MODE=$(1) SDC_FILE=$(call mode_sdc,$(1)) HANDOFF_SDC=$$@.next \
+	$$(call handoff_env,$(2)) HANDOFF_MODE=$(1) SDC_FILE=$(call mode_sdc,$(1)) HANDOFF_SDC=$$@.next \
 		HANDOFF_ARRIVALS=$(HANDOFF_WORK)/sdc/arrivals_$(1)_$(2).tsv \
 		HANDOFF_SIGNOFF_SLACKS=$(HANDOFF_WORK)/sdc/signoff_slacks_$(1)_$(2).tsv \
 		$(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2).log 2>&1 \
