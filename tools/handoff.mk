@@ -222,7 +222,7 @@ $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_WORK)/sdc/%.sdc
 define handoff_slack_check
 $(HANDOFF_WORK)/check/handoff_slacks_$(1).tsv: $(HANDOFF_DIR)/sdc/$(HANDOFF_CELL)_$(1)_slow.sdc flow/port_slacks.tcl $(HANDOFF_TIMING)
 	@mkdir -p $$(@D)
-	$(call handoff_env,slow) SDC_FILE=$$< PORT_SLACKS=$$@.next \
+	$$(call handoff_env,slow) SDC_FILE=$$< PORT_SLACKS=$$@.next \
 		$(HANDOFF_STA) flow/port_slacks.tcl > $(HANDOFF_WORK)/check/handoff_slacks_$(1).log 2>&1 \
 		|| { grep -v '^Warning' $(HANDOFF_WORK)/check/handoff_slacks_$(1).log | tail -n 20; exit 1; }
 	@mv $$@.next $$@
