@@ -16,8 +16,8 @@ A second review took four further cases after the interface was written, and
 further cases were found while the specification was derived. Each row names
 the test or run that checks the fix. Stage names are those of the
 specification (P0 accept, P1 issue, P5 decide, P9 update). The changes of
-releases 1.1 to 1.4 and the 1 GHz grade of release 1.5 were reviewed in the
-same way (sections 6 to 10).
+releases 1.1 to 1.4, the 1 GHz grade of release 1.5 and the compact
+derivative of release 1.6 were reviewed in the same way (sections 6 to 11).
 
 2 Plan Review
 =============
@@ -434,10 +434,65 @@ R30  A spare gate costs 43 to 80 ps from     medium    The grade's slack-limit t
 R31  The timing plan gave 880 ps for logic   low       The first placed timing is read         ``make g1-budget`` (first
      after the launch and a time step                  against 847 ps by endpoint group, and   placed timing against 847 ps,
      14.6% fast. With the worst path's                 the figures are corrected. No adder     16.4 of the specification)
-                                                       change was needed, since the layout
-                                                       met 1.0 ns.
-     14.4 ps setup and early capture clock
-     its required time at 1.0 ns is
+     14.4 ps setup and early capture clock             change was needed, since the layout
+     its required time at 1.0 ns is                    met 1.0 ns.
      1,232.1 ps, which leaves 847 ps, and
      the step is 14.45% fast.
+===  ======================================  ========  ======================================  =============================
+
+11 Compact Derivative Findings
+==============================
+
+The cases below were found in the plan of release 1.6, the 873 MHz
+grade's function and macro row on a core whose centre is 100 um shorter.
+Each was fixed in the derivative's own files.
+
+===  ======================================  ========  ======================================  =============================
+ID   Failing case                            Severity  Fix                                     Test or run
+===  ======================================  ========  ======================================  =============================
+R32  The 873 MHz layout holds 10,289 um2 of  high      The outline was frozen only after a     ``make compact-attempt-0`` to
+     cells, 10,404 um2 with spares, plus               trial at 100 um, read region by region  ``compact-attempt-3`` and
+     its taps, about 54.7% of the                      after repair. The 873 MHz placement     ``make compact-census``
+     derivative's 19,370 um2 of rows, not              settings left channels up to 68% and    (density by region after
+     51%. The placer pulled the exchange               +10.8 ps at global route. Opened        repair),
+     and flow schedulers into the centre,              slivers and a placement density of      ``runs/compact.rst``,
+     and the 8 to 9 um channels held logic             0.56 left the channels over 60%. The    sign-off ``goals`` (die area)
+     mostly in their north halves. With                channels placed at 54% gave a centre
+     three quarters of those schedulers in             of 59.8%, a densest channel of 60.1%,
+     a 108.9 um centre it is about 68%                 +74.1 ps and no overflow, and the 100
+     full, and pushed into their channels              um outline was kept.
+     they fill each to about 77%. Fences
+     cost 245 to 970 ps. The plan froze the
+     outline before the census meant to
+     size it.
+R33  The mesh is one piece, so every load    medium    The clear and BIST windows are          ``make
+     draws on 9 bumps of a net instead of              estimated on the routed trial and       compact-trial-windows``
+     11. The BIST window's 69.3 mW gives               measured on the final layout at the     (trial), ``make
+     11.0 mA a bump against 9.0 mA, and its            derivative's own feed points. The       compact-ir-windows`` and
+     worst VDD point, 9 um from the                    macro M5 straps are a grid placed from  ``make compact-ir-maps``
+     shortened centre, scales to about                 each macro, so each macro meets its     (final layout), sign-off
+     2.29% of 2.4%. A grid anchored at the             straps as on the 873 MHz layout. The    ``ir`` and ``grid``
+     core origin meets the east macros 2.8             M8 and M9 pair pitch goes to 5 um only
+     um off, since 100 um is not a whole               if the BIST window comes within about
+     number of 5.4 um M5 pitches.                      0.2% of its limit.
+R34  With the RTL unchanged the              medium    The hand-off renames the derivative's   ``make handoff`` (name check
+     derivative's cell is still                        LEF macro, Liberty cell and library,    of every view, abstract size
+     ``exchange_analytics``, and one                   netlist module, DEF design and GDS top  against the die),
+     manifest holds an abstract of that                cell to ``exchange_analytics_compact``  ``compact-handoff-bad`` in
+     name at 441.67 um beside two at 541.67            and checks the name of each view, and   ``make handoff-bad`` (views
+     um, with the same ports, edges and pin            the manifest checks each abstract's     under the old name, swapped
+     order. A wrong abstract connects                  size against its level's die. The RTL   abstracts, one name with two
+     cleanly and fails only at chip                    copy keeps its top module, because      footprints), pending row
+     placement. The frozen check on ports              sign-off's frozen check links the       ``compact-cell-name``
+     and pin order passes either.                      start layout under that name and
+                                                       failed with the top renamed.
+R35  Three centre spare columns at a sixth   low       The derivative has its own centre grid  ``make compact-spare-census``
+     of a 108.9 um centre leave a 19.65 um             of four rows and four columns at a      (46 islands, largest distance
+     strip beyond each outer column, and a             quarter of its centre (27.2 um), set    of a logic cell against 27.05
+     cell at the end of the centre is 29 to            by ``spare_centre_columns``. The 873    um), release 1.3 rebuilt byte
+     30 um from an island, beyond the 27.05            MHz grade keeps six columns.            for byte in ``make signoff``
+     um of the 873 MHz layout. A fixed                                                         (``compact-base-check``)
+     pitch in the shared spare stage would
+     move the 873 MHz columns and break its
+     rebuild.
 ===  ======================================  ========  ======================================  =============================

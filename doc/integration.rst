@@ -37,9 +37,12 @@ Release 1.2 adds logic to that layout by a functional ECO (section 13), and
 release 1.3 adds spare cells to the ECO layout for later metal-only fixes
 (section 14), and release 1.4 uses 17 of them for a register, changing
 wiring only (section 15). Release 1.5 adds a grade timed at 1 GHz, a new
-layout on the same footprint (section 16). The figures of sections 2 to 12
+layout on the same footprint (section 16), and release 1.6 a compact
+derivative of the 873 MHz grade on a die 100 um shorter, under a cell name
+of its own (section 17). The figures of sections 2 to 12
 are those of release 1.1, except where section 13, 14 or 15 gives one of a
-later layout, and section 16 gives those of the 1 GHz grade.
+later layout, and sections 16 and 17 give those of the 1 GHz grade and of
+the derivative.
 
 2 Hand-off Views
 ================
@@ -50,16 +53,18 @@ layout and from the sign-off run that judged that layout, and ``make
 handoff`` stops before it writes any file unless that run ended in SIGNOFF
 PASS for the layout as it is. From release 1.4 the final layout is the
 fixed layout (``build/fix/pnr``) and its run is that of
-``signoff/exchange_analytics_fix.toml``. From release 1.5 the folder also holds the 1 GHz grade's
-views in ``1g/`` (16.1), and make writes no file of either grade unless
-both runs passed. ``manifest.tsv`` lists every file of both grades
-with its corner, the stage it comes from, its SHA-256 checksum and, where a
-figure is an estimate, the reason. Its first lines give the source commit,
-the sign-off run of each grade, and the stages of both grades, each
+``signoff/exchange_analytics_fix.toml``. From release 1.5 the folder
+also holds the 1 GHz grade's views in ``1g/`` (16.1), and make writes no
+file of either grade unless both runs passed. From release 1.6 it also
+holds the compact derivative's views in ``compact/`` (17.1), on the same
+terms. ``manifest.tsv`` lists every file of every level with its corner,
+the stage it comes from, its SHA-256 checksum and, where a figure is an
+estimate, the reason. Its first lines give the source commit, the sign-off
+run of each level, and the stages of every level, each
 with the checksum of its final DEF: release 1.1's layout, release 1.2's ECO
 of ``eco/first_response.eco``, release 1.3's spare islands, release
-1.4's metal-only fix of ``fix/outlier_enable.fix`` and the grade's own
-layout (16.1). The changed-mask list of
+1.4's metal-only fix of ``fix/outlier_enable.fix``, the 1 GHz grade's own
+layout (16.1) and the derivative's (17.1). The changed-mask list of
 the fix (``make fix-masks``, ``build/fix/masks/mask_diff.rpt``) goes with
 the hand-off. The files are listed below.
 
@@ -1158,3 +1163,247 @@ the clear and BIST windows. At the stated load the block leaves 14.66 mV on
 VDD and 13.75 mV on VSS of the 21 mV for the levels above it. The clear in
 all twelve copies after a chip reset draws about 0.79 W for 256 cycles
 (0.26 us), and BIST on all copies together about 0.95 W.
+
+17 Release 1.6: The Compact Derivative
+======================================
+
+Release 1.6 adds a derivative of the 873 MHz grade for a switch whose
+port-group stripe is shorter. It has the function, registers, ports, pin
+order, clocks and port budgets of release 1.4 and the macro row of the
+873 MHz grade, on a die 100 um shorter, and it is delivered under the cell
+name ``exchange_analytics_compact``. Inside, it is a new synthesis and
+layout, with its own netlist, clock trees, scan chains, spare islands and
+bump points. Its figures come from the derivative's sign-off run and from
+the project's checks on the same final layout, built from commit
+``cb9a5d7`` (sign-off row committed in ``83f205a``).
+
+17.1 Hand-off views
+-------------------
+
+``make handoff`` writes the derivative's views into ``compact/`` of the
+hand-off folder, beside those of the 873 MHz and 1 GHz grades. They are
+taken from the derivative's final layout (``build/compact/spares/pnr``)
+and from its sign-off run, and make writes no file of any level unless the
+sign-off runs of all three ended in SIGNOFF PASS for their layouts as they
+are. The hand-off folder then holds the three footprints below.
+
+===========================  ================================  ==============  ========  ================================
+Folder                       Cell                              Die (um)        ``clk``   Final layout
+===========================  ================================  ==============  ========  ================================
+``build/handoff``            ``exchange_analytics``            541.67 x 92.34  1.145 ns  release 1.4, metal-only fix
+``build/handoff/1g``         ``exchange_analytics``            541.67 x 92.34  1.000 ns  release 1.5, the 1 GHz grade
+``build/handoff/compact``    ``exchange_analytics_compact``    441.67 x 92.34  1.145 ns  release 1.6, the derivative
+===========================  ================================  ==============  ========  ================================
+
+Sign-off judges the derivative under the top module's name
+``exchange_analytics`` (specification 17.7), and each view is renamed as
+it is copied into the folder. The files carry the names of section 2 with
+``exchange_analytics_compact`` in place of ``exchange_analytics``, as
+follows:
+
+* GDS, LEF abstract, DEF and the netlist without and with supply pins
+  (``exchange_analytics_compact.gds`` and so on)
+* Liberty models at the slow, typical and fast corners, each written in a
+  session of its own corner, in the libraries
+  ``exchange_analytics_compact_slow``, ``_typical`` and ``_fast``
+* sign-off's extraction under the three corner names
+* stand-alone SDC for ``func`` and ``shift`` at each corner, made from
+  ``constraints/func.sdc`` and ``constraints/shift.sdc`` with the
+  derivative's own clock arrivals written in (17.5)
+* drop maps at the stated load, with 2.5 mW a macro, fed at the
+  derivative's bump points (17.4)
+* scan shift and BIST runs on the renamed netlist at 1.145 ns, with
+  copies of the benches that instantiate it under that name, and the port
+  budget, port slack and view reports
+
+The view report holds the name check. It requires the cell name in the
+LEF macro and its foreign cell, in each Liberty cell, in each library
+after its file, in the module of both netlists, in the design of the DEF
+and of each SPEF file, and in the GDS top cell. The first lines of ``manifest.tsv`` give, for each
+level, its folder, ``clk`` period, cell, abstract size and die, final
+DEF, the netlist that the simulations ran on and its sign-off run. The
+manifest refuses an abstract whose size differs from the die of its
+level's final DEF, and one cell name with two footprints. ``make
+handoff-bad`` shows each refusal on copies: the derivative's abstract and
+slow model renamed back to ``exchange_analytics``, the hand-off folder
+with the derivative's abstract swapped for release 1.4's and the reverse,
+and the derivative's abstract kept at its size under release 1.4's name.
+The derivative's layout carries no fix, so it has no changed-mask list,
+and every spare flop is left out of the scan count.
+
+17.2 Footprint
+--------------
+
+The die is 441.67 x 92.34 um, with the core of 439.51 x 90.18 um at
+1.08 um in from each die edge. The twelve macros stand upright in one row,
+from y = 4.18 to 88.18 um. The west half stands as on the 873 MHz grade,
+with ITL bank 0 at x = 1.08 um and flow bank 1 at x = 134.68 um. The east
+half stands 100.008 um further west. The lower-left x of each east macro is
+listed below in um from the die's southwest corner.
+
+=======================  ===========  ===============  ==========
+Bank                     Orientation  873 MHz grade    Derivative
+=======================  ===========  ===============  ==========
+``u_flow_bank2``         N            380.27           280.26
+``u_flow_bank3``         N            407.00           306.99
+``u_xch_bank2``          N            433.73           333.72
+``u_xch_bank3``          N            460.46           360.45
+``u_itl_bank2``          N            487.13           387.13
+``u_itl_bank3``          N            513.86           413.86
+=======================  ===========  ===============  ==========
+
+Each macro is the instance ``u_macro`` in the SRAM wrapper of its bank,
+such as ``u_flow_bank2.u_sram.u_macro``. As for the 873 MHz grade, every
+copy must stand on the same bump pattern (9.1 and 12), which holds at a
+pitch that is a multiple of 100 um along the stripe. The derivative then
+takes 500 um of the stripe where the 873 MHz grade takes 600 um.
+
+17.3 Pin positions
+------------------
+
+The signal pins keep their ports, edges, layers and order, and their
+positions are listed in the interface specification, section 2.1. The
+west edge and the east edge keep their y positions, the east edge stands
+at x = 441.67 um, and the pins over the centre of the north and south
+edges are drawn closer together. The positions are those of the
+derivative's pin file, and ``make pin-table`` has not been run on its
+final layout. The supply entries on the edges are listed below, with the
+number of strap ends and their span in um.
+
+======  =======  =====  ======================  ======================
+Edge    Port     Layer  Derivative              873 MHz grade
+======  =======  =====  ======================  ======================
+north   ``VDD``  M9     44, 2.50 to 432.50      54, 2.50 to 532.50
+north   ``VSS``  M9     44, 7.50 to 437.50      54, 7.50 to 537.50
+south   ``VDD``  M9     44, 2.50 to 432.50      54, 2.50 to 532.50
+south   ``VSS``  M9     44, 7.50 to 437.50      54, 7.50 to 537.50
+east    ``VDD``  M8     9, 2.50 to 82.50        9, 2.50 to 82.50
+east    ``VSS``  M8     9, 7.50 to 87.50        9, 7.50 to 87.50
+west    ``VDD``  M8     9, 2.50 to 82.50        9, 2.50 to 82.50
+west    ``VSS``  M8     9, 7.50 to 87.50        9, 7.50 to 87.50
+======  =======  =====  ======================  ======================
+
+17.4 Bump points
+----------------
+
+The bump pattern, the straps and their pitches are those of 9.1. On the
+441.67 um die the rows at 25 and 75 um hold 9 VDD and 9 VSS bumps, listed
+below by x in um.
+
+=====  =============================  =============================  =====
+Net    Row at 25 um                   Row at 75 um                   Bumps
+=====  =============================  =============================  =====
+VDD    25, 125, 225, 325, 425         75, 175, 275, 375              9
+VSS    75, 175, 275, 375              25, 125, 225, 325, 425         9
+=====  =============================  =============================  =====
+
+Sign-off feeds each net at 54 points, six under each of its bumps, on its
+own M9 straps within the pad, from
+``signoff/exchange_analytics_compact.bumps.toml``. Every load of the
+derivative draws on 9 bumps of a net where the 873 MHz grade has 11, so
+each bump carries about 22% more current at the same power.
+
+17.5 Clocks and insertion delay
+-------------------------------
+
+``clk`` must be the 873 MHz port word clock, or its phase at the boundary,
+and ``reg_clk`` the 250 MHz clock of the register host, as in 4.1. The
+reference from which the port budgets count is the mean arrival over all
+registers of the clock, midway between early and late. The reference of
+the derivative's sign-off run and the port skew that its ``clocks`` check
+measured against it are listed below in ps.
+
+======  ==============  ====================  ==================  ========================
+Corner  ``clk`` ref.    ``clk`` port skew     ``reg_clk`` ref.    ``reg_clk`` port skew
+======  ==============  ====================  ==================  ========================
+SS      295.8           37.6 (limit 57.25)    148.7               3.7
+TT      215.0           30.0                  113.2               3.8
+FF      170.4           25.7                  93.0                3.5
+======  ==============  ====================  ==================  ========================
+
+The arrivals at the register clock pins, late with the 5% derate and
+counted from the block's clock pins, are listed below in ps, from ``make
+compact-clock-census`` on the extraction of the same sign-off run. The
+``clk`` spread at registers and SRAMs must stay under 150 ps.
+
+======  =============================  =====  =====  =====  ======
+Corner  Sinks                          Min    Mean   Max    Spread
+======  =============================  =====  =====  =====  ======
+SS      ``clk`` registers and 12 SRAM  276.7  320.4  368.3  91.5
+        clock pins
+SS      ``reg_clk`` registers          155.6  159.7  163.3  7.7
+FF      ``clk`` registers and 12 SRAM  153.2  183.7  218.5  65.3
+        clock pins
+FF      ``reg_clk`` registers          95.6   99.4   102.6  7.0
+======  =============================  =====  =====  =====  ======
+
+17.6 Setup slack limit of a fix
+-------------------------------
+
+The derivative carries release 1.3's spare module in 46 islands, placed
+by the same rules near the same units, with a centre grid of four columns
+at 27.2 um (specification 17.6). No logic cell may lie farther than
+27.05 um from an island, and the largest distance on the final layout is
+25.16 um (``rebuffer1815`` to island ``itl_bank1_n``). No fix has been made on it, so every spare is still tied. The layout
+and its paths differ from the 873 MHz grade's, so the limits of 14.4 do
+not hold here. The cost of one spare gate on the derivative's layout, from
+``make compact-spare-reach`` and measured as in 14.4, is listed below in
+ps.
+
+==========================  =============  =============  =============
+Distance (x plus y)         ``NAND2xp5``   ``AOI22xp5``   ``XNOR2xp5``
+==========================  =============  =============  =============
+5 um                        25.6-82.6      34.9-109.3     44.5-109.2
+10 um                       38.8-95.1      50.7-124.8     57.8-124.7
+15 um                       52.1-107.8     66.6-140.5     71.1-140.5
+20 um                       65.5-129.0     82.8-156.5     86.8-165.6
+25 um                       79.3-156.6     99.3-172.9     104.2-196.3
+25.16 um, largest           79.8-157.5     99.9-173.4     104.8-197.3
+==========================  =============  =============  =============
+
+The endpoints in ``func`` at SS whose slack lies below the cost of a
+``NAND2xp5`` at 10 um, where a fix needs new cells rather than metal
+alone, are none: the worst endpoint has 98.0 ps against 95.1 ps. A path
+with less than 157.5 ps cannot take a ``NAND2xp5`` from the farthest
+island, and 176 endpoints lie below that, 105 of them behind the two
+``near_match`` registers of the forward windows. The steps of a metal-only fix are those of 14.7, with the
+derivative's final DEF as the ``[frozen]`` start.
+
+17.7 Differences from the 873 MHz grade
+---------------------------------------
+
+For an integrator the derivative differs from the 873 MHz grade only in
+the items listed below. Clocks, port budgets, ports, edges, pin order,
+layers, bump pattern, straps, register map and visible behaviour are the
+same.
+
+==============================  ==============================  ==============================
+Item                            873 MHz grade (release 1.4)     Derivative (release 1.6)
+==============================  ==============================  ==============================
+cell name                       ``exchange_analytics``          ``exchange_analytics_compact``
+die                             541.67 x 92.34 um               441.67 x 92.34 um
+east half of the macro row      17.2                            100.008 um further west
+pins over the centre            0.40 um a pin                   0.21 um a pin, interface 2.1
+east edge pins                  x = 541.67 um                   x = 441.67 um
+bumps of each net               11, 66 feed points              9, 54 feed points
+``OUTLIER_ENABLE``              from 17 spares, by metal only   synthesized, no spare used
+spare islands                   54, 918 spares and 108 ties     46, 782 spares and 92 ties
+scan chains                     as 13.2 and 15.4                2,036 or 2,037 flops each
+Liberty, SDC, SPEF, netlist     section 2                       ``compact/`` of the hand-off
+==============================  ==============================  ==============================
+
+The scan test program and the timing models are therefore made for the
+derivative. Its power and drop on its layout are listed below.
+
+==============================================  =========  ================  ================  ==========================
+Load                                            Power      VDD drop          VSS drop          Run
+==============================================  =========  ================  ================  ==========================
+power-virus workload, 2.0 mW a macro (TT)       38.48 mW   4.41 mV 0.63%     4.40 mV 0.63%     derivative sign-off
+stated load (cells x 1.25, 2.5 mW a macro)      48.10 mW   6.02 mV 0.86%     6.27 mV 0.90%     ``make compact-ir-maps``
+table clear after reset                         57.16 mW   8.68 mV 1.24%     7.60 mV 1.09%     ``make compact-ir-windows``
+BIST, elements 1 to 4                           66.15 mW   10.88 mV 1.55%    9.57 mV 1.37%     ``make compact-ir-windows``
+==============================================  =========  ================  ================  ==========================
+
+The limits are 48.0 mW at the workload, 3% at the stated load and 2.4% in
+the clear and BIST windows. What the block leaves of the 21 mV for the
+levels above it at the stated load is 14.7 mV on VSS and 15.0 mV on VDD.

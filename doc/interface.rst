@@ -18,7 +18,9 @@ are completions whose first response came later than a second threshold. A
 counters and the records.
 
 All behaviour visible at the ports is defined here. Internal structure is
-described in the specification.
+described in the specification. From release 1.6 the engine is also
+delivered as a compact derivative, the cell ``exchange_analytics_compact``,
+with the same ports, registers and behaviour on a shorter die (2.1).
 
 2 Ports
 =======
@@ -54,6 +56,54 @@ Port                    Dir   Width  Clock       Edge   Description
 A transfer on a valid/ready port takes place at a rising ``clk`` edge at which
 both valid and ready are high. A source must hold valid and data stable until
 the transfer.
+
+2.1 Cells and pin positions
+---------------------------
+
+The engine is delivered as the cells below. Every cell has the ports of the
+table above on the same edges and in the same order along each edge.
+
+===============================  ====================================  ===============
+Cell                             Grade                                 Die (um)
+===============================  ====================================  ===============
+``exchange_analytics``           873 MHz                               541.67 x 92.34
+``exchange_analytics``           1 GHz (release 1.5)                   541.67 x 92.34
+``exchange_analytics_compact``   873 MHz, compact (release 1.6)        441.67 x 92.34
+===============================  ====================================  ===============
+
+The pins on the north and south edges are on M5, and those on the east and
+west edges on M4. The pin positions of the 873 MHz grade and of the compact
+derivative are listed below, in um from the die's southwest corner, as x on
+the north and south edges and as y on the east and west edges. The 1 GHz
+grade has the pins of the 873 MHz grade.
+
+==================================  =====  =====  ==================  ==================
+Ports                               Edge   Layer  873 MHz grade       Compact derivative
+==================================  =====  =====  ==================  ==================
+``event0_data``                     north  M5     161.48 to 213.61    161.44 to 188.36
+``event0_valid``, ``event0_ready``  north  M5     202.38, 202.48      163.93, 164.17
+``event1_data``                     north  M5     213.71 to 265.84    188.60 to 215.72
+``event1_valid``, ``event1_ready``  north  M5     255.85, 256.62      194.03, 195.71
+``clk``                             north  M5     265.36              214.67
+``rst_n``                           north  M5     266.32              216.78
+``event2_data``                     north  M5     265.93 to 318.06    215.92 to 243.08
+``event2_valid``, ``event2_ready``  north  M5     292.04, 291.95      240.59, 240.35
+``event3_data``                     north  M5     318.16 to 370.19    243.28 to 270.20
+``event3_valid``, ``event3_ready``  north  M5     329.39, 329.29      267.71, 267.52
+``outlier_data``                    south  M5     257.87 to 282.64    211.69 to 224.75
+``outlier_ready``                   south  M5     282.83              224.94
+``outlier_valid``                   south  M5     283.69              225.13
+register port, ``reg_*``            east   M4     45.13 to 52.81      45.13 to 52.81
+``scan_in``                         west   M4     0.78 to 91.31       0.78 to 91.31
+``scan_out``                        west   M4     43.60 to 50.80      43.60 to 50.80
+``scan_en``                         west   M4     54.16               54.16
+==================================  =====  =====  ==================  ==================
+
+The east edge stands at x = 541.67 um on the 873 MHz grade and at
+x = 441.67 um on the derivative. The pins of each event port take about
+0.40 um each on the 873 MHz grade and about 0.21 um on the derivative, and
+each port stands over one quarter of the centre of its layout. The pins of
+one bus interleave with those of its neighbours where their spans overlap.
 
 3 Event Word
 ============
@@ -386,16 +436,17 @@ therefore moves on while the ports are quiet, and a timestamp jump of more
 than 2^31 ns restarts time at the new event rather than being rejected. The
 step is set for the core clock of each grade, as listed below.
 
-=====================  ========  ==============  ============================
-Grade                  ``clk``   Step per cycle  Against the clock
-=====================  ========  ==============  ============================
-873 MHz (release 1.4)  1.145 ns  1,172/1,024 ns  within 0.1%
-1 GHz (release 1.5)    1.000 ns  1,024/1,024 ns  exact
-=====================  ========  ==============  ============================
+===============================  ========  ==============  ============================
+Grade                            ``clk``   Step per cycle  Against the clock
+===============================  ========  ==============  ============================
+873 MHz (release 1.4)            1.145 ns  1,172/1,024 ns  within 0.1%
+1 GHz (release 1.5)              1.000 ns  1,024/1,024 ns  exact
+873 MHz, compact (release 1.6)   1.145 ns  1,172/1,024 ns  within 0.1%
+===============================  ========  ==============  ============================
 
 An engine clocked faster or slower than its grade moves time faster or
 slower by the same ratio, so its entries time out earlier or later than
-``SWEEP_TIMEOUT``. Both grades behave alike in every other respect visible
+``SWEEP_TIMEOUT``. The grades behave alike in every other respect visible
 here, and their counts of cycles, such as the commit latency and the sweep
 rate, are the same.
 

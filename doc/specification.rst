@@ -20,7 +20,9 @@ outlier records, and from release 1.2 so are completions whose first response
 came later than a second threshold (section 13). The switch ASIC carries
 twelve copies of the engine, one per port group. From release 1.5 the
 engine also comes in a grade timed at 1 GHz on the same footprint
-(section 16).
+(section 16). Release 1.6 adds a compact derivative of the 873 MHz grade,
+100 um shorter, under the cell name ``exchange_analytics_compact``
+(section 17).
 
 Everything visible at the ports and registers is defined in the interface
 specification (``interface.rst``) and is not repeated here. This document
@@ -2112,3 +2114,386 @@ the grade through a macro is an estimate, as in the 873 MHz grade. The
 no check fails on them. The latency run keeps ``reg_clk`` at 4.0 ns and
 so meets one clock alignment only. The spares of the grade are unused, and the slack limit of a fix on the
 grade is that of integration notes 16.4, not 14.4.
+
+17 Release 1.6: The Compact Derivative
+======================================
+
+Release 1.6 adds a derivative of the 873 MHz grade for a switch whose
+port-group stripe is shorter. It has the function, clocks, constraints,
+port budgets, ports and pin order of release 1.4 and the macro row of the
+873 MHz grade, on a core of the same height whose centre is 100 um
+shorter. The derivative is the level
+``exchange_analytics_compact``, with its own design file
+(``compact/design.json``), layout settings (``compact/settings.tcl``),
+outline, pin file, bump points, sign-off configuration
+(``signoff/exchange_analytics_compact.toml``) and locked limits
+(``signoff/exchange_analytics_compact.limits.toml``). Make builds it in
+``build/compact`` by the rules of ``compact/compact.mk``, from a copy of
+``rtl/`` and ``tb/`` with the patches of releases 1.2 and 1.4 and no other
+change. ``OUTLIER_ENABLE`` is therefore synthesized with the rest of the
+register file, as in the 1 GHz grade, and no spare is used. The releases
+of the 873 MHz and 1 GHz grades are unchanged and rebuild byte for byte.
+
+The clocks are those of the 873 MHz grade: ``clk`` at 1.145 ns and
+``reg_clk`` at 4.0 ns in ``func``, and every clock at 10 ns in ``shift``.
+The derivative is timed with ``constraints/func.sdc`` and
+``constraints/shift.sdc`` and keeps the budgets of the 873 MHz column of
+16.1. Its limits are those of the 873 MHz grade except the die area.
+
+17.1 Outline
+------------
+
+The 873 MHz layout spends much of its width on a centre that its cells
+fill thinly. The derivative keeps both sides of six macros and six
+channels (160.3 um each) and the 10 um east end, and shortens the centre
+from 208.9 to 108.9 um. The outline step (``flow/size_core.tcl``) derives
+the core from the 873 MHz outline with the setting ``centre_shorten`` of
+100.0 um, rounded up to whole sites, and writes
+``flow/exchange_analytics_compact.outline.tcl`` (``make
+compact-outline``). The derivation is given below, with the starting
+utilization counted as in 7.1.
+
+===============================  =================================================
+Quantity                         Value
+===============================  =================================================
+873 MHz core                     539.51 x 90.18 um, 9,991 sites by 334 rows
+centre removed                   100.0 um, rounded up to 1,852 sites = 100.008 um
+core                             8,139 sites by 334 rows, 439.51 x 90.18 um, 4.9:1
+centre                           161.40 to 270.27 um, 108.9 um
+die                              441.67 x 92.34 um = 40,783 um2, core 1.08 um in
+                                 from each die edge
+die of the 873 MHz grade         541.67 x 92.34 um = 50,018 um2
+area saved                       9,235 um2 a copy (18.5%), 110,800 um2 a switch
+cell area with scan flops        8,890.0 um2 (the derivative's synthesis)
+macro area                       16,853.8 um2
+starting utilization             (8,890.0 + 16,853.8) / 39,634.7 = 65.0%
+===============================  =================================================
+
+The floorplan check holds the starting utilization to the setting
+``target_util`` of 0.65 within one point. The east half moves by two bump
+pitches, so each of its macros and channels and the register-port domain
+keep a bump of the same net above them. A centre of about 78 um (70%) was
+not tried.
+
+17.2 Outline trial
+------------------
+
+The outline was frozen only after a trial at 100 um. The census of cell
+area by region (``flow/region_census.py``, ``make compact-census``) gives
+the free row area and the cell area of the centre, of the north and south
+half of each bank channel and of the east end, for release 1.4's fixed
+layout, for the derivative's netlist placed on the 873 MHz outline
+(``make compact-reference``), and for each attempt at placement and after
+repair at global route. Each attempt (``make compact-attempt-N``) changes
+one setting of the derivative in ``compact/attempt_N.tcl`` and is placed
+and routed globally in a folder of its own. The 100 um outline was to be
+kept if the centre and every channel stayed under about 60% after repair
+without fences, with no global route overflow and the timing held. After
+three further attempts that failed, the east half would have moved by
+50 um only (a 158.9 um centre, die about 45,400 um2), with the 100 um
+outline listed as a miss. The attempts are listed below, with setup in
+``func`` at SS after global route.
+
+=======  ==============================================  ===============================================
+Attempt  Change                                          Result after repair at global route
+=======  ==============================================  ===============================================
+0        none, the placement settings of the 873 MHz     channels up to 68%, setup +10.8 ps against
+         grade                                           the 873 MHz layout's +52.9 ps
+1        row slivers above and below the macros opened   channels not under 60%
+         (``sliver_limit`` 0)
+2        placement density 0.56 in place of 0.62         channels not under 60%
+3        bank channels placed at 54%                     centre 59.8%, densest channel 60.1%, setup
+         (``channel_density`` 0.54)                      +74.1 ps, no overflow, kept
+=======  ==============================================  ===============================================
+
+The settings of attempt 3 are those of the derivative. The census and
+the figures of each attempt are recorded in ``runs/compact.rst``. The clear and BIST windows were also estimated on
+the trial (``make compact-trial-windows``), with 2.0 mW a macro. The
+power step needs the clock nets, which the placement's estimated wires
+leave out, so the trial was routed and extracted by the router for them.
+No sign-off power exists for the trial, and the workload was not run
+there.
+
+17.3 Floorplan and placement
+----------------------------
+
+The macro row keeps the order, orientation, halos and 10 um channels of
+7.2. The west half stands as on the 873 MHz layout, and the east half,
+with the east end, stands 100.008 um further west. The columns are listed
+below from west to east.
+
+=========  ==============================================================  ===========
+Part       Columns, west to east                                           Length (um)
+=========  ==============================================================  ===========
+west side  ITL 0, ITL 1, exchange 0, exchange 1, flow 0, flow 1, mirrored  160.3
+centre     skid buffers, pipeline, update, outlier queue, register file    108.9
+east side  flow 2, flow 3, exchange 2, exchange 3, ITL 2, ITL 3            160.3
+east end   register-port domain                                            10
+=========  ==============================================================  ===========
+
+With the shorter centre the placer sends more of the bank schedulers into
+their channels, fills each to its common 62% target, and repair then adds
+about 6% there. The bank channels are therefore placed at 54%. Global
+placement sees a partial blockage of 87.1% (0.54 / 0.62) over each
+channel, which is removed before detailed placement, since detailed
+placement refuses the taps under it. The excess goes to the centre. The
+row slivers under 14 um above and below each macro stay blocked, and no
+region is fenced. The settings in which the derivative differs from the
+873 MHz grade are listed below.
+
+==========================  ============  ============  ==============================================
+Setting                     873 MHz       Derivative    Use
+==========================  ============  ============  ==============================================
+``centre_shorten``          none          100.0 um      outline, 17.1
+``target_util``             0.53          0.65          starting utilization of the floorplan check
+``channel_density``         none          0.54          density of the bank channels in global
+                                                        placement
+``spare_centre_columns``    6             4             columns of the centre spare grid, 17.6
+``hold_cells``              ``HB1xp67``   ``HB2xp67``   delay cells offered to hold repair, as on the
+                            to            to            1 GHz grade (16.4)
+                            ``HB4xp67``   ``HB4xp67``
+==========================  ============  ============  ==============================================
+
+Hold repair with ``HB1xp67`` took 1,217 hold buffers and sized 208 port
+buffers (161 input, 47 output) to delay cells, 1,425 hold cells against
+the 1,421 allowed. Without it the repair took 958 hold buffers and 193
+port delay cells, 1,151 in all, at the same hold slack.
+
+17.4 Pins
+---------
+
+The ports, their edges and their order along each edge are those of
+release 1.4. Sign-off's ``[frozen]`` table compares ``ports`` and
+``pin_order`` with release 1.4's fixed DEF, and the pin shapes and the
+outline are the derivative's own. The pin file
+``flow/exchange_analytics_compact.pins.tcl`` is generated by
+``flow/compact_pins.py`` (``make compact-pins``) from release 1.4's pin
+file and both outlines, by the rules below.
+
+* The west edge and the pins west of the centre keep their places.
+* The east edge and the pins east of the centre move 100.008 um west.
+* The pins over the centre on the north edge (the four event ports,
+  ``clk`` and ``rst_n``) and on the south edge (the outlier stream) keep
+  their order and are scaled onto the shorter centre, evenly spaced on the
+  M5 track grid.
+
+Each event port then stands over its own quarter of the centre, 130 pins
+in about 27.2 um, about 0.21 um a pin against 0.40 um. The script stops if
+a pin of an event port leaves its quarter, if two pins stand closer than
+the closest pair of the base file on their edge, if the order along an edge
+changes or if a pin leaves its edge. The positions are listed in the
+interface specification, section 2.1.
+
+17.5 Power grid and bumps
+-------------------------
+
+The grid keeps the layers, widths and pitches of 9.2. The M5 straps over
+the macros are a grid of their own, placed from each macro, so each macro
+meets its straps as on the 873 MHz layout. The core's M5 straps, at a
+5.4 um pitch from the core origin, meet the east macros 2.8 um away from
+where they met them there, because 100.008 um is not a whole number of M5
+pitches. The macro grid makes this irrelevant. The bump rule of 9.2
+puts 9 VDD and 9 VSS bumps on the die, in the rows at 25 and 75 um. The two
+columns lost are both taken from the centre, which keeps two of its four.
+The supply of both outlines is compared below.
+
+==============================  ==================  ==================
+Item                            873 MHz grade       Derivative
+==============================  ==================  ==================
+bump columns                    11, 25 to 525 um    9, 25 to 425 um
+bumps of each net               11                  9
+feed points of each net         66                  54
+M9 straps of each net           54                  44
+M8 and M9 pair pitch            10 um               10 um
+==============================  ==================  ==================
+
+``flow/power_sources.tcl`` writes the feed points from the derivative's
+grid into ``signoff/exchange_analytics_compact.bumps.toml`` (``make
+compact-bumps``), six under each bump. The mesh is one piece, so every
+load draws on 9 bumps of a net instead of 11. At the BIST window's 69.3 mW
+of the 873 MHz layout that is about 11.0 mA a bump against 9.0 mA, and
+scaled by bump current alone its worst VDD point would reach about 2.29%
+of 2.4% (estimate). The pair pitch stays 10 um unless the BIST window of
+the final layout comes within about 0.2% of its limit, in which case it
+goes to 5 um (9.3).
+
+17.6 Spares
+-----------
+
+The spare stage of release 1.3 places its islands on the derivative's
+routed layout by the same rules, and its output is the derivative's final
+layout (``build/compact/spares/pnr``). Three centre columns at the 873 MHz
+pitch would leave cells at the ends of the shorter centre about 29 to
+30 um from an island. The centre grid therefore has four rows and four
+columns, at a quarter of the centre (27.2 um), with the setting
+``spare_centre_columns`` of 4. The 873 MHz grade keeps six columns, and
+its layouts rebuild unchanged. The islands are listed below.
+
+========================  ======  ===================================================
+Islands                   Count   Place
+========================  ======  ===================================================
+``c11`` to ``c44``        16      centre, rows 1 to 4 at 12.3, 34.9, 57.4 and 79.9 um
+                                  up, columns 1 to 4 at 27.2 um pitch from 175.0 um
+``p6``, ``p9``            2       median place of the P6 and P9 registers, as in 14.1
+``outlier``, ``regfile``  2       median place of the outlier queue's and the register
+                                  file's registers
+``BANK_s``, ``BANK_n``    24      two in each bank channel, as in 14.1
+``east_s``, ``east_n``    2       east end
+========================  ======  ===================================================
+
+The 46 islands hold 782 spares and 92 ties. No logic cell may lie farther
+from an island than on the 873 MHz layout (27.05 um, along x plus along
+y), and every placed cell must lie within 30 um. The slack limit of a
+spare fix on the derivative is that of integration notes 17.6.
+
+17.7 Cell name
+--------------
+
+Two abstracts of one cell name and two sizes in one hand-off would connect
+cleanly at chip integration and fail only at chip placement. The
+derivative's views are therefore named ``exchange_analytics_compact``.
+The name is not taken from the RTL. Sign-off's ``[frozen]`` check links
+the start layout, release 1.4's fixed DEF, under the design's top module,
+and with the RTL copy's top module renamed it failed (``Module
+`exchange_analytics_compact' not found``), with sign-off 1.6d as well. The
+RTL copy therefore keeps
+the top module ``exchange_analytics`` through synthesis, layout and
+sign-off, and the hand-off renames each view as it copies it
+(``flow/rename_cell.py``). The names that the views carry are listed
+below.
+
+===========================  ==========================================
+View                         Name
+===========================  ==========================================
+LEF macro and foreign cell   ``exchange_analytics_compact``
+Liberty cell                 ``exchange_analytics_compact``
+Liberty library              ``exchange_analytics_compact_CORNER``
+netlist module, both files   ``exchange_analytics_compact``
+DEF design                   ``exchange_analytics_compact``
+SPEF design, every corner    ``exchange_analytics_compact``
+GDS top cell                 ``exchange_analytics_compact``
+===========================  ==========================================
+
+The hand-off's name check holds every view to these names, and the
+manifest holds each level's abstract to the die of its final DEF and
+refuses one cell name with two footprints (integration notes 17.1). The
+hand-off's scan and BIST runs take the renamed netlist, with copies of the
+benches that instantiate it under that name. Sign-off itself never judges
+a view of that name, which ``signoff/pending`` lists as
+``compact-cell-name``.
+
+17.8 Targets
+------------
+
+The derivative is signed off by its own configuration, and ``make
+compact-signoff`` follows the sign-off run with the derivative's own
+checks, each of which runs even when an earlier one failed. After the
+1 GHz grade, ``make signoff`` runs ``compact-base-check``, which holds the
+final DEFs of releases 1.1 to 1.4 to their release checksums, and
+``compact-signoff``, so that it signs off six configurations in all. The
+targets and their checks are listed below, with the figures of the
+derivative's recorded sign-off run and its checks on the layout built
+from commit ``cb9a5d7``.
+
+=====================================  ===============  ==================================  ==========
+Target                                 Limit            Check                               Measured
+=====================================  ===============  ==================================  ==========
+sustained event rate                   >= 750 / 1,000   sign-off ``bench`` and ``goals``    875
+commit latency without bank conflict   <= 13 cycles     sign-off ``bench`` and ``goals``    13
+setup slack in ``func`` at SS          >= +57 ps        sign-off ``slack``, read            +98.0 ps
+setup slack in ``shift`` at SS         >= 0             sign-off ``slack``                  +1,068 ps
+hold slack, both modes at FF           >= 0, repair     sign-off ``slack``                  +7.8 ps
+                                       margin 5 ps
+port skew at port registers            <= 57.25 ps      sign-off ``clocks``                 37.6 ps
+``clk`` spread, registers and SRAMs    < 150 ps         ``make compact-clock-census``       91.5 ps
+hold cells                             <= 1,421         ``make compact-clock-census``       1,151
+power at the power-virus workload      <= 48.0 mW       sign-off ``power`` and ``goals``    38.48 mW
+static IR drop per rail at 1.0 x       <= 2.4%          sign-off ``ir`` and ``grid``        0.63%
+static IR drop at the stated load      <= 3%            ``make compact-ir-maps``            0.90%
+static IR drop, clear and BIST         <= 2.4% at own   ``make compact-ir-windows``         1.55%
+                                       power
+SLVT share of cells                    <= 35%           ``make compact-gate``               2.65%
+scan chain deviation from the mean     <= 10%           ``make compact-layout-check``,      0.02%
+                                                        ``make compact-gate``
+global route overflow                  none             global route stage                  none
+logic cell distance to an island       <= 27.05 um      ``make compact-spare-census``       25.16 um
+ports and pin order                    release 1.4's    sign-off ``frozen``                 0 changes
+die area                               <= 40,790 um2    sign-off ``goals``                  40,783.4
+cell name of every hand-off view       17.7             ``make handoff``                    see 17.7
+sign-off verdict                       SIGNOFF PASS     derivative sign-off with a record   PASS
+=====================================  ===============  ==================================  ==========
+
+The die area is the figure ``die_area_um2`` of sign-off's ``goals``. The
+project's targets for the derivative are listed below. A target named
+with ``-bad`` runs on damaged copies, each of which must be refused for its
+own cause.
+
+==============================  ================================================================
+Target                          Content
+==============================  ================================================================
+``compact-patch``               copies of ``rtl/`` and ``tb/`` with the patches of releases 1.2
+                                and 1.4
+``compact-outline``             the outline step with the derivative's setting (17.1)
+``compact-pins``                the pin file from release 1.4's pin file and both outlines
+                                (17.4)
+``compact-bumps``               the feed points from the derivative's grid (17.5)
+``compact-layout``              synthesis and the layout stages on the derivative's files
+``compact-spares``              the spare stage on the derivative's layout and the GDS merge
+``compact-base-check``          the final DEFs of releases 1.1 to 1.4 must keep their checksums
+``compact-signoff``             sign-off of the derivative and the targets below, from
+                                ``compact-layout-check`` to ``compact-spare-reach``
+``compact-layout-check``        floorplan and scan checks of the placed derivative
+                                (``-bad``: a west macro turned, ``reg_ack`` on the north
+                                edge, one sliver blockage removed and chain 3 cut, which
+                                must fail on those four alone)
+``compact-gate``                scan shift against the chains before the spares, BIST with a
+                                stuck cell in each macro, macro clock pulses and the SLVT
+                                share on the final netlist (``-bad``: broken netlist copies,
+                                and chain 3 one flop longer, which must fail on chain 3
+                                alone)
+``compact-xcheck``              the four-state reset run on the final netlist (``-bad``: the
+                                outlier queue's head valid flop left unknown, and a bench
+                                copy that instantiates another module)
+``compact-spare-census``        spares by island and kind, ties, open outputs, clock leaves,
+                                46 islands and both distance limits (``-bad``: release 1.3's
+                                damaged copies, island ``c11`` removed and a logic limit of
+                                20 um)
+``compact-clock-census``        clock arrivals, ``clk`` spread and hold cells at SS and FF
+                                with the derivative's extraction (``-bad``: release 1.4's
+                                extraction, and copies of the reports with the spread at
+                                150 ps, port buffers made delay cells or no hold count)
+``compact-hold-map``            picture of the hold buffers
+``compact-ir-maps``             drop maps at the stated load from the derivative's own
+                                sign-off power (``-bad``: release 1.4's run and power)
+``compact-ir-windows``          power and drop of the clear and BIST windows at the
+                                derivative's feed points (``-bad``: the BIST window at four
+                                times its power and cut dumps of the clear window)
+``compact-spare-reach``         the slack limit of a spare fix on the derivative's layout
+``compact-reference``           the derivative's netlist placed on the 873 MHz outline and pins
+``compact-attempt-N``           placement and global route of attempt N (17.2)
+``compact-census``              cell area by region of every layout of the trial (17.2)
+``compact-trial-windows``       clear and BIST windows on the routed trial (17.2)
+``compact-handoff-bad``         name checks of the abstract and slow model under the 873 MHz
+                                name, and the manifest on copies of the hand-off folder with
+                                the abstracts swapped either way or under one name, run by
+                                ``make handoff-bad``
+``compact-ci``                  the derivative's lock, design and bench checks, run by ``make
+                                ci`` as are the three below
+``compact-ci-flow``             the flow through global placement
+``compact-eq-placed``           equivalence of the placed netlist with the RTL
+``compact-ci-early``            sign-off's early check of the placed design
+==============================  ================================================================
+
+17.9 Limits
+-----------
+
+The SRAM views are typical only, so every slack, power and drop figure of
+the derivative through a macro is an estimate, as in the 873 MHz grade.
+Sign-off's ``slack`` fails only below zero, so the +57 ps margin of setup
+in ``func`` is read from its report and no check fails on it. The rule of
+about 60% for the centre and channels is the trial's own and no check
+holds the final layout to it. The trial's window drops rest on the
+router's extraction of a layout without spares. The layout keeps the
+top module ``exchange_analytics`` (17.7), so only the hand-off's views
+carry the derivative's name. The spares are never driven in simulation,
+and no trial fix has been made on the derivative.

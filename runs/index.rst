@@ -71,6 +71,14 @@ grade hold trial, HB2 to HB4    ECO          +57.9     0         +10.7      0   
 grade hold trial, HB3 and HB4   ECO          +57.5     0         +9.8       0           0      n/a         grade_1g.rst
 grade sign-off 1                sign-off     +65.3     0         +10.3      0           0      10,454      grade_1g.rst
 grade sign-off 2, recorded      sign-off     +65.3     0         +10.3      0           0      10,454      grade_1g.rst
+compact trial, global route     route        +10.8     0         n/a        0           n/a    n/a         compact.rst
+compact attempt 1, slivers      route        +65.2     0         n/a        0           n/a    n/a         compact.rst
+compact attempt 2, density      route        -36.4     n/a       n/a        0           n/a    n/a         compact.rst
+compact attempt 3, channels     route        +74.1     0         n/a        0           n/a    n/a         compact.rst
+compact first layout, ECO       ECO          +84.2     0         +7.8       0           0      n/a         compact.rst
+compact sign-off 1, recorded    sign-off     +97.6     0         +7.8       0           0      10,370      compact.rst
+compact hold trial, HB2 to HB4  ECO          +86.7     0         +7.9       0           0      n/a         compact.rst
+compact sign-off 2, recorded    sign-off     +98.0     0         +7.8       0           0      10,367      compact.rst
 release 1.5, fresh clone        sign-off     +65.3     0         +10.3      0           0      10,454      release_1_5.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
@@ -112,3 +120,7 @@ copy, ``clocks`` on the same slew and ``record``. The two hold trials ran
 the grade's stages from global routing to the ECO stage on copies of the
 same clock tree. Grade sign-off 1 failed only ``record``, and grade
 sign-off 2 passed with ``--record`` on the same layout.
+The derivative's attempts were placed and routed globally only. Compact
+sign-off 1 passed on the first layout, whose clock census then failed on
+1,425 hold cells, and its row was not kept. Compact sign-off 2 passed with
+``--record`` on the layout with hold repair without ``HB1xp67``.

@@ -19,7 +19,10 @@ switch carries twelve copies. Release 1.3 adds islands of spare cells for
 fixes after masks, and release 1.4 uses 17 of them, by changing wiring
 only, for the register `OUTLIER_ENABLE`, which enables outlier records by
 direction. Release 1.5 adds a second grade, the same function timed at
-1 GHz, as a new layout on the same outline, pins and macro row (section 4).
+1 GHz, as a new layout on the same outline, pins and macro row (section 5).
+Release 1.6 adds a compact derivative, release 1.4's function at 873 MHz
+on a core 100 um shorter, delivered under the cell name
+`exchange_analytics_compact` (section 1).
 
 ![Final layout](doc/images/layout.png)
 
@@ -31,7 +34,40 @@ centre. The core is 539.51 x 90.18 um. The spare islands are marked in
 `runs/images/spare_cells.png`, and the spares and wiring of the fix in
 `runs/images/fix_map.png`.
 
-## 1 Targets of the 1 GHz grade
+## 1 Targets of the compact derivative
+
+Each target of the compact derivative (specification section 17) is
+listed below against its figure on the derivative's final layout. The
+figures come from the derivative's sign-off run with `--record` and the
+checks of `make compact-signoff` in the project's build folder, on the
+layout built from commit `cb9a5d7` (its row was committed in `83f205a`),
+where the layouts of releases 1.1 to 1.5 rebuilt to their release
+checksums. The release run of version 1.6 from a fresh clone has not been
+made yet (section 4). The picture is `runs/images/compact.png`, and the
+trial and closure are recorded in `runs/compact.rst`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS | 1.145 ns, at least +57 ps in `func` | +98.0 ps (`func`), +1,068.0 ps (`shift`) | sign-off `slack` |
+| Hold at FF | both modes, 5 ps repair margin | +7.8 ps | sign-off `slack` |
+| Port skew at port registers | 57.25 ps | 37.6 ps | sign-off `clocks` |
+| `clk` spread at registers and SRAMs | under 150 ps | 91.5 ps (SS), 65.3 ps (FF) | `make compact-clock-census` |
+| Hold cells | at most 1,421 | 1,151: 958 hold buffers and 193 port buffers made delay cells | `make compact-clock-census` |
+| Power on the power-virus workload | at most 48.0 mW | 38.48 mW | sign-off `power`, `goals` |
+| Static IR drop, 1.0 x workload power | 2.4% of 0.7 V | 0.63% | sign-off `ir` |
+| Static IR drop, stated load | 3% of 0.7 V | 0.86% VDD, 0.90% VSS | `make compact-ir-maps` |
+| Static IR drop, clear and BIST windows | 2.4% at their own power | clear 1.24% at 57.16 mW, BIST 1.55% at 66.15 mW | `make compact-ir-windows` |
+| SLVT share | at most 35% | 2.65% | `make compact-gate` |
+| Scan | 8 chains within 10% | 2,036 to 2,037 flops, all shift | `make compact-gate`, `make compact-layout-check` |
+| Global route | no overflow | none | global route stage |
+| Logic cell distance to a spare island | at most 27.05 um | 25.16 um | `make compact-spare-census` |
+| Ports and pin order | those of the 873 MHz grade | 0 changes against release 1.4 | sign-off `frozen` |
+| Die area, starting utilization | at most 40,790 um2, stated | 40,783.4 um2, 65.0% | sign-off `goals`, `make compact-layout-check` |
+| Sustained event rate | at least 750 per 1,000 cycles | 875 | sign-off `goals` |
+| Commit latency | at most 13 cycles | 13 | sign-off `goals` |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, lock, frozen, equiv, rtl and goals among them | sign-off run |
+
+## 2 Targets of the 1 GHz grade
 
 Each target of the 1 GHz grade (specification section 16) is listed below
 against its figure on the grade's final layout. "Release run" is the run of
@@ -63,11 +99,11 @@ byte-identical layout (`runs/grade_1g.rst`).
 | One grade setting | every period figure from `g1/grade.mk` | design file, SDC and limits equal to it; no 873 MHz figure in the grade's build outside lines naming that grade | `make g1-setting`, `make g1-period-search` |
 | Equivalence, DRC, LVS | proved; clean | pass | release run `equiv`, `rtl`, `drc`, `lvs` |
 
-## 2 Targets of the 873 MHz grade
+## 3 Targets of the 873 MHz grade
 
 Each target of the specification is listed below against its measured
 figure in release 1.4, the fixed layout: release 1.3's spare layout with
-the outlier enables wired from 17 of its spares (section 5). "Release run"
+the outlier enables wired from 17 of its spares (section 6). "Release run"
 is the run of `make signoff` from a fresh clone of commit `6bd8a08`,
 which signs off release 1.1's layout, the ECO layout of release 1.2, the
 spare layout of release 1.3 and the fixed layout, each with its own
@@ -79,7 +115,7 @@ fix-masks`, `make fix-timing`, `make fix-gate`, `make fix-bench-gate`,
 `make fix-xcheck`, `make fix-ir-maps`, `make fix-clock-census`) or in the
 project's checkout on the byte-identical layout (`make fix-ir-windows`,
 `make fix-stop-bad`), and `make sim-depth` on the RTL of release 1.1. What
-stays open is listed in section 2 and in `signoff/pending`.
+stays open is listed in section 4 and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -118,7 +154,21 @@ on the spare layout; `make fix-ir-maps` gives the same drops on the fixed
 layout. `make handoff` collects the hand-off views of release 1.4 in
 `build/handoff/` with a manifest (`doc/integration.rst`, section 2).
 
-## 3 Status
+## 4 Status
+
+Release 1.6 is not yet released. In the project's build folder the
+compact derivative ended **SIGNOFF PASS** with 29 checks passed and every
+check of `make compact-signoff` passed, and the earlier layouts rebuilt
+byte for byte and their sign-offs of the fixed layout and the 1 GHz grade
+passed again. Continuous integration passed its 18 steps in 934 s from a
+fresh clone of `83f205a` with an empty HOME. The release run of all six
+configurations and `make handoff` from a fresh clone is still to be made.
+The derivative keeps the top module `exchange_analytics` in its layout,
+since sign-off's frozen check refuses a start layout of another design
+name, and only its hand-off views carry the name
+`exchange_analytics_compact` (pending row `compact-cell-name`, whose
+reason starts with "tool:"). The weaknesses found are listed in
+`runs/compact.rst`, section 9.
 
 The release run of version 1.5, from a fresh clone of commit `6bd8a08`
 into an empty build folder, beside the locked files, ended **SIGNOFF PASS**
@@ -171,7 +221,7 @@ by chance; the plan's four timing steps were not tried, since the layout
 met 1.0 ns without them; and both grades' views use the same cell and
 library names (`runs/grade_1g.rst`, section 8).
 
-## 4 Release 1.5
+## 5 Release 1.5
 
 Release 1.5 adds the 1 GHz grade, the level `exchange_analytics_1g`, for a
 switch whose port-group logic runs on a 1 GHz core clock (specification
@@ -190,7 +240,7 @@ from one setting in `g1/grade.mk`. The layout met 1.0 ns without the plan's
 adder, select, SLVT and clock arrival steps, and the worst paths are the
 event inputs into the ingress head registers (`runs/grade_1g.rst`).
 
-## 5 Release 1.4
+## 6 Release 1.4
 
 Release 1.4 adds `OUTLIER_ENABLE` at word address 0x006 (RW, reset 0x3):
 bit 0 enables read outliers and bit 1 write outliers, and a response whose
@@ -224,7 +274,7 @@ The figures before and after the fix are listed below
 | masks changed | base layers and M1 to M7 | V1, V2, V3, M2, M3, M4 |
 | scan chains | 2,032 to 2,060 flops, chains 4 and 6 invert | chain 4 two flops longer (2,035), polarity kept |
 
-## 6 Release 1.3
+## 7 Release 1.3
 
 Release 1.3 (release commit `a4433fd`) places 54 islands of 17 RVT spares
 and two ties each in the free sites of release 1.2's layout, so that a
@@ -236,7 +286,7 @@ nearest usable leaf of the `clk` tree. It kept every target of release 1.2
 at setup +98.6 ps, hold +8.3 ps and 38.86 mW, with 918 spares and 108 ties
 and every logic cell within 27.05 um of an island.
 
-## 7 Release 1.2
+## 8 Release 1.2
 
 Release 1.2 (release commit `7b0265e`) adds the register
 `FIRST_RESPONSE_THRESHOLD` at word address 0x005 and outlier records for a
@@ -253,7 +303,7 @@ off with `signoff/exchange_analytics_eco.toml` (`runs/eco_first_response.rst`,
 polarity of chain 4, so a test program of release 1.1 must be regenerated,
 and it placed new cells, so it changed base layers.
 
-## 8 Release 1.1
+## 9 Release 1.1
 
 Release 1.1 (commit `4c3ef45`) gates the SRAM clocks inside `sram_256x128`
 with `chip_enable` and puts the register file's rarely written registers
@@ -264,7 +314,7 @@ The table clear and BIST now draw more than the workload (57.6 and 69.3 mW)
 and stay within 2.4% of drop at their own power (`runs/power_recovery.rst`,
 `runs/release_1_1.rst`, integration notes section 9.3).
 
-## 9 Release 1.0
+## 10 Release 1.0
 
 Release 1.0 is commit `329ad9c`, which still builds release 1.0. Its release
 run, from a fresh clone with no locked files beside it, passed sign-off with
@@ -284,7 +334,7 @@ that release are listed below.
 | `bench-bank-accesses` | accesses per bank counted from the reference model, not at the macro pins |
 | `bench-outlier-order` | the burst phase assumes acceptance order for outliers where the interface leaves it free |
 
-## 10 Building
+## 11 Building
 
 The design builds from this checkout and the installed tools. `make
 signoff` rebuilds every result from synthesis to release 1.1's final layout,
@@ -300,10 +350,13 @@ release 1.4 and signs the fixed layout off with
 `signoff/exchange_analytics_fix.toml`, checks that the fixed layout is
 byte-identical to release 1.4's, and then synthesizes and lays out the
 1 GHz grade in `build/g1` and signs it off with
-`signoff/exchange_analytics_1g.toml`, each with the project's checks on its
-layout. `make handoff` collects the hand-off views of release 1.4 from the
-fixed layout (GDS, LEF, Liberty, netlists, SPEF, SDC, IR maps and the
-netlist simulation logs) and those of the 1 GHz grade, and stops unless
+`signoff/exchange_analytics_1g.toml`, and last lays out the compact
+derivative in `build/compact` and signs it off with
+`signoff/exchange_analytics_compact.toml`, each with the project's checks
+on its layout. `make handoff` collects the hand-off views of release 1.4
+from the fixed layout (GDS, LEF, Liberty, netlists, SPEF, SDC, IR maps and
+the netlist simulation logs), those of the 1 GHz grade and, in
+`compact/`, the derivative's under its own cell name, and stops unless
 both layouts' sign-offs ended in SIGNOFF PASS. The stages are `make synth`, `make outline` (run once, at RTL
 freeze), `make place`, the later layout stages named in `tools/README.rst`,
 and the targets of the ECO, the spare stage and the fix (specification
@@ -344,7 +397,7 @@ HANDOFF_CONFIG=signoff/exchange_analytics_eco.toml
 1.2:eco:build/eco/pnr/final.def:eco/first_response.eco"
 HANDOFF_HASHES=eco/release_1_1.sha256 HANDOFF_MASKS=`.
 
-## 11 Tools
+## 12 Tools
 
 Sign-off is the installed `signoff` command (`signoff run
 signoff/exchange_analytics.toml`, with `signoff/exchange_analytics_eco.toml`
@@ -357,7 +410,7 @@ equivalence checker, their versions and the step each runs are given in
 `tools/README.rst`. Verilator, OpenROAD and KLayout come with the machine,
 and `make model` needs the Debian package rumur.
 
-## 12 Contents
+## 13 Contents
 
 The folders of the repository are listed below.
 
