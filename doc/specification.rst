@@ -2419,7 +2419,7 @@ global route overflow                  none             global route stage      
 logic cell distance to an island       <= 27.05 um      ``make compact-spare-census``       25.16 um
 ports and pin order                    release 1.4's    sign-off ``frozen``                 0 changes
 die area                               <= 40,790 um2    sign-off ``goals``                  40,783.4
-cell name of every hand-off view       17.7             ``make handoff``                    see 17.7
+cell name of every hand-off view       17.7             ``make handoff``                    pass
 sign-off verdict                       SIGNOFF PASS     derivative sign-off with a record   PASS
 =====================================  ===============  ==================================  ==========
 

@@ -281,6 +281,17 @@ Every check of ``make compact-signoff`` passed, and each ``-bad`` target
 of section 17.8 of the specification refused its damaged copies for their
 own cause. Continuous integration from a fresh clone of ``83f205a`` with an
 empty HOME passed its 18 steps in 934 s, the derivative's four among them.
+``make handoff`` wrote the three footprints (release 1.4's, the 1 GHz
+grade's and, in ``compact/``, the derivative's), 121 files under one
+manifest of six stages, and the name check passed on every renamed view.
+``make handoff-bad`` refused each damaged copy for its own cause: the
+derivative's abstract and slow model under the old name, its abstract
+swapped for release 1.4's and the reverse, and its abstract under release
+1.4's name (one name with two footprints). The first two hand-off runs
+stopped in the derivative's timing views and stand-alone SDC, which read
+the handed SPEF after it had been renamed, and in the expansion of the
+sign-off folder inside generated rules. Both were fixed in the hand-off
+rules before the third run.
 
 8 Worst paths
 =============

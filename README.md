@@ -161,7 +161,11 @@ compact derivative ended **SIGNOFF PASS** with 29 checks passed and every
 check of `make compact-signoff` passed, and the earlier layouts rebuilt
 byte for byte and their sign-offs of the fixed layout and the 1 GHz grade
 passed again. Continuous integration passed its 18 steps in 934 s from a
-fresh clone of `83f205a` with an empty HOME. The release run of all six
+fresh clone of `83f205a` with an empty HOME. `make handoff` then wrote the
+three footprints, 121 files under one manifest of six stages with each
+abstract's size checked against its level's die, and `make handoff-bad`
+refused every damaged copy, a swapped abstract among them, for its own
+cause. The release run of all six
 configurations and `make handoff` from a fresh clone is still to be made.
 The derivative keeps the top module `exchange_analytics` in its layout,
 since sign-off's frozen check refuses a start layout of another design
