@@ -440,6 +440,11 @@ g1-ir-windows-bad: g1-bench-files
 # and match a figure by chance (a path arriving at 1.1450 ns); the
 # constraints as read beside them are searched. Files and folders whose
 # name holds "bad", which belong to the must-fail runs, are left out.
+# In the run folders the figures of the host's run are left out as well:
+# a duration in seconds ("walltime 1.145 s", "exit 0, 24 s") and a speed
+# ("20.579 us/s"), which the simulator and the checks print and which
+# match a figure by chance; a delay in ns or ps on the same line is still
+# searched.
 define G1_SEARCH_PROGRAM
 import os, re, sys
 
@@ -447,7 +452,9 @@ figures = [float(text) for text in os.environ["G1_SEARCH_FIGURES"].split()]
 phrase = os.environ["G1_SEARCH_PHRASE"]
 kinds = (".log", ".cmd", ".txt", ".rpt", ".warnings", ".f", ".tcl", ".sdc", ".toml", "report.json")
 number = re.compile(r"(?<![\w.$$\\])(\d{1,3}(?:,\d{3})+|\d+)(\.\d+)?(?![\d_])")
+host = re.compile(r"(?<![\w.$$\\])(?:\d{1,3}(?:,\d{3})+|\d+)(?:\.\d+)? ?(?:s|[munp]?s/s)(?![\w/])")
 files, missing, hits, named = [], [], [], []
+from_runs = set()
 runs = False
 for root in sys.argv[1:]:
     if root == "--runs":
@@ -455,19 +462,25 @@ for root in sys.argv[1:]:
         continue
     if os.path.isfile(root):
         files.append(root)
+        if runs:
+            from_runs.add(root)
     elif os.path.isdir(root):
         for folder, subfolders, names in os.walk(root):
             subfolders[:] = sorted(name for name in subfolders if not (runs and "bad" in name))
-            files += [os.path.join(folder, name) for name in sorted(names)
-                      if not runs or (name.endswith(kinds) and "bad" not in name
-                                      and not (name.endswith(".rpt") and "/timing/" in folder + "/"))]
+            found = [os.path.join(folder, name) for name in sorted(names)
+                     if not runs or (name.endswith(kinds) and "bad" not in name
+                                     and not (name.endswith(".rpt") and "/timing/" in folder + "/"))]
+            files += found
+            if runs:
+                from_runs.update(found)
     else:
         missing.append(root)
 
 for file in files:
     with open(file, errors="replace") as text:
         for count, line in enumerate(text, 1):
-            for match in number.finditer(line):
+            searched = host.sub(" ", line) if file in from_runs else line
+            for match in number.finditer(searched):
                 value = float(match.group(1).replace(",", "") + (match.group(2) or ""))
                 if any(abs(value - figure) <= 1e-6 * figure for figure in figures):
                     entry = f"{file}:{count}: {match.group(0)}: {line.strip()[:140]}"
@@ -508,18 +521,24 @@ g1-period-search:
 
 # A copy of the design file with clk at 1.145 ns must fail on that line
 # alone, while a copy of the constraints with a line that names the
-# 873 MHz grade passes.
+# 873 MHz grade passes. A run log whose first line holds only the host's
+# run time and speed (walltime 1.145 s) passes on that line, and its
+# second line fails on its 1.145 ns, not on its 1145 s.
 g1-period-search-bad:
-	@rm -rf $(G1_SEARCH_DIR)/bad && mkdir -p $(G1_SEARCH_DIR)/bad
+	@rm -rf $(G1_SEARCH_DIR)/bad && mkdir -p $(G1_SEARCH_DIR)/bad/run
 	@sed -f tests/cases/g1_design_clock_873.sed $(G1_DESIGN) > $(G1_SEARCH_DIR)/bad/design.json
 	@sed -f tests/cases/g1_search_named_line.sed $(G1_FUNC_SDC) > $(G1_SEARCH_DIR)/bad/func_1g.sdc
+	@cp tests/cases/g1_search_run_lines.txt $(G1_SEARCH_DIR)/bad/run/check.log
 	@output=$(G1_SEARCH_DIR)/bad/search.txt; \
-	if $(g1_search) $(G1_SEARCH_DIR)/bad/design.json $(G1_SEARCH_DIR)/bad/func_1g.sdc > $$output 2>&1; then \
+	if $(g1_search) $(G1_SEARCH_DIR)/bad/design.json $(G1_SEARCH_DIR)/bad/func_1g.sdc \
+		--runs $(G1_SEARCH_DIR)/bad/run/check.log > $$output 2>&1; then \
 		echo "g1-period-search-bad: a planted 1.145 was accepted"; exit 1; \
-	elif [ "$$(grep -c '^HIT ' $$output)" = 1 ] && grep -q '^HIT .*/design.json:[0-9]*: 1.145: ' $$output \
+	elif [ "$$(grep -c '^HIT ' $$output)" = 2 ] && grep -q '^HIT .*/design.json:[0-9]*: 1.145: ' $$output \
+		&& grep -q '^HIT .*/check.log:2: 1.145: ' $$output \
 		&& [ "$$(grep -c '^named .*/func_1g.sdc:[0-9]*: ' $$output)" = 1 ]; then \
-		echo "g1-period-search-bad: a planted 1.145 refused: $$(grep '^HIT ' $$output)"; \
+		echo "g1-period-search-bad: a planted 1.145 refused: $$(grep '^HIT ' $$output | tr '\n' ' ')"; \
 		echo "g1-period-search-bad: the named line allowed: $$(grep '^named ' $$output)"; \
+		echo "g1-period-search-bad: the host's run time and speed left out: check.log:1"; \
 	else \
 		echo "g1-period-search-bad: refused for another cause:"; cat $$output; exit 1; \
 	fi
