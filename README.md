@@ -37,35 +37,38 @@ centre. The core is 539.51 x 90.18 um. The spare islands are marked in
 ## 1 Targets of the compact derivative
 
 Each target of the compact derivative (specification section 17) is
-listed below against its figure on the derivative's final layout. The
-figures come from the derivative's sign-off run with `--record` and the
-checks of `make compact-signoff` in the project's build folder, on the
-layout built from commit `cb9a5d7` (its row was committed in `83f205a`),
-where the layouts of releases 1.1 to 1.5 rebuilt to their release
-checksums. The release run of version 1.6 from a fresh clone has not been
-made yet (section 4). The picture is `runs/images/compact.png`, and the
-trial and closure are recorded in `runs/compact.rst`.
+listed below against its figure on the derivative's final layout.
+"Release run" is the run of `make signoff` from a fresh clone of commit
+`716b702` into an empty build folder, which signed off the four layouts of
+the 873 MHz grade, the 1 GHz grade and the derivative, each ending
+SIGNOFF PASS (`runs/release_1_6.rst`). The make targets in the last column
+ran on the derivative's layout within that run. The derivative's recorded
+sign-off in the project's build folder gave the same figures on the
+byte-identical layout (`runs/compact.rst`). One project check of the
+1 GHz grade failed in that run on a chance match, so version 1.6 is not
+released yet (section 4). The picture is `runs/images/compact.png`, and
+the trial and closure are recorded in `runs/compact.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.145 ns, at least +57 ps in `func` | +98.0 ps (`func`), +1,068.0 ps (`shift`) | sign-off `slack` |
-| Hold at FF | both modes, 5 ps repair margin | +7.8 ps | sign-off `slack` |
-| Port skew at port registers | 57.25 ps | 37.6 ps | sign-off `clocks` |
+| Core clock, setup at SS | 1.145 ns, at least +57 ps in `func` | +98.0 ps (`func`), +1,068.0 ps (`shift`) | release run `slack` |
+| Hold at FF | both modes, 5 ps repair margin | +7.8 ps | release run `slack` |
+| Port skew at port registers | 57.25 ps | 37.6 ps | release run `clocks` |
 | `clk` spread at registers and SRAMs | under 150 ps | 91.5 ps (SS), 65.3 ps (FF) | `make compact-clock-census` |
 | Hold cells | at most 1,421 | 1,151: 958 hold buffers and 193 port buffers made delay cells | `make compact-clock-census` |
-| Power on the power-virus workload | at most 48.0 mW | 38.48 mW | sign-off `power`, `goals` |
-| Static IR drop, 1.0 x workload power | 2.4% of 0.7 V | 0.63% | sign-off `ir` |
+| Power on the power-virus workload | at most 48.0 mW | 38.48 mW | release run `power`, `goals` |
+| Static IR drop, 1.0 x workload power | 2.4% of 0.7 V | 0.63% | release run `ir` |
 | Static IR drop, stated load | 3% of 0.7 V | 0.86% VDD, 0.90% VSS | `make compact-ir-maps` |
 | Static IR drop, clear and BIST windows | 2.4% at their own power | clear 1.24% at 57.16 mW, BIST 1.55% at 66.15 mW | `make compact-ir-windows` |
 | SLVT share | at most 35% | 2.65% | `make compact-gate` |
 | Scan | 8 chains within 10% | 2,036 to 2,037 flops, all shift | `make compact-gate`, `make compact-layout-check` |
 | Global route | no overflow | none | global route stage |
 | Logic cell distance to a spare island | at most 27.05 um | 25.16 um | `make compact-spare-census` |
-| Ports and pin order | those of the 873 MHz grade | 0 changes against release 1.4 | sign-off `frozen` |
-| Die area, starting utilization | at most 40,790 um2, stated | 40,783.4 um2, 65.0% | sign-off `goals`, `make compact-layout-check` |
-| Sustained event rate | at least 750 per 1,000 cycles | 875 | sign-off `goals` |
-| Commit latency | at most 13 cycles | 13 | sign-off `goals` |
-| Sign-off | SIGNOFF PASS | PASS, 29 checks, lock, frozen, equiv, rtl and goals among them | sign-off run |
+| Ports and pin order | those of the 873 MHz grade | 0 changes against release 1.4 | release run `frozen` |
+| Die area, starting utilization | at most 40,790 um2, stated | 40,783.4 um2, 65.0% | release run `goals`, `make compact-layout-check` |
+| Sustained event rate | at least 750 per 1,000 cycles | 875 | release run `goals` |
+| Commit latency | at most 13 cycles | 13 | release run `goals` |
+| Sign-off | SIGNOFF PASS | PASS, 30 checks, lock, frozen, equiv, rtl and goals among them | release run |
 
 ## 2 Targets of the 1 GHz grade
 
