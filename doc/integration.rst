@@ -1175,7 +1175,9 @@ name ``exchange_analytics_compact``. Inside, it is a new synthesis and
 layout, with its own netlist, clock trees, scan chains, spare islands and
 bump points. Its figures come from the derivative's sign-off run and from
 the project's checks on the same final layout, built from commit
-``cb9a5d7`` (sign-off row committed in ``83f205a``).
+``cb9a5d7`` (sign-off row committed in ``83f205a``); the release run of
+``716b702`` rebuilt it byte for byte and gave the same figures
+(``runs/release_1_6.rst``).
 
 17.1 Hand-off views
 -------------------

@@ -249,7 +249,10 @@ cells), and routed 92 nets again. No start cell moved.
 The figures below come from the derivative's sign-off run with
 ``--record`` (row ``exchange_analytics_compact`` of ``runs/signoff.csv``)
 and the checks that ``make compact-signoff`` ran after it, on the layout
-built from commit ``cb9a5d7``. The verdict was ``SIGNOFF PASS
+built from commit ``cb9a5d7``. The release run of ``716b702``
+(``runs/release_1_6.rst``) rebuilt that layout byte for byte from a fresh
+clone and gave the same figures, with the record check passing as well
+(30 checks). The verdict was ``SIGNOFF PASS
 exchange_analytics_compact: 29 passed; not applicable: antenna, rebuilt,
 levels, faults, record``, with lock, frozen, equiv, rtl and goals among the
 passed checks.
@@ -329,7 +332,15 @@ The picture is drawn by ``make compact-picture`` from the final DEF.
   ``exchange_analytics_compact`` (section 5).
 * The spares are tied and never driven in simulation, and no trial fix
   was made on the derivative.
-* The release run of version 1.6, from a fresh clone with six
-  configurations, has not been made yet. The figures above come from the
-  project's build folder, where the layouts of releases 1.1 to 1.5
-  rebuilt to their release checksums.
+* The release run of ``716b702`` signed off all six configurations, but
+  one project check of the 1 GHz grade, the period search, failed on a
+  chance match with a simulation's run time. The check was mended in
+  ``99f9de6``; a release run of the mended commit has not been made
+  (``runs/release_1_6.rst``, section 6).
+* "No overflow" at global route means, as on every layout of the
+  project, that each gcell edge keeps free tracks. The router's capacity
+  is reduced by a quarter on the signal layers, and on the derivative
+  11,065 gcell edges exceed that reduced capacity (by 12,302 tracks in
+  all), against 7,764 on release 1.1's layout. During the incremental
+  route after repair 1,878 tracks overflowed before the router rerouted
+  them. Detailed routing ended without violations.

@@ -62,7 +62,7 @@ the trial and closure are recorded in `runs/compact.rst`.
 | Static IR drop, clear and BIST windows | 2.4% at their own power | clear 1.24% at 57.16 mW, BIST 1.55% at 66.15 mW | `make compact-ir-windows` |
 | SLVT share | at most 35% | 2.65% | `make compact-gate` |
 | Scan | 8 chains within 10% | 2,036 to 2,037 flops, all shift | `make compact-gate`, `make compact-layout-check` |
-| Global route | no overflow | none | global route stage |
+| Global route | no overflow | none: every gcell edge keeps free tracks (11,065 over the capacity reduced by a quarter) | global route stage of the release run |
 | Logic cell distance to a spare island | at most 27.05 um | 25.16 um | `make compact-spare-census` |
 | Ports and pin order | those of the 873 MHz grade | 0 changes against release 1.4 | release run `frozen` |
 | Die area, starting utilization | at most 40,790 um2, stated | 40,783.4 um2, 65.0% | release run `goals`, `make compact-layout-check` |
@@ -74,12 +74,15 @@ the trial and closure are recorded in `runs/compact.rst`.
 
 Each target of the 1 GHz grade (specification section 16) is listed below
 against its figure on the grade's final layout. "Release run" is the run of
-`make signoff` from a fresh clone of commit `6bd8a08`, which signs off the
-four layouts of the 873 MHz grade and then the 1 GHz grade with
-`signoff/exchange_analytics_1g.toml` (`runs/release_1_5.rst`). The make
-targets in the last column ran on the grade's layout within that run.
-Grade sign-off 2 in the project's checkout gave the same figures on the
-byte-identical layout (`runs/grade_1g.rst`).
+`make signoff` from a fresh clone of commit `716b702` (section 1,
+`runs/release_1_6.rst`), which rebuilt the grade's layout byte for byte
+and signed it off with `signoff/exchange_analytics_1g.toml`. The make
+targets in the last column ran on the grade's layout within that run,
+except `make g1-period-search`, which failed there on a chance match with
+a simulation's run time and passed after its mending in `99f9de6` on the
+same build folder. The release run of version 1.5 from `6bd8a08`
+(`runs/release_1_5.rst`) and grade sign-off 2 in the project's checkout
+gave the same figures (`runs/grade_1g.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -107,12 +110,13 @@ byte-identical layout (`runs/grade_1g.rst`).
 Each target of the specification is listed below against its measured
 figure in release 1.4, the fixed layout: release 1.3's spare layout with
 the outlier enables wired from 17 of its spares (section 6). "Release run"
-is the run of `make signoff` from a fresh clone of commit `6bd8a08`,
+is the run of `make signoff` from a fresh clone of commit `716b702`,
 which signs off release 1.1's layout, the ECO layout of release 1.2, the
 spare layout of release 1.3 and the fixed layout, each with its own
 configuration and each byte-identical to its release
-(`runs/release_1_5.rst`); release 1.4's own release run from `db6991d`
-gave the same figures (`runs/release_1_4.rst`). The make targets in the last column
+(`runs/release_1_6.rst`); the release runs of version 1.5 from `6bd8a08`
+and of release 1.4 from `db6991d` gave the same figures
+(`runs/release_1_5.rst`, `runs/release_1_4.rst`). The make targets in the last column
 ran on the fixed layout within `make signoff` (`make fix-census`, `make
 fix-masks`, `make fix-timing`, `make fix-gate`, `make fix-bench-gate`,
 `make fix-xcheck`, `make fix-ir-maps`, `make fix-clock-census`) or in the
@@ -159,23 +163,34 @@ layout. `make handoff` collects the hand-off views of release 1.4 in
 
 ## 4 Status
 
-Release 1.6 is not yet released. In the project's build folder the
-compact derivative ended **SIGNOFF PASS** with 29 checks passed and every
-check of `make compact-signoff` passed, and the earlier layouts rebuilt
-byte for byte and their sign-offs of the fixed layout and the 1 GHz grade
-passed again. Continuous integration passed its 18 steps in 934 s from a
-fresh clone of `83f205a` with an empty HOME. `make handoff` then wrote the
-three footprints, 121 files under one manifest of six stages with each
-abstract's size checked against its level's die, and `make handoff-bad`
-refused every damaged copy, a swapped abstract among them, for its own
-cause. The release run of all six
-configurations and `make handoff` from a fresh clone is still to be made.
+Release 1.6 is not yet released. The release run of commit `716b702`,
+from a fresh clone into an empty build folder beside the locked files,
+ended **SIGNOFF PASS** for all six configurations: release 1.1's layout
+with 29 checks passed, the ECO, spare and fixed layouts of releases 1.2 to
+1.4, the 1 GHz grade and the compact derivative with 30 each, among them
+lock, frozen, equiv, rtl, goals and record, and all six final DEFs equal
+to their releases or, for the derivative, to its layout in the project's
+build folder. `make handoff` then wrote the three footprints, 121 files
+under one manifest that names the source commit and six stages, and every
+hand-off check passed (`runs/release_1_6.rst`). Of the 62 project steps of
+`make signoff` (10,883 s, peak 12.3 GB), 61 passed, and the 1 GHz grade's
+period search failed: it read a simulation log whose run time, 1.145 s,
+matched the 873 MHz period by chance. Commit `99f9de6` makes the search
+leave out run times and speeds in run logs, with a bad case that shows a
+period figure on such a line still failing, and the mended search passed
+on the same build folder; a release run of the mended commit has not been
+made (pending row `release-1.6-run`). Continuous integration (`.ci/run`)
+passed its 18 steps in 922 s from a fresh clone of `716b702` with an empty
+HOME. `make handoff-bad` refused every damaged copy, a swapped abstract
+among them, in the project's checkout. The commits after `716b702` change
+the period search, documents, run records, the pending list and this
+file.
 The derivative keeps the top module `exchange_analytics` in its layout,
 since sign-off's frozen check refuses a start layout of another design
-name, and only its hand-off views carry the name
-`exchange_analytics_compact` (pending row `compact-cell-name`, whose
-reason starts with "tool:"). The weaknesses found are listed in
-`runs/compact.rst`, section 9.
+name (tried again with signoff 1.6d on a stand-in), and only its hand-off
+views carry the name `exchange_analytics_compact` (pending row
+`compact-cell-name`, whose reason starts with "tool:"). The weaknesses
+found are listed in `runs/compact.rst`, section 9.
 
 The release run of version 1.5, from a fresh clone of commit `6bd8a08`
 into an empty build folder, beside the locked files, ended **SIGNOFF PASS**
