@@ -441,10 +441,11 @@ g1-ir-windows-bad: g1-bench-files
 # constraints as read beside them are searched. Files and folders whose
 # name holds "bad", which belong to the must-fail runs, are left out.
 # In the run folders the figures of the host's run are left out as well:
-# a duration in seconds ("walltime 1.145 s", "exit 0, 24 s") and a speed
-# ("20.579 us/s"), which the simulator and the checks print and which
-# match a figure by chance; a delay in ns or ps on the same line is still
-# searched.
+# a duration in seconds ("walltime 1.145 s", "exit 0, 24 s", "12 sec"), a
+# speed ("20.579 us/s") and a memory or file size ("allocated 873 MB",
+# "40M dump"), which the simulator, the tools and the checks print and
+# which match a figure by chance; a delay in ns or ps on the same line is
+# still searched.
 define G1_SEARCH_PROGRAM
 import os, re, sys
 
@@ -452,7 +453,8 @@ figures = [float(text) for text in os.environ["G1_SEARCH_FIGURES"].split()]
 phrase = os.environ["G1_SEARCH_PHRASE"]
 kinds = (".log", ".cmd", ".txt", ".rpt", ".warnings", ".f", ".tcl", ".sdc", ".toml", "report.json")
 number = re.compile(r"(?<![\w.$$\\])(\d{1,3}(?:,\d{3})+|\d+)(\.\d+)?(?![\d_])")
-host = re.compile(r"(?<![\w.$$\\])(?:\d{1,3}(?:,\d{3})+|\d+)(?:\.\d+)? ?(?:s|[munp]?s/s)(?![\w/])")
+host = re.compile(r"(?<![\w.$$\\])(?:\d{1,3}(?:,\d{3})+|\d+)(?:\.\d+)? ?"
+                  r"(?:s|secs?|seconds|ms|[munp]?s/s|[kKMGT]i?B|kbytes|bytes|[KMG](?= dump))(?![\w/])")
 files, missing, hits, named = [], [], [], []
 from_runs = set()
 runs = False
@@ -521,9 +523,10 @@ g1-period-search:
 
 # A copy of the design file with clk at 1.145 ns must fail on that line
 # alone, while a copy of the constraints with a line that names the
-# 873 MHz grade passes. A run log whose first line holds only the host's
-# run time and speed (walltime 1.145 s) passes on that line, and its
-# second line fails on its 1.145 ns, not on its 1145 s.
+# 873 MHz grade passes. A run log whose first two lines hold only the
+# host's run times, speeds and sizes (walltime 1.145 s, allocated 873 MB)
+# passes on them, and its third line fails on its 1.145 ns, not on its
+# 1145 s.
 g1-period-search-bad:
 	@rm -rf $(G1_SEARCH_DIR)/bad && mkdir -p $(G1_SEARCH_DIR)/bad/run
 	@sed -f tests/cases/g1_design_clock_873.sed $(G1_DESIGN) > $(G1_SEARCH_DIR)/bad/design.json
@@ -534,11 +537,11 @@ g1-period-search-bad:
 		--runs $(G1_SEARCH_DIR)/bad/run/check.log > $$output 2>&1; then \
 		echo "g1-period-search-bad: a planted 1.145 was accepted"; exit 1; \
 	elif [ "$$(grep -c '^HIT ' $$output)" = 2 ] && grep -q '^HIT .*/design.json:[0-9]*: 1.145: ' $$output \
-		&& grep -q '^HIT .*/check.log:2: 1.145: ' $$output \
+		&& grep -q '^HIT .*/check.log:3: 1.145: ' $$output \
 		&& [ "$$(grep -c '^named .*/func_1g.sdc:[0-9]*: ' $$output)" = 1 ]; then \
 		echo "g1-period-search-bad: a planted 1.145 refused: $$(grep '^HIT ' $$output | tr '\n' ' ')"; \
 		echo "g1-period-search-bad: the named line allowed: $$(grep '^named ' $$output)"; \
-		echo "g1-period-search-bad: the host's run time and speed left out: check.log:1"; \
+		echo "g1-period-search-bad: the host's run times, speeds and sizes left out: check.log:1-2"; \
 	else \
 		echo "g1-period-search-bad: refused for another cause:"; cat $$output; exit 1; \
 	fi
