@@ -335,7 +335,7 @@ The picture is drawn by ``make compact-picture`` from the final DEF.
 * The release run of ``716b702`` signed off all six configurations, but
   one project check of the 1 GHz grade, the period search, failed on a
   chance match with a simulation's run time. The check was mended in
-  ``99f9de6``; a release run of the mended commit has not been made
+  ``99f9de6`` and ``f1a9a25``; a release run of the mended commit has not been made
   (``runs/release_1_6.rst``, section 6).
 * "No overflow" at global route means, as on every layout of the
   project, that each gcell edge keeps free tracks. The router's capacity

@@ -20,9 +20,9 @@ byte-identical to its release or to the derivative's layout in the
 project's build folder. One project check of the 1 GHz grade,
 ``g1-period-search``, failed on a chance match in a simulation log
 (section 6), so ``make signoff`` ended with exit status 2 and this run
-does not close the release. The check was mended in ``99f9de6`` and then
-passed on this run's build folder, but a release run of the mended commit
-has not been made.
+does not close the release. The check was mended in ``99f9de6`` and
+``f1a9a25`` and then passed on this run's build folder, but a release run
+of the mended commit has not been made.
 
 1 Stages
 ========
@@ -194,12 +194,21 @@ then passed (0 hits, 5 named lines, 1,038 files) and ``make
 g1-period-search-bad`` refused both planted figures and let the run-time
 line pass.
 
+Commit ``f1a9a25`` then widened the same rule to the other figures of the
+host's run that the grade's run folders hold: durations in ``sec`` and
+``ms`` and memory and dump sizes (``allocated 873 MB``, ``40M dump``),
+which the tools print and which a figure could match in the same way. The
+bad case's run log gained such a line, which passes, while its ``1.145
+ns`` line still fails. With the clone moved to ``f1a9a25``, the search
+passed again on this run's build folder (0 hits, 5 named lines, 1,038
+files), and its bad case passed.
+
 7 What failed or went unchecked
 ===============================
 
 * ``g1-period-search`` failed in the run, as section 6 says, so this run
   does not meet the release's own bar that every project check passes.
-  A release run of ``99f9de6`` or later, with all six configurations and
+  A release run of ``f1a9a25`` or later, with all six configurations and
   ``make handoff``, has not been made.
 * The mended search was run once, on this run's build folder, outside
   ``make signoff``.

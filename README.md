@@ -79,8 +79,8 @@ against its figure on the grade's final layout. "Release run" is the run of
 and signed it off with `signoff/exchange_analytics_1g.toml`. The make
 targets in the last column ran on the grade's layout within that run,
 except `make g1-period-search`, which failed there on a chance match with
-a simulation's run time and passed after its mending in `99f9de6` on the
-same build folder. The release run of version 1.5 from `6bd8a08`
+a simulation's run time and passed after its mending in `99f9de6` and
+`f1a9a25` on the same build folder. The release run of version 1.5 from `6bd8a08`
 (`runs/release_1_5.rst`) and grade sign-off 2 in the project's checkout
 gave the same figures (`runs/grade_1g.rst`).
 
@@ -175,11 +175,12 @@ under one manifest that names the source commit and six stages, and every
 hand-off check passed (`runs/release_1_6.rst`). Of the 62 project steps of
 `make signoff` (10,883 s, peak 12.3 GB), 61 passed, and the 1 GHz grade's
 period search failed: it read a simulation log whose run time, 1.145 s,
-matched the 873 MHz period by chance. Commit `99f9de6` makes the search
-leave out run times and speeds in run logs, with a bad case that shows a
-period figure on such a line still failing, and the mended search passed
-on the same build folder; a release run of the mended commit has not been
-made (pending row `release-1.6-run`). Continuous integration (`.ci/run`)
+matched the 873 MHz period by chance. Commits `99f9de6` and `f1a9a25`
+make the search leave out the host's run times, speeds and memory sizes
+in run logs, with a bad case that shows a period figure on such a line
+still failing, and the mended search passed on the same build folder; a
+release run of the mended commit has not been made (pending row
+`release-1.6-run`). Continuous integration (`.ci/run`)
 passed its 18 steps in 922 s from a fresh clone of `716b702` with an empty
 HOME. `make handoff-bad` refused every damaged copy, a swapped abstract
 among them, in the project's checkout. The commits after `716b702` change
