@@ -171,6 +171,11 @@ in 922 s (peak 1.2 GB), the derivative's lock, design and bench checks,
 its flow through global placement, the equivalence proof of its placed
 netlist and its early sign-off run among them.
 
+After the mending of the period search (section 6), ``.ci/run`` ran again
+on a fresh clone of ``f1a9a25`` with an empty ``HOME`` and ended ``18
+passed, 0 failed`` in 915 s. Continuous integration does not run the
+period search.
+
 6 The failed check
 ==================
 

@@ -182,7 +182,7 @@ still failing, and the mended search passed on the same build folder; a
 release run of the mended commit has not been made (pending row
 `release-1.6-run`). Continuous integration (`.ci/run`)
 passed its 18 steps in 922 s from a fresh clone of `716b702` with an empty
-HOME. `make handoff-bad` refused every damaged copy, a swapped abstract
+HOME, and in 915 s from one of `f1a9a25`. `make handoff-bad` refused every damaged copy, a swapped abstract
 among them, in the project's checkout. The commits after `716b702` change
 the period search, documents, run records, the pending list and this
 file.
