@@ -229,16 +229,16 @@ repair ``HB2xp67`` to ``HB4xp67`` only, as the 1 GHz grade does. The layout
 was rebuilt from the floorplan stage, and the rebuild was byte-identical
 to a trial of the same setting in a scratch folder.
 
-=====================================  ===============  ===============
+=====================================  ================  ===============
 Figure                                 With ``HB1xp67``  Without
-=====================================  ===============  ===============
-hold buffers                           1,217            958
-port buffers made delay cells          208              193
-hold cells                             1,425            1,151
-setup, router ECO stage                +84.2 ps         +86.7 ps
-hold, router ECO stage                 +7.8 ps          +7.9 ps
-setup in ``func`` at SS, sign-off      +97.6 ps         +98.0 ps
-=====================================  ===============  ===============
+=====================================  ================  ===============
+hold buffers                           1,217             958
+port buffers made delay cells          208               193
+hold cells                             1,425             1,151
+setup, router ECO stage                +84.2 ps          +86.7 ps
+hold, router ECO stage                 +7.8 ps           +7.9 ps
+setup in ``func`` at SS, sign-off      +97.6 ps          +98.0 ps
+=====================================  ================  ===============
 
 The spare stage then placed 46 islands, 782 spares and 92 ties (874
 cells), and routed 92 nets again. No start cell moved.
