@@ -217,6 +217,11 @@ files), and its bad case passed.
   ``make handoff``, has not been made.
 * The mended search was run once, on this run's build folder, outside
   ``make signoff``.
+* Weakness of the mend: in the run folders the search now drops every
+  number followed by a unit of seconds (``s``, ``sec``, ``ms``), of speed
+  (``us/s``) or of size (``MB``, ``kB``, ``M dump``), so a period figure
+  that a log gave in such a unit would not be found there. Sources,
+  constraints, the design file and the limits are still searched whole.
 * ``make handoff-bad``, ``make handoff-stop-bad`` and the derivative's
   ``-bad`` targets were not part of the run. They passed in the project's
   checkout on the same layouts (``runs/compact.rst``, section 7).
