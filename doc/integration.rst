@@ -1176,7 +1176,7 @@ layout, with its own netlist, clock trees, scan chains, spare islands and
 bump points. Its figures come from the derivative's sign-off run and from
 the project's checks on the same final layout, built from commit
 ``cb9a5d7`` (sign-off row committed in ``83f205a``); the release run of
-``716b702`` rebuilt it byte for byte and gave the same figures
+``716b702`` and the release run of ``b8df6d0`` rebuilt it byte for byte and gave the same figures
 (``runs/release_1_6.rst``).
 
 17.1 Hand-off views

@@ -2393,7 +2393,7 @@ final DEFs of releases 1.1 to 1.4 to their release checksums, and
 ``compact-signoff``, so that it signs off six configurations in all. The
 targets and their checks are listed below, with the figures of the
 derivative's recorded sign-off run and its checks on the layout built
-from commit ``cb9a5d7``, which the release run of ``716b702`` rebuilt byte
+from commit ``cb9a5d7``, which the release runs of ``716b702`` and ``b8df6d0`` rebuilt byte
 for byte with the same figures (``runs/release_1_6.rst``).
 
 =====================================  ===============  ==================================  ==========

@@ -249,10 +249,10 @@ cells), and routed 92 nets again. No start cell moved.
 The figures below come from the derivative's sign-off run with
 ``--record`` (row ``exchange_analytics_compact`` of ``runs/signoff.csv``)
 and the checks that ``make compact-signoff`` ran after it, on the layout
-built from commit ``cb9a5d7``. The release run of ``716b702``
-(``runs/release_1_6.rst``) rebuilt that layout byte for byte from a fresh
-clone and gave the same figures, with the record check passing as well
-(30 checks). The verdict was ``SIGNOFF PASS
+built from commit ``cb9a5d7``. The release runs of ``716b702`` and of
+``b8df6d0`` (``runs/release_1_6.rst``) each rebuilt that layout byte for
+byte from a fresh clone and gave the same figures, with the record check
+passing as well (30 checks). The verdict was ``SIGNOFF PASS
 exchange_analytics_compact: 29 passed; not applicable: antenna, rebuilt,
 levels, faults, record``, with lock, frozen, equiv, rtl and goals among the
 passed checks.
@@ -335,8 +335,10 @@ The picture is drawn by ``make compact-picture`` from the final DEF.
 * The release run of ``716b702`` signed off all six configurations, but
   one project check of the 1 GHz grade, the period search, failed on a
   chance match with a simulation's run time. The check was mended in
-  ``99f9de6`` and ``f1a9a25``; a release run of the mended commit has not been made
-  (``runs/release_1_6.rst``, section 6).
+  ``99f9de6`` and ``f1a9a25``, and the release run of ``b8df6d0`` then
+  passed all 62 project steps (``runs/release_1_6.rst``, sections 3 and
+  8.6). The mend leaves out numbers with a unit of seconds, speed or size
+  in run folders (``runs/release_1_6.rst``, section 7).
 * "No overflow" at global route means, as on every layout of the
   project, that each gcell edge keeps free tracks. The router's capacity
   is reduced by a quarter on the signal layers, and on the derivative

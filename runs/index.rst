@@ -80,7 +80,9 @@ compact sign-off 1, recorded    sign-off     +97.6     0         +7.8       0   
 compact hold trial, HB2 to HB4  ECO          +86.7     0         +7.9       0           0      n/a         compact.rst
 compact sign-off 2, recorded    sign-off     +98.0     0         +7.8       0           0      10,367      compact.rst
 release 1.5, fresh clone        sign-off     +65.3     0         +10.3      0           0      10,454      release_1_5.rst
-release 1.6 run, fresh clone,   sign-off     +98.0     0         +7.8       0           0      10,367      release_1_6.rst
+release 1.6 run of 716b702,     sign-off     +98.0     0         +7.8       0           0      10,367      release_1_6.rst
+compact
+release 1.6 run of b8df6d0,     sign-off     +98.0     0         +7.8       0           0      10,367      release_1_6.rst
 compact
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 

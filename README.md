@@ -39,14 +39,13 @@ centre. The core is 539.51 x 90.18 um. The spare islands are marked in
 Each target of the compact derivative (specification section 17) is
 listed below against its figure on the derivative's final layout.
 "Release run" is the run of `make signoff` from a fresh clone of commit
-`716b702` into an empty build folder, which signed off the four layouts of
+`b8df6d0` into an empty build folder, which signed off the four layouts of
 the 873 MHz grade, the 1 GHz grade and the derivative, each ending
-SIGNOFF PASS (`runs/release_1_6.rst`). The make targets in the last column
-ran on the derivative's layout within that run. The derivative's recorded
-sign-off in the project's build folder gave the same figures on the
-byte-identical layout (`runs/compact.rst`). One project check of the
-1 GHz grade failed in that run on a chance match, so version 1.6 is not
-released yet (section 4). The picture is `runs/images/compact.png`, and
+SIGNOFF PASS, with all 62 project steps passing (`runs/release_1_6.rst`).
+The make targets in the last column ran on the derivative's layout within
+that run. The derivative's recorded sign-off in the project's build
+folder and the earlier release run of `716b702` gave the same figures on
+the byte-identical layout (`runs/compact.rst`). The picture is `runs/images/compact.png`, and
 the trial and closure are recorded in `runs/compact.rst`.
 
 | Target | Limit | Measured | Run |
@@ -74,13 +73,12 @@ the trial and closure are recorded in `runs/compact.rst`.
 
 Each target of the 1 GHz grade (specification section 16) is listed below
 against its figure on the grade's final layout. "Release run" is the run of
-`make signoff` from a fresh clone of commit `716b702` (section 1,
+`make signoff` from a fresh clone of commit `b8df6d0` (section 1,
 `runs/release_1_6.rst`), which rebuilt the grade's layout byte for byte
 and signed it off with `signoff/exchange_analytics_1g.toml`. The make
 targets in the last column ran on the grade's layout within that run,
-except `make g1-period-search`, which failed there on a chance match with
-a simulation's run time and passed after its mending in `99f9de6` and
-`f1a9a25` on the same build folder. The release run of version 1.5 from `6bd8a08`
+`make g1-period-search` among them. The earlier release run of `716b702`,
+the release run of version 1.5 from `6bd8a08`
 (`runs/release_1_5.rst`) and grade sign-off 2 in the project's checkout
 gave the same figures (`runs/grade_1g.rst`).
 
@@ -110,11 +108,12 @@ gave the same figures (`runs/grade_1g.rst`).
 Each target of the specification is listed below against its measured
 figure in release 1.4, the fixed layout: release 1.3's spare layout with
 the outlier enables wired from 17 of its spares (section 6). "Release run"
-is the run of `make signoff` from a fresh clone of commit `716b702`,
+is the run of `make signoff` from a fresh clone of commit `b8df6d0`,
 which signs off release 1.1's layout, the ECO layout of release 1.2, the
 spare layout of release 1.3 and the fixed layout, each with its own
 configuration and each byte-identical to its release
-(`runs/release_1_6.rst`); the release runs of version 1.5 from `6bd8a08`
+(`runs/release_1_6.rst`); the earlier release run of `716b702`, the
+release runs of version 1.5 from `6bd8a08`
 and of release 1.4 from `db6991d` gave the same figures
 (`runs/release_1_5.rst`, `runs/release_1_4.rst`). The make targets in the last column
 ran on the fixed layout within `make signoff` (`make fix-census`, `make
@@ -163,32 +162,32 @@ layout. `make handoff` collects the hand-off views of release 1.4 in
 
 ## 4 Status
 
-Release 1.6 is not yet released. The release run of commit `716b702`,
-from a fresh clone into an empty build folder beside the locked files,
-ended **SIGNOFF PASS** for all six configurations: release 1.1's layout
-with 29 checks passed, the ECO, spare and fixed layouts of releases 1.2 to
-1.4, the 1 GHz grade and the compact derivative with 30 each, among them
-lock, frozen, equiv, rtl, goals and record, and all six final DEFs equal
-to their releases or, for the derivative, to its layout in the project's
-build folder. `make handoff` then wrote the three footprints, 121 files
-under one manifest that names the source commit and six stages, and every
-hand-off check passed (`runs/release_1_6.rst`). Of the 62 project steps of
-`make signoff` (10,883 s, peak 12.3 GB), 61 passed, and the 1 GHz grade's
-period search failed: it read a simulation log whose run time, 1.145 s,
-matched the 873 MHz period by chance. Commits `99f9de6` and `f1a9a25`
-make the search leave out the host's run times, speeds and memory sizes
-in run logs, with a bad case that shows a period figure on such a line
-still failing, and the mended search passed on the same build folder; a
-release run of the mended commit has not been made (pending row
-`release-1.6-run`). Continuous integration (`.ci/run`)
-passed its 18 steps in 922 s from a fresh clone of `716b702` with an empty
-HOME, and in 915 s from one of `f1a9a25`. `make handoff-bad` refused every damaged copy, a swapped abstract
-among them, in the project's checkout. The commits after `716b702` change
-the period search, documents, run records, the pending list and this
-file.
+Release 1.6 is released from commit `b8df6d0`. Its release run, from a
+fresh clone into an empty build folder beside the locked files, ended
+**SIGNOFF PASS** for all six configurations: release 1.1's layout with 29
+checks passed, the ECO, spare and fixed layouts of releases 1.2 to 1.4,
+the 1 GHz grade and the compact derivative with 30 each, among them lock,
+frozen, equiv, rtl, goals and record, and all six final DEFs equal to
+their releases or, for the derivative, to its layout in the project's
+build folder. Every project check of `make signoff` passed, 62 steps
+(20,814 s on this machine, peak 11.8 GB), the 1 GHz grade's period search
+among them, and `make handoff` then wrote the three footprints,
+121 files under one manifest that names the source commit and six
+stages, with every hand-off check passing (2,182 s,
+`runs/release_1_6.rst`). An earlier release run of `716b702` signed off
+the same six byte-identical layouts but failed the period search on a
+chance match with a simulation's run time, which `99f9de6` and `f1a9a25`
+mended. Continuous integration (`.ci/run`) passed its 18 steps in 1,694 s
+from a fresh clone of `b8df6d0` with an empty HOME while the release run
+went on, which is over the plan's 20 minutes; it took 915 to 922 s on
+earlier clones on another machine. `make handoff-bad` refused every
+damaged copy, a swapped abstract among them, in the project's checkout.
+The commits after `b8df6d0` change documents, run records, the pending
+list and this file.
 The derivative keeps the top module `exchange_analytics` in its layout,
 since sign-off's frozen check refuses a start layout of another design
-name (tried again with signoff 1.6d on a stand-in), and only its hand-off
+name (tried again with signoff 1.6d on a stand-in and on the release
+run's own layouts), and only its hand-off
 views carry the name `exchange_analytics_compact` (pending row
 `compact-cell-name`, whose reason starts with "tool:"). The weaknesses
 found are listed in `runs/compact.rst`, section 9.
