@@ -68,6 +68,7 @@ the trial and closure are recorded in `runs/compact.rst`.
 | Sustained event rate | at least 750 per 1,000 cycles | 875 | release run `goals` |
 | Commit latency | at most 13 cycles | 13 | release run `goals` |
 | Sign-off | SIGNOFF PASS | PASS, 30 checks, lock, frozen, equiv, rtl and goals among them | release run |
+| Continuous integration | derivative's checks and early flow within 20 minutes | 18 of 18 passed in 1,694 s beside the release run: missed, open (`ci-time-1.6`) | `.ci/run` on a fresh clone of `b8df6d0` |
 
 ## 2 Targets of the 1 GHz grade
 
@@ -179,8 +180,9 @@ the same six byte-identical layouts but failed the period search on a
 chance match with a simulation's run time, which `99f9de6` and `f1a9a25`
 mended. Continuous integration (`.ci/run`) passed its 18 steps in 1,694 s
 from a fresh clone of `b8df6d0` with an empty HOME while the release run
-went on, which is over the plan's 20 minutes; it took 915 to 922 s on
-earlier clones on another machine. `make handoff-bad` refused every
+went on, which is over the plan's 20 minutes and is open (pending row
+`ci-time-1.6`); it was not timed alone on this machine, and it took 915
+to 922 s on earlier clones on another machine. `make handoff-bad` refused every
 damaged copy, a swapped abstract among them, in the project's checkout.
 The commits after `b8df6d0` change documents, run records, the pending
 list and this file.
