@@ -96,6 +96,7 @@ include $(wildcard tools/*.mk)
 -include model/model.mk
 include g1/grade.mk
 include compact/compact.mk
+include bist/bist.mk
 
 # ----------------------------------------------------------------------
 # Sign-off

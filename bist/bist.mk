@@ -1,0 +1,60 @@
+# ======================================================================
+# bist.mk : BIST result clear on the delivered layouts
+# ======================================================================
+# The change is bist/rtl.patch, applied after release 1.4's patches to
+# copies of rtl/ and tb/, with bist/bench.patch for its bench. The 1 GHz
+# grade's copy also takes the grade's own patch.
+
+# ----------------------------------------------------------------------
+# Names and folders
+# ----------------------------------------------------------------------
+BIST_DIR        := $(BUILD)/bist
+BIST_SRC        := $(BIST_DIR)/src
+BIST_SYNTH_DIR  := $(BIST_DIR)/synth
+BIST_RTL        := $(addprefix $(BIST_SRC)/,$(RTL))
+BIST_BENCH      := $(addprefix $(BIST_SRC)/,$(SIM_BENCH))
+BIST_PATCHES    := eco/rtl.patch eco/bench.patch fix/rtl.patch fix/bench.patch bist/rtl.patch \
+                   $(wildcard bist/bench.patch)
+
+G1_BIST_DIR     := $(G1_DIR)/bist
+G1_BIST_SRC     := $(G1_BIST_DIR)/src
+G1_BIST_RTL     := $(addprefix $(G1_BIST_SRC)/,$(RTL))
+G1_BIST_BENCH   := $(addprefix $(G1_BIST_SRC)/,$(SIM_BENCH))
+
+.PHONY: bist-patch bist-synth
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+$(BIST_DIR)/src.sha: $(ECO_SOURCES) $(BIST_PATCHES) FORCE
+	$(content_stamp)
+
+$(BIST_SRC)/patched: $(BIST_DIR)/src.sha
+	@rm -rf $(BIST_SRC) && mkdir -p $(BIST_SRC)
+	@cp -r rtl tb $(BIST_SRC)/
+	@cd $(BIST_SRC) && for patch in $(BIST_PATCHES); do \
+		patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
+	done
+	@touch $@
+
+$(G1_BIST_DIR)/src.sha: $(ECO_SOURCES) $(BIST_PATCHES) g1/rtl.patch $(wildcard g1/bench.patch) FORCE
+	$(content_stamp)
+
+$(G1_BIST_SRC)/patched: $(G1_BIST_DIR)/src.sha
+	@rm -rf $(G1_BIST_SRC) && mkdir -p $(G1_BIST_SRC)
+	@cp -r rtl tb $(G1_BIST_SRC)/
+	@cd $(G1_BIST_SRC) && for patch in $(BIST_PATCHES) g1/rtl.patch $(wildcard g1/bench.patch); do \
+		patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
+	done
+	@rm -f $(G1_BIST_SRC)/tb/reset_state_tb.sv
+	@touch $@
+
+bist-patch: $(BIST_SRC)/patched $(G1_BIST_SRC)/patched
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+# The references for equivalence of the changed layouts, with the
+# settings of the layouts they change
+bist-synth: $(BIST_SRC)/patched
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(BIST_SYNTH_DIR) RTL="$(BIST_RTL)"
