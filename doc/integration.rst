@@ -354,14 +354,13 @@ before, and outlier records still queued, are lost with the reset. The reset
 clears the pipeline, the skid buffers, the write buffers, the outlier queue,
 every register of the register map and the slot allocator. When it ends the
 block clears all twelve macros in 256 cycles, and ready rises only after that
-clear, 262 cycles after ``rst_n`` rises (``FIGURE
-ready_after_reset_cycles``, bench run ``+test=core_reset``). All flow records
-and exchanges are lost.
+clear. It rises at the 261st ``clk`` edge after ``rst_n`` rises, so the first
+transfer takes place at the 262nd (``FIGURE ready_after_reset_cycles``, bench
+run ``+test=core_reset``). All flow records and exchanges are lost.
 
-A register access that is pending when the core reset starts is held
-unacknowledged and served after the clear. An access that was already
-acknowledged is not performed again. The register side of the port is not
-reset and keeps its handshake.
+A register access that meets a core reset is served as interface section 7.1
+states, which also says when the host must repeat a write. The register side
+of the port is not reset and keeps its handshake.
 
 5.3 Register-port reset alone
 -----------------------------
@@ -381,8 +380,9 @@ while the port is in reset.
 The register port uses a four-phase handshake on ``reg_clk``. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, waits
 for ``reg_ack``, takes ``reg_rdata``, drops ``reg_req``, and may raise it
-again once ``reg_ack`` is low. With the core serving, a plain register access
-is acknowledged four or five ``reg_clk`` cycles after ``reg_req`` rises. An
+again once ``reg_ack`` is low. With the core serving, ``reg_ack`` of a plain
+register access rises at the fourth or fifth ``reg_clk`` edge that samples
+``reg_req`` high, or one edge later when a synchronizer resolves late. An
 indirect access takes longer, and so does any access while the core is in
 reset or clearing its tables. The rules are those of interface section 6.
 
@@ -404,13 +404,12 @@ Step   Access                     Effect
                                   banks in 7:4, flow banks in 11:8
 =====  =========================  ===========================================================
 
-After the test all tables are cleared as after a core reset, including the
-slot allocator, and ready rises again. Counters and registers keep their
-values. The host must therefore read the flow records it needs before
-starting BIST. In the netlist run of ``make gate`` on ``final.v``,
-``STATUS.bist_done`` was seen 3,244 ns after the start was written, and a
-cell stuck in each of the twelve macros in turn set only that macro's bit
-and ``STATUS.bist_fail``.
+After the test all tables are cleared as after a core reset, and ready, the
+counters and the registers behave as interface section 9 states. The host
+must therefore read the flow records it needs before starting BIST. In the
+netlist run of ``make gate`` on ``final.v``, ``STATUS.bist_done`` was seen
+3,244 ns after the start was written, and a cell stuck in each of the twelve
+macros in turn set only that macro's bit and ``STATUS.bist_fail``.
 
 8 Scan
 ======

@@ -301,9 +301,10 @@ core performs the write, which is the edge that raises the acknowledge. Every
 response that completes after the host has seen its write acknowledged is
 therefore filtered with the new value.
 
-Records leave in commit order. The queue holds eight records. When it is
-full, a new record is dropped and ``OUTLIER_DROPS`` is incremented. The
-pipeline never stalls for the outlier stream.
+Records leave in commit order. The queue holds eight records, including the
+one shown on ``outlier_data``. When it is full, a new record is dropped and
+``OUTLIER_DROPS`` is incremented. The pipeline never stalls for the outlier
+stream.
 
 With the queue empty and ``outlier_ready`` high, ``outlier_valid`` rises
 exactly 2 cycles after the commit edge of its update, so a lone response
@@ -336,10 +337,14 @@ All registers live in the core clock domain and are reset by the core reset.
 Addr     Name                      Access  Reset           Description
 =======  ========================  ======  ==============  ==================================================
 0x000    CONTROL                   RW      0x0000_0001     [0] enable: events are accepted only while 1.
-                                                           [1] sweep_enable. [2] bist_start: writing 1
-                                                           starts BIST, reads as 0. Other bits read 0.
-0x001    STATUS                    RO      (varies)        [0] running (ready may rise), [1] reads 0,
-                                                           [2] bist_busy, [3] bist_done, [4] bist_fail
+                                                           The sweep and indirect accesses run either
+                                                           way. [1] sweep_enable. [2] bist_start:
+                                                           writing 1 starts BIST, reads as 0. Other bits
+                                                           read 0.
+0x001    STATUS                    RO      (varies)        [0] running: the engine is neither clearing its
+                                                           tables nor in BIST, whatever
+                                                           ``CONTROL.enable``. [1] reads 0, [2] bist_busy,
+                                                           [3] bist_done, [4] bist_fail
 0x002    BIST_FAIL                 RO      0               [11:0] one fail bit per macro, cleared when BIST
                                                            starts: exchange banks 0..3 in bits 3:0, ITL
                                                            banks in 7:4, flow banks in 11:8
@@ -354,8 +359,9 @@ Addr     Name                      Access  Reset           Description
                                                            record (5). Bits 31:2 read 0 and ignore writes.
                                                            From release 1.4. Earlier releases read 0 here.
 0x008    INDIRECT_CONTROL          RW      0               [9:0] index, [13:12] table (0 exchange, 1 ITL,
-                                                           2 flow, 3 none), [16] clear. A write starts the
-                                                           access and is acknowledged after the data is in
+                                                           2 flow, 3 none), [16] clear. Other bits read 0
+                                                           and ignore writes. A write starts the access
+                                                           and is acknowledged after the data is in
                                                            INDIRECT_DATA. Clear applies to the flow table
                                                            only and writes zero as the record's update.
 0x009    INDIRECT_DATA0            RO      0               word bits 31:0
@@ -406,7 +412,9 @@ during the clear, so STATUS never shows it.
 
 A register access that is pending when the core reset starts is held, not
 acknowledged, and served after the clear. An access that was already
-acknowledged is not performed again.
+acknowledged is not performed again. An access acknowledged after ``rst_n``
+fell may have been performed before the reset, and a write then undone by
+it. The host repeats such a write after the clear.
 
 7.2 Register-port reset
 -----------------------
@@ -431,10 +439,11 @@ in turn. An entry that is not free and whose age is greater than
 signed 32-bit difference ``now - command_ts``. A negative age counts as live.
 
 The engine time ``now`` is loaded with the timestamp of every event that
-issues, and between events advances by a fixed step each cycle. Time
-therefore moves on while the ports are quiet, and a timestamp jump of more
-than 2^31 ns restarts time at the new event rather than being rejected. The
-step is set for the core clock of each grade, as listed below.
+issues, except a malformed one, and between events advances by a fixed step
+each cycle. Time therefore moves on while the ports are quiet, and a
+timestamp jump of more than 2^31 ns restarts time at the new event rather
+than being rejected. The step is set for the core clock of each grade, as
+listed below.
 
 ===============================  ========  ==============  ============================
 Grade                            ``clk``   Step per cycle  Against the clock
@@ -462,7 +471,8 @@ events already accepted, and waits until the pipeline and the write buffers
 are empty. It then runs March C- on all twelve macros at once, sets
 ``STATUS.bist_done``, ``BIST_FAIL`` and ``STATUS.bist_fail``, and clears all
 tables as after a core reset, including the slot allocator. Ready rises again
-after that clear. Counters and registers keep their values.
+after that clear if ``CONTROL.enable`` is 1. Counters and registers keep their
+values, except ``SLOTS_USED``, which reads 0.
 
 10 Ordering and Conflicts
 =========================
@@ -478,7 +488,8 @@ follows.
 * Events of different ports are processed in an order that keeps each port's
   own order. Events accepted at least 16 cycles apart, while no port has been
   stalled by a bank conflict in that time, are processed in acceptance order.
-  Otherwise the order between ports is free.
+  An event is processed before every event that any port accepts after its
+  own port's ready has risen again. Otherwise the order between ports is free.
 * Two events on one exchange entry or one flow record behave as if processed
   one after the other in the processing order. No update is lost or applied
   twice, at any distance in cycles.
@@ -490,8 +501,10 @@ follows.
 * A response accepted after ``reg_ack`` of a write to ``OUTLIER_THRESHOLD``
   or ``FIRST_RESPONSE_THRESHOLD`` has risen is compared with the written
   value, until a core reset restores the reset value. A response accepted
-  earlier may be compared with the old or the new value.
-* ``CONTROL.bist_start`` written while BIST runs has no effect.
+  earlier may be compared with the old or the new value. The new value
+  applies from one point in the processing order on.
+* ``CONTROL.bist_start`` written while BIST runs has no effect. The same
+  write still sets ``enable`` and ``sweep_enable``.
 
 11 Throughput
 =============

@@ -409,9 +409,8 @@ pulse in cycle ``s``, word ``k`` is written in cycle ``s + 1 + k``, so all
 twelve banks clear in parallel in 256 cycles. Ready rises only after the
 clear. The time from the rise of ``rst_n`` to the first ready is made of the
 two synchronizer stages, the start cycle, the 256 clear cycles, and the enable
-and ready flops, about 261 cycles. The core reset run prints ``FIGURE
-ready_after_reset_cycles``, which was 262 in whole sign-off run 4
-(``runs/clock_closure.rst``).
+and ready flops. Integration notes section 5.2 gives it as a count of ``clk``
+edges.
 
 4 Maintenance and Timeout Sweep
 ===============================
@@ -551,8 +550,8 @@ raises its acknowledge. An indirect access raises its acknowledge when the
 pipeline returns the word. A request whose level falls before the access is
 performed is dropped, and an indirect access that has started is completed
 without an acknowledge. Both core levels fall once the request level is seen
-low. With the core serving, ``reg_ack`` rises four or five ``reg_clk`` cycles
-after the host raises ``reg_req``, one more when a synchronizer resolves late.
+low. The time to acknowledge with the core serving is given in integration
+notes section 6.
 
 After a register-port reset the register side starts no request for four
 ``reg_clk`` cycles, and then only once both core levels are seen low. The
