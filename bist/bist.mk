@@ -58,3 +58,26 @@ bist-patch: $(BIST_SRC)/patched $(G1_BIST_SRC)/patched
 # settings of the layouts they change
 bist-synth: $(BIST_SRC)/patched
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(BIST_SYNTH_DIR) RTL="$(BIST_RTL)"
+
+# ----------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------
+# The ECO of bist/result_clear.eco on each delivered layout: release
+# 1.4's fixed layout, the 1 GHz grade's and the compact derivative's
+BIST_PNR     := $(BIST_DIR)/pnr
+G1_BIST_PNR  := $(G1_DIR)/bist/pnr
+CP_BIST_PNR  := $(CP_DIR)/bist/pnr
+
+$(eval $(call bist_stage,$(BIST_PNR),$(FIX_PNR)/fix.odb,$(FIX_DEF),bist/release_1_4.sha256,$(FUNC_SDC),$(SHIFT_SDC),))
+$(eval $(call bist_stage,$(G1_BIST_PNR),$(G1_SPARE_PNR)/spares.odb,$(G1_DEF),bist/release_1_5.sha256,$(G1_FUNC_SDC),$(G1_SHIFT_SDC),g1/settings.tcl))
+$(eval $(call bist_stage,$(CP_BIST_PNR),$(CP_SPARE_PNR)/spares.odb,$(CP_SPARE_PNR)/final.def,bist/release_1_6.sha256,$(FUNC_SDC),$(SHIFT_SDC),$(CP_SETTINGS)))
+
+.PHONY: bist-layout g1-bist-layout compact-bist-layout
+bist-layout: $(BIST_PNR)/final.gds
+
+# The grades' starts are made by their own makes
+g1-bist-layout: g1-spares
+	@$(MAKE) --no-print-directory $(G1_BIST_PNR)/final.gds
+
+compact-bist-layout: compact-spares
+	@$(MAKE) --no-print-directory $(CP_BIST_PNR)/final.gds
