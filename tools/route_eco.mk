@@ -11,9 +11,9 @@ ECO_LIST        := eco/first_response.eco
 ECO_START_CELLS ?= $(ECO_PNR)/start_cells.txt
 eco_env          = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) SDC_FILE=$(FUNC_SDC) \
                    SHIFT_SDC_FILE=$(SHIFT_SDC) PNR_HOOK=tools/eco_checks.tcl ECO_LIST=$(ECO_LIST) \
-                   START_CELLS=$(ECO_START_CELLS)
+                   ECO_NAME=eco_first_response ECO_PREFIX=eco_fr START_CELLS=$(ECO_START_CELLS)
 ECO_ENV          = $(call eco_env,$(ECO_PNR))
-ECO_RUN          = /usr/bin/time -v $(LAYPNR) --allow STA-3192 -threads $(ECO_THREADS) flow/eco_first_response.tcl
+ECO_RUN          = /usr/bin/time -v $(LAYPNR) --allow STA-3192 -threads $(ECO_THREADS) flow/eco_cells.tcl
 
 # The stage stops when a start cell differs from this table of release
 # 1.1's final DEF, which is taken only at the release's hash.
@@ -26,7 +26,7 @@ $(ECO_START_CELLS): $(ECO_START_CELLS:.txt=.sha)
 		--expect-sha256 $$(cut -d ' ' -f 1 eco/release_1_1.sha256) --out $@
 
 $(ECO_PNR)/start.sha: STAMP_NOTE = $(shell laypnr --version) $(ECO_THREADS)
-$(ECO_PNR)/start.sha: $(PNR_DIR)/9_eco.odb $(ECO_START_CELLS) $(ECO_LIST) flow/eco_first_response.tcl flow/settings.tcl \
+$(ECO_PNR)/start.sha: $(PNR_DIR)/9_eco.odb $(ECO_START_CELLS) $(ECO_LIST) flow/eco_cells.tcl flow/settings.tcl \
                       flow/open_scenes.tcl tools/eco_checks.tcl FORCE
 	$(content_stamp)
 
@@ -63,7 +63,7 @@ ECO_STOP_BAD       := $(ECO_DIR)/stop-bad
 ECO_STOP_BAD_CASES := moved resized renamed
 
 .PHONY: eco-stop-bad
-eco-stop-bad: $(PNR_DIR)/9_eco.odb $(ECO_START_CELLS) flow/bad_start.tcl flow/eco_first_response.tcl
+eco-stop-bad: $(PNR_DIR)/9_eco.odb $(ECO_START_CELLS) flow/bad_start.tcl flow/eco_cells.tcl
 	@status=0; \
 	for case in $(ECO_STOP_BAD_CASES); do \
 		dir=$(ECO_STOP_BAD)/$$case; \
