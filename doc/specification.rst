@@ -1339,7 +1339,7 @@ because the threshold flop gives only its complement. The comparator takes
 in a tree of generate and propagate terms five levels deep. The list holds
 244 cells, 33 of them flops.
 
-The stage ``flow/eco_first_response.tcl`` applies the list to the routed
+The stage ``flow/eco_cells.tcl`` applies the list to the routed
 database of release 1.1 in the steps below.
 
 =====  ========================================================================
@@ -1393,7 +1393,7 @@ Make target                Work
 ``eco-patch``              applies the patches of ``eco/`` to the copies in ``build/eco``
 ``eco-list-check``         the ECO list must equal its generator's output
 ``eco-synth``              synthesizes the patched copy with the settings of release 1.1
-``eco-layout``             runs ``flow/eco_first_response.tcl`` on the routed database of
+``eco-layout``             runs ``flow/eco_cells.tcl`` on the routed database of
                            release 1.1, then ``eco-eq``, then the GDS
 ``eco-eq``                 sign-off's equivalence of the ECO netlist with the patched
                            copy's synthesis

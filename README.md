@@ -320,7 +320,7 @@ functional ECO on the routed layout of release 1.1: `rtl/` and `tb/` stay as
 release 1.1 left them, and make rebuilds release 1.1's layout byte for byte
 (`eco/release_1_1.sha256`). The RTL, model and testbench changes are
 patches in `eco/`, and the ECO logic is the list `eco/first_response.eco`
-of 244 cells (33 flops), applied by `flow/eco_first_response.tcl` and signed
+of 244 cells (33 flops), applied by `flow/eco_cells.tcl` and signed
 off with `signoff/exchange_analytics_eco.toml` (`runs/eco_first_response.rst`,
 `runs/release_1_2.rst`). It kept every target at setup +98.6 ps, hold
 +7.2 ps and 38.83 mW. Its new flops lengthen four chains and change the
