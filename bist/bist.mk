@@ -21,7 +21,7 @@ G1_BIST_SRC     := $(G1_BIST_DIR)/src
 G1_BIST_RTL     := $(addprefix $(G1_BIST_SRC)/,$(RTL))
 G1_BIST_BENCH   := $(addprefix $(G1_BIST_SRC)/,$(SIM_BENCH))
 
-.PHONY: bist-patch bist-synth
+.PHONY: bist-patch bist-synth g1-bist-synth compact-bist-synth
 
 # ----------------------------------------------------------------------
 # Sources
@@ -58,6 +58,12 @@ bist-patch: $(BIST_SRC)/patched $(G1_BIST_SRC)/patched
 # settings of the layouts they change
 bist-synth: $(BIST_SRC)/patched
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(BIST_SYNTH_DIR) RTL="$(BIST_RTL)"
+
+g1-bist-synth: $(G1_BIST_SRC)/patched
+	@$(G1_MAKE) synth SYNTH_DIR=$(G1_BIST_DIR)/synth RTL="$(G1_BIST_RTL)"
+
+compact-bist-synth: $(BIST_SRC)/patched
+	@$(CP_MAKE) synth SYNTH_DIR=$(CP_DIR)/bist/synth RTL="$(BIST_RTL)"
 
 # ----------------------------------------------------------------------
 # Layouts
