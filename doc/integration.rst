@@ -398,14 +398,19 @@ Step   Access                     Effect
 1      write ``CONTROL`` =        ``bist_start`` with ``enable`` kept at 1 (0x7 keeps the
        0x0000_0005                sweep enabled as well). Ready falls and accepted events
                                   complete.
-2      read ``STATUS`` until      ``bist_busy`` (bit 2) while the test runs, then
-       bit 3 is set               ``bist_done`` (bit 3) and ``bist_fail`` (bit 4)
+2      read ``STATUS`` until      ``bist_done`` (bit 3) and ``bist_fail`` (bit 4) read 0
+       bit 3 is set               from the write on, with ``bist_busy`` (bit 2) set during
+                                  the drain and the test. Bit 3 sets when this run's
+                                  result is final, with bit 4 if a macro failed.
 3      read ``BIST_FAIL``         one bit per macro: exchange banks 0 to 3 in bits 3:0, ITL
                                   banks in 7:4, flow banks in 11:8
 =====  =========================  ===========================================================
 
-After the test all tables are cleared as after a core reset, and ready, the
-counters and the registers behave as interface section 9 states. The host
+The write clears the result of any earlier run at once, so steps 2 and 3
+always read this run's result, also when BIST is started amid traffic and the
+drain is long. Interface section 9 lists every value that ``STATUS`` can
+return. After the test all tables are cleared as after a core reset, and
+ready, the counters and the registers behave as interface section 9 states. The host
 must therefore read the flow records it needs before starting BIST. In the
 netlist run of ``make gate`` on ``final.v``, ``STATUS.bist_done`` was seen
 3,244 ns after the start was written, and a cell stuck in each of the twelve

@@ -344,10 +344,13 @@ Addr     Name                      Access  Reset           Description
 0x001    STATUS                    RO      (varies)        [0] running: the engine is neither clearing its
                                                            tables nor in BIST, whatever
                                                            ``CONTROL.enable``. [1] reads 0, [2] bist_busy,
-                                                           [3] bist_done, [4] bist_fail
-0x002    BIST_FAIL                 RO      0               [11:0] one fail bit per macro, cleared when BIST
-                                                           starts: exchange banks 0..3 in bits 3:0, ITL
-                                                           banks in 7:4, flow banks in 11:8
+                                                           [3] bist_done, [4] bist_fail. Bits 3 and 4 read
+                                                           0 from the write that starts BIST until its
+                                                           result is final (section 9).
+0x002    BIST_FAIL                 RO      0               [11:0] one fail bit per macro, cleared by the
+                                                           write that starts BIST (section 9): exchange
+                                                           banks 0..3 in bits 3:0, ITL banks in 7:4, flow
+                                                           banks in 11:8
 0x003    OUTLIER_THRESHOLD         RW      0xFFFF_FFFF     completion latency threshold in ns
 0x004    SWEEP_TIMEOUT             RW      0x05F5_E100     [30:0] exchange timeout in ns (0.1 s). Bit 31
                                                            reads 0 and ignores writes
@@ -473,6 +476,28 @@ are empty. It then runs March C- on all twelve macros at once, sets
 tables as after a core reset, including the slot allocator. Ready rises again
 after that clear if ``CONTROL.enable`` is 1. Counters and registers keep their
 values, except ``SLOTS_USED``, which reads 0.
+
+The write that starts BIST clears ``STATUS.bist_done``, ``STATUS.bist_fail``
+and ``BIST_FAIL`` at the ``clk`` edge at which the core performs it, so no read
+performed after that edge returns the result of an earlier run. All three
+stay 0 until the test ends and take this run's result at one edge. A write of
+``bist_start`` while BIST runs clears nothing (section 10).
+
+A read of ``STATUS`` returns the values below during and after a run, where
+the second value applies when a fail bit is set. ``bist_busy`` and
+``bist_done`` read 1 together only in the last core cycle of the test, when
+the result is already final. In the one core cycle after the write the
+engine still reads as running (0x0000_0001), but no read can be performed
+that soon after a write.
+
+=====================================  =============================
+Phase                                  ``STATUS``
+=====================================  =============================
+drain and test                         0x0000_0004
+last core cycle of the test            0x0000_000C or 0x0000_001C
+table clear after the test             0x0000_0008 or 0x0000_0018
+engine running again                   0x0000_0009 or 0x0000_0019
+=====================================  =============================
 
 10 Ordering and Conflicts
 =========================

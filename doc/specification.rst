@@ -483,8 +483,12 @@ CLEARING     table clear (3.3)                                      no bank busy
 RUNNING      ready, issue and maintenance enabled                   BIST requested
 ===========  =====================================================  ===========================
 
-After the run the twelve fail bits are visible in ``BIST_FAIL`` (interface
-section 9). The simulation model of the macro (``tb/models``) can hold one bit
+The write of ``bist_start`` clears the controller's done and fail registers
+at its own edge when the engine is RUNNING, the one state in which it takes
+the request, and the controller's clock gate opens for that edge. A write in
+any other state starts no run and clears nothing, so a result being loaded
+at the end of a test is never lost. After the run the twelve fail bits are
+visible in ``BIST_FAIL`` (interface section 9). The simulation model of the macro (``tb/models``) can hold one bit
 stuck on read, selected by plusargs. The netlist BIST runs of ``make gate``
 and the RTL runs of ``make sim-bist-stuck`` use it to show that a stuck cell
 in each of the twelve macros in turn is reported in its own fail bit alone.
