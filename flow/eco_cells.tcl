@@ -166,6 +166,7 @@ set cells {}
 set flops {}
 set rewires {}
 set ties {}
+set nears {}
 set file [open $eco_list]
 while {[gets $file line] >= 0} {
   set line [string trim $line]
@@ -185,6 +186,7 @@ while {[gets $file line] >= 0} {
         lappend rewires [list $inst $pin [lindex $fields 2]]
       }
     }
+    near { dict set nears [db_name [lindex $fields 1]] [find_register [lindex $fields 2]] }
     tie {
       lassign [split [lindex $fields 1] /] register pin
       lappend ties [list [find_register $register] $pin]
@@ -296,6 +298,13 @@ dict for {signal users} $uses {
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 dict for {name inst} $new_insts { set place($name) $middle }
+
+# A cell placed near a given cell, such as a gate on a register's input,
+# stays there however its other links pull.
+dict for {name inst} $nears {
+  if {![dict exists $new_insts $name]} { error "eco: near names $name, which is no new cell" }
+  set fixed_place($name) [centre $inst]
+}
 
 proc relax {rounds} {
   global links place new_insts fixed_place
@@ -622,6 +631,13 @@ puts "eco: [dict size $reroute] nets to route again"
 global_route -end_incremental -congestion_report_file $reports_dir/${eco_name}_congestion.rpt
 
 filler_placement $filler_cells
+
+# A database read back from a DEF, such as the fixed layout's, holds no
+# power connection rules, so the grid's are set again.
+if {[llength [$block getGlobalConnects]] == 0} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+}
 global_connect
 check_placement -verbose -report_file_name $reports_dir/${eco_name}_placement.rpt
 detailed_route -output_drc $reports_dir/${eco_name}_drc.rpt -or_seed 1 -verbose 1
