@@ -87,3 +87,79 @@ g1-bist-layout: g1-spares
 
 compact-bist-layout: compact-spares
 	@$(MAKE) --no-print-directory $(CP_BIST_PNR)/final.gds
+
+# ----------------------------------------------------------------------
+# Changed masks
+# ----------------------------------------------------------------------
+# The new cells change the base layers, and their nets may use every
+# routing layer up to M7; M8, M9, V7 and V8 carry only the power grid
+# and must stay as release 1.4 left them. The list goes into the
+# hand-off. The bad case adds one box on M8 to a copy, which must fail.
+BIST_MASK_ALLOWED := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+BIST_MASKS        := $(BIST_DIR)/masks/mask_diff.rpt
+
+.PHONY: bist-masks bist-masks-bad
+
+bist-masks: $(FIX_PNR)/final.gds $(BIST_PNR)/final.gds
+	@mkdir -p $(dir $(BIST_MASKS))
+	@$(mask_diff) --base-may-change --allowed $(BIST_MASK_ALLOWED) --a $(FIX_PNR)/final.gds --b $(BIST_PNR)/final.gds \
+		--out $(BIST_MASKS) > $(BIST_MASKS:.rpt=.log) 2>&1; status=$$?; cat $(BIST_MASKS:.rpt=.log); exit $$status
+
+bist-masks-bad: $(BIST_PNR)/final.gds
+	@rm -rf $(BIST_DIR)/masks-bad && mkdir -p $(BIST_DIR)/masks-bad
+	@copy=$(BIST_DIR)/masks-bad/added_80.gds; output=$(BIST_DIR)/masks-bad/added_80; \
+	timeout 600 $(PYTHON_EXE) tests/cases/mask_shape_added.py --gds $(BIST_PNR)/final.gds --layer 80/0 \
+		--out $$copy > /dev/null || exit 1; \
+	if $(mask_diff) --base-may-change --allowed $(BIST_MASK_ALLOWED) --a $(BIST_PNR)/final.gds --b $$copy \
+		--out $$output.rpt > $$output.log 2>&1; then \
+		echo "bist-masks-bad: a box on M8 was accepted"; exit 1; \
+	elif ! grep -q "^not allowed: 80/0 M8" $$output.rpt; then \
+		echo "bist-masks-bad: a box on M8 refused for another cause:"; tail -n 5 $$output.log; exit 1; \
+	fi; \
+	rm -f $$copy; \
+	echo "bist-masks-bad: a box on M8 refused: $$(grep '^not allowed' $$output.rpt)"
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# Each start must be its release, byte for byte. Each delivered cell is
+# then signed off with its configuration and checked by its own steps
+# on its final netlist.
+BIST_CONFIG     := signoff/$(TOP)_bist.toml
+G1_BIST_CONFIG  := signoff/$(TOP)_1g_bist.toml
+CP_BIST_CONFIG  := signoff/$(TOP)_compact_bist.toml
+BIST_SIGNOFF    := $(BUILD)/signoff/$(TOP)_bist
+G1_BIST_SIGNOFF := $(BUILD)/signoff/$(TOP)_1g_bist
+CP_BIST_SIGNOFF := $(BUILD)/signoff/$(TOP)_compact_bist
+
+.PHONY: bist-base-check bist-signoff g1-bist-signoff compact-bist-signoff bist-ci g1-bist-ci
+
+bist-base-check: $(FIX_DEF)
+	@for hash in bist/release_1_4.sha256 bist/release_1_5.sha256 bist/release_1_6.sha256; do \
+		sha256sum -c --quiet $$hash || exit 1; \
+		echo "$$(cut -d ' ' -f 3 $$hash): $$(cut -d ' ' -f 1 $$hash)"; \
+	done
+
+# bist_signoff CONFIG OUT STEPS
+bist_signoff = status=0; \
+	signoff run $(1) $(SIGNOFF_ARGS) --out $(2) || status=1; \
+	for step in $(3); do \
+		echo "---- $$step"; \
+		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
+	done; \
+	exit $$status
+
+bist-signoff: bist-layout bist-synth
+	@$(call bist_signoff,$(BIST_CONFIG),$(BIST_SIGNOFF),$(BIST_OWN))
+
+g1-bist-signoff: g1-bist-layout g1-bist-synth
+	@$(call bist_signoff,$(G1_BIST_CONFIG),$(G1_BIST_SIGNOFF),$(G1_BIST_OWN))
+
+compact-bist-signoff: compact-bist-layout compact-bist-synth
+	@$(call bist_signoff,$(CP_BIST_CONFIG),$(CP_BIST_SIGNOFF),$(CP_BIST_OWN))
+
+bist-ci: $(BIST_SRC)/patched
+	signoff run $(BIST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-bist
+
+g1-bist-ci: $(G1_BIST_SRC)/patched
+	signoff run $(G1_BIST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-1g-bist

@@ -175,12 +175,19 @@ def um_box(box, dbu):
     return f"({box.left * dbu:.3f}, {box.bottom * dbu:.3f}) to ({box.right * dbu:.3f}, {box.top * dbu:.3f})"
 
 
+def allowed_text(options):
+    text = " ".join(options.allowed) if options.allowed is not None else "metal layers (M1 and up)"
+    if options.base_may_change:
+        return text + ", base layers"
+    return text if options.allowed is not None else text + ", base layers fixed"
+
+
 def write_report(path, options, tops, results, names, verdict, failures, seconds):
     dbu = LAYOUTS["a"].dbu
     lines = [
         f"A       {options.a} (top cell {tops[0]})",
         f"B       {options.b} (top cell {tops[1]})",
-        f"allowed {' '.join(options.allowed) if options.allowed is not None else 'metal layers (M1 and up), base layers fixed'}",
+        f"allowed {allowed_text(options)}",
         f"base    {' '.join(BASE_LAYERS)}",
         "",
         f"{'layer':<8} {'name':<22} {'class':<8} {'shapes A':>10} {'shapes B':>10} {'only A':>8} {'only B':>8}  "
@@ -222,6 +229,8 @@ def main():
     parser.add_argument("--layer-properties", required=True, help="the kit's KLayout layer properties (.lyp)")
     parser.add_argument("--technology", required=True, help="the kit's KLayout technology (.lyt)")
     parser.add_argument("--allowed", nargs="*", help="the only layers that may change, by name or as L/D")
+    parser.add_argument("--base-may-change", action="store_true",
+                        help="base layers may change, as after an ECO that places cells")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", required=True, help="table of changed layers")
     options = parser.parse_args()
@@ -265,6 +274,8 @@ def main():
         label = f"{result['key'][0]}/{result['key'][1]} {name or '(not in the kit map)'}"
         # a base layer may not change even in shapes; another layer outside
         # the allowed set may not change its mask
+        if kind == "base" and options.base_may_change:
+            continue
         if kind in ("base", "unnamed"):
             failures.append(f"{label}, a {kind} layer")
         elif options.allowed is not None and result["mask_changed"] \
