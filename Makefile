@@ -37,22 +37,34 @@ FIX_CONFIG    := signoff/$(TOP)_fix.toml
 FIX_DEF       := $(FIX_PNR)/final.def
 FIX_LIST      := fix/outlier_enable.fix
 
-# Release 1.4 is handed over from the fixed layout. The hand-off rules
+# Release 1.7: the BIST result clear as an ECO on release 1.4's fixed
+# layout, and on the other grades' layouts in bist/bist.mk
+BIST_DIR      := $(BUILD)/bist
+BIST_PNR      := $(BIST_DIR)/pnr
+BIST_CONFIG   := signoff/$(TOP)_bist.toml
+BIST_SIGNOFF  := $(BUILD)/signoff/$(TOP)_bist
+BIST_LIST     := bist/result_clear.eco
+BIST_MASKS    := $(BIST_DIR)/masks/mask_diff.rpt
+
+# Release 1.7 is handed over from the cleared layout. The hand-off rules
 # read these in their prerequisites, so they are set before the includes.
 # Each stage is RELEASE:KIND:DEF[:SOURCE], in the order they were made.
 # The two spare flops that the fix stitched into a chain are counted by
-# the scan run, and every other spare flop is left out by name.
-HANDOFF_LAYOUT    ?= $(FIX_PNR)
-HANDOFF_DATABASE  ?= $(FIX_PNR)/fix.odb
-HANDOFF_STAGE     ?= fix
-HANDOFF_SIGNOFF   ?= $(BUILD)/signoff/$(TOP)_fix
-HANDOFF_CONFIG    ?= $(FIX_CONFIG)
+# the scan run, and every other spare flop is left out by name. The
+# changed-mask list is that of release 1.7 against release 1.4.
+HANDOFF_LAYOUT    ?= $(BIST_PNR)
+HANDOFF_DATABASE  ?= $(BIST_PNR)/eco.odb
+HANDOFF_STAGE     ?= eco
+HANDOFF_SIGNOFF   ?= $(BIST_SIGNOFF)
+HANDOFF_CONFIG    ?= $(BIST_CONFIG)
 HANDOFF_STAGES    ?= 1.1:layout:$(BUILD)/pnr/final.def \
                      1.2:eco:$(ECO_PNR)/final.def:eco/first_response.eco \
                      1.3:spares:$(SPARE_DEF):spare_ \
-                     1.4:fix:$(FIX_DEF):$(FIX_LIST)
-HANDOFF_HASHES    ?= eco/release_1_1.sha256 spares/release_1_2.sha256 fix/release_1_3.sha256
-HANDOFF_MASKS     ?= $(FIX_DIR)/masks/mask_diff.rpt
+                     1.4:fix:$(FIX_DEF):$(FIX_LIST) \
+                     1.7:eco:$(BIST_PNR)/final.def:$(BIST_LIST)
+HANDOFF_HASHES    ?= eco/release_1_1.sha256 spares/release_1_2.sha256 fix/release_1_3.sha256 \
+                     bist/release_1_4.sha256
+HANDOFF_MASKS     ?= $(BIST_MASKS)
 handoff_space     := $(subst ,, )
 HANDOFF_UNUSED     = $(shell grep -o -E '^ *SDFHx1_ASAP7_75t_R +spare_[a-z0-9_]+_sdf[01] ' $(HANDOFF_LAYOUT)/final.v \
                      | awk '{print $$2}' | grep -v -x -F $(addprefix -e ,$(shell awk '$$1 == "cell" && $$3 == "SDF" \
@@ -119,12 +131,14 @@ SIGNOFF_ARGS ?= -j 8
 
 # Release 1.1's layout is signed off first and must be byte-identical to
 # the release's; the first-response ECO is then made on it and signed
-# off with its own configuration.
+# off with its own configuration, and so on to release 1.7's result clear
+# on each delivered cell.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	for step in $(SIGNOFF_OWN) eco-base-check eco-signoff spare-base-check spare-signoff fix-base-check fix-signoff \
-	            g1-base-check g1-signoff compact-base-check compact-signoff; do \
+	            g1-base-check g1-signoff compact-base-check compact-signoff \
+	            bist-base-check bist-signoff g1-bist-signoff compact-bist-signoff; do \
 		echo "---- $$step"; \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "---- $$step FAILED"; }; \
 	done; \

@@ -8,7 +8,6 @@
 # ----------------------------------------------------------------------
 # Names and folders
 # ----------------------------------------------------------------------
-BIST_DIR        := $(BUILD)/bist
 BIST_SRC        := $(BIST_DIR)/src
 BIST_SYNTH_DIR  := $(BIST_DIR)/synth
 BIST_RTL        := $(addprefix $(BIST_SRC)/,$(RTL))
@@ -70,7 +69,6 @@ compact-bist-synth: $(BIST_SRC)/patched
 # ----------------------------------------------------------------------
 # The ECO of bist/result_clear.eco on each delivered layout: release
 # 1.4's fixed layout, the 1 GHz grade's and the compact derivative's
-BIST_PNR     := $(BIST_DIR)/pnr
 G1_BIST_PNR  := $(G1_DIR)/bist/pnr
 CP_BIST_PNR  := $(CP_DIR)/bist/pnr
 
@@ -96,7 +94,6 @@ compact-bist-layout: compact-spares
 # and must stay as release 1.4 left them. The list goes into the
 # hand-off. The bad case adds one box on M8 to a copy, which must fail.
 BIST_MASK_ALLOWED := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
-BIST_MASKS        := $(BIST_DIR)/masks/mask_diff.rpt
 
 .PHONY: bist-masks bist-masks-bad
 
@@ -125,10 +122,8 @@ bist-masks-bad: $(BIST_PNR)/final.gds
 # Each start must be its release, byte for byte. Each delivered cell is
 # then signed off with its configuration and checked by its own steps
 # on its final netlist.
-BIST_CONFIG     := signoff/$(TOP)_bist.toml
 G1_BIST_CONFIG  := signoff/$(TOP)_1g_bist.toml
 CP_BIST_CONFIG  := signoff/$(TOP)_compact_bist.toml
-BIST_SIGNOFF    := $(BUILD)/signoff/$(TOP)_bist
 G1_BIST_SIGNOFF := $(BUILD)/signoff/$(TOP)_1g_bist
 CP_BIST_SIGNOFF := $(BUILD)/signoff/$(TOP)_compact_bist
 

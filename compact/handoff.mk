@@ -16,14 +16,15 @@ CP_HANDOFF_GRADE   := $(CP_HANDOFF_WORK)/check/grade.args
 # view is renamed CP_NAME as it is copied into the folder. The netlist
 # runs take the renamed netlist, as it is handed over, with copies of the
 # benches that instantiate it under that name. The final layout is the
-# spare stage's with no fix, so every spare flop stays out of the scan
-# count. The constraints are the 873 MHz grade's, so the bad case of an
+# spare stage's with release 1.7's ECO and no fix, so every spare flop
+# stays out of the scan count. The constraints are the 873 MHz grade's, so the bad case of an
 # SDC that sign-off never read takes the 1 GHz grade's.
 CP_HANDOFF_VARS     = CP_HANDOFF=no G1_HANDOFF=no HANDOFF_CELL=$(CP_NAME) IR_SOURCES=$(CP_BUMPS) \
                       HANDOFF_DIR=$(CP_HANDOFF_DIR) HANDOFF_WORK=$(CP_HANDOFF_WORK) \
-                      HANDOFF_LAYOUT=$(CP_SPARE_PNR) HANDOFF_DATABASE=$(CP_SPARE_PNR)/spares.odb HANDOFF_STAGE=spares \
-                      HANDOFF_SIGNOFF=$(CP_SIGNOFF) HANDOFF_CONFIG=$(CP_CONFIG) \
-                      HANDOFF_STAGES=1.6:derivative:$(CP_DEF):spare_ HANDOFF_HASHES= HANDOFF_MASKS= \
+                      HANDOFF_LAYOUT=$(CP_BIST_PNR) HANDOFF_DATABASE=$(CP_BIST_PNR)/eco.odb HANDOFF_STAGE=eco \
+                      HANDOFF_SIGNOFF=$(CP_BIST_SIGNOFF) HANDOFF_CONFIG=$(CP_BIST_CONFIG) \
+                      HANDOFF_STAGES="1.6:derivative:$(CP_DEF):spare_ 1.7:eco:$(CP_BIST_PNR)/final.def:$(BIST_LIST)" \
+                      HANDOFF_HASHES=bist/release_1_6.sha256 HANDOFF_MASKS= \
                       HANDOFF_SCAN_SKIP='$(SPARE_FLOP_SKIP)' HANDOFF_OTHER_SDC=$(G1_FUNC_SDC) \
                       HANDOFF_EXTRA_CHECKS=$(CP_HANDOFF_WORK)/check/names.txt \
                       HANDOFF_SIMULATED=$(CP_HANDOFF_DIR)/$(CP_NAME).v GATE_TESTS=$(CP_HANDOFF_WORK)/tests

@@ -12,17 +12,18 @@ G1_HANDOFF_WORK    := $(HANDOFF_WORK)/1g
 G1_HANDOFF_VERDICT := $(G1_HANDOFF_WORK)/check/verdict.txt
 G1_HANDOFF_GRADE   := $(G1_HANDOFF_WORK)/check/grade.args
 
-# The grade's final layout is the spare stage's, a new layout of the RTL
-# with release 1.3's islands and no fix, so every spare flop stays out of
-# the scan count. The drop maps take the grade's stated macro power, and
-# the netlist runs its period and bench.
+# The grade's final layout is release 1.5's, a new layout of the RTL with
+# release 1.3's islands and no fix, with release 1.7's ECO, so every
+# spare flop stays out of the scan count. The drop maps take the grade's
+# stated macro power, and the netlist runs its period and bench.
 G1_HANDOFF_VARS     = G1_HANDOFF=no CP_HANDOFF=no HANDOFF_DIR=$(G1_HANDOFF_DIR) HANDOFF_WORK=$(G1_HANDOFF_WORK) \
-                      HANDOFF_LAYOUT=$(G1_SPARE_PNR) HANDOFF_DATABASE=$(G1_SPARE_PNR)/spares.odb HANDOFF_STAGE=spares \
-                      HANDOFF_SIGNOFF=$(G1_SIGNOFF) HANDOFF_CONFIG=$(G1_CONFIG) \
-                      HANDOFF_STAGES=1.5:grade:$(G1_DEF):spare_ HANDOFF_HASHES= HANDOFF_MASKS= \
+                      HANDOFF_LAYOUT=$(G1_BIST_PNR) HANDOFF_DATABASE=$(G1_BIST_PNR)/eco.odb HANDOFF_STAGE=eco \
+                      HANDOFF_SIGNOFF=$(G1_BIST_SIGNOFF) HANDOFF_CONFIG=$(G1_BIST_CONFIG) \
+                      HANDOFF_STAGES="1.5:grade:$(G1_DEF):spare_ 1.7:eco:$(G1_BIST_PNR)/final.def:$(BIST_LIST)" \
+                      HANDOFF_HASHES=bist/release_1_5.sha256 HANDOFF_MASKS= \
                       HANDOFF_SCAN_SKIP='$(SPARE_FLOP_SKIP)' HANDOFF_OTHER_SDC=$(FUNC_SDC) \
                       FUNC_SDC=$(G1_FUNC_SDC) SHIFT_SDC=$(G1_SHIFT_SDC) IR_MACRO_MW=$(G1_STATED_MACRO_MW) \
-                      SIM_PERIOD=$(G1_PERIOD_NS) SIM_BENCH="$(G1_BENCH)"
+                      SIM_PERIOD=$(G1_PERIOD_NS) SIM_BENCH="$(G1_BIST_BENCH)"
 G1_HANDOFF_MAKE     = $(MAKE) --no-print-directory $(G1_HANDOFF_VARS)
 
 .PHONY: g1-handoff-bad g1-handoff-stop-bad
