@@ -260,7 +260,7 @@ $(HANDOFF_DIR)/reports/port_slacks.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOF
 # ----------------------------------------------------------------------
 $(HANDOFF_DIR)/reports/changed_masks.txt: $(HANDOFF_VERDICT) $(HANDOFF_MASKS)
 	@test -n "$(HANDOFF_MASKS)" && test -f "$(HANDOFF_MASKS)" \
-		|| { echo "hand-off: no changed-mask list $(HANDOFF_MASKS); make fix-masks writes it"; exit 1; }
+		|| { echo "hand-off: no changed-mask list $(HANDOFF_MASKS); make bist-masks writes it"; exit 1; }
 	@mkdir -p $(@D)
 	cp $(HANDOFF_MASKS) $@
 

@@ -7,7 +7,6 @@
 # release's hash. New pins join nets whose extracted wires predate them,
 # and the timer estimates those wires again (STA-3192).
 BIST_THREADS ?= 8
-BIST_LIST    := bist/result_clear.eco
 
 # bist/bist.mk calls this for each layout, since this file is read before
 # the grades' names are set.
