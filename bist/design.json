@@ -46,6 +46,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=bist",
+      "+test=bist_traffic",
       "+test=random +seed=1"
     ]
   },
