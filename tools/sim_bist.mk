@@ -47,7 +47,11 @@ sim-bist-traffic-base: $(SIM_BINARY)
 	  grep -E '^(FIGURE bist_traffic_[a-z_]*(early_results|starts)|NOTE BIST starts)' $$log; \
 	  last=$$(grep -v '^- ' $$log | tail -1); echo "bist_traffic, $$case: $$last"; \
 	  reasons="$(BIST_BASE_STATUS)"; test $$case = clean || reasons="$$reasons|$(BIST_BASE_FAIL)"; \
-	  case "$$last" in "BENCH FAIL ("*) ;; *) echo "bist_traffic, $$case: did not run to its end"; failed=$$((failed + 1)); continue;; esac; \
+	  case "$$last" in \
+	    "BENCH FAIL ("*) ;; \
+	    "BENCH PASS") echo "bist_traffic, $$case: passed, but must fail"; failed=$$((failed + 1)); continue;; \
+	    *) echo "bist_traffic, $$case: did not run to its end"; failed=$$((failed + 1)); continue;; \
+	  esac; \
 	  echo "$$reasons" | tr '|' '\n' | while read -r reason; do \
 	    grep -q -E "^ERROR .*$$reason" $$log || { echo "bist_traffic, $$case: no error '$$reason'"; exit 1; }; \
 	  done || failed=$$((failed + 1)); \
