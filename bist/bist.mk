@@ -158,3 +158,11 @@ bist-ci: $(BIST_SRC)/patched
 
 g1-bist-ci: $(G1_BIST_SRC)/patched
 	signoff run $(G1_BIST_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-1g-bist
+
+# ----------------------------------------------------------------------
+# Own steps
+# ----------------------------------------------------------------------
+# Each runs after its cell's sign-off, even when an earlier one failed.
+BIST_OWN    := bist-masks bist-masks-bad bist-gate bist-sim bist-bench-base
+G1_BIST_OWN := g1-bist-gate g1-bist-sim g1-bist-bench-base
+CP_BIST_OWN := compact-bist-gate

@@ -45,8 +45,7 @@
       "+test=outliers +first_response +outlier_enable",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=bist",
-      "+test=bist_traffic",
+      "+test=bist +bist_traffic",
       "+test=random +seed=1"
     ]
   },

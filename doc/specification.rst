@@ -2501,3 +2501,112 @@ router's extraction of a layout without spares. The layout keeps the
 top module ``exchange_analytics`` (17.7), so only the hand-off's views
 carry the derivative's name. The spares are never driven in simulation,
 and no trial fix has been made on the derivative.
+
+
+18 Release 1.7: BIST Result Clear
+=================================
+
+Release 1.7 changes when the BIST result clears. Up to release 1.6 the
+controller cleared ``done`` and ``fail`` when the test began, after the
+drain, so a host that started BIST amid traffic could read the previous
+run's ``bist_done`` during the drain and then a ``BIST_FAIL`` already
+cleared by the new run. The write that starts BIST now clears the result at
+its own edge (section 5, interface section 9). The change is made on each
+delivered cell by an ECO on its routed layout: release 1.4's fixed layout
+of the 873 MHz grade, the 1 GHz grade of release 1.5 and the compact
+derivative of release 1.6. Each start is rebuilt by make and taken only at
+its release checksum, so every earlier release still rebuilds byte for
+byte.
+
+18.1 Function and RTL
+---------------------
+
+The change is ``bist/rtl.patch``, applied to copies of ``rtl/`` and
+``tb/`` after the patches of releases 1.2 and 1.4, and before the 1 GHz
+grade's own. ``reg_file`` gives the decoded write of ``CONTROL`` with
+``bist_start`` set as ``bist_write``. ``engine_control`` passes it on as
+``bist_result_clear`` only in RUNNING, since the engine takes the request a
+cycle after the write and only in that state. ``bist_controller`` adds the
+clear to the enable of its clock gate and loads 0 into ``done`` and the
+twelve ``fail`` bits at that edge. A write of ``bist_start`` in any other
+state clears nothing, so a result that is being loaded at the end of a test
+is never lost. No other function changes, and the ports, registers and
+their reset values are those of release 1.6.
+
+18.2 ECO
+--------
+
+The list ``bist/result_clear.eco`` holds 17 cells, the same on all three
+layouts, since the register and clock gate names come from the RTL. The
+stage ``flow/eco_cells.tcl`` reads the list, connects the cells by the
+names of registers and gates, places each at the mean of what it
+connects to, legalizes the new cells with every start cell locked,
+repairs only new nets and nets that gained or lost a pin, routes those
+nets again, and stops before it writes a layout if a start cell moved,
+changed size or went.
+
+=========================  ======================================================
+Cells                      Function
+=========================  ======================================================
+``eco_bist_select``        NAND3 of the request register's D input and the QN
+                           outputs of ``state[2]`` and ``state[0]``
+``eco_bist_clear``,        NOR2 and OR2 of that output with ``state[1]``'s QN:
+``eco_bist_clear_n``       the clear, true only in RUNNING (2), and its inverse
+``eco_bist_gate``          OR2 of the old enable and the clear, on the enable of
+                           ``u_bist.u_engine_gate`` and its two copies
+``eco_bist_done``,         AND2 of each register's old D input and the inverse
+``eco_bist_fail_0..11``    clear, placed at its register
+=========================  ======================================================
+
+The request register's D input is the write decoded with the core reset,
+so the clear carries the reset too. During reset the gate is open and
+``done`` and ``fail`` load 0 anyway, so the netlist equals the RTL in every
+state. Each AND is held at its register by a ``near`` line of the list,
+so that the clear adds no wire to the register's own input path, which
+the shared clear net would otherwise pull towards the other ANDs.
+
+=====================  ================================  ===========================================
+Layout                 Start                             Stage and sign-off
+=====================  ================================  ===========================================
+873 MHz grade          ``build/fix/pnr``, release 1.4    ``build/bist/pnr``,
+                       (``bist/release_1_4.sha256``)     ``signoff/exchange_analytics_bist.toml``
+1 GHz grade            ``build/g1/spares/pnr``,          ``build/g1/bist/pnr``,
+                       release 1.5                       ``signoff/exchange_analytics_1g_bist.toml``
+Compact derivative     ``build/compact/spares/pnr``,     ``build/compact/bist/pnr``,
+                       release 1.6                       ``signoff/exchange_analytics_compact_bist.toml``
+=====================  ================================  ===========================================
+
+The fixed layout's database is read back from its DEF, which holds no power
+connection rules, so the stage sets the grid's rules again when the
+database has none. The spare islands stay unused: the change adds cells in
+free sites, so it changes the base layers as release 1.2's ECO did.
+
+18.3 Targets
+------------
+
+Each configuration takes its grade's limits and its grade's synthesis of
+the changed copy as the reference for equivalence. Its frozen check holds
+the placement of every start cell, the pins, their order, the outline and
+the clock tree to the start, and its goals allow no cell moved or removed
+and at most the list's 17 cells added. The setup, hold, skew, power and
+drop targets are those of the grade. ``bist-masks`` holds the layers above
+M7, which carry only the power grid, to release 1.4 on the 873 MHz grade.
+
+18.4 Verification
+-----------------
+
+The bench run ``+test=bist_traffic`` (``bist/bench.patch``) starts BIST
+amid a burst of responses that fills a flow bank's write buffer, at a
+range of offsets into the burst, and follows the host sequence of
+integration notes 7 after each start. Every STATUS read before bit 3 sets
+must show ``bist_done`` and ``bist_fail`` at 0, and ``BIST_FAIL`` must hold
+this run's result. With the project's macro model a cell of word 255 of
+flow bank 1, which the traffic never uses, is stuck, so the earlier run and
+every new run must report bit 9 (0x200). ``make bist-sim`` runs it on the changed
+copy, and ``make bist-bench-base`` runs it on release 1.4's copy, where
+every case must fail for its stated reason. ``make bist-gate``,
+``g1-bist-gate`` and ``compact-bist-gate`` run BIST with a stuck cell in
+each macro on the three netlists. Sign-off's bench runs it after the bist
+run (``+test=bist +bist_traffic``), since its list holds at most twelve
+runs, with the kit's macro model, where STATUS alone can show a stale
+result.
