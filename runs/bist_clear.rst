@@ -1,0 +1,110 @@
+.. ======================================================================
+.. bist_clear.rst : BIST result clear on the delivered layouts
+.. ======================================================================
+
+==================
+BIST Result Clear
+==================
+
+A host that started BIST amid traffic could read the previous run's
+``bist_done`` while the engine drained, and then a ``BIST_FAIL`` already
+cleared by the new run's start, so a faulty macro read as passing. The
+controller cleared its result only when March C- began, after the drain,
+and under a full write buffer the drain outlasted a register round trip.
+``bist/rtl.patch`` clears the result at the edge of the write that starts
+BIST, while the engine runs (specification 18). The change was made as an
+ECO of 17 cells (``bist/result_clear.eco``) on release 1.4's fixed layout,
+the 1 GHz grade and the compact derivative, each rebuilt byte for byte
+from its release checksum first.
+
+1 Bench
+=======
+
+``+test=bist_traffic`` (``bist/bench.patch``) makes 62 starts 20 to 60
+cycles into a response burst that fills a flow bank's write buffer, and
+follows the host sequence of integration notes 7 after each. From
+``make bist-bench-base``, ``g1-bist-bench-base``, ``bist-sim`` and
+``g1-bist-sim`` in the project's checkout:
+
+=====================================  ===========  ==========  ===========  ==========
+Figure                                 873 MHz,     873 MHz,    1 GHz,       1 GHz,
+                                       release 1.4  cleared     release 1.4  cleared
+=====================================  ===========  ==========  ===========  ==========
+first STATUS reads with an old result  30 of 41     0           28 of 41     0
+stuck case, BIST_FAIL read as 0x000    30           0           28           0
+BIST_FAIL read first, old 0x200        14 of 21     0           10 of 21     0
+errors, clean and stuck case           30, 74       0, 0        28, 66       0, 0
+=====================================  ===========  ==========  ===========  ==========
+
+The first reads fall 21 to 27 edges after the write at 873 MHz and 24
+to 25 at 1 GHz. Release 1.4's run list passed on both cleared copies (0
+of 18 runs failed). Sign-off's bench holds at most twelve runs, so the
+new run was added to the bist run as ``+test=bist +bist_traffic``. That
+combined run passed in the project's simulator on the cleared copy and
+failed with 32 errors on release 1.4's RTL.
+
+2 ECO
+=====
+
+The first ECO run placed the 13 ANDs on the result registers' inputs in a
+cluster, and the path into ``fail[7]`` crossed 24 um twice: the router's
+worst setup slack on the fixed layout fell from +85.9 to +55.6 ps. A
+``near`` line now holds each AND at its register. The router's figures of
+the final runs were::
+
+    873 MHz   worst slack max 85.9 -> 85.9, min 0.6 -> 0.6, 17 cells, 35 nets rerouted, 0 violations
+    1 GHz     worst slack max 57.9 -> 57.9, min 10.7 -> 10.7, 17 cells, 35 nets rerouted, 0 violations
+    compact   worst slack max 86.5 -> 86.5, min 7.9 -> 7.9, 17 cells, 36 nets rerouted, 0 violations
+
+The worst path through the new cells had +94.4, +72.4 and +105.7 ps.
+Release 1.2's ECO, run by the generalized script, rebuilt its layout byte
+for byte (final DEF ``e54bb1cf``). ``make bist-masks``: 22 masks changed
+(base layers, M1 to M7, V1 to V6), M8, M9, V7 and V8 unchanged;
+``bist-masks-bad`` refused a box on M8. ``make bist-gate``,
+``g1-bist-gate`` and ``compact-bist-gate``: BIST with no fault and with a
+stuck cell in each of the twelve macros passed on all three netlists, each
+fault setting only its own bit.
+
+3 Sign-off
+==========
+
+Trial sign-off runs of the three configurations, with the bench list
+before the new run was added, passed 29 checks each and failed only
+``record``, since ``runs/signoff.csv`` had no rows for them:
+
+=============================  =================  ==============  =================
+Figure                         873 MHz cleared    1 GHz cleared   compact cleared
+=============================  =================  ==============  =================
+setup WNS at SS, ``func``      +98.6 ps           +65.3 ps        +98.0 ps
+hold WNS                       +7.3 ps            +10.3 ps        +7.8 ps
+port skew                      36.9 ps            42.4 ps         37.6 ps
+power, power-virus workload    38.862 mW          44.029 mW       38.481 mW
+static IR drop                 0.61%              0.81%           0.63%
+cells added, moved, removed    17, 0, 0           17, 0, 0        17, 0, 0
+nets rerouted                  60                 40              38
+=============================  =================  ==============  =================
+
+The runs with ``--record`` and the new run as a thirteenth bench line
+failed the ``design`` check (13 runs, at most 12) on all three; their
+records were not kept. After the bench list was mended, no sign-off run
+was made.
+
+4 What failed or went unchecked
+===============================
+
+* No configuration with the clear has ended SIGNOFF PASS: the runs with
+  the mended bench list and ``--record`` were not made, and ``make
+  handoff`` was not rebuilt from the cleared layouts.
+* ``make signoff`` was not run as a whole; the six earlier layouts were
+  rebuilt byte for byte, but their sign-off was not repeated.
+* The new run was not run on the ECO netlists: at gate level its 62
+  starts take too long, so the netlists rest on sign-off's equivalence
+  check (passed in the trial runs) and on the BIST runs with stuck cells.
+* The host sequence cannot read sooner than about 21 edges (873 MHz) or
+  24 edges (1 GHz) after the write, so a clear that comes late but before
+  then passes; at 1 GHz the first read always falls 24 to 25 edges after
+  the write. A ``bist_done`` that rises between 2,560 edges after the
+  start and the true end is not caught.
+* Without a stuck cell the earlier ``BIST_FAIL`` is 0, so only the STATUS
+  timing catches the fault there, which is the only case that sign-off's
+  bench, with the kit's macro model, runs.
