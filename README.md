@@ -163,6 +163,23 @@ layout. `make handoff` collects the hand-off views of release 1.4 in
 
 ## 4 Status
 
+Release 1.7, the BIST result clear, is open: it is built and checked
+but not signed off. The write that starts BIST now clears `bist_done`
+and the fail bits at its own edge (`bist/rtl.patch`, specification
+section 18, interface section 9), made as an ECO of 17 cells on each
+delivered layout: the fixed layout of the 873 MHz grade, the 1 GHz grade
+and the compact derivative (`bist/result_clear.eco`, `flow/eco_cells.tcl`).
+The new bench run `+test=bist_traffic` fails on release 1.4's RTL and
+passes on the cleared copies at both grades, and BIST with a stuck cell
+in each macro passed on the three ECO netlists. Trial sign-off runs of
+the three configurations passed 29 checks each with the figures of
+their releases and failed only `record`, which has no rows for them yet.
+The runs with the bench list that holds the new run, and the hand-off of
+the cleared layouts, have not been made (pending row
+`bist-signoff-1.7`, `runs/bist_clear.rst`). Until then the figures
+and hand-off below are those of release 1.6, and `make handoff` expects
+the cleared layouts' sign-off runs.
+
 Release 1.6 is released from commit `b8df6d0`. Its release run, from a
 fresh clone into an empty build folder beside the locked files, ended
 **SIGNOFF PASS** for all six configurations: release 1.1's layout with 29
