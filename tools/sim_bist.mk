@@ -20,20 +20,26 @@ BIST_BASE_FAIL      := BIST_FAIL reads 00000000 after STATUS 0000001c, expected 
 # The run on one copy, without and with the stuck cell
 # ----------------------------------------------------------------------
 # Inner targets, called with the copy's SIM_DIR, SIM_RTL and SIM_BENCH.
-# Each log of sim-bist-traffic must end in BENCH PASS. Each log of
-# sim-bist-traffic-base must end in BENCH FAIL with the reasons above and
-# no other error.
+# bist_traffic_run runs the shell's $case into $log, and leaves the
+# simulator's exit status in $status and the log's last bench line in
+# $last. The bench ends both ways with $finish, so an exit status other
+# than 0 means that the run did not reach its end. Each case of
+# sim-bist-traffic must exit 0 and end in BENCH PASS. Each case of
+# sim-bist-traffic-base must exit 0 and end in BENCH FAIL with the
+# reasons above and no other error.
+bist_traffic_run = log=$(SIM_DIR)/logs/bist_traffic_$$case.log; \
+	  stuck=; test $$case = clean || stuck="$(BIST_TRAFFIC_STUCK)"; \
+	  $(SIM_BINARY) +test=bist_traffic $$stuck +period_ns=$(SIM_PERIOD) > $$log 2>&1; status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -1)
+
 sim-bist-traffic: $(SIM_BINARY)
 	@mkdir -p $(SIM_DIR)/logs
 	@failed=0; \
 	for case in $(BIST_TRAFFIC_CASES); do \
-	  log=$(SIM_DIR)/logs/bist_traffic_$$case.log; \
-	  stuck=; test $$case = clean || stuck="$(BIST_TRAFFIC_STUCK)"; \
-	  $(SIM_BINARY) +test=bist_traffic $$stuck +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  $(bist_traffic_run); \
 	  grep -E '$(BIST_TRAFFIC_SHOW)' $$log | head -40; \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  echo "bist_traffic, $$case: $$last ($$(sed -n 's/^- Verilator: .*walltime \([0-9.]*\) s.*/\1 s/p' $$log))"; \
-	  test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
+	  echo "bist_traffic, $$case: $$last, exit $$status ($$(sed -n 's/^- Verilator: .*walltime \([0-9.]*\) s.*/\1 s/p' $$log))"; \
+	  test $$status -eq 0 && test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
 
@@ -41,11 +47,10 @@ sim-bist-traffic-base: $(SIM_BINARY)
 	@mkdir -p $(SIM_DIR)/logs
 	@failed=0; \
 	for case in $(BIST_TRAFFIC_CASES); do \
-	  log=$(SIM_DIR)/logs/bist_traffic_$$case.log; \
-	  stuck=; test $$case = clean || stuck="$(BIST_TRAFFIC_STUCK)"; \
-	  $(SIM_BINARY) +test=bist_traffic $$stuck +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  $(bist_traffic_run); \
 	  grep -E '^(FIGURE bist_traffic_[a-z_]*(early_results|starts)|NOTE BIST starts)' $$log; \
-	  last=$$(grep -v '^- ' $$log | tail -1); echo "bist_traffic, $$case: $$last"; \
+	  echo "bist_traffic, $$case: $$last, exit $$status"; \
+	  test $$status -eq 0 || { echo "bist_traffic, $$case: did not run to its end"; failed=$$((failed + 1)); continue; }; \
 	  reasons="$(BIST_BASE_STATUS)"; test $$case = clean || reasons="$$reasons|$(BIST_BASE_FAIL)"; \
 	  case "$$last" in \
 	    "BENCH FAIL ("*) ;; \
