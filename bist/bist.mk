@@ -163,6 +163,6 @@ g1-bist-ci: $(G1_BIST_SRC)/patched
 # Own steps
 # ----------------------------------------------------------------------
 # Each runs after its cell's sign-off, even when an earlier one failed.
-BIST_OWN    := bist-masks bist-masks-bad bist-gate bist-sim bist-bench-base
-G1_BIST_OWN := g1-bist-gate g1-bist-sim g1-bist-bench-base
-CP_BIST_OWN := compact-bist-gate
+BIST_OWN    := bist-masks bist-masks-bad bist-gate bist-bench-gate bist-sim bist-bench-base
+G1_BIST_OWN := g1-bist-gate g1-bist-bench-gate g1-bist-sim g1-bist-bench-base
+CP_BIST_OWN := compact-bist-gate compact-bist-bench-gate
