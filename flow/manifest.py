@@ -39,7 +39,7 @@ def entries(grade):
          "estimate where a path runs through an SRAM"),
         ("reports/port_slacks.txt",  "SS",   "port slacks under the hand-off and sign-off SDCs", ""),
         ("reports/views.txt",        "-",    "checks of the sign-off run, the corners and the abstract", ""),
-        ("reports/changed_masks.txt", "-",   "layers changed by the metal-only fix, GDS against its start (make fix-masks)", ""),
+        ("reports/changed_masks.txt", "-",   "layers changed by the final stage, its GDS against its start's (lines A and B name both)", ""),
     ]
 
 
