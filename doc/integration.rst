@@ -39,7 +39,9 @@ release 1.3 adds spare cells to the ECO layout for later metal-only fixes
 wiring only (section 15). Release 1.5 adds a grade timed at 1 GHz, a new
 layout on the same footprint (section 16), and release 1.6 a compact
 derivative of the 873 MHz grade on a die 100 um shorter, under a cell name
-of its own (section 17). The figures of sections 2 to 12
+of its own (section 17). Release 1.7 adds 17 cells by ECO to each of these
+three layouts, so that the write that starts BIST clears its result
+(section 7, specification 18). The figures of sections 2 to 12
 are those of release 1.1, except where section 13, 14 or 15 gives one of a
 later layout, and sections 16 and 17 give those of the 1 GHz grade and of
 the derivative.
@@ -51,9 +53,10 @@ The hand-off views are built from a clean checkout by ``make handoff`` in
 ``build/handoff/`` and are never committed. They are taken from the final
 layout and from the sign-off run that judged that layout, and ``make
 handoff`` stops before it writes any file unless that run ended in SIGNOFF
-PASS for the layout as it is. From release 1.4 the final layout is the
-fixed layout (``build/fix/pnr``) and its run is that of
-``signoff/exchange_analytics_fix.toml``. From release 1.5 the folder
+PASS for the layout as it is. From release 1.7 the final layout is
+release 1.4's fixed layout with the 17 cells of the BIST result clear
+(``build/bist/pnr``, specification 18) and its run is that of
+``signoff/exchange_analytics_bist.toml``. From release 1.5 the folder
 also holds the 1 GHz grade's views in ``1g/`` (16.1), and make writes no
 file of either grade unless both runs passed. From release 1.6 it also
 holds the compact derivative's views in ``compact/`` (17.1), on the same
@@ -64,9 +67,10 @@ run of each level, and the stages of every level, each
 with the checksum of its final DEF: release 1.1's layout, release 1.2's ECO
 of ``eco/first_response.eco``, release 1.3's spare islands, release
 1.4's metal-only fix of ``fix/outlier_enable.fix``, the 1 GHz grade's own
-layout (16.1) and the derivative's (17.1). The changed-mask list of
-the fix (``make fix-masks``, ``build/fix/masks/mask_diff.rpt``) goes with
-the hand-off. The files are listed below.
+layout (16.1) and the derivative's (17.1), and release 1.7's ECO of
+``bist/result_clear.eco`` on each of the three. The changed-mask list of
+release 1.7's ECO against release 1.4 (``make bist-masks``,
+``build/bist/masks/mask_diff.rpt``) goes with the hand-off. The files are listed below.
 
 ===============================================  ======  ===================================================
 File in build/handoff                            Corner  Content
@@ -974,8 +978,9 @@ is named.
 ``make handoff`` writes the grade's views into ``1g/`` of the hand-off
 folder, beside those of release 1.4, with the file names of section 2, and
 one ``manifest.tsv`` lists the files of both grades. The grade's views are
-taken from its final layout (``build/g1/spares/pnr``) and from the grade's
-sign-off run. Make writes no file of either grade unless the sign-off runs
+taken from its final layout (``build/g1/bist/pnr``, release 1.5's layout
+with the BIST result clear of release 1.7) and from the grade's sign-off
+run (``signoff/exchange_analytics_1g_bist.toml``). Make writes no file of either grade unless the sign-off runs
 of both ended in SIGNOFF PASS for their layouts as they are. The views are
 the following:
 
@@ -1188,17 +1193,18 @@ the project's checks on the same final layout, built from commit
 
 ``make handoff`` writes the derivative's views into ``compact/`` of the
 hand-off folder, beside those of the 873 MHz and 1 GHz grades. They are
-taken from the derivative's final layout (``build/compact/spares/pnr``)
-and from its sign-off run, and make writes no file of any level unless the
+taken from the derivative's final layout (``build/compact/bist/pnr``,
+release 1.6's layout with the BIST result clear of release 1.7) and from
+its sign-off run (``signoff/exchange_analytics_compact_bist.toml``), and make writes no file of any level unless the
 sign-off runs of all three ended in SIGNOFF PASS for their layouts as they
 are. The hand-off folder then holds the three footprints below.
 
 ===========================  ================================  ==============  ========  ================================
 Folder                       Cell                              Die (um)        ``clk``   Final layout
 ===========================  ================================  ==============  ========  ================================
-``build/handoff``            ``exchange_analytics``            541.67 x 92.34  1.145 ns  release 1.4, metal-only fix
-``build/handoff/1g``         ``exchange_analytics``            541.67 x 92.34  1.000 ns  release 1.5, the 1 GHz grade
-``build/handoff/compact``    ``exchange_analytics_compact``    441.67 x 92.34  1.145 ns  release 1.6, the derivative
+``build/handoff``            ``exchange_analytics``            541.67 x 92.34  1.145 ns  release 1.7 on release 1.4
+``build/handoff/1g``         ``exchange_analytics``            541.67 x 92.34  1.000 ns  release 1.7 on release 1.5
+``build/handoff/compact``    ``exchange_analytics_compact``    441.67 x 92.34  1.145 ns  release 1.7 on release 1.6
 ===========================  ================================  ==============  ========  ================================
 
 Sign-off judges the derivative under the top module's name

@@ -2606,7 +2606,10 @@ every new run must report bit 9 (0x200). ``make bist-sim`` runs it on the change
 copy, and ``make bist-bench-base`` runs it on release 1.4's copy, where
 every case must fail for its stated reason. ``make bist-gate``,
 ``g1-bist-gate`` and ``compact-bist-gate`` run BIST with a stuck cell in
-each macro on the three netlists. Sign-off's bench runs it after the bist
+each macro on the three netlists, and ``make bist-bench-gate``,
+``g1-bist-bench-gate`` and ``compact-bist-bench-gate`` run the new run on
+them, and on the netlists of releases 1.4, 1.5 and 1.6, where it must
+fail. Sign-off's bench runs it after the bist
 run (``+test=bist +bist_traffic``), since its list holds at most twelve
 runs, with the kit's macro model, where STATUS alone can show a stale
 result.
