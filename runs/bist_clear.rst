@@ -65,12 +65,41 @@ for byte (final DEF ``e54bb1cf``). ``make bist-masks``: 22 masks changed
 stuck cell in each of the twelve macros passed on all three netlists, each
 fault setting only its own bit.
 
-3 Sign-off
+3 Netlist runs of the new bench run
+===================================
+
+``make bist-bench-gate``, ``g1-bist-bench-gate`` and
+``compact-bist-bench-gate`` run ``+test=bist_traffic``, clean and with
+the stuck cell, in the project's simulator on each ECO netlist, and on
+the netlist that its ECO started from, where each case must fail for
+its stated reason. In the project's checkout:
+
+=======================  ======================  ==========================
+Netlist                  clean, stuck            start netlist, clean, stuck
+=======================  ======================  ==========================
+873 MHz cleared          pass, pass (11, 13 s)   release 1.4: 30, 77 errors
+1 GHz cleared            pass, pass (12, 11 s)   release 1.5: 26, 61 errors
+compact cleared          pass, pass (10, 11 s)   release 1.6: 30, 77 errors
+=======================  ======================  ==========================
+
+Each run takes about 10 s, so the three pairs joined the cells' own
+steps.
+
+4 Sign-off
 ==========
 
 Trial sign-off runs of the three configurations, with the bench list
 before the new run was added, passed 29 checks each and failed only
-``record``, since ``runs/signoff.csv`` had no rows for them:
+``record``, since ``runs/signoff.csv`` had no rows for them. The runs
+with ``--record`` and the new run as a thirteenth bench line failed the
+``design`` check (13 runs, at most 12) on all three; their records were
+not kept.
+
+The recorded runs, with the new run inside the bist run, were made side
+by side in the project's checkout with ``signoff run CONFIG -j 4
+--record``, and each ended **SIGNOFF PASS** with 29 checks passed
+(antenna, rebuilt, levels, faults and record not applicable). Their rows
+are in ``runs/signoff.csv`` under the configuration names:
 
 =============================  =================  ==============  =================
 Figure                         873 MHz cleared    1 GHz cleared   compact cleared
@@ -82,29 +111,58 @@ power, power-virus workload    38.862 mW          44.029 mW       38.481 mW
 static IR drop                 0.61%              0.81%           0.63%
 cells added, moved, removed    17, 0, 0           17, 0, 0        17, 0, 0
 nets rerouted                  60                 40              38
+mutants caught, all, control   28 of 30, 18 of    28 of 30, 18    28 of 30, 18 of
+                               20                 of 20           20
+bist_traffic first reads,      21 to 27 edges     24 edges        21 to 27 edges
+early results                  after the write,   after the       after the write,
+                               0 of 41            write, 0 of 41  0 of 41
 =============================  =================  ==============  =================
 
-The runs with ``--record`` and the new run as a thirteenth bench line
-failed the ``design`` check (13 runs, at most 12) on all three; their
-records were not kept. After the bench list was mended, no sign-off run
-was made.
+The surviving mutants are 21, 25, 92 and 98 in each draw, the rows
+``bench-mutant-20`` and ``bench-bist-fail`` of ``signoff/pending``. The
+starting layouts matched ``bist/release_1_4.sha256``,
+``release_1_5.sha256`` and ``release_1_6.sha256`` (``sha256sum -c`` on
+each, the check that ``make bist-base-check`` makes). The own steps ran in the project's checkout, each
+passing: ``bist-masks``, ``bist-masks-bad``, ``bist-gate``,
+``bist-bench-gate``, ``bist-sim``, ``bist-bench-base``,
+``g1-bist-gate``, ``g1-bist-bench-gate``, ``g1-bist-sim``,
+``g1-bist-bench-base``, ``compact-bist-gate`` and
+``compact-bist-bench-gate``.
 
-4 What failed or went unchecked
+5 Hand-off
+==========
+
+``make handoff`` in the project's checkout at ``96fc7d9`` wrote the views
+of the three release 1.7 layouts, 121 files, and passed every hand-off
+check: the layout verdicts of ``exchange_analytics_bist``, ``_1g_bist``
+and ``_compact_bist``, the corners, the abstracts, the port slacks
+(every one of the 686 ports within 2.0 ps of sign-off's in both modes,
+each cell), the IR maps and, for the derivative, the names. Its
+manifest gave the old text for the changed-mask list, the metal-only fix
+of ``make fix-masks``, while the list is now that of ``make bist-masks``
+(release 1.4's GDS against release 1.7's). ``flow/manifest.py`` now
+names it as the final stage's list, and ``make handoff`` at ``fb0b0e8``
+rewrote only the manifest, whose first line names ``fb0b0e8``, the three
+sign-off runs with SIGNOFF PASS and nine stages: releases 1.1 to 1.4 and
+1.7 for the 873 MHz grade, 1.5 and 1.7 for the 1 GHz grade, and 1.6 and
+1.7 for the derivative, each with its final DEF's checksum.
+
+6 What failed or went unchecked
 ===============================
 
-* No configuration with the clear has ended SIGNOFF PASS: the runs with
-  the mended bench list and ``--record`` were not made, and ``make
-  handoff`` was not rebuilt from the cleared layouts.
-* ``make signoff`` was not run as a whole; the six earlier layouts were
-  rebuilt byte for byte, but their sign-off was not repeated.
-* The new run was not run on the ECO netlists: at gate level its 62
-  starts take too long, so the netlists rest on sign-off's equivalence
-  check (passed in the trial runs) and on the BIST runs with stuck cells.
+* ``make signoff`` was not run as a whole, and no release run from a
+  fresh clone was made: the six earlier layouts were rebuilt byte for
+  byte in the project's build folder, but their sign-off was not repeated
+  with this commit's files (``release-run-1.7`` in ``signoff/pending``).
 * The host sequence cannot read sooner than about 21 edges (873 MHz) or
   24 edges (1 GHz) after the write, so a clear that comes late but before
-  then passes; at 1 GHz the first read always falls 24 to 25 edges after
-  the write. A ``bist_done`` that rises between 2,560 edges after the
-  start and the true end is not caught.
+  then passes; at 1 GHz the first read falls 24 to 25 edges after the
+  write in the project's runs and 24 in sign-off's. A ``bist_done`` that
+  rises between 2,560 edges after the start and the true end is not
+  caught (``bench-bist-traffic-window``).
 * Without a stuck cell the earlier ``BIST_FAIL`` is 0, so only the STATUS
   timing catches the fault there, which is the only case that sign-off's
   bench, with the kit's macro model, runs.
+* Integration notes 6 may give the acknowledge of a back-to-back access
+  one ``reg_clk`` edge early; this was found by reading the RTL and is
+  not simulated (``doc-ack-back-to-back``).

@@ -84,9 +84,12 @@ release 1.6 run of 716b702,     sign-off     +98.0     0         +7.8       0   
 compact
 release 1.6 run of b8df6d0,     sign-off     +98.0     0         +7.8       0           0      10,367      release_1_6.rst
 compact
-bist clear trial, 873 MHz      sign-off     +98.6     0         +7.3       0           0      n/a         bist_clear.rst
-bist clear trial, 1 GHz        sign-off     +65.3     0         +10.3      0           0      n/a         bist_clear.rst
-bist clear trial, compact      sign-off     +98.0     0         +7.8       0           0      n/a         bist_clear.rst
+bist clear trial, 873 MHz       sign-off     +98.6     0         +7.3       0           0      n/a         bist_clear.rst
+bist clear trial, 1 GHz         sign-off     +65.3     0         +10.3      0           0      n/a         bist_clear.rst
+bist clear trial, compact       sign-off     +98.0     0         +7.8       0           0      n/a         bist_clear.rst
+bist clear, 873 MHz, recorded   sign-off     +98.6     0         +7.3       0           0      10,405      bist_clear.rst
+bist clear, 1 GHz, recorded     sign-off     +65.3     0         +10.3      0           0      10,455      bist_clear.rst
+bist clear, compact, recorded   sign-off     +98.0     0         +7.8       0           0      10,369      bist_clear.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at

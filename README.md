@@ -22,11 +22,14 @@ direction. Release 1.5 adds a second grade, the same function timed at
 1 GHz, as a new layout on the same outline, pins and macro row (section 5).
 Release 1.6 adds a compact derivative, release 1.4's function at 873 MHz
 on a core 100 um shorter, delivered under the cell name
-`exchange_analytics_compact` (section 1).
+`exchange_analytics_compact` (section 1). Release 1.7 clears the BIST
+result at the write that starts BIST, by an ECO of 17 cells on each of
+the three delivered layouts (section 4).
 
 ![Final layout](doc/images/layout.png)
 
-The final layout of release 1.4 is drawn by `make fix-picture`, which runs
+The picture is of release 1.4's fixed layout, to which release 1.7 adds
+17 cells in free sites (section 4). It is drawn by `make fix-picture`, which runs
 `flow/picture.tcl` and `flow/shrink_picture.py` on the fixed layout's DEF.
 The twelve macros stand upright in one row, with the flow, exchange and ITL
 banks placed outward from the centre on each side and the pipeline in the
@@ -163,22 +166,47 @@ layout. `make handoff` collects the hand-off views of release 1.4 in
 
 ## 4 Status
 
-Release 1.7, the BIST result clear, is open: it is built and checked
-but not signed off. The write that starts BIST now clears `bist_done`
-and the fail bits at its own edge (`bist/rtl.patch`, specification
-section 18, interface section 9), made as an ECO of 17 cells on each
-delivered layout: the fixed layout of the 873 MHz grade, the 1 GHz grade
-and the compact derivative (`bist/result_clear.eco`, `flow/eco_cells.tcl`).
-The new bench run `+test=bist_traffic` fails on release 1.4's RTL and
-passes on the cleared copies at both grades, and BIST with a stuck cell
-in each macro passed on the three ECO netlists. Trial sign-off runs of
-the three configurations passed 29 checks each with the figures of
-their releases and failed only `record`, which has no rows for them yet.
-The runs with the bench list that holds the new run, and the hand-off of
-the cleared layouts, have not been made (pending row
-`bist-signoff-1.7`, `runs/bist_clear.rst`). Until then the figures
-and hand-off below are those of release 1.6, and `make handoff` expects
-the cleared layouts' sign-off runs.
+Release 1.7, the BIST result clear, is signed off in the project's
+checkout. The write that starts BIST now clears `bist_done` and the fail
+bits at its own edge (`bist/rtl.patch`, specification section 18,
+interface sections 6.2 and 9, integration notes section 7), made as an
+ECO of 17 cells on each delivered layout: the fixed layout of the
+873 MHz grade, the 1 GHz grade and the compact derivative
+(`bist/result_clear.eco`, `flow/eco_cells.tcl`), each started from its
+release layout as make rebuilds it and as its checksum in `bist/` holds.
+The three configurations, `signoff/exchange_analytics_bist.toml`,
+`_1g_bist.toml` and `_compact_bist.toml`, were run with `--record` at
+commit `91ffa25` (rows in `runs/signoff.csv`), and each ended
+**SIGNOFF PASS** with 29 checks passed, lock, frozen, equiv, rtl, bench,
+mutants and goals among them. The figures below are from those runs and
+from the own steps, which all passed on the same layouts
+(`runs/bist_clear.rst`).
+
+| Target | 873 MHz grade | 1 GHz grade | Compact derivative | Run |
+|---|---|---|---|---|
+| Setup at SS, `func` | +98.6 ps | +65.3 ps | +98.0 ps | sign-off `slack` |
+| Hold at FF | +7.3 ps | +10.3 ps | +7.8 ps | sign-off `slack` |
+| Port skew | 36.9 ps | 42.4 ps | 37.6 ps | sign-off `clocks` |
+| Power, power-virus workload | 38.86 mW | 44.03 mW | 38.48 mW | sign-off `power` |
+| Static IR drop, 1.0 x workload power | 0.61% | 0.81% | 0.63% | sign-off `ir` |
+| Cells added, moved, removed (at most 17, 0, 0) | 17, 0, 0 | 17, 0, 0 | 17, 0, 0 | sign-off `frozen`, `goals` |
+| Outline, pins, pin order, clock tree | kept | kept | kept | sign-off `frozen` |
+| Masks above M7 | M8, M9, V7, V8 unchanged; 22 masks changed, base layers among them | not compared | not compared | `make bist-masks`, `bist-masks-bad` |
+| BIST start under traffic, RTL | 0 of 41 first reads early; fails on release 1.4's RTL | 0 of 41; fails on release 1.5's RTL | 0 of 41; the 873 MHz grade's RTL | sign-off `bench`, `make bist-sim`, `bist-bench-base`, `g1-bist-sim`, `g1-bist-bench-base` |
+| BIST start under traffic, netlist | pass; fails on release 1.4's | pass; fails on release 1.5's | pass; fails on release 1.6's | `make bist-bench-gate`, `g1-bist-bench-gate`, `compact-bist-bench-gate` |
+| BIST, stuck cell in each macro | pass | pass | pass | `make bist-gate`, `g1-bist-gate`, `compact-bist-gate` |
+
+`make handoff` then wrote the views of the three release 1.7 layouts,
+121 files under one manifest that names the source commit `fb0b0e8`,
+the three sign-off runs and nine stages, with every hand-off check
+passing: the views were written at `96fc7d9`, and make rewrote only the
+manifest at `fb0b0e8`, whose one change to the hand-off's inputs is the
+manifest's text for the changed-mask list (`runs/bist_clear.rst`).
+`make signoff` was not run as a whole for release 1.7 and no release run
+from a fresh clone was made, so the six earlier configurations were not
+signed off again with this commit's files (pending row
+`release-run-1.7`). Sections 1 to 3 give each target of releases 1.4 to
+1.6 on their own layouts, which release 1.7 keeps but for the ECO.
 
 Release 1.6 is released from commit `b8df6d0`. Its release run, from a
 fresh clone into an empty build folder beside the locked files, ended
@@ -394,11 +422,16 @@ byte-identical to release 1.4's, and then synthesizes and lays out the
 `signoff/exchange_analytics_1g.toml`, and last lays out the compact
 derivative in `build/compact` and signs it off with
 `signoff/exchange_analytics_compact.toml`, each with the project's checks
-on its layout. `make handoff` collects the hand-off views of release 1.4
-from the fixed layout (GDS, LEF, Liberty, netlists, SPEF, SDC, IR maps and
-the netlist simulation logs), those of the 1 GHz grade and, in
-`compact/`, the derivative's under its own cell name, and stops unless
-both layouts' sign-offs ended in SIGNOFF PASS. The stages are `make synth`, `make outline` (run once, at RTL
+on its layout. Last it checks the starts of release 1.7 against the
+checksums in `bist/`, makes the ECO of the BIST result clear on each of
+the three delivered layouts and signs them off with
+`signoff/exchange_analytics_bist.toml`, `_1g_bist.toml` and
+`_compact_bist.toml`, with the project's checks on each. `make handoff`
+collects the hand-off views of release 1.7 from the 873 MHz grade's
+layout of the BIST result clear (GDS, LEF, Liberty, netlists, SPEF, SDC,
+IR maps and the netlist simulation logs), those of the 1 GHz grade's in
+`1g/` and, in `compact/`, the derivative's under its own cell name, and
+stops unless the three layouts' sign-offs ended in SIGNOFF PASS. The stages are `make synth`, `make outline` (run once, at RTL
 freeze), `make place`, the later layout stages named in `tools/README.rst`,
 and the targets of the ECO, the spare stage and the fix (specification
 sections 13.3, 14.2 and 15.4). `make model` runs the protocol models, `make
@@ -419,7 +452,9 @@ supply checks, the equivalence proof of the placed netlist, the early
 sign-off run, the floorplan and scan target check and the netlist scan,
 BIST and macro clock pulse benches, then the 1 GHz grade's lock, design and
 bench checks and its flow through global placement with the equivalence
-proof and the early sign-off run, and prints a count of passed and failed
+proof and the early sign-off run, the compact derivative's checks and
+early flow, and release 1.7's lock, design and bench checks at both
+grades with the new run's failure on release 1.4's RTL, and prints a count of passed and failed
 steps. The hand-off of an earlier layout is built by naming it, for release
 1.3 with `make handoff HANDOFF_LAYOUT=build/spares/pnr
 HANDOFF_DATABASE=build/spares/pnr/spares.odb HANDOFF_STAGE=spares
@@ -443,8 +478,11 @@ HANDOFF_HASHES=eco/release_1_1.sha256 HANDOFF_MASKS=`.
 Sign-off is the installed `signoff` command (`signoff run
 signoff/exchange_analytics.toml`, with `signoff/exchange_analytics_eco.toml`
 for the ECO, `signoff/exchange_analytics_spares.toml` for the spare layout,
-`signoff/exchange_analytics_fix.toml` for the fixed layout and
-`signoff/exchange_analytics_1g.toml` for the 1 GHz grade), which this
+`signoff/exchange_analytics_fix.toml` for the fixed layout,
+`signoff/exchange_analytics_1g.toml` for the 1 GHz grade,
+`signoff/exchange_analytics_compact.toml` for the compact derivative and
+`signoff/exchange_analytics_bist.toml`, `_1g_bist.toml` and
+`_compact_bist.toml` for release 1.7), which this
 project needs and does not contain. Only SIGNOFF PASS
 counts as signed off. The synthesis tool, the router, the simulator and the
 equivalence checker, their versions and the step each runs are given in
@@ -462,12 +500,14 @@ The folders of the repository are listed below.
 | `spares/` | release 1.3: the checksum of release 1.2's final DEF, on which the spare stage starts |
 | `fix/` | release 1.4: RTL and bench patches, the fix list, its generator's exclusions and the checksum of release 1.3's final DEF |
 | `g1/` | release 1.5, the 1 GHz grade: RTL and bench patches, design file, grade setting and make rules, layout settings, and the checksum of release 1.4's final DEF |
+| `compact/` | release 1.6, the compact derivative: design file, make rules and checks, layout settings, the scripts of its layout trials and hand-off rules |
+| `bist/` | release 1.7, the BIST result clear: RTL and bench patches, the ECO list, design files, make rules and the checksums of the three starts |
 | `tb/` | top-level testbench, reference model, cell and macro models for simulation |
 | `tests/` | unit benches, netlist scan, BIST, macro clock pulse and power window benches, test inputs in `tests/cases/` |
 | `model/` | protocol models of the exchange messages, the pipeline and the register crossing |
 | `constraints/` | SDC of the functional and shift modes, for each grade |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, spare and fix scripts |
-| `signoff/` | sign-off configurations of the block, the ECO, the spare and the fixed layout and the 1 GHz grade, locked limits and the pending list |
+| `signoff/` | sign-off configurations of the block, the ECO, the spare and the fixed layout, the 1 GHz grade, the compact derivative and release 1.7, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, models |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the four tools |
