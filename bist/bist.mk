@@ -117,6 +117,20 @@ bist-masks-bad: $(BIST_PNR)/final.gds
 	echo "bist-masks-bad: a box on M8 refused: $$(grep '^not allowed' $$output.rpt)"
 
 # ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+# The 873 MHz grade's layout with the clear over release 1.4's, the
+# list's cells marked; runs/images/bist_clear.png is a copy.
+BIST_MAP := $(BIST_PNR)/bist_map.png
+
+$(BIST_MAP): $(BIST_PNR)/final.def $(FIX_DEF) $(BIST_LIST) flow/eco_map.py
+	$(PYTHON) flow/eco_map.py --start $(FIX_DEF) --eco $(BIST_PNR)/final.def --list $(BIST_LIST) \
+		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --out $@
+
+.PHONY: bist-map
+bist-map: $(BIST_MAP)
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 # Each start must be its release, byte for byte. Each delivered cell is

@@ -57,7 +57,11 @@ the final runs were::
     compact   worst slack max 86.5 -> 86.5, min 7.9 -> 7.9, 17 cells, 36 nets rerouted, 0 violations
 
 The worst path through the new cells had +94.4, +72.4 and +105.7 ps.
-Release 1.2's ECO, run by the generalized script, rebuilt its layout byte
+``make bist-map`` draws the 17 cells in red over the 873 MHz grade's
+layout (``runs/images/bist_clear.png`` is its output): they lie in three
+groups in the centre of the core between the two macro rows, within
+x 238 to 314 um and y 42 to 73 um, and no other cell was added or
+removed. Release 1.2's ECO, run by the generalized script, rebuilt its layout byte
 for byte (final DEF ``e54bb1cf``). ``make bist-masks``: 22 masks changed
 (base layers, M1 to M7, V1 to V6), M8, M9, V7 and V8 unchanged;
 ``bist-masks-bad`` refused a box on M8. ``make bist-gate``,

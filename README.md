@@ -29,7 +29,8 @@ the three delivered layouts (section 4).
 ![Final layout](doc/images/layout.png)
 
 The picture is of release 1.4's fixed layout, to which release 1.7 adds
-17 cells in free sites (section 4). It is drawn by `make fix-picture`, which runs
+17 cells in free sites (section 4), marked in `runs/images/bist_clear.png`
+by `make bist-map`. It is drawn by `make fix-picture`, which runs
 `flow/picture.tcl` and `flow/shrink_picture.py` on the fixed layout's DEF.
 The twelve macros stand upright in one row, with the flow, exchange and ITL
 banks placed outward from the centre on each side and the pipeline in the
