@@ -14,12 +14,16 @@ BIST_TRAFFIC_SHOW   := ^(FIGURE|NOTE (BIST starts|BIST with|quiet)|ERROR)
 BIST_BASE_STATUS    := STATUS read [0-9]+, [0-9]+ to [0-9]+ edges after the start, reads 000000[01]c before this run can have ended
 BIST_BASE_FAIL      := BIST_FAIL reads 00000000 after STATUS 0000001c, expected 00000200
 
-.PHONY: sim-bist-traffic sim-bist-traffic-base bist-sim bist-bench-base bist-poppy g1-bist-sim g1-bist-bench-base
+.PHONY: sim-bist-traffic sim-bist-traffic-base bist-sim bist-bench-base bist-bench-base-ci bist-poppy g1-bist-sim \
+        g1-bist-bench-base
 
 # ----------------------------------------------------------------------
 # The run on one copy, without and with the stuck cell
 # ----------------------------------------------------------------------
 # Inner targets, called with the copy's SIM_DIR, SIM_RTL and SIM_BENCH.
+# BIST_TRAFFIC_SIM is the command that runs the bench, and
+# BIST_TRAFFIC_NEEDS what it needs built first: Verilator's binary unless
+# the caller names another simulator.
 # bist_traffic_run runs the shell's $case into $log, and leaves the
 # simulator's exit status in $status and the log's last bench line in
 # $last. The bench ends both ways with $finish, so an exit status other
@@ -27,12 +31,15 @@ BIST_BASE_FAIL      := BIST_FAIL reads 00000000 after STATUS 0000001c, expected 
 # sim-bist-traffic must exit 0 and end in BENCH PASS. Each case of
 # sim-bist-traffic-base must exit 0 and end in BENCH FAIL with the
 # reasons above and no other error.
-bist_traffic_run = log=$(SIM_DIR)/logs/bist_traffic_$$case.log; \
+BIST_TRAFFIC_SIM   ?= $(SIM_BINARY)
+BIST_TRAFFIC_NEEDS ?= $(SIM_BINARY)
+
+bist_traffic_run = log=$(abspath $(SIM_DIR))/logs/bist_traffic_$$case.log; \
 	  stuck=; test $$case = clean || stuck="$(BIST_TRAFFIC_STUCK)"; \
-	  $(SIM_BINARY) +test=bist_traffic $$stuck +period_ns=$(SIM_PERIOD) > $$log 2>&1; status=$$?; \
+	  ( $(BIST_TRAFFIC_SIM) +test=bist_traffic $$stuck +period_ns=$(SIM_PERIOD) ) > $$log 2> $$log.stderr; status=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -1)
 
-sim-bist-traffic: $(SIM_BINARY)
+sim-bist-traffic: $(BIST_TRAFFIC_NEEDS)
 	@mkdir -p $(SIM_DIR)/logs
 	@failed=0; \
 	for case in $(BIST_TRAFFIC_CASES); do \
@@ -43,7 +50,7 @@ sim-bist-traffic: $(SIM_BINARY)
 	done; \
 	test $$failed -eq 0
 
-sim-bist-traffic-base: $(SIM_BINARY)
+sim-bist-traffic-base: $(BIST_TRAFFIC_NEEDS)
 	@mkdir -p $(SIM_DIR)/logs
 	@failed=0; \
 	for case in $(BIST_TRAFFIC_CASES); do \
@@ -83,6 +90,15 @@ bist-bench-base:
 	@$(MAKE) --no-print-directory fix-patch bist-patch
 	@$(MAKE) --no-print-directory sim-bist-traffic-base SIM_DIR=$(BIST_DIR)/sim-base SIM_RTL="$(FIX_RTL)" \
 		SIM_BENCH="$(BIST_BENCH)"
+
+# The same check in poppy, which builds the bench in seconds where
+# Verilator takes minutes; continuous integration runs this one.
+bist-bench-base-ci:
+	@$(MAKE) --no-print-directory fix-patch bist-patch
+	@mkdir -p $(BIST_DIR)/poppy-base
+	@printf '%s\n' $(abspath $(FIX_RTL) $(SIM_MODELS) $(BIST_BENCH)) > $(BIST_DIR)/poppy-base/bench.f
+	@$(MAKE) --no-print-directory sim-bist-traffic-base SIM_DIR=$(BIST_DIR)/poppy-base BIST_TRAFFIC_NEEDS= \
+		BIST_TRAFFIC_SIM="cd $(BIST_DIR)/poppy-base && poppy sim -f bench.f --top $(SIM_TOP) --seed $(SIM_SEED)"
 
 # The new run in Poppy on the mended copy, both cases. Its warnings go to
 # their own file, so the log's last line is the bench's.
