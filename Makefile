@@ -777,7 +777,7 @@ fix-masks: mask-diff
 # counts them. A step that cannot run counts as failed.
 CI_STEPS := ci-signoff eco-ci spare-ci fix-ci unit ci-flow eq-placed ci-early ci-layout-check gate \
             g1-ci g1-ci-flow g1-eq-placed g1-ci-early compact-ci compact-ci-flow compact-eq-placed compact-ci-early \
-            bist-ci g1-bist-ci bist-bench-base
+            bist-ci g1-bist-ci bist-bench-base-ci
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
