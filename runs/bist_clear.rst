@@ -151,7 +151,25 @@ sign-off runs with SIGNOFF PASS and nine stages: releases 1.1 to 1.4 and
 1.7 for the 873 MHz grade, 1.5 and 1.7 for the 1 GHz grade, and 1.6 and
 1.7 for the derivative, each with its final DEF's checksum.
 
-6 What failed or went unchecked
+6 Continuous integration
+========================
+
+``.ci/run`` ran on a fresh clone of ``71d5c16`` with an empty ``HOME``,
+alone on the machine, and passed its 21 steps in 1,633 s, over the plan's
+20 minutes. About nine minutes of it went to Verilator's build of the
+bench for ``bist-bench-base``. ``bist-bench-base-ci`` makes the same
+check in the project's simulator in about 3 s, and fails when given the
+mended copy in place of release 1.4's. With it in place of
+``bist-bench-base``, ``.ci/run`` on a fresh clone of ``8e26d85``, again
+alone with an empty ``HOME``, ended::
+
+    ---- bist-bench-base-ci passed
+    21 passed, 0 failed
+
+in 1,091 s. The lock check is not applicable in these clones, which
+have no locked files beside them.
+
+7 What failed or went unchecked
 ===============================
 
 * ``make signoff`` was not run as a whole, and no release run from a

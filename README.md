@@ -72,7 +72,7 @@ the trial and closure are recorded in `runs/compact.rst`.
 | Sustained event rate | at least 750 per 1,000 cycles | 875 | release run `goals` |
 | Commit latency | at most 13 cycles | 13 | release run `goals` |
 | Sign-off | SIGNOFF PASS | PASS, 30 checks, lock, frozen, equiv, rtl and goals among them | release run |
-| Continuous integration | derivative's checks and early flow within 20 minutes | 18 of 18 passed in 1,694 s beside the release run: missed, open (`ci-time-1.6`) | `.ci/run` on a fresh clone of `b8df6d0` |
+| Continuous integration | derivative's checks and early flow within 20 minutes | 21 of 21 passed in 1,091 s alone on the machine, release 1.7's steps among them; 18 of 18 in 1,694 s beside the release run of `b8df6d0` | `.ci/run` on a fresh clone of `8e26d85` with an empty HOME |
 
 ## 2 Targets of the 1 GHz grade
 
@@ -206,7 +206,11 @@ manifest's text for the changed-mask list (`runs/bist_clear.rst`).
 `make signoff` was not run as a whole for release 1.7 and no release run
 from a fresh clone was made, so the six earlier configurations were not
 signed off again with this commit's files (pending row
-`release-run-1.7`). Sections 1 to 3 give each target of releases 1.4 to
+`release-run-1.7`). Continuous integration (`.ci/run`) passed its 21
+steps, release 1.7's lock, design and bench checks at both grades and
+the new run's failure on release 1.4's RTL among them, in 1,091 s from a
+fresh clone of `8e26d85` with an empty HOME, alone on the machine, within
+the plan's 20 minutes. Sections 1 to 3 give each target of releases 1.4 to
 1.6 on their own layouts, which release 1.7 keeps but for the ECO.
 
 Release 1.6 is released from commit `b8df6d0`. Its release run, from a
@@ -226,9 +230,8 @@ the same six byte-identical layouts but failed the period search on a
 chance match with a simulation's run time, which `99f9de6` and `f1a9a25`
 mended. Continuous integration (`.ci/run`) passed its 18 steps in 1,694 s
 from a fresh clone of `b8df6d0` with an empty HOME while the release run
-went on, which is over the plan's 20 minutes and is open (pending row
-`ci-time-1.6`); it was not timed alone on this machine, and it took 915
-to 922 s on earlier clones on another machine. `make handoff-bad` refused every
+went on, over the plan's 20 minutes; release 1.7's is given above.
+`make handoff-bad` refused every
 damaged copy, a swapped abstract among them, in the project's checkout.
 The commits after `b8df6d0` change documents, run records, the pending
 list and this file.
