@@ -169,13 +169,45 @@ alone with an empty ``HOME``, ended::
 in 1,091 s. The lock check is not applicable in these clones, which
 have no locked files beside them.
 
-7 What failed or went unchecked
+7 Run from a fresh clone
+========================
+
+Release 1.7's cells were run from a fresh clone of ``eabd68c`` into an
+empty build folder, beside the locked files:
+
+* ``make -j3 bist-layout g1-bist-layout compact-bist-layout bist-synth
+  g1-bist-synth compact-bist-synth`` built every layout from synthesis in
+  721 s. The three starts matched ``bist/release_1_4.sha256``,
+  ``release_1_5.sha256`` and ``release_1_6.sha256``, and the three final
+  DEFs were byte-identical to the project's checkout (``36475c57``,
+  ``985c478b``, ``51181592``).
+* ``signoff run CONFIG -j 4`` of the three configurations, side by side,
+  each ended **SIGNOFF PASS** with 30 checks passed, lock and record among
+  them (65 recorded figures each, all equal; antenna, rebuilt, levels and
+  faults not applicable). Every figure of their reports equalled that of
+  the recorded runs but the simulation's run time.
+* The own steps passed in one make, 2,698 s beside the sign-off runs:
+  ``bist-base-check``, ``bist-masks``, ``bist-masks-bad``, ``bist-gate``,
+  ``bist-bench-gate``, ``bist-sim``, ``bist-bench-base``,
+  ``g1-bist-gate``, ``g1-bist-bench-gate``, ``g1-bist-sim``,
+  ``g1-bist-bench-base``, ``compact-bist-gate``,
+  ``compact-bist-bench-gate``; ``make bist-map`` drew a picture
+  byte-identical to ``runs/images/bist_clear.png``.
+* ``make handoff`` passed every hand-off check in 1,724 s and wrote 121
+  files under a manifest whose first line names ``eabd68c`` and the three
+  sign-off runs with SIGNOFF PASS. 105 files have the checksums of the
+  checkout's hand-off. Of the other 16, the nine SPEF files differ only
+  in their date line; the three GDS files, the three simulation
+  summaries and the changed-mask list were not compared beyond their
+  checksums.
+
+8 What failed or went unchecked
 ===============================
 
-* ``make signoff`` was not run as a whole, and no release run from a
-  fresh clone was made: the six earlier layouts were rebuilt byte for
-  byte in the project's build folder, but their sign-off was not repeated
-  with this commit's files (``release-run-1.7`` in ``signoff/pending``).
+* ``make signoff`` was not run as a whole: the six earlier layouts were
+  rebuilt byte for byte, in the project's build folder and in the fresh
+  clone, but their sign-off was not repeated with this commit's files
+  (``release-run-1.7`` in ``signoff/pending``).
 * The host sequence cannot read sooner than about 21 edges (873 MHz) or
   24 edges (1 GHz) after the write, so a clear that comes late but before
   then passes; at 1 GHz the first read falls 24 to 25 edges after the

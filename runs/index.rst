@@ -90,6 +90,9 @@ bist clear trial, compact       sign-off     +98.0     0         +7.8       0   
 bist clear, 873 MHz, recorded   sign-off     +98.6     0         +7.3       0           0      10,405      bist_clear.rst
 bist clear, 1 GHz, recorded     sign-off     +65.3     0         +10.3      0           0      10,455      bist_clear.rst
 bist clear, compact, recorded   sign-off     +98.0     0         +7.8       0           0      10,369      bist_clear.rst
+bist clear, 873 MHz, clone      sign-off     +98.6     0         +7.3       0           0      10,405      bist_clear.rst
+bist clear, 1 GHz, clone        sign-off     +65.3     0         +10.3      0           0      10,455      bist_clear.rst
+bist clear, compact, clone      sign-off     +98.0     0         +7.8       0           0      10,369      bist_clear.rst
 ==============================  ===========  ========  ========  =========  ==========  =====  ==========  ========================
 
 "est." marks the synthesis tool's own estimate of the layout. Hold at

@@ -203,8 +203,14 @@ the three sign-off runs and nine stages, with every hand-off check
 passing: the views were written at `96fc7d9`, and make rewrote only the
 manifest at `fb0b0e8`, whose one change to the hand-off's inputs is the
 manifest's text for the changed-mask list (`runs/bist_clear.rst`).
-`make signoff` was not run as a whole for release 1.7 and no release run
-from a fresh clone was made, so the six earlier configurations were not
+A run of release 1.7's cells from a fresh clone of `eabd68c` into an
+empty build folder, beside the locked files, rebuilt the three layouts
+byte for byte (721 s, their three starts equal to their release
+checksums), signed each off with **SIGNOFF PASS** and 30 checks,
+lock and record among them, with every recorded figure equal, passed
+every own step listed above and `make bist-map`, and passed `make
+handoff` (`runs/bist_clear.rst`, section 7). `make signoff` was not run
+as a whole for release 1.7, so the six earlier configurations were not
 signed off again with this commit's files (pending row
 `release-run-1.7`). Continuous integration (`.ci/run`) passed its 21
 steps, release 1.7's lock, design and bench checks at both grades and
