@@ -167,8 +167,8 @@ layout. `make handoff` collects the hand-off views of release 1.4 in
 
 ## 4 Status
 
-Release 1.7, the BIST result clear, is signed off in the project's
-checkout. The write that starts BIST now clears `bist_done` and the fail
+Release 1.7, the BIST result clear, is signed off, in the project's
+checkout and from a fresh clone of `eabd68c`. The write that starts BIST now clears `bist_done` and the fail
 bits at its own edge (`bist/rtl.patch`, specification section 18,
 interface sections 6.2 and 9, integration notes section 7), made as an
 ECO of 17 cells on each delivered layout: the fixed layout of the
