@@ -490,14 +490,14 @@ the result is already final. In the one core cycle after the write the
 engine still reads as running (0x0000_0001), but no read can be performed
 that soon after a write.
 
-=====================================  =============================
+=====================================  ========================================================
 Phase                                  ``STATUS``
-=====================================  =============================
+=====================================  ========================================================
 drain and test                         0x0000_0004
 last core cycle of the test            0x0000_000C or 0x0000_001C
-table clear after the test             0x0000_0008 or 0x0000_0018
+table clear after the test             none: a read is held until the clear ends (section 6.1)
 engine running again                   0x0000_0009 or 0x0000_0019
-=====================================  =============================
+=====================================  ========================================================
 
 10 Ordering and Conflicts
 =========================
