@@ -220,3 +220,11 @@ empty build folder, beside the locked files:
 * Integration notes 6 may give the acknowledge of a back-to-back access
   one ``reg_clk`` edge early; this was found by reading the RTL and is
   not simulated (``doc-ack-back-to-back``).
+* The netlist check that the BIST start under traffic fails on the start
+  netlists asks each case for one stated error only, not that every error
+  be of the stated kinds nor that the simulator exit 0
+  (``bench-bist-traffic-gate-base``).
+* Of the fresh clone's 121 hand-off files, 16 differ from the checkout's.
+  The nine SPEF files differ only in their date line; the three GDS files,
+  the three simulation summaries and the changed-mask list were compared
+  by checksum alone (``handoff-clone-compare``).

@@ -209,14 +209,21 @@ byte for byte (721 s, their three starts equal to their release
 checksums), signed each off with **SIGNOFF PASS** and 30 checks,
 lock and record among them, with every recorded figure equal, passed
 every own step listed above and `make bist-map`, and passed `make
-handoff` (`runs/bist_clear.rst`, section 7). `make signoff` was not run
+handoff`, 105 of whose 121 files equal the checkout's; the other 16 were
+compared by checksum only, nine SPEF files seen to differ in their date
+line alone (`runs/bist_clear.rst`, section 7; pending row
+`handoff-clone-compare`). `make signoff` was not run
 as a whole for release 1.7, so the six earlier configurations were not
 signed off again with this commit's files (pending row
 `release-run-1.7`). Continuous integration (`.ci/run`) passed its 21
-steps, release 1.7's lock, design and bench checks at both grades and
-the new run's failure on release 1.4's RTL among them, in 1,091 s from a
+steps, release 1.7's design and bench checks at both grades and the
+new run's failure on release 1.4's RTL among them, in 1,091 s from a
 fresh clone of `8e26d85` with an empty HOME, alone on the machine, within
-the plan's 20 minutes. Sections 1 to 3 give each target of releases 1.4 to
+the plan's 20 minutes; its lock check does not apply in a clone without
+the locked files beside it. Release 1.7 leaves open, in
+`signoff/pending`, `release-run-1.7`, `bench-bist-traffic-window`,
+`bench-bist-traffic-gate-base`, `handoff-clone-compare` and
+`doc-ack-back-to-back` (`runs/bist_clear.rst`, section 8). Sections 1 to 3 give each target of releases 1.4 to
 1.6 on their own layouts, which release 1.7 keeps but for the ECO.
 
 Release 1.6 is released from commit `b8df6d0`. Its release run, from a
